@@ -1,0 +1,365 @@
+=========================================
+Trellis detector: interface specification
+=========================================
+
+1. Ports
+========
+
+The block has two valid/ready streams on ``clk``, an APB3 port on ``pclk``, two resets and the scan ports. The table
+lists every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - west
+     - APB reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - sample beat valid
+   * - ``smp_last``
+     - in
+     - 1
+     - clk
+     - south
+     - last beat of a sector
+   * - ``smp_data``
+     - in
+     - 64
+     - clk
+     - south
+     - eight sample lanes
+   * - ``smp_ready``
+     - out
+     - 1
+     - clk
+     - south
+     - the block accepts a sample beat
+   * - ``dec_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - decision beat valid
+   * - ``dec_last``
+     - out
+     - 1
+     - clk
+     - south
+     - last beat of a sector
+   * - ``dec_data``
+     - out
+     - 64
+     - clk
+     - south
+     - eight decision lanes
+   * - ``dec_ready``
+     - in
+     - 1
+     - clk
+     - south
+     - the sector decoder accepts a decision beat
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - west
+     - byte address, bits 1 to 0 ignored
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - pclk
+     - west
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - west
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - west
+     - read data, valid in the cycle with ``pready`` high
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - pclk
+     - west
+     - transfer complete, transfer refused
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - bypasses the reset synchronizers and turns every clock gate on, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - clk
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - clk
+     - west
+     - scan chain outputs
+
+The south edge carries, from west to east, ``smp_valid``, ``smp_last``, ``smp_ready``, ``smp_data[0]`` to
+``smp_data[63]``, ``dec_data[0]`` to ``dec_data[63]``, ``dec_valid``, ``dec_last`` and ``dec_ready``. This is the order
+that the front end and the sector decoder already use.
+
+2. Streams
+==========
+
+2.1 Sample stream
+-----------------
+
+A beat transfers on a rising edge of ``clk`` with ``smp_valid`` and ``smp_ready`` both high. Lane k of ``smp_data``
+(bits 8k+7 to 8k) holds the sample in bits 6 to 0 as a two's complement number and the erasure flag in bit 7.
+``smp_last`` marks the last beat of a sector. The block never makes ``smp_ready`` depend on ``smp_valid`` in the same
+cycle.
+
+``smp_ready`` is low during a core reset and from its end until ``CTRL.ENABLE`` is set, while ``CTRL.ENABLE`` is clear,
+while the input unit has no room, and at a window boundary while a flush window runs. It is gated at the port by the
+core reset synchronizer, so it falls as soon as ``rst_n`` falls, without a clock edge.
+
+With ``smp_valid`` and ``dec_ready`` held high the block accepts ``ENGINES`` / 8 beats a cycle on average.
+
+2.2 Decision stream
+-------------------
+
+A beat transfers on a rising edge of ``clk`` with ``dec_valid`` and ``dec_ready`` both high. Lane k of ``dec_data``
+holds the decision in bit 7, the corrected flag in bit 6 and the reliability in bits 5 to 0. ``dec_last`` marks the last
+beat of a sector. Once ``dec_valid`` is high, ``dec_data`` and ``dec_last`` hold until the beat transfers. Only a core
+reset takes ``dec_valid`` low before that, since the port is gated by the core reset synchronizer.
+
+When ``dec_ready`` stays low, the output unit fills, then the window stores, and the pipeline stops. The sample stream
+then stops too. No beat is lost or repeated.
+
+3. Registers
+============
+
+3.1 Access
+----------
+
+The APB3 port follows the protocol's setup and access phases. ``BSTATUS`` lives in the bridge and completes without
+wait states. Every other register lives in the register file in the ``clk`` domain. The bridge passes an access to it
+by a four-phase request and acknowledge, each through a two-stage synchronizer, with the address and data held stable,
+and holds ``pready`` low until the acknowledge returns.
+
+An access is refused (``pready`` and ``pslverr`` high, a write has no effect and a read returns 0) in these cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - any register but ``BSTATUS`` while ``BSTATUS.CORE_READY`` is 0
+     - refused without a request to the core
+   * - a write to ``TAPS``, ``SHAPE`` or ``EVENTS`` while the shadow copy is in use, or in the cycle in which a sector takes it
+     - refused, the copy keeps its contents
+   * - an address not in the map
+     - refused
+   * - a write to a read-only register (``ID``, ``CONFIG``, ``SECTORS``, ``CORRECTED``, ``UNCORRECTED``)
+     - refused
+
+A request already sent to the core when ``BSTATUS.CORE_READY`` falls completes with ``pslverr`` high as soon as the
+bridge sees it, and the bridge drops the request so that the core never performs it after its reset.
+
+3.2 Register map
+----------------
+
+The registers are listed below by byte address. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x5444_0001
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - 3:0 ``ENGINES``
+     - RO
+     - ENGINES
+     - number of window engines
+   * - 0x008
+     - ``CTRL``
+     - 0 ``ENABLE``, 1 ``COMMIT``
+     - RW, W1S
+     - 0
+     - ``ENABLE`` lets sample beats in. Writing 1 to ``COMMIT`` makes the shadow copy active for the next sector that
+       starts; it reads 1 until that happens, and writing 0 has no effect
+   * - 0x00C
+     - ``BSTATUS``
+     - 0 ``CORE_READY``, 1 ``SECTOR_CUT``
+     - RO, W1C
+     - 0
+     - bridge status in ``pclk``, reset by ``presetn`` only. ``CORE_READY`` shows that the bridge sees the core out of
+       reset. ``SECTOR_CUT`` is set when a core reset ends an output sector before its ``dec_last``
+   * - 0x010
+     - ``STATUS``
+     - 0 ``FRAMING_ERROR``, 1 ``ACTIVE_COPY``, 2 ``SHADOW_BUSY``, 3 ``BUSY``
+     - W1C, RO, RO, RO
+     - 0
+     - ``FRAMING_ERROR`` is set by ``smp_last`` on a beat that does not end a window. ``ACTIVE_COPY`` is the copy that
+       the next sector takes. ``SHADOW_BUSY`` shows the other copy in use. ``BUSY`` shows windows in the pipeline
+   * - 0x014
+     - ``SECTORS``
+     - 31:0
+     - RO
+     - 0
+     - sectors sent with ``dec_last``, wrapping
+   * - 0x018
+     - ``CORRECTED``
+     - 31:0
+     - RO
+     - 0
+     - windows with a nonzero syndrome that were corrected, wrapping
+   * - 0x01C
+     - ``UNCORRECTED``
+     - 31:0
+     - RO
+     - 0
+     - windows left with a nonzero syndrome, wrapping
+   * - 0x020
+     - ``TAPS``
+     - 5:0 g0, 13:8 g1, 21:16 g2, 29:24 g3
+     - RW
+     - 0x0810_1008
+     - target taps of the shadow copy, two's complement
+   * - 0x024
+     - ``SHAPE``
+     - 3:0 ``SHIFT``, 10:8 ``START``
+     - RW
+     - 0x0000_0002
+     - metric shift s and sector start state of the shadow copy
+   * - 0x028
+     - ``EVENTS``
+     - 4j+3:4j mask of event j
+     - RW
+     - 0x0B95_F731
+     - error event masks of the shadow copy
+
+Reads of ``TAPS``, ``SHAPE`` and ``EVENTS`` return the shadow copy, which is the one that writes change.
+
+3.3 Configuration copies
+------------------------
+
+The register file holds two copies of ``TAPS``, ``SHAPE`` and ``EVENTS``. ``STATUS.ACTIVE_COPY`` names the copy that the
+next sector takes, and the other one is the shadow copy. A sector takes the active copy with its first beat and keeps it
+until its last window has left the output unit. After ``CTRL.COMMIT`` the next sector to start flips
+``STATUS.ACTIVE_COPY`` first and so takes the former shadow copy. A copy is in use while any sector that took it is in
+the pipeline. Both copies reset to the values in the register map.
+
+4. Resets
+=========
+
+4.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk``. It must stay low for at
+least four ``pclk`` cycles. From the moment it falls, ``smp_ready`` and ``dec_valid`` are 0. It clears the stream
+position, every window in the pipeline, ``CTRL``, ``STATUS``, the counters and both configuration copies. The
+contents of the SRAMs are not cleared and are never read before they are written again.
+
+A sector cut by a core reset ends on the decision stream without ``dec_last``, and ``BSTATUS.SECTOR_CUT`` is set. The
+front end must resend it. After the reset, ``smp_ready`` stays 0 until firmware sets ``CTRL.ENABLE``, and the first beat
+after that starts a new sector.
+
+The bridge sees the core in reset up to three ``pclk`` cycles after ``rst_n`` rises, and ``BSTATUS.CORE_READY`` is 0 for
+that time. Accesses in that time are refused as in section 3.1. The first access after ``CORE_READY`` rises completes
+normally.
+
+4.2 APB reset
+-------------
+
+``presetn`` is asserted asynchronously and released through a two-stage synchronizer on ``pclk``. It resets the bridge
+and ``BSTATUS`` only, and the detector keeps running. While the bridge is in reset ``pready`` is 0. A request that
+``presetn`` cuts short may or may not be performed by the core, and is never performed twice. The first access after the
+bridge leaves reset completes normally.
+
+4.3 Both resets
+---------------
+
+With both resets asserted the block is in its reset state as above. They may be released in either order.
+
+5. Test
+=======
+
+In scan shift both clock ports are driven at 100 MHz, ``test_mode`` and ``scan_en`` are 1, and eight chains run from
+``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` bypasses both reset synchronizers and turns every clock gate on. The
+synchronizer flops are not on a chain. A chain that passes from ``pclk`` flops to ``clk`` flops does so through a lockup
+latch. In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is don't-care.
+
+6. Order of events that meet
+============================
+
+Where two events meet on one register or resource in the same ``clk`` cycle, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - events in one cycle
+     - outcome
+   * - a counter read and its increment
+     - the read returns the value before the increment
+   * - a write of 1 to ``STATUS.FRAMING_ERROR`` and a new framing error
+     - the flag stays set
+   * - a write of 1 to ``BSTATUS.SECTOR_CUT`` and a new cut (``pclk``)
+     - the flag stays set
+   * - a configuration write and the sector start that takes that copy
+     - the write is refused
+   * - ``CTRL.COMMIT`` and a sector start
+     - the sector takes the copy that was active before the write
+   * - a write clearing ``CTRL.ENABLE`` and a beat offered
+     - the beat is accepted if ``smp_ready`` was high in that cycle

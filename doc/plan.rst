@@ -1,0 +1,491 @@
+==========================================
+Trellis detector: specification and plan
+==========================================
+
+1. Design
+=========
+
+The trellis detector is the soft-output detector and parity post-processor of a perpendicular hard-disk read channel.
+It is hardened in ASAP7 as one flat macro, ``trellis_detector``, clocked at 800 MHz. Equalized 7-bit samples arrive
+eight per beat on the sample stream, and for every position the block returns a hard decision, a corrected flag and a
+6-bit reliability on the decision stream, in sector order. Control and status use a 32-bit APB3 port on its own clock.
+
+The detector is a windowed max-log-MAP over an eight-state trellis with channel memory 3 and a maximum transition run
+of two. Every window of 64 positions is a codeword of a parity code with generator 1 + D + D^3. A correlator bank scores
+eight programmable error events against the reconstructed error signal, and where a window's syndrome is nonzero the
+best event with a matching syndrome is flipped.
+
+The work is split over ``ENGINES`` window engines (3, 4 or 5, default 4). Each engine yields one decision a cycle, so
+the block delivers ``ENGINES`` x 0.8 Gb/s. Each engine adds two 64x256 SRAMs, one metric bank and one window store.
+
+1.1 Units
+---------
+
+The data flow passes through five units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - input unit
+     - ``u_input``
+     - branch metrics of ``ENGINES`` positions a cycle, window framing, row staging
+   * - metric store
+     - ``u_store``
+     - ``ENGINES`` single-port banks, bank schedule, rotating crossbar, ``3 x ENGINES`` stream registers
+   * - window engines
+     - ``g_engine[e].u_engine``
+     - forward, backward and warm-up recursions, soft output, correlator bank, window store
+   * - output unit
+     - ``u_output``
+     - window order, flush and padding removal, decision stream
+   * - control
+     - ``u_bridge``, ``u_regs``
+     - APB3 bridge in ``pclk``, register file and configuration copies in ``clk``
+
+The ports, registers and their access rules are specified in the interface specification (doc/interface.rst is its
+file). This document specifies the function that they carry.
+
+2. Trellis and branch metrics
+=============================
+
+2.1 Bits, states and branches
+-----------------------------
+
+A position n carries the NRZ bit b(n) in {0, 1}, written on the medium as x(n) = 2 b(n) - 1. The state before position
+n is the 3-bit value ``s = 4 b(n-1) + 2 b(n-2) + b(n-3)``. Position n takes the branch
+``v = 8 b(n) + 4 b(n-1) + 2 b(n-2) + b(n-3)`` from state ``v mod 8`` to state ``v div 2``.
+
+The branches 0101 (v = 5) and 1010 (v = 10) carry three transitions in a row and are forbidden by the modulation code.
+The remaining 14 branches are numbered in increasing order of v. States 2 (010) and 5 (101) therefore have a single
+predecessor, and every other state has two.
+
+The branch index is given below for each allowed v.
+
+.. list-table::
+   :header-rows: 1
+
+   * - v
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 6
+     - 7
+     - 8
+     - 9
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - branch index i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+
+2.2 Target and metric
+---------------------
+
+The target has four programmable taps g0 to g3, each a 6-bit two's complement number. The ideal value of branch v is
+
+   d(v) = g0 x(n) + g1 x(n-1) + g2 x(n-2) + g3 x(n-3)
+
+with the bits that v holds. The sample y is a 7-bit two's complement number. The branch metric is
+
+   m(v) = min(15, floor((y - d(v))^2 / 2^s))
+
+where s (0 to 15) is the programmable shift. The error y - d(v) lies within -188 to 191, so its square fits in 16 bits.
+
+2.3 Erasure
+-----------
+
+Bit 7 of a sample lane is an erasure flag from the front end (thermal asperity). An erased position has all 14
+metrics 0. It keeps its sample in the record, is given an error of 0 in the correlator, is covered by no scored event,
+and leaves with reliability 0.
+
+2.4 Position record
+-------------------
+
+The input unit turns each position into a 64-bit record, laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 4i+3 to 4i (i = 0 to 13)
+     - metric of branch index i
+   * - 62 to 56
+     - sample y
+   * - 63
+     - erasure flag
+
+A bank word holds four records, position p of the word in bits 64p+63 to 64p.
+
+3. Streams, windows and sectors
+===============================
+
+3.1 Stream positions
+--------------------
+
+Positions enter in one continuous stream. Lane k of a sample beat is the position after lane k-1, and lane 0 follows
+lane 7 of the previous beat. Stream word w holds positions 4w to 4w+3, and stream window k holds positions 64k to 64k+63,
+so a window is eight beats or 16 words. The stream counts from 0 at the end of a core reset.
+
+3.2 Sectors
+-----------
+
+A sector is a run of windows. Its first beat is the first beat accepted after a core reset or after a beat with
+``smp_last``, and it always starts a new window. ``smp_last`` marks its last beat. Clearing ``CTRL.ENABLE`` in mid-sector
+pauses the sample stream without ending the sector.
+
+If ``smp_last`` comes on the eighth beat of a window, the window ends normally. If it comes on an earlier beat, the
+window is closed with erased positions (sample 0, erasure 1) up to its end. The output unit drops these padding
+positions, so the sector leaves with exactly as many beats as it entered, and the framing-error flag
+``STATUS.FRAMING_ERROR`` is set.
+
+3.3 Flush windows
+-----------------
+
+The pipeline only advances when a row is staged. When no beat is waiting at a window boundary and windows of a sector
+are still inside the pipeline, the input unit inserts flush windows of 64 erased positions, marked invalid, one after
+another until every valid window has left the engines. A flush window that has started runs to its end, and a beat that
+arrives meanwhile waits for the next window boundary. The output unit drops flush windows. A gap in ``smp_valid``
+inside a window inserts nothing; the pipeline waits.
+
+3.4 Window flags
+----------------
+
+Each window carries the flags below from the input unit to the output unit. They travel beside the data, indexed by the
+window number, packed in seven bits in the order of the table from bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - width
+     - meaning
+   * - valid
+     - 1
+     - the window holds sector data (0 for flush windows)
+   * - first
+     - 1
+     - first window of a sector
+   * - last
+     - 1
+     - last window of a sector
+   * - beats
+     - 3
+     - number of real beats minus one (7 for a full window)
+   * - copy
+     - 1
+     - configuration copy that the sector took
+
+4. Recursions
+=============
+
+4.1 Metrics and modulo arithmetic
+---------------------------------
+
+State metrics are 8-bit numbers taken modulo 256. A metric a is smaller than b when ``(a - b) mod 256`` is 128 or more.
+Lower metrics are better. Since compare operands of this trellis differ by less than 128 (section 4.5), the modulo
+compare always gives the true minimum, and the values are exactly the true metrics modulo 256. Which of two equal
+operands is taken does not change a metric.
+
+4.2 Forward recursion
+---------------------
+
+With alpha_n(s) the metric of state s before position n, and m_n(v) the branch metrics of position n,
+
+   alpha_{n+1}(t) = min over allowed v with v div 2 = t of ( alpha_n(v mod 8) + m_n(v) )
+
+A window's forward recursion starts from alpha_0 and produces alpha_1 to alpha_64. The values alpha_0 to alpha_63 are
+kept in the window store for the backward recursion.
+
+4.3 Backward recursion
+----------------------
+
+With beta_n(s) the metric of state s before position n,
+
+   beta_n(s) = min over allowed v with v mod 8 = s of ( m_n(v) + beta_{n+1}(v div 2) )
+
+A window's backward recursion starts from beta_64 and runs from position 63 down to 0.
+
+4.4 Start metrics and warm-up
+-----------------------------
+
+Each window's starts are set as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - sector's first or last window
+     - other windows
+   * - alpha_0
+     - first window: 0 for the state in ``SHAPE.START``, 32 for the seven others
+     - alpha_64 of a forward warm-up over positions 32 to 63 of the previous window, from all 0 at position 32
+   * - beta_64
+     - last window: 0 for every state
+     - beta_0 of a backward warm-up over positions 31 to 0 of the next window, from all 0 at position 32
+
+The start state is the last three bits of the sync mark, ``SHAPE.START = 4 b(-1) + 2 b(-2) + b(-3)``. The penalty of
+32 keeps the spread below 128 (section 4.5). The warm-up length of 32 positions moves the soft output against a
+whole-sector max-log-MAP by the amount given in section 10.3.
+
+4.5 Metric width
+----------------
+
+The statement of work asks for 7-bit modulo state metrics. This trellis needs 8. Every state is reached from every other
+in five steps but not always in four (010 cannot reach 101 in four), so the spread between the best and the worst state
+reaches 5 x 15 = 75 and the two operands of a compare differ by up to 90. A 7-bit modulo compare is right only below 64.
+With taps 8, 16, 16, 8, s = 2, a uniform start and the noiseless bits 0, 0, 1, 0, 0, 1, 1, 1 (samples -48, -48, -32,
+-16, -16, -16, 0, 32), state 111 compares 0 with 75 at the eighth position, which 7 bits read as +53, and the metrics
+never rejoin the exact ones. With 8 bits the same case is exact. At a sector's first window the start penalty of 32
+gives a spread of at most 32 + 4 x 15 = 92 within the first four positions and 107 between compare operands, still below
+128. Four positions of forward metrics then fill one 256-bit word.
+
+5. Soft output
+==============
+
+For position n, the backward recursion takes the forward metrics alpha_n and its own beta_{n+1} relative to state 0,
+
+   A(s) = signed8(alpha_n(s) - alpha_n(0)),   B(t) = signed8(beta_{n+1}(t) - beta_{n+1}(0))
+
+where signed8 reads an 8-bit difference modulo 256 as a two's complement number. For each allowed branch v it forms
+``M(v) = A(v mod 8) + m_n(v) + B(v div 2)``, which lies within -184 to 199. With M1 the least M(v) over branches with
+b(n) = 1 (v of 8 or more) and M0 the least over b(n) = 0,
+
+- the decision is b(n) = 1 if M1 < M0, else 0,
+- the reliability is min(63, abs(M1 - M0)), and 0 at an erased position.
+
+6. Correlator and parity correction
+===================================
+
+6.1 Error signal
+----------------
+
+The correlator of an engine runs beside its backward recursion, on the decisions of one window. The three bits before
+the window come from the best state of alpha_0, the state with the least A(s) (the lowest state number on a tie), as
+b(-1) = bit 2, b(-2) = bit 1 and b(-3) = bit 0 of that state. At a sector's first window this is ``SHAPE.START``.
+With x(n) = 2 b(n) - 1 from the decisions,
+
+   d(n) = g0 x(n) + g1 x(n-1) + g2 x(n-2) + g3 x(n-3)
+   e(n) = y(n) - d(n), and 0 at an erased position
+   c(n) = g0 e(n) + g1 e(n+1) + g2 e(n+2) + g3 e(n+3), with e(j) = 0 for j > 63
+
+and, from the taps alone, R(k) = sum over i from 0 to 3-k of g_i g_{i+k} for k = 0 to 3.
+
+6.2 Events and margins
+----------------------
+
+``EVENTS`` holds eight masks of four bits. Mask m_j flips position n+i where its bit i is set. A mask of 0 disables the
+event. The span of a mask is the index of its highest set bit plus one. Event j is scored at start position n when
+n + span - 1 is at most 63 and no position from n to n + span - 1 is erased. Flipping it changes the squared error of
+the window by
+
+   dM = 4 ( |m| R(0) + 2 sum over k < l in m of x(n+k) x(n+l) R(l-k) + sum over k in m of x(n+k) c(n+k) )
+
+where |m| is the number of set bits and k, l run over the set bit positions. Its margin is
+``min(63, max(0, floor(dM / 2^s)))``, in the units of the branch metrics.
+
+6.3 Syndromes
+-------------
+
+A window's bits form the polynomial ``b(0) X^63 + b(1) X^62 + ... + b(63) X^0``, and its syndrome is that polynomial
+modulo X^3 + X + 1, as a 3-bit number (bit 2 holds the coefficient of X^2). With rho(i) = X^i mod (X^3 + X + 1), which
+repeats every seven positions (001, 010, 100, 011, 110, 111, 101), the syndrome of event j at position n is the
+exclusive or of rho(63 - n - i) over the set bits i of m_j. A mask whose polynomial is a multiple of the generator, such
+as 1101, has syndrome 0 everywhere and is never chosen.
+
+6.4 Ranking and correction
+--------------------------
+
+For each nonzero syndrome value the correlator keeps the scored event with the least margin, with its start position,
+its event number and its margin. On equal margins the higher start position wins, then the lower event number. If the
+window's syndrome S is nonzero and an event with syndrome S was kept, that event is the correction. Its flipped
+positions leave with the decision inverted, the corrected flag set, and its margin as reliability. Every other position
+leaves as detected, with the corrected flag clear. A window whose syndrome is nonzero counts in ``CORRECTED`` if it was
+corrected, else in ``UNCORRECTED``. Flush windows count in neither.
+
+7. Output
+=========
+
+Lane k of ``dec_data`` (bits 8k+7 to 8k) holds the decision in bit 7, the corrected flag in bit 6 and the reliability
+in bits 5 to 0. Windows leave in stream order, eight positions a beat, which restores sector order. Flush windows and
+padding positions are dropped. ``dec_last`` marks the last real beat of a sector's last window. ``SECTORS`` counts the
+beats sent with ``dec_last``.
+
+8. Frames and the bank schedule
+===============================
+
+8.1 Frames
+----------
+
+A frame is four active cycles, numbered 0 to 3. A frame starts when its row is staged and every engine's window store
+has room for the window that the frame completes. Between frames the pipeline holds still, so every unit advances
+together, and a stall on either stream stops the whole pipeline but loses nothing.
+
+Frame f writes row f in its cycle 3. Row f holds stream words ``ENGINES x f`` to ``ENGINES x f + ENGINES - 1``, one in
+each bank, so word w lies in bank ``w mod ENGINES`` at address ``(w div ENGINES) mod 64``, and is written in frame
+``w div ENGINES``. The input unit therefore computes ``ENGINES`` positions a cycle, and the sample stream carries
+``ENGINES`` / 8 beats a cycle in steady state.
+
+8.2 Streams and slots
+---------------------
+
+Window k is handled by engine ``k mod ENGINES``. Each engine reads three streams of one word a frame, each in a fixed
+cycle of the frame. In slot t, which starts at frame ``S = 16 t + o_e + L`` and lasts 16 frames, engine e with
+``kF = ENGINES t + e`` reads, in frame S + j (j = 0 to 15),
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - words read in frame S + j
+     - purpose
+   * - F (forward)
+     - 16 kF + j
+     - forward recursion over window kF
+   * - B (backward)
+     - 16 (kF - ENGINES) + 15 - j
+     - backward recursion over window kF - ENGINES
+   * - W (warm-up), j < 8
+     - 16 (kF + ENGINES - 1) + 8 + j
+     - forward warm-up over the last 32 positions of window kF + ENGINES - 1, the start of the next slot's forward window
+   * - W (warm-up), j >= 8
+     - 16 (kF + 1) + 15 - j
+     - backward warm-up over the first 32 positions of window kF + 1, the start of window kF's backward recursion in the
+       next slot
+
+Within a word the forward streams take positions in rising order and the backward streams in falling order.
+
+8.3 Schedule table
+------------------
+
+The slot offsets o_e and read cycles below were found by exhaustive search (the schedule study of the model). L is the
+frame of the first slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ENGINES
+     - L (frames)
+     - offsets o_e (frames)
+     - W cycle
+     - B cycle
+     - F cycle
+     - word age, least to most (frames)
+   * - 3
+     - 25
+     - 0, 0, 0
+     - 0
+     - 1
+     - 2
+     - 1 to 56
+   * - 4
+     - 17
+     - 0, 2, 8, 10
+     - 0
+     - 1, 1, 2, 2
+     - 1, 1, 2, 2
+     - 1 to 48
+   * - 5
+     - 28
+     - 0, 0, 0, 0, 0
+     - 0
+     - 1
+     - 2
+     - 1 to 59
+
+With these values no bank is asked twice in a cycle, every word is read after the frame that writes it, and no word is
+read more than 64 frames after its write, when its address is written again. Each frame every bank serves exactly one
+write and three reads, so the schedule has no spare slot.
+
+8.4 Read path and position order
+--------------------------------
+
+A read issued in cycle c leaves the bank registered in cycle c + 1, passes the rotating crossbar to the stream
+register that asked for it, and is captured at the end of that cycle. This latency is fixed. The stream register then
+feeds one position an active cycle to its recursion, in active cycles c + 2 to c + 5 counted from the frame of the
+read, so a single 256-bit register per stream suffices. The warm-up stream reads in cycle 0 and delivers beta_0 of
+window kF + 1 at the end of cycle 1 of the next slot's first frame. The backward stream of that slot starts in cycle 3
+(B cycle 1) or in cycle 0 of the following frame (B cycle 2), so the start metric is registered one or two cycles
+before it is used.
+
+9. Microarchitecture
+====================
+
+9.1 Pipeline control
+--------------------
+
+One frame sequencer in the metric store owns the frame counter f and the cycle within the frame, and raises ``run`` for
+the four cycles of a frame. Every register of the input unit's row staging, the metric store and the engines advances
+only when ``run`` is high, through a clock gate whose enable includes the synchronized reset.
+
+9.2 Metric store to engine
+--------------------------
+
+Per engine the metric store delivers, in every active cycle, one record on each of its three streams, with the position
+index within the window (0 to 63), the window's flags, and for the warm-up stream its direction. The engine needs no
+other knowledge of frames or banks.
+
+9.3 Engine to output unit
+-------------------------
+
+Each engine offers its finished windows, oldest first, as a stream of 64-bit beats of output lanes with corrections
+applied, each beat tagged with the window's flags and its beat number. The output unit takes windows from engines 0, 1,
+2 ... in turn, drops flush windows and padding beats, and forwards the rest. Reads from an engine's window store to the
+output unit are 64 bits a cycle.
+
+9.4 Window store
+----------------
+
+Each engine's window store is one 64 x 256 SRAM. It holds the forward metrics of two windows (16 words each, four
+positions of eight 8-bit metrics a word), and for up to four finished windows the output lanes (two words of 32 lanes)
+and the ranked events with the syndrome (one word). Its single port serves in each frame one forward write, one
+forward-metric read for the backward recursion, and the lane, event and output accesses.
+
+9.5 Configuration
+-----------------
+
+The register file holds two copies of ``TAPS``, ``SHAPE`` and ``EVENTS``. Both copies go to every unit, and each window
+uses the copy that its flags name, so a configuration change needs no drain.
+
+10. Verification
+================
+
+10.1 Reference model
+--------------------
+
+A bit-exact reference model in Python implements sections 2 to 7 and writes the test vectors in tests/cases/. It checks
+on every window that no compare operand pair of the recursions differs by 128 or more.
+
+10.2 Testbench
+--------------
+
+The self-checking testbench drives the block from the model's vectors and compares every output beat. Its runs are
+listed in the design review record (doc/design_review.rst) against the findings that they cover. The workload run
+streams back-to-back sectors with ``dec_ready`` high and prints ``FIGURE gbps`` (decision bits delivered per nanosecond
+from the first output beat to the last) and ``FIGURE engines`` (read from ``CONFIG``).
+
+10.3 Warm-up accuracy
+---------------------
+
+The model compares the windowed soft output with a max-log-MAP over the whole sector on random noisy sectors. The
+figure is entered here from the model's study once it has run.
