@@ -1,0 +1,38 @@
+{
+  "top": "trellis_detector",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "trellis_detector_tb",
+    "files": ["tb/trellis_detector_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=apb_reset +seed=3",
+      "+test=erasures",
+      "+test=syndromes",
+      "+test=config_change",
+      "+test=short_last",
+      "+test=flush",
+      "+test=reset_values"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tests/model/trellis_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,111 @@
+==================================
+Trellis detector: design review
+==================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the statement of work
+and the plan. Each worked concrete cases through it, one on ordinary operation, one on limits, errors and mode
+changes, and one on budgets. The table below keeps every finding with its failing case, its severity, the fix taken
+into the specification, and the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - 7-bit modulo metrics. Taps 8, 16, 16, 8, s = 2, uniform start, noiseless bits 0, 0, 1, 0, 0, 1, 1, 1: state 111
+       compares 0 with 75 at the eighth position, 7 bits read +53, and the survivor is wrong
+     - high
+     - 8-bit modulo metrics, a stated deviation from the statement of work (specification section 4.5). Metrics are
+       taken relative to state 0 before the soft-output sum
+     - the model's 7-bit and 8-bit check of the case; the model's assertion on every compare over all generated
+       sectors; the case as its own sector in ``test=syndromes``
+   * - O2
+     - the backward start metric arrives late (same case as B1)
+     - high
+     - as B1
+     - as B1
+   * - O3
+     - a two-cycle ``smp_valid`` gap lets the warm-up read a row one frame after its write slot, with data 64 frames old
+     - high
+     - as L1, with a valid flag on every window
+     - as L1
+   * - O4
+     - five engines cannot reach 4.0 Gb/s (same case as B2)
+     - medium
+     - as B2
+     - as B2
+   * - O5
+     - the metric store was under-counted, which moves the choice of ``ENGINES``
+     - medium
+     - as B3
+     - as B3
+   * - L1
+     - a frame started without regard to input: with ``smp_valid`` low for a frame an empty row is read as 16
+       positions, or, if the frame waits, the last sector never drains
+     - high
+     - a frame starts when its row is staged; after ``smp_last`` flush windows run until the sector has left
+       (specification sections 3.3 and 8.1)
+     - ``test=stalls`` (random ``smp_valid`` gaps), ``test=flush`` (input stops after one sector)
+   * - L2
+     - clock gates held back the synchronous reset, so programmed taps survived ``rst_n`` and the four-state check saw
+       them unknown after power-up
+     - high
+     - every clock gate's enable includes the synchronized reset
+     - ``test=reset_values``; the four-state reset simulation
+   * - L3
+     - a core reset alone in mid-sector, with the front end resending from mid-way, misaligned every later sector
+     - high
+     - after a core reset ``smp_ready`` stays 0 until ``CTRL.ENABLE``; a cut sector ends without ``dec_last`` and sets
+       ``BSTATUS.SECTOR_CUT``; ``smp_last`` inside a window closes it with dropped padding and a framing error
+     - ``test=core_reset``, ``test=short_last``
+   * - L4
+     - registered ``smp_ready`` stays 1 on the edge that resets the input unit and loses a beat; the first APB access
+       after ``rst_n`` may be refused without the plan saying so
+     - medium
+     - ``smp_ready`` and ``dec_valid`` are gated at the ports by the core reset synchronizer; refusal while
+       ``BSTATUS.CORE_READY`` is 0 is specified
+     - ``test=core_reset`` (ports during reset, access in the first cycle after it ends)
+   * - L5
+     - the correlator scored erased positions (an asperity at +63 outscores a true single-bit error) and guessed the
+       three bits before a sector
+     - medium
+     - erased positions have an error of 0, no event covering them is scored, and they leave with reliability 0; the
+       sector start state comes from ``SHAPE.START``
+     - ``test=erasures``; sectors of ``test=config_change`` whose first bits differ from the start state
+   * - B1
+     - with the warm-up read in cycle 2 the backward start metric of window kF arrives after the backward recursion
+       needs it
+     - high
+     - the warm-up stream reads in cycle 0, backward and forward in cycles 1 and 2 (specification section 8.3)
+     - assertion in the RTL that every start metric is registered before use; bit-exact windows in every run
+   * - B2
+     - at five engines the input unit made four positions a cycle, capping the block at 3.2 Gb/s
+     - medium
+     - the input unit computes ``ENGINES`` positions a cycle
+     - ``test=workload`` prints ``FIGURE gbps``; the sign-off goal of 0.8 Gb/s per engine
+   * - B3
+     - stream registers, row staging and the lack of a multiplexer cell in ASAP7 put the metric store near 15,000 cells
+     - medium
+     - the estimate uses 56,500 cells at four engines; the first synthesis counts every value of ``ENGINES``
+     - the trial synthesis record in runs/
+   * - B4
+     - a 60 ps clock advance of the SRAMs shrinks to about 33 ps at FF, short of the 50 ps hold of the typical-only view
+       plus 8 ps uncertainty
+     - low
+     - SRAM clock pins tapped at least 40 ps ahead of the register leaves at FF; flops that drive SRAM inputs are RVT
+       or LVT
+     - hold at FF on every SRAM input in the first full sign-off
+
+2. Status
+=========
+
+The status of each covering test or run is kept in the run records under runs/ and in the sign-off pending list. A
+finding whose test is missing or failing is listed there as a miss.
