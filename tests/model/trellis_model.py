@@ -1,0 +1,553 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# trellis_model.py  bit-exact reference model of the detector
+# ==============================================================================
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+# ------------------------------------------------------------------------------
+# Trellis
+# ------------------------------------------------------------------------------
+
+STATES = 8
+WINDOW = 64
+LANES = 8
+BEATS_PER_WINDOW = WINDOW // LANES
+WARMUP = 32
+START_PENALTY = 32
+METRIC_MAX = 15
+RELIABILITY_MAX = 63
+
+FORBIDDEN = (5, 10)
+BRANCHES = tuple(v for v in range(16) if v not in FORBIDDEN)
+ONE_BRANCHES = np.array([v for v in BRANCHES if v >= 8])
+ZERO_BRANCHES = np.array([v for v in BRANCHES if v < 8])
+
+# Branch pairs per target state. States 2 and 5 have one predecessor and one
+# successor, so the lone branch is compared with itself.
+FORWARD_A = np.array([0, 2, 4, 6, 8, 11, 12, 14])
+FORWARD_B = np.array([1, 3, 4, 7, 9, 11, 13, 15])
+BACKWARD_A = np.array([0, 1, 2, 3, 4, 13, 6, 7])
+BACKWARD_B = np.array([8, 9, 2, 11, 12, 13, 14, 15])
+
+ALLOWED = np.array([v not in FORBIDDEN for v in range(16)])
+FROM_STATE = np.arange(16) % 8
+TO_STATE = np.arange(16) // 2
+
+# X^i mod (X^3 + X + 1), period 7
+RHO = (0b001, 0b010, 0b100, 0b011, 0b110, 0b111, 0b101)
+
+
+def rho(power):
+    return RHO[power % 7]
+
+
+def signed(value, width):
+    half = 1 << (width - 1)
+    return ((value + half) % (1 << width)) - half
+
+
+# ------------------------------------------------------------------------------
+# Configuration
+# ------------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Config:
+    taps: tuple = (8, 16, 16, 8)
+    shift: int = 2
+    start: int = 0
+    events: tuple = (0x1, 0x3, 0x7, 0xF, 0x5, 0x9, 0xB, 0x0)
+
+    @classmethod
+    def from_registers(cls, taps, shape, events):
+        return cls(
+            taps=tuple(signed((taps >> (8 * i)) & 0x3F, 6) for i in range(4)),
+            shift=shape & 0xF,
+            start=(shape >> 8) & 0x7,
+            events=tuple((events >> (4 * j)) & 0xF for j in range(8)),
+        )
+
+    def registers(self):
+        taps = 0
+        for i, tap in enumerate(self.taps):
+            taps |= (tap & 0x3F) << (8 * i)
+        shape = (self.shift & 0xF) | ((self.start & 0x7) << 8)
+        events = 0
+        for j, mask in enumerate(self.events):
+            events |= (mask & 0xF) << (4 * j)
+        return taps, shape, events
+
+    def __post_init__(self):
+        assert all(-32 <= tap <= 31 for tap in self.taps)
+        assert 0 <= self.shift <= 15 and 0 <= self.start <= 7
+        assert len(self.events) == 8 and all(0 <= mask <= 15 for mask in self.events)
+
+
+DEFAULT_CONFIG = Config.from_registers(0x08101008, 0x00000002, 0x0B95F731)
+
+
+# ------------------------------------------------------------------------------
+# Branch metrics and records
+# ------------------------------------------------------------------------------
+
+def ideal_values(taps):
+    """d(v) for all 16 branch numbers, forbidden ones included."""
+    values = np.zeros(16, dtype=np.int64)
+    for v in range(16):
+        for i in range(4):
+            bit = (v >> (3 - i)) & 1
+            values[v] += taps[i] * (2 * bit - 1)
+    return values
+
+
+def branch_metrics(samples, erased, config):
+    """Metrics indexed by branch number v, shape samples.shape + (16,).
+
+    Forbidden branches carry 0 and are never read.
+    """
+    samples = np.asarray(samples, dtype=np.int64)
+    error = samples[..., None] - ideal_values(config.taps)
+    metrics = np.minimum(METRIC_MAX, (error * error) >> config.shift)
+    metrics = np.where(np.asarray(erased, dtype=bool)[..., None], 0, metrics)
+    return np.where(ALLOWED, metrics, 0)
+
+
+def position_record(sample, erased, config):
+    """64-bit record: metric of branch index i in bits 4i+3..4i, sample, erasure."""
+    metrics = branch_metrics(np.array([sample]), np.array([erased]), config)[0]
+    record = 0
+    for index, v in enumerate(BRANCHES):
+        record |= int(metrics[v]) << (4 * index)
+    record |= (sample & 0x7F) << 56
+    record |= int(bool(erased)) << 63
+    return record
+
+
+def split_lanes(data):
+    """One 64-bit beat into eight (sample, erased) pairs, lane 0 first."""
+    lanes = []
+    for lane in range(LANES):
+        byte = (data >> (8 * lane)) & 0xFF
+        lanes.append((signed(byte & 0x7F, 7), bool(byte & 0x80)))
+    return lanes
+
+
+def join_lanes(bytes_):
+    data = 0
+    for lane, byte in enumerate(bytes_):
+        data |= (byte & 0xFF) << (8 * lane)
+    return data
+
+
+# ------------------------------------------------------------------------------
+# Recursions
+# ------------------------------------------------------------------------------
+
+class CompareRangeError(AssertionError):
+    pass
+
+
+class Recursions:
+    """Forward and backward max-log recursions over a batch of rows.
+
+    Metrics are carried twice: `exact` as unbounded integers along the survivor
+    that the hardware picks, and `held` as the register value modulo 2^width.
+    Every compare is made on the held values with the modulo rule, and the true
+    operand difference is recorded. At 8 bits a difference of 128 or more is an
+    error, because from there on the modulo compare can pick the wrong
+    survivor. At 7 bits the model instead counts the survivors that the modulo
+    compare gets wrong.
+    """
+
+    def __init__(self, width=8):
+        self.width = width
+        self.modulus = 1 << width
+        self.largest_difference = 0
+        self.compares = 0
+        self.wrong_survivors = 0
+
+    def _select(self, a_exact, b_exact, a_held, b_held):
+        difference = a_exact - b_exact
+        largest = int(np.abs(difference).max())
+        self.largest_difference = max(self.largest_difference, largest)
+        self.compares += difference.size
+        if self.width == 8 and largest >= 128:
+            raise CompareRangeError(f"compare operands differ by {largest}, 128 or more")
+        a_smaller = ((a_held - b_held) % self.modulus) >= self.modulus // 2
+        wrong = (a_smaller != (a_exact < b_exact)) & (difference != 0)
+        self.wrong_survivors += int(wrong.sum())
+        exact = np.where(a_smaller, a_exact, b_exact)
+        held = np.where(a_smaller, a_held, b_held)
+        return exact, held
+
+    def start(self, exact):
+        exact = np.asarray(exact, dtype=np.int64)
+        return exact, exact % self.modulus
+
+    def forward(self, exact, held, metrics):
+        """alpha_0 .. alpha_P for metrics of shape (rows, P, 16)."""
+        count = metrics.shape[1]
+        exact_out = np.empty((exact.shape[0], count + 1, STATES), dtype=np.int64)
+        held_out = np.empty_like(exact_out)
+        exact_out[:, 0], held_out[:, 0] = exact, held
+        for n in range(count):
+            m = metrics[:, n]
+            exact, held = self._select(
+                exact[:, FORWARD_A % 8] + m[:, FORWARD_A],
+                exact[:, FORWARD_B % 8] + m[:, FORWARD_B],
+                (held[:, FORWARD_A % 8] + m[:, FORWARD_A]) % self.modulus,
+                (held[:, FORWARD_B % 8] + m[:, FORWARD_B]) % self.modulus,
+            )
+            exact_out[:, n + 1], held_out[:, n + 1] = exact, held
+        return exact_out, held_out
+
+    def backward(self, exact, held, metrics):
+        """beta_0 .. beta_P for metrics of shape (rows, P, 16), beta_P given."""
+        count = metrics.shape[1]
+        exact_out = np.empty((exact.shape[0], count + 1, STATES), dtype=np.int64)
+        held_out = np.empty_like(exact_out)
+        exact_out[:, count], held_out[:, count] = exact, held
+        for n in range(count - 1, -1, -1):
+            m = metrics[:, n]
+            exact, held = self._select(
+                m[:, BACKWARD_A] + exact[:, BACKWARD_A // 2],
+                m[:, BACKWARD_B] + exact[:, BACKWARD_B // 2],
+                (m[:, BACKWARD_A] + held[:, BACKWARD_A // 2]) % self.modulus,
+                (m[:, BACKWARD_B] + held[:, BACKWARD_B // 2]) % self.modulus,
+            )
+            exact_out[:, n], held_out[:, n] = exact, held
+        return exact_out, held_out
+
+    def relative(self, exact, held):
+        """Metrics relative to state 0, read from the held values as signed numbers."""
+        value = signed(held - held[..., :1], self.width)
+        if self.width == 8:
+            truth = exact - exact[..., :1]
+            if not np.array_equal(value, truth):
+                raise CompareRangeError("state spread of 128 or more before the soft output")
+        return value
+
+    def soft_output(self, alpha, beta, metrics, erased):
+        """Decisions and signed LLRs (M0 - M1) from held alpha_n, beta_{n+1} pairs.
+
+        alpha and beta are (exact, held) pairs of shape (rows, P, 8), aligned so
+        that index n holds alpha_n and beta_{n+1}.
+        """
+        a = self.relative(*alpha)
+        b = self.relative(*beta)
+        total = a[..., FROM_STATE] + metrics + b[..., TO_STATE]
+        best_one = total[..., ONE_BRANCHES].min(axis=-1)
+        best_zero = total[..., ZERO_BRANCHES].min(axis=-1)
+        decisions = (best_one < best_zero).astype(np.int64)
+        llr = best_zero - best_one
+        llr = np.where(erased, 0, llr)
+        return decisions, llr
+
+
+def reliability(llr):
+    return np.minimum(RELIABILITY_MAX, np.abs(llr))
+
+
+# ------------------------------------------------------------------------------
+# Correlator and parity
+# ------------------------------------------------------------------------------
+
+def window_syndrome(bits):
+    syndrome = 0
+    for n, bit in enumerate(bits):
+        if bit:
+            syndrome ^= rho(WINDOW - 1 - n)
+    return syndrome
+
+
+def event_syndrome(mask, position):
+    syndrome = 0
+    for i in range(4):
+        if (mask >> i) & 1:
+            syndrome ^= rho(WINDOW - 1 - position - i)
+    return syndrome
+
+
+def autocorrelation(taps):
+    return [sum(taps[i] * taps[i + k] for i in range(4 - k)) for k in range(4)]
+
+
+@dataclass
+class Event:
+    syndrome: int
+    position: int
+    number: int
+    margin: int
+
+    def flipped(self, mask):
+        return [self.position + i for i in range(4) if (mask >> i) & 1]
+
+
+def score_events(bits, samples, erased, prior_state, config):
+    """Best scored event for each nonzero syndrome value.
+
+    `bits` are the window's detected decisions and `prior_state` the best state
+    of alpha_0, whose bits 2, 1, 0 stand for b(-1), b(-2), b(-3).
+    """
+    g = config.taps
+    prior = [(prior_state >> 0) & 1, (prior_state >> 1) & 1, (prior_state >> 2) & 1]
+    x_all = [2 * b - 1 for b in prior + list(bits)]
+
+    def x(n):
+        return x_all[n + 3]
+
+    # Error signal and its filtered form
+    error = [0] * (WINDOW + 3)
+    for n in range(WINDOW):
+        if not erased[n]:
+            ideal = g[0] * x(n) + g[1] * x(n - 1) + g[2] * x(n - 2) + g[3] * x(n - 3)
+            error[n] = samples[n] - ideal
+    filtered = [sum(g[i] * error[n + i] for i in range(4)) for n in range(WINDOW)]
+    r = autocorrelation(g)
+
+    # Score and rank
+    kept = {}
+    for number, mask in enumerate(config.events):
+        if mask == 0:
+            continue
+        offsets = [i for i in range(4) if (mask >> i) & 1]
+        span = offsets[-1] + 1
+        for n in range(WINDOW - span + 1):
+            if any(erased[n:n + span]):
+                continue
+            syndrome = event_syndrome(mask, n)
+            if syndrome == 0:
+                continue
+            pairs = sum(x(n + k) * x(n + l) * r[l - k] for k in offsets for l in offsets if k < l)
+            linear = sum(x(n + k) * filtered[n + k] for k in offsets)
+            delta = 4 * (len(offsets) * r[0] + 2 * pairs + linear)
+            margin = min(RELIABILITY_MAX, max(0, delta >> config.shift))
+            best = kept.get(syndrome)
+            if best is None or (margin, -n, number) < (best.margin, -best.position, best.number):
+                kept[syndrome] = Event(syndrome, n, number, margin)
+    return kept
+
+
+# ------------------------------------------------------------------------------
+# Sector
+# ------------------------------------------------------------------------------
+
+@dataclass
+class WindowResult:
+    beats: int
+    prior_state: int
+    syndrome: int
+    events: dict
+    correction: Event = None
+    bits: list = field(default_factory=list)
+    lanes: list = field(default_factory=list)
+
+
+@dataclass
+class SectorResult:
+    beats: list
+    windows: list
+    framing_error: bool
+    corrected: int
+    uncorrected: int
+    largest_difference: int
+    wrong_survivors: int
+
+
+def pad_beats(beats):
+    """Positions of a sector, padded with erased positions to whole windows."""
+    samples, erased = [], []
+    for data in beats:
+        for sample, flag in split_lanes(data):
+            samples.append(sample)
+            erased.append(flag)
+    padding = (-len(samples)) % WINDOW
+    samples += [0] * padding
+    erased += [True] * padding
+    return np.array(samples, dtype=np.int64), np.array(erased, dtype=bool)
+
+
+def start_metrics(start):
+    alpha = np.full((1, STATES), START_PENALTY, dtype=np.int64)
+    alpha[0, start] = 0
+    return alpha
+
+
+def detect_sector(samples, erased, config, recursions):
+    """Windowed detection of rows of whole windows sharing one configuration.
+
+    samples and erased have shape (rows, windows * 64). Returns the decisions,
+    the signed LLRs and the held alpha_0 of every window.
+    """
+    rows, length = samples.shape
+    windows = length // WINDOW
+    metrics = branch_metrics(samples, erased, config)
+    zero = np.zeros((rows, STATES), dtype=np.int64)
+    decisions = np.zeros((rows, length), dtype=np.int64)
+    llr = np.zeros((rows, length), dtype=np.int64)
+    alpha_starts = []
+
+    for k in range(windows):
+        here = slice(WINDOW * k, WINDOW * (k + 1))
+
+        # Forward start
+        if k == 0:
+            alpha_start = recursions.start(np.repeat(start_metrics(config.start), rows, axis=0))
+        else:
+            before = slice(WINDOW * (k - 1) + WARMUP, WINDOW * k)
+            warm_exact, warm_held = recursions.forward(*recursions.start(zero), metrics[:, before])
+            alpha_start = (warm_exact[:, -1], warm_held[:, -1])
+
+        # Backward start
+        if k == windows - 1:
+            beta_start = recursions.start(zero)
+        else:
+            after = slice(WINDOW * (k + 1), WINDOW * (k + 1) + WARMUP)
+            warm_exact, warm_held = recursions.backward(*recursions.start(zero), metrics[:, after])
+            beta_start = (warm_exact[:, 0], warm_held[:, 0])
+
+        # Recursions and soft output
+        alpha_exact, alpha_held = recursions.forward(*alpha_start, metrics[:, here])
+        beta_exact, beta_held = recursions.backward(*beta_start, metrics[:, here])
+        decisions[:, here], llr[:, here] = recursions.soft_output(
+            (alpha_exact[:, :WINDOW], alpha_held[:, :WINDOW]),
+            (beta_exact[:, 1:], beta_held[:, 1:]),
+            metrics[:, here], erased[:, here])
+        alpha_starts.append(alpha_start)
+    return decisions, llr, alpha_starts
+
+
+def best_state(alpha_start, recursions):
+    relative = recursions.relative(alpha_start[0][:1], alpha_start[1][:1])[0]
+    return int(np.argmin(relative))
+
+
+def run_sector(beats, config=DEFAULT_CONFIG, width=8):
+    """Model of one sector: sample beats in (smp_last on the final one), decision beats out."""
+    assert beats, "a sector has at least one beat"
+    recursions = Recursions(width)
+    samples, erased = pad_beats(beats)
+    decisions, llr, alpha_starts = detect_sector(samples[None], erased[None], config, recursions)
+    decisions, llr = decisions[0], llr[0]
+    windows = len(samples) // WINDOW
+    real_beats = len(beats)
+
+    results, out_beats = [], []
+    corrected = uncorrected = 0
+    for k in range(windows):
+        here = slice(WINDOW * k, WINDOW * (k + 1))
+        bits = [int(b) for b in decisions[here]]
+        window_erased = [bool(e) for e in erased[here]]
+        window_samples = [int(s) for s in samples[here]]
+        prior_state = best_state(alpha_starts[k], recursions)
+        syndrome = window_syndrome(bits)
+        events = score_events(bits, window_samples, window_erased, prior_state, config)
+
+        # Correction
+        out_bits = list(bits)
+        corrected_flags = [0] * WINDOW
+        out_reliability = [int(r) for r in reliability(llr[here])]
+        correction = events.get(syndrome) if syndrome else None
+        if correction is not None:
+            for n in correction.flipped(config.events[correction.number]):
+                out_bits[n] ^= 1
+                corrected_flags[n] = 1
+                out_reliability[n] = correction.margin
+            corrected += 1
+        elif syndrome:
+            uncorrected += 1
+
+        # Output lanes
+        lanes = [(out_bits[n] << 7) | (corrected_flags[n] << 6) | out_reliability[n] for n in range(WINDOW)]
+        window_beats = min(BEATS_PER_WINDOW, real_beats - BEATS_PER_WINDOW * k)
+        for beat in range(window_beats):
+            data = join_lanes(lanes[LANES * beat:LANES * (beat + 1)])
+            last = k == windows - 1 and beat == window_beats - 1
+            out_beats.append((data, last))
+        results.append(WindowResult(window_beats, prior_state, syndrome, events, correction, bits, lanes))
+
+    return SectorResult(
+        beats=out_beats,
+        windows=results,
+        framing_error=real_beats % BEATS_PER_WINDOW != 0,
+        corrected=corrected,
+        uncorrected=uncorrected,
+        largest_difference=recursions.largest_difference,
+        wrong_survivors=recursions.wrong_survivors,
+    )
+
+
+# ------------------------------------------------------------------------------
+# Vector files
+# ------------------------------------------------------------------------------
+
+def read_hex(path):
+    entries = []
+    for line in Path(path).read_text().splitlines():
+        line = line.split("//")[0].strip()
+        if line:
+            entries.append(int(line, 16))
+    return entries
+
+
+def read_case(directory):
+    """Sectors of a case as (beats, config, expected beats, sector entry)."""
+    directory = Path(directory)
+    beats = read_hex(directory / "beats.hex")
+    expect = read_hex(directory / "expect.hex")
+    sectors = read_hex(directory / "sectors.hex")
+    configs = []
+    for entry in read_hex(directory / "config.hex"):
+        configs.append(Config.from_registers((entry >> 64) & 0xFFFFFFFF, (entry >> 32) & 0xFFFFFFFF,
+                                             entry & 0xFFFFFFFF))
+
+    def split(entries):
+        groups, current = [], []
+        for entry in entries:
+            current.append((entry & ((1 << 64) - 1), bool((entry >> 64) & 1)))
+            if current[-1][1]:
+                groups.append(current)
+                current = []
+        assert not current, "entries after the last sector"
+        return groups
+
+    cases = []
+    for sector_beats, sector_expect, entry in zip(split(beats), split(expect), sectors, strict=True):
+        cases.append(([data for data, _ in sector_beats], configs[entry >> 24], sector_expect, entry))
+    return cases
+
+
+def check_case(directory, show=None):
+    failures = 0
+    for index, (beats, config, expected, entry) in enumerate(read_case(directory)):
+        result = run_sector(beats, config)
+        counts = (result.corrected << 16) | (result.uncorrected << 8) | 0x2 | int(result.framing_error)
+        if result.beats != expected or counts != entry & 0xFFFFFF:
+            print(f"sector {index}: model and vectors differ")
+            failures += 1
+        if show == index:
+            for k, window in enumerate(result.windows):
+                fix = window.correction
+                text = f"event {fix.number} at {fix.position}, margin {fix.margin}" if fix else "none"
+                print(f"window {k}: beats {window.beats}, prior state {window.prior_state}, "
+                      f"syndrome {window.syndrome}, correction {text}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the model over a vector case and compare.")
+    parser.add_argument("case", help="case directory, such as tests/cases/workload")
+    parser.add_argument("--show", type=int, help="print the windows of this sector")
+    args = parser.parse_args()
+    failures = check_case(args.case, args.show)
+    print("model matches the vectors" if failures == 0 else f"{failures} sectors differ")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
