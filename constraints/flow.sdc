@@ -1,0 +1,36 @@
+# ============================================================================
+# flow.sdc : synthesis and layout, functional clocks, test ports free
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks (ps)
+# ----------------------------------------------------------------------------
+set clk_period  1250
+set pclk_period 5000
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+
+set_clock_uncertainty -setup 35  [get_clocks clk]
+set_clock_uncertainty -hold  8   [get_clocks clk]
+set_clock_uncertainty -setup 150 [get_clocks pclk]
+set_clock_uncertainty -hold  8   [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# scan_en and test_mode get no case analysis here. The scan paths are then
+# timed at the functional clocks, so hold repair covers shift as well.
+
+# ----------------------------------------------------------------------------
+# Port budgets (ps) and stream load (fF)
+# ----------------------------------------------------------------------------
+set sample_input_delay    500
+set decision_output_delay 550
+set apb_delay             2000
+set core_other_delay      [expr {0.4 * $clk_period}]
+set apb_other_delay       [expr {0.4 * $pclk_period}]
+
+set stream_load           4.0
+
+source [file join [file dirname [info script]] interface.sdc]

@@ -1,0 +1,121 @@
+# ============================================================================
+# interface.sdc : ports, crossings and derates shared by every mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Cell lookup
+# ----------------------------------------------------------------------------
+# The layout's netlist is flat, with dotted names. Synthesis keeps the units
+# as modules and shows the same cells with '/' between the levels. A pattern
+# that finds no cell stops the file, so that no exception loses its ends.
+proc cells_named {pattern} {
+    set found [get_cells -quiet $pattern]
+    if {![llength $found]} {
+        set found [get_cells -quiet [string map {. /} $pattern]]
+    }
+    if {![llength $found]} {
+        error "no cell matches $pattern"
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+set stream_inputs  [get_ports {smp_valid smp_last smp_data* dec_ready}]
+set stream_outputs [get_ports {smp_ready dec_valid dec_last dec_data*}]
+set apb_inputs     [get_ports {paddr* psel penable pwrite pwdata*}]
+set apb_outputs    [get_ports {prdata* pready pslverr}]
+set core_inputs    [get_ports {rst_n scan_en test_mode scan_in*}]
+set core_outputs   [get_ports {scan_out*}]
+set apb_reset      [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads (fF)
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $stream_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $apb_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $core_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $apb_reset
+
+set_load $stream_load $stream_outputs
+set_load 10.0         $apb_outputs
+set_load 10.0         $core_outputs
+
+# ----------------------------------------------------------------------------
+# Port delays, from the mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge  [at_mean_arrival pclk]
+
+set_input_delay  {*}$core_edge -max $sample_input_delay    $stream_inputs
+set_input_delay  {*}$core_edge -min 0                      $stream_inputs
+set_output_delay {*}$core_edge -max $decision_output_delay $stream_outputs
+set_output_delay {*}$core_edge -min 0                      $stream_outputs
+
+set_input_delay  {*}$apb_edge  -max $apb_delay             $apb_inputs
+set_input_delay  {*}$apb_edge  -min 0                      $apb_inputs
+set_output_delay {*}$apb_edge  -max $apb_delay             $apb_outputs
+set_output_delay {*}$apb_edge  -min 0                      $apb_outputs
+
+set_input_delay  {*}$core_edge -max $core_other_delay      $core_inputs
+set_input_delay  {*}$core_edge -min 0                      $core_inputs
+set_output_delay {*}$core_edge -max $core_other_delay      $core_outputs
+set_output_delay {*}$core_edge -min 0                      $core_outputs
+
+set_input_delay  {*}$apb_edge  -max $apb_other_delay       $apb_reset
+set_input_delay  {*}$apb_edge  -min 0                      $apb_reset
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+set core_reset_stages [cells_named u_core_reset.stage_q*]
+set apb_reset_stages  [cells_named u_apb_reset.stage_q*]
+
+# rst_n clears the core reset synchronizer without a clock, so only its wire is bounded
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $core_reset_stages
+# rst_n has no hold relation to clk at the clear pins
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
+# presetn clears the APB reset synchronizer without a clock, so only its wire is bounded
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] -to $apb_reset_stages
+# presetn has no hold relation to pclk at the clear pins
+set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+set core_sync_stages [cells_named u_regs.u_sync_*.stage_q*]
+set apb_sync_stages  [cells_named u_bridge.u_sync_*.stage_q*]
+set held_request     [concat [cells_named u_bridge.address*] [cells_named u_bridge.write_data*]]
+set held_response    [cells_named u_regs.read_data*]
+
+# The request enters the two-stage synchronizers of the register file: its wire is bounded to one core period
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to $core_sync_stages
+# The request is asynchronous to clk, so no hold relation exists
+set_false_path -hold -from [get_clocks pclk] -to $core_sync_stages
+# The acknowledge and the core reset status enter the bridge's synchronizers: bounded to one core period
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $apb_sync_stages
+# The acknowledge and the core reset status are asynchronous to pclk, so no hold relation exists
+set_false_path -hold -from [get_clocks clk] -to $apb_sync_stages
+# Address and write data are held from the request until the acknowledge, which takes at least two core cycles
+set_max_delay -ignore_clock_latency $clk_period -from $held_request -to [get_clocks clk]
+# Address and write data are read only while held, so no hold relation exists
+set_false_path -hold -from $held_request -to [get_clocks clk]
+# Read data are held from the acknowledge until the next request, which takes at least two APB cycles
+set_max_delay -ignore_clock_latency $clk_period -from $held_response -to [get_clocks pclk]
+# Read data are sampled only while held, so no hold relation exists
+set_false_path -hold -from $held_response -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so its own delays get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
