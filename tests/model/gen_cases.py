@@ -11,7 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trellis_model import (  # noqa: E402
-    BEATS_PER_WINDOW, DEFAULT_CONFIG, LANES, RHO, WINDOW, Config, join_lanes, run_sector)
+    BEATS_PER_WINDOW, DEFAULT_CONFIG, LANES, RHO, WINDOW, Config, join_lanes, run_sector, split_lanes)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -36,15 +36,15 @@ def prior_bits(start):
     return [start & 1, (start >> 1) & 1, (start >> 2) & 1]
 
 
-def codeword(rng, history):
-    """64 MTR bits after `history`, whose last three bits zero the syndrome.
+def codeword(rng, history, head=()):
+    """64 MTR bits after `history`, starting with `head`, whose last three bits zero the syndrome.
 
-    The parity bits are redrawn with the whole window whenever they would
-    break the MTR rule.
+    The parity bits are redrawn with the rest of the window whenever they
+    would break the MTR rule.
     """
     while True:
-        bits = list(history[-3:])
-        for _ in range(WINDOW - 3):
+        bits = list(history[-3:]) + list(head)
+        while len(bits) < WINDOW:
             bit = rng.getrandbits(1)
             if breaks_mtr(bits + [bit]):
                 bit ^= 1
@@ -60,27 +60,10 @@ def codeword(rng, history):
 
 def sector_bits(rng, windows, start, head=()):
     """NRZ bits of a sector of whole codeword windows, `head` forced at its start."""
-    history = prior_bits(start)
-    bits = []
+    bits = prior_bits(start)
     for k in range(windows):
-        while True:
-            window = codeword(rng, history + bits)
-            if k == 0 and head:
-                window = list(head) + window[len(head):]
-                if not codeword_ok(history, window):
-                    continue
-            break
-        bits += window
-    return bits
-
-
-def codeword_ok(history, window):
-    syndrome = 0
-    for n, bit in enumerate(window):
-        if bit:
-            syndrome ^= RHO[(WINDOW - 1 - n) % 7]
-    sequence = list(history[-3:]) + list(window)
-    return syndrome == 0 and not any(breaks_mtr(sequence[:i + 1]) for i in range(3, len(sequence)))
+        bits += codeword(rng, bits, head if k == 0 else ())
+    return bits[3:]
 
 
 def ideal_samples(bits, config):
@@ -106,12 +89,14 @@ def to_beats(samples, erased=None, beats=None):
 
 
 def residual_windows(result, bits, beats):
-    """Windows whose real positions still differ from the written bits after correction."""
+    """Windows whose real, unerased positions still differ from the written bits."""
+    erased = [flag for data in beats for _, flag in split_lanes(data)]
     count = 0
     for k, window in enumerate(result.windows):
-        real = min(WINDOW, LANES * beats - WINDOW * k)
-        sent = [lane >> 7 for lane in window.lanes[:real]]
-        count += sent != list(bits[WINDOW * k:WINDOW * k + real])
+        for n in range(WINDOW * k, min(WINDOW * (k + 1), len(erased))):
+            if not erased[n] and window.lanes[n - WINDOW * k] >> 7 != bits[n]:
+                count += 1
+                break
     return count
 
 
@@ -138,7 +123,7 @@ class Case:
         result = run_sector(beats, config)
         self.sectors.append((beats, index, result))
         if bits is not None:
-            self.residual += residual_windows(result, bits, len(beats))
+            self.residual += residual_windows(result, bits, beats)
         return result
 
     def noisy(self, windows, sigma, config=DEFAULT_CONFIG, head=()):
@@ -209,7 +194,125 @@ def workload():
     return case
 
 
-CASE_BUILDERS = [workload]
+def stalls():
+    case = Case("stalls", 1002)
+    for index in range(12):
+        config, sigma = (DEFAULT_CONFIG, WORKLOAD_SIGMA) if index < 6 else (SECOND_CONFIG, LOW_SIGMA)
+        bits, samples = case.noisy(case.rng.randint(2, 4), sigma, config)
+        case.add(to_beats(samples), config, bits)
+    return case
+
+
+def erase(case, bits, samples, positions, config=DEFAULT_CONFIG):
+    """Mark positions erased and give them a thermal-asperity sample."""
+    erased = [False] * len(samples)
+    samples = list(samples)
+    ideal = ideal_samples(bits, config)
+    for n in positions:
+        erased[n] = True
+        samples[n] = quantize(ideal[n] + case.rng.uniform(30.0, 70.0))
+    return samples, erased
+
+
+def erasures():
+    case = Case("erasures", 1003)
+
+    # Window edges, mid-window, runs and a run across a window boundary
+    layouts = [
+        (2, [0, 1, 62, 63, 64, 65, 126, 127]),
+        (2, [17, 40, 64 + 20, 64 + 21, 64 + 22, 64 + 23, 64 + 24, 64 + 25, 64 + 26, 64 + 27]),
+        (3, list(range(58, 70)) + [128 + 31, 128 + 32]),
+        (3, list(range(64, 128))),
+        (1, list(range(64))),
+        (2, [0, 63, 64, 127]),
+    ]
+    for windows, positions in layouts:
+        bits, samples = case.noisy(windows, LOW_SIGMA)
+        samples, erased = erase(case, bits, samples, positions)
+        case.add(to_beats(samples, erased), bits=bits)
+
+    # Next to and inside the events that the correlator picks without erasures
+    found = 0
+    while found < 4:
+        bits, samples = case.noisy(2, HIGH_SIGMA)
+        result = run_sector(to_beats(samples))
+        fixes = [(k, w.correction) for k, w in enumerate(result.windows) if w.correction]
+        if not fixes:
+            continue
+        k, fix = fixes[0]
+        flipped = fix.flipped(DEFAULT_CONFIG.events[fix.number])
+        start = WINDOW * k + flipped[0]
+        end = WINDOW * k + flipped[-1]
+        for positions in ([start - 1], [end + 1], [start], [start - 2, start - 1, end + 1, end + 2]):
+            positions = [n for n in positions if 0 <= n < len(samples)]
+            marked, erased = erase(case, bits, samples, positions)
+            case.add(to_beats(marked, erased), bits=bits)
+        found += 1
+    return case
+
+
+def syndromes():
+    case = Case("syndromes", 1004)
+
+    # Every nonzero syndrome corrected once at least
+    covered = set()
+    while len(covered) < 7:
+        bits, samples = case.noisy(1, HIGH_SIGMA)
+        beats = to_beats(samples)
+        result = run_sector(beats)
+        window = result.windows[0]
+        if window.correction and window.syndrome not in covered:
+            covered.add(window.syndrome)
+            case.add(beats, bits=bits)
+
+    # Syndrome 0 throughout
+    bits, samples = case.noisy(2, LOW_SIGMA / 2)
+    case.add(to_beats(samples), bits=bits)
+
+    # The 7-bit case of the design review, noiseless from start state 0
+    bits, samples = case.noisy(1, 0.0, head=(0, 0, 1, 0, 0, 1, 1, 1))
+    case.add(to_beats(samples), bits=bits)
+
+    # No matching event
+    for config in (NO_EVENTS, PARITY_ONLY_EVENTS):
+        added = 0
+        while added < 2:
+            bits, samples = case.noisy(2, HIGH_SIGMA, config)
+            beats = to_beats(samples)
+            if run_sector(beats, config).uncorrected:
+                case.add(beats, config, bits)
+                added += 1
+    return case
+
+
+def config_change():
+    case = Case("config_change", 1005)
+    configs = [(DEFAULT_CONFIG, WORKLOAD_SIGMA), (SECOND_CONFIG, LOW_SIGMA), (THIRD_CONFIG, LOW_SIGMA)]
+    for index in range(9):
+        config, sigma = configs[index % 3]
+        bits, samples = case.noisy(2, sigma, config)
+        case.add(to_beats(samples), config, bits)
+    return case
+
+
+def short_last():
+    case = Case("short_last", 1006)
+    for beats in range(1, BEATS_PER_WINDOW + 1):
+        bits, samples = case.noisy(2, WORKLOAD_SIGMA)
+        case.add(to_beats(samples, beats=BEATS_PER_WINDOW + beats), bits=bits)
+    bits, samples = case.noisy(1, WORKLOAD_SIGMA)
+    case.add(to_beats(samples, beats=3), bits=bits)
+    return case
+
+
+def flush():
+    case = Case("flush", 1007)
+    bits, samples = case.noisy(3, WORKLOAD_SIGMA)
+    case.add(to_beats(samples), bits=bits)
+    return case
+
+
+CASE_BUILDERS = [workload, stalls, erasures, syndromes, config_change, short_last, flush]
 
 
 def main():
