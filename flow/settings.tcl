@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : floorplan, grid, scan and placement settings
+# ---------------------------------------------------------------------------
+
+set design_name       trellis_detector
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set core_utilization  0.46
+set aspect_ratio      1.4
+set core_margin       1.08
+set corner_room       10.0
+set macro_master      fakeram7_64x256
+set metric_bank_name  *u_store*g_bank*u_bank*
+set window_store_name *g_engine*u_window_store*
+
+# Halo on every side of an SRAM: eight rows, forty sites and 45 M4 tracks,
+# so that rows, sites and pins stay in step around it
+set macro_halo        2.16
+
+# The channel holds the stream registers, their selects and the hold buffers
+# of the bank inputs at this density
+set channel_density   0.55
+set hold_buffers_per_input 5
+
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# ---------------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------------
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set top_signal_layer  M7
+set south_pin_layer   M5
+set west_pin_layer    M4
+set supply_pin_layer  M7
+
+# ---------------------------------------------------------------------------
+# Power grid (um)
+# ---------------------------------------------------------------------------
+set rail_width        0.018
+set core_m5_straps    {-width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300}
+set core_m6_straps    {-width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513}
+set core_m7_straps    {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000}
+set sram_m5_straps    {-width 0.120 -spacing 2.580 -pitch 5.4  -offset 2.000}
+set sram_m6_straps    {-width 0.288 -spacing 2.412 -pitch 5.4  -offset 1.000}
+
+# The chip's M8 straps cross the M7 straps at this pitch, VDD first; IR drop
+# is judged with sources on every crossing
+set chip_m8_pitch     21.6
+
+# V6 cuts at the default pitch stand 34 nm apart where the deck wants 45
+set v6_cut_pitch      0.078
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains       8
+set lockup_cell       DLLx1_ASAP7_75t_R
+
+# Synchronizer and reset synchronizer flops stay out of the chains
+set scan_excluded     {*u_sync_* *u_core_reset.* *u_apb_reset.*}
+
+# Plain flop and its scan twin, by drive strength; Vt is kept
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density     0.60
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+set route_adjustment  0.25

@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : libraries and constraints read by every stage
+# ---------------------------------------------------------------------------
+
+set flow_dir     [file dirname [file normalize [info script]]]
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir  $::env(RESULTS_DIR)
+source [file join $flow_dir settings.tcl]
+set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------------------
+# Libraries at the slow corner
+# ---------------------------------------------------------------------------
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/$macro_master.lef]
+foreach vt {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+foreach vt {RVT LVT SLVT} {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
+        read_liberty $lib
+    }
+}
+read_liberty $platform_dir/lib/NLDM/$macro_master.lib
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# Every object query of the SDC must match something, because a constraint
+# that names nothing is silently dropped. Queries with -quiet are exempt.
+proc read_checked_sdc {path} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query checked_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [checked_QUERY {*}$args]
+            if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+                lappend ::sdc_unmatched "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set ::sdc_unmatched {}
+    set status [catch {read_sdc $path} message]
+    foreach query $queries {
+        rename $query {}
+        rename checked_$query $query
+    }
+    if {$status} {
+        error "constraints: $message"
+    }
+    foreach miss $::sdc_unmatched {
+        puts "constraint matches nothing: $miss"
+    }
+    if {[llength $::sdc_unmatched] > 0} {
+        error "constraints: [llength $::sdc_unmatched] queries match nothing"
+    }
+}
+
+proc read_flow_constraints {} {
+    read_checked_sdc $::env(SDC)
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# ---------------------------------------------------------------------------
+# Scan twins
+# ---------------------------------------------------------------------------
+proc scan_excluded {name} {
+    set plain [string map {\\ {}} $name]
+    foreach pattern $::scan_excluded {
+        if {[string match $pattern $plain]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Name of the scan twin of a plain flop master, or "" where it has none
+proc scan_twin {master_name} {
+    if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} $master_name -> cell suffix]} {
+        return ""
+    }
+    if {![dict exists $::scan_twins $cell]} {
+        return ""
+    }
+    return "[dict get $::scan_twins $cell]_$suffix"
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
