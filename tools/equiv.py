@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ============================================================================
+# equiv.py : eqcheck of a layout netlist against the RTL
+# ============================================================================
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+TOP = "trellis_detector"
+REMOVED_PORTS = ["scan_out"]
+HELD_INPUTS = {"scan_en": 0, "test_mode": 0}
+CLOCKS = ["clk", "pclk"]
+
+
+def liberty_files():
+    folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
+    names = ["asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"]
+    for vt in ("RVT", "LVT", "SLVT"):
+        names += [
+            f"asap7sc7p5t_AO_{vt}_SS_nldm_211120.lib.gz",
+            f"asap7sc7p5t_INVBUF_{vt}_SS_nldm_220122.lib.gz",
+            f"asap7sc7p5t_OA_{vt}_SS_nldm_211120.lib.gz",
+            f"asap7sc7p5t_SIMPLE_{vt}_SS_nldm_211120.lib.gz",
+        ]
+        if vt != "RVT":
+            names.append(f"asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib")
+    names.append("fakeram7_64x256.lib")
+    paths = [os.path.realpath(os.path.join(folder, name)) for name in names]
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"equiv: missing Liberty {missing[0]}")
+    return paths
+
+
+def read_file_list(path):
+    sources, includes, defines = [], [], []
+    with open(path) as listing:
+        for line in listing:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            if line.startswith("+incdir+"):
+                includes.append(os.path.realpath(line[len("+incdir+"):]))
+            elif line.startswith("+define+"):
+                defines.append(line[len("+define+"):])
+            else:
+                sources.append(os.path.realpath(line))
+    return sources, includes, defines
+
+
+def strip_ports(text, ports):
+    """Turn the named output ports of the top into plain wires."""
+    header = re.search(r"\bmodule\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit(f"equiv: no module {TOP} in the netlist")
+    names = [name.strip() for name in header.group(1).split(",")]
+    for port in ports:
+        if port not in names:
+            sys.exit(f"equiv: the netlist has no port {port}")
+    kept = [name for name in names if name not in ports]
+    text = text[:header.start(1)] + ", ".join(kept) + text[header.end(1):]
+    for port in ports:
+        text, count = re.subn(r"\boutput(\s+(?:\[[^\]]*\]\s*)?)" + port + r"\s*;", r"wire\1" + port + ";", text)
+        if count != 1:
+            sys.exit(f"equiv: found {count} declarations of output {port}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--files", required=True, help="file list of the RTL")
+    parser.add_argument("--engines", required=True)
+    parser.add_argument("--hints", help="stage folder of the synthesis run")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--wall", default="1800", help="budget_wall_s")
+    options = parser.parse_args()
+
+    # eqcheck refuses paths through a link and inputs in its own folder
+    work = os.path.realpath(options.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(inputs, ignore_errors=True)
+    os.makedirs(inputs)
+    libraries = liberty_files()
+    sources, includes, defines = read_file_list(options.files)
+
+    # Reference without the scan outputs
+    reference = ["gatesyn", "ref", "--top", TOP, "-G", f"ENGINES={options.engines}",
+                 "--threads", options.threads, "--ignore-assertions",
+                 "-o", "in/ref.v", "--findings", "in/ref.findings"]
+    for library in libraries:
+        reference += ["--lib", library]
+    for port in REMOVED_PORTS:
+        reference += ["--remove-port", port]
+    for folder in includes:
+        reference += ["-I", folder]
+    for definition in defines:
+        reference += ["-D", definition]
+    reference += sources
+    with open(os.path.join(work, "ref.log"), "w") as log:
+        if subprocess.call(reference, cwd=work, stdout=log, stderr=subprocess.STDOUT) != 0:
+            sys.exit("equiv: gatesyn ref failed, see ref.log")
+
+    # Findings that would let an x of the RTL pass as any value
+    with open(os.path.join(inputs, "ref.findings")) as findings:
+        loose = [line.strip() for line in findings
+                 if line.split() and line.split()[0] in ("x", "undriven", "full_case", "parallel_case", "z", "stop")]
+    if loose:
+        print("equiv: the reference has findings that need a decision:\n  " + "\n  ".join(loose[:20]))
+        sys.exit(1)
+
+    # Netlist copy without the scan outputs
+    with open(options.netlist) as netlist:
+        text = netlist.read()
+    with open(os.path.join(inputs, "netlist.v"), "w") as copy:
+        copy.write(strip_ports(text, REMOVED_PORTS))
+
+    hints = []
+    if options.hints:
+        shutil.copytree(options.hints, os.path.join(inputs, "stages"))
+        hints = ["in/stages"]
+
+    def listing(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/netlist.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{TOP}'",
+        f"verilog_design2_top: '{TOP}'",
+        f"liberty_files: {listing(libraries)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {listing(CLOCKS)}",
+        # Two clocks: glitches and crossings are left to the crossing check of sign-off
+        "control_rule: off",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in HELD_INPUTS.items()) + "}",
+        f"threads: {options.threads}",
+        f"budget_wall_s: {options.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    if hints:
+        job.append(f"hints: {listing(hints)}")
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("\n".join(job) + "\n")
+
+    status = subprocess.call(["eqcheck", "--config", "job.yaml"], cwd=work)
+    print(f"equiv: eqcheck exit {status}")
+    sys.exit(0 if status == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,52 @@
+# ============================================================================
+# tools.mk : tool commands of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH         := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
+
+# $(call SYNTH_RUN,file list,sdc,output folder)
+SYNTH_RUN      = $(SYNTH) tools/synth.tcl engines=$(ENGINES) files=$(1) sdc=$(2) out=$(3) threads=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Place and route (OpenROAD commands and scripts)
+# ----------------------------------------------------------------------------
+PNR           := laypnr
+PNR_VERSION   := $(shell $(PNR) --version 2>&1)
+
+# $(PNR_RUN) script.tcl
+PNR_RUN        = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM           := poppy
+SIM_VERSION   := $(shell $(SIM) --version 2>&1)
+
+# $(SIM_RUN) -f files.f --top bench +plusargs
+SIM_RUN        = $(SIM) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQCHECK         := eqcheck
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
+
+# $(call EQUIV_RUN,netlist,file list,synthesis stages,work folder)
+EQUIV_RUN        = python3 tools/equiv.py --netlist $(1) --files $(2) --hints $(3) --work $(4) \
+                   --engines $(ENGINES) --threads $(THREADS) --wall 1800
+
+TOOL_VERSIONS  = $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQCHECK_VERSION)
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@printf '%s\n' '$(SYNTH_VERSION)' '$(PNR_VERSION)' '$(SIM_VERSION)' '$(EQCHECK_VERSION)'
