@@ -1,0 +1,164 @@
+# ============================================================================
+# Makefile : trellis detector from RTL to layout, views and checks
+# ============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+ENGINES ?= 4
+THREADS ?= 4
+
+export THREADS
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Folders and files
+# ----------------------------------------------------------------------------
+BUILD          := build
+SYN_DIR        := $(BUILD)/syn
+PNR_DIR        := $(BUILD)/pnr
+EQ_DIR         := $(BUILD)/eq
+SIGNOFF_DIR    := $(BUILD)/signoff
+STAMP_DIR      := $(BUILD)/stamps
+
+DESIGN         := trellis_detector
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+NETLIST        := $(SYN_DIR)/$(DESIGN).v
+RTL_LIST       := $(SYN_DIR)/rtl.f
+FLOW_SDC       := constraints/flow.sdc
+SDC_FILES      := $(wildcard constraints/*.sdc)
+
+# The layout's hand-over to equivalence and sign-off; flow/flow.mk names its own
+PLACED_DEF     := $(PNR_DIR)/placed.def
+PLACED_NETLIST := $(PNR_DIR)/placed.v
+
+# Sources, include folders and defines of design.json
+DESIGN_FIELDS   = python3 -c 'import json, sys; d = json.load(open("design.json")); \
+                  [print(x) for x in d["files"]]; [print("+incdir+" + x) for x in d.get("inc") or []]; \
+                  [print("+define+" + x) for x in d.get("defines") or []]'
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hash of a stage's inputs and settings. It is rewritten
+# only when that hash changes, so a stage runs again for new content and
+# never for a new file date. A missing input fails the stamp.
+# $(call content_stamp,input files,settings)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+.PHONY: synth trial
+
+synth: $(NETLIST)
+
+$(STAMP_DIR)/synth: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENGINES=$(ENGINES) $(SYNTH_VERSION))
+
+$(NETLIST): $(STAMP_DIR)/synth
+	@mkdir -p $(SYN_DIR)
+	$(DESIGN_FIELDS) > $(RTL_LIST)
+	$(call SYNTH_RUN,$(RTL_LIST),$(FLOW_SDC),$(SYN_DIR)) > $(SYN_DIR)/synth.log 2>&1 \
+	    || { grep -E 'ERROR|FAIL' $(SYN_DIR)/synth.log | head -20; rm -f $@; exit 1; }
+	@grep -E '^SYNTH |FLOW-040' $(SYN_DIR)/synth.log
+
+# Trial synthesis at every engine count, which decided ENGINES
+TRIAL_COUNTS := 3 4 5
+
+trial: $(foreach count,$(TRIAL_COUNTS),$(SYN_DIR)/trial_$(count)/$(DESIGN).v)
+	@for count in $(TRIAL_COUNTS); do cat $(SYN_DIR)/trial_$$count/reports/units.txt; echo; done \
+	    | tee $(SYN_DIR)/trial.txt
+
+$(SYN_DIR)/trial_%/$(DESIGN).v: ENGINES = $*
+$(SYN_DIR)/trial_%/$(DESIGN).v: $(STAMP_DIR)/trial_%
+	@mkdir -p $(@D)
+	$(DESIGN_FIELDS) > $(@D)/rtl.f
+	$(call SYNTH_RUN,$(@D)/rtl.f,$(FLOW_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
+	    || { grep -E 'ERROR|FAIL' $(@D)/synth.log | head -20; rm -f $@; exit 1; }
+	@grep -E '^SYNTH ' $(@D)/synth.log
+
+.PRECIOUS: $(STAMP_DIR)/trial_%
+$(STAMP_DIR)/trial_%: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENGINES=$* $(SYNTH_VERSION))
+
+# ----------------------------------------------------------------------------
+# Layout: floorplan, grid, scan, placement and later stages
+# ----------------------------------------------------------------------------
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last layout netlist with the RTL
+# ----------------------------------------------------------------------------
+.PHONY: equiv
+
+equiv: $(EQ_DIR)/equiv.pass
+
+$(STAMP_DIR)/equiv: $(PLACED_NETLIST) $(NETLIST) FORCE
+	$(call content_stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.py,ENGINES=$(ENGINES) $(EQCHECK_VERSION) $(SYNTH_VERSION))
+
+$(EQ_DIR)/equiv.pass: $(STAMP_DIR)/equiv
+	@mkdir -p $(EQ_DIR)
+	$(call EQUIV_RUN,$(PLACED_NETLIST),$(RTL_LIST),$(SYN_DIR)/stages,$(EQ_DIR)) > $(EQ_DIR)/equiv.log 2>&1 \
+	    || { grep -E 'Verdict|equiv:|diagnosis' $(EQ_DIR)/equiv.log | head -20; exit 1; }
+	@grep -E 'Verdict' $(EQ_DIR)/equiv.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: signoff signoff-quick early vt-mix
+
+# Lock, design description and testbench, from the sources alone
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/quick
+
+# Constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+
+# Share of SLVT cells in the placed layout
+vt-mix: $(PLACED_DEF)
+	python3 scripts/vt_mix.py $(PLACED_DEF)
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step runs once. Once synthesis or placement fails, the steps that
+# need their results are counted as failed without being run.
+CI_STEPS    := tool-check signoff-quick synth place equiv early check-floorplan vt-mix
+CI_BLOCKING := tool-check synth place
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; blocked=""; \
+	for step in $(CI_STEPS); do \
+	    if [ -n "$$blocked" ]; then \
+	        echo "FAIL $$step (not run, $$blocked failed)"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "---- $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	        case " $(CI_BLOCKING) " in *" $$step "*) blocked=$$step ;; esac; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
