@@ -245,6 +245,8 @@ class Recursions:
         best_zero = total[..., ZERO_BRANCHES].min(axis=-1)
         decisions = (best_one < best_zero).astype(np.int64)
         llr = best_zero - best_one
+
+        # An erased position keeps its detected decision and leaves with reliability 0
         llr = np.where(erased, 0, llr)
         return decisions, llr
 
@@ -323,6 +325,8 @@ def score_events(bits, samples, erased, prior_state, config):
             syndrome = event_syndrome(mask, n)
             if syndrome == 0:
                 continue
+            # The full autocorrelation counts the change of the ideal signal past
+            # position 63, as the margin formula of the specification does.
             pairs = sum(x(n + k) * x(n + l) * r[l - k] for k in offsets for l in offsets if k < l)
             linear = sum(x(n + k) * filtered[n + k] for k in offsets)
             delta = 4 * (len(offsets) * r[0] + 2 * pairs + linear)
@@ -445,6 +449,10 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
         window_erased = [bool(e) for e in erased[here]]
         window_samples = [int(s) for s in samples[here]]
         prior_state = best_state(alpha_starts[k], recursions)
+
+        # The syndrome of a short last window includes the decisions made at
+        # its padding positions, which are erased and so carry no metric. The
+        # specification gives no exception for them, and no event can cover them.
         syndrome = window_syndrome(bits)
         events = score_events(bits, window_samples, window_erased, prior_state, config)
 
