@@ -378,8 +378,11 @@ Within a word the forward streams take positions in rising order and the backwar
 8.3 Schedule table
 ------------------
 
-The slot offsets o_e and read cycles below were found by exhaustive search (the schedule study of the model). L is the
-frame of the first slot.
+The slot offsets o_e and read cycles below are the plan's. L is the frame of the first slot, the least for which the
+offsets hold. The model's schedule study checks the table and searches every choice with W read in cycle 0, B and F in
+cycles 1 or 2, and offsets 0 to 15. At three and five engines only the offsets of the table are free of clashes. At four
+engines twelve offset sets are, and the least L is 15 (offsets 0, 6, 8, 14) with the same word ages. The table keeps
+0, 2, 8, 10 at L = 17, which costs two frames of latency and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -487,5 +490,37 @@ from the first output beat to the last) and ``FIGURE engines`` (read from ``CONF
 10.3 Warm-up accuracy
 ---------------------
 
-The model compares the windowed soft output with a max-log-MAP over the whole sector on random noisy sectors. The
-figure is entered here from the model's study once it has run.
+The model's warm-up study compares the windowed soft output with a max-log-MAP over the whole sector, with the same
+metrics, on 1,048,576 random bits at each noise level (sectors of 16 windows, default configuration). The table gives
+its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - noise sigma (sample units)
+     - raw bit errors per million
+     - LLRs moved per million
+     - largest LLR change
+     - decisions changed
+   * - 4.5
+     - 1,219
+     - 0
+     - 0
+     - 0
+   * - 6.0
+     - 25,001
+     - 4
+     - 5
+     - 0
+
+Warm-ups of 32 positions therefore leave the decisions unchanged and move almost no reliability. The same study with
+warm-ups of 16 positions changed 2 decisions in 262,144 bits at sigma 6.0, and with 4 positions 377.
+
+10.4 Known weaknesses
+---------------------
+
+The margin is clamped at 0 before ranking, so events that would each lower the squared error tie at margin 0 and the
+higher start position wins. In the workload case 24 of 32 corrections were chosen at margin 0, and 15 of the 32
+corrected windows restored the written data. Ranking by the unclamped change restored 16 of 32 in the model, so the clamp
+is not the main loss. With the default events every nonzero syndrome has a candidate, so ``UNCORRECTED`` counts only
+when events are disabled or erasures exclude every candidate.
