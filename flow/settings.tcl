@@ -47,8 +47,9 @@ set core_m7_straps    {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000}
 set sram_m5_straps    {-width 0.120 -spacing 2.580 -pitch 5.4  -offset 2.000}
 set sram_m6_straps    {-width 0.288 -spacing 2.412 -pitch 5.4  -offset 1.000}
 
-# The chip's M8 straps cross the M7 straps at this pitch, VDD first; IR drop
-# is judged with sources on every crossing
+# The chip's M8 straps cross the M7 straps at this pitch, VDD a quarter
+# pitch and VSS three quarters above each multiple of it. IR drop is judged
+# with sources on every crossing of a strap with one of its own net.
 set chip_m8_pitch     21.6
 
 # V6 cuts at the default pitch stand 34 nm apart where the deck wants 45

@@ -256,6 +256,8 @@ foreach supply {VDD VSS} {
 # ---------------------------------------------------------------------------
 # Each chain is traced from scan_in to scan_out through the buffers that
 # repair put in, and must match the chain list that the stitch wrote
+set repeater {^(BUF|INV|CKINV|HB)}
+
 proc follow {net} {
     set found {}
     set nets [list $net]
@@ -270,7 +272,7 @@ proc follow {net} {
             set pin    [[$iterm getMTerm] getName]
             if {$pin eq "SI" || ($master eq $::lockup_cell && $pin eq "D")} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp $::repeater $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -293,7 +295,7 @@ proc ends_at {net port} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp $::repeater [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -373,6 +375,33 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     incr traced $flops
     verdict "chain_$chain" [expr {$fault eq ""}] "$flops flops $fault"
 }
+# Every scan enable is driven from scan_en through its buffer tree, with an
+# even number of inversions
+set enabled 0
+set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp $repeater $master]} {
+            set flip [expr {[regexp {INV} $master] ? !$inverted : $inverted}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] $flip]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && [[$inst getMaster] findMTerm SI] ne "NULL" && !$inverted} {
+            incr enabled
+        }
+    }
+}
+verdict scan_enable [expr {$enabled == $scan_flops}] "$enabled of $scan_flops scan enables driven by scan_en"
+
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 verdict chain_balance [expr {[llength $lengths] == $target_chains && $spread >= 0 && $spread <= 1}] \
     "lengths [lsort -integer -unique $lengths]"
