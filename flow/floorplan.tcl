@@ -160,8 +160,9 @@ puts [format "  column height                   %9.2f um" $column_height]
 puts [format "  channel at %.0f %% density        %9.2f um wide, halos included" \
     [expr {100 * $channel_density}] $channel_width]
 puts [format "  flank between SRAMs             %9.2f um" [expr {$flank_width - 2 * $halo}]]
-if {$flank_width - 2 * $halo < 20.0} {
-    error "the flanks are too narrow for the engines"
+# Rows under 14 um beside an SRAM get no taps
+if {$flank_width - 2 * $halo < 14.0} {
+    error "the flanks are too narrow for tapped rows"
 }
 
 proc on_grid {value} {
