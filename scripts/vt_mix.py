@@ -14,6 +14,10 @@ CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 # Taps and fill hold no logic and are left out of the share
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 
+# Flops that drive SRAM inputs must not be SLVT, and synthesis keeps every
+# flop and latch off SLVT, so none may appear later either
+STORAGE = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+
 
 def masters_from_def(text):
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -44,10 +48,14 @@ def main():
         return 2
 
     counts = {"RVT": 0, "LVT": 0, "SLVT": 0}
+    slvt_storage = 0
     for master in masters:
         match = CELL.search(master)
         if match and not PHYSICAL_ONLY.match(master):
-            counts[VT_OF_SUFFIX[match.group(1)]] += 1
+            vt = VT_OF_SUFFIX[match.group(1)]
+            counts[vt] += 1
+            if vt == "SLVT" and STORAGE.match(master):
+                slvt_storage += 1
     cells = sum(counts.values())
     if cells == 0:
         print(f"vt_mix: no standard cell in {options.layout}")
@@ -57,8 +65,10 @@ def main():
     print(f"{'Vt':<6} {'cells':>8} {'share':>7}")
     for vt, count in counts.items():
         print(f"{vt:<6} {count:>8} {100.0 * count / cells:>6.1f}%")
-    verdict = "PASS" if share <= options.budget else "FAIL"
-    print(f"{verdict}: SLVT is {share:.1f}% of {cells} cells, budget {options.budget:.0f}%")
+    print(f"SLVT flops and latches: {slvt_storage}")
+    verdict = "PASS" if share <= options.budget and slvt_storage == 0 else "FAIL"
+    print(f"{verdict}: SLVT is {share:.1f}% of {cells} cells, budget {options.budget:.0f}%, "
+          f"{slvt_storage} SLVT flops or latches")
     return 0 if verdict == "PASS" else 1
 
 
