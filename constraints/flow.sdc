@@ -34,3 +34,10 @@ set apb_other_delay       [expr {0.4 * $pclk_period}]
 set stream_load           4.0
 
 source [file join [file dirname [info script]] interface.sdc]
+
+# ----------------------------------------------------------------------------
+# Test controls into the APB domain
+# ----------------------------------------------------------------------------
+# scan_en and test_mode hold still in every mode, and their budget counts
+# against clk, so their paths into pclk registers and ports are not timed
+set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

@@ -88,8 +88,9 @@ set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
 # ----------------------------------------------------------------------------
 set core_sync_stages [cells_named u_regs.u_sync_*.stage_q*]
 set apb_sync_stages  [cells_named u_bridge.u_sync_*.stage_q*]
-set held_request     [concat [cells_named u_bridge.address*] [cells_named u_bridge.write_data*]]
-set held_response    [cells_named u_regs.read_data*]
+set held_request     [concat [cells_named u_bridge.address*] [cells_named u_bridge.write_data*] \
+                          [cells_named u_bridge.write_access*]]
+set held_response    [concat [cells_named u_regs.read_data*] [cells_named u_regs.read_error*]]
 
 # The request enters the two-stage synchronizers of the register file: its wire is bounded to one core period
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to $core_sync_stages
@@ -99,13 +100,13 @@ set_false_path -hold -from [get_clocks pclk] -to $core_sync_stages
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $apb_sync_stages
 # The acknowledge and the core reset status are asynchronous to pclk, so no hold relation exists
 set_false_path -hold -from [get_clocks clk] -to $apb_sync_stages
-# Address and write data are held from the request until the acknowledge, which takes at least two core cycles
+# Address, write data and direction are held from the request until the acknowledge, two core cycles later at least
 set_max_delay -ignore_clock_latency $clk_period -from $held_request -to [get_clocks clk]
-# Address and write data are read only while held, so no hold relation exists
+# Address, write data and direction are read only while held, so no hold relation exists
 set_false_path -hold -from $held_request -to [get_clocks clk]
-# Read data are held from the acknowledge until the next request, which takes at least two APB cycles
+# Read data and error are held from the acknowledge until the next request, two APB cycles later at least
 set_max_delay -ignore_clock_latency $clk_period -from $held_response -to [get_clocks pclk]
-# Read data are sampled only while held, so no hold relation exists
+# Read data and error are sampled only while held, so no hold relation exists
 set_false_path -hold -from $held_response -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
