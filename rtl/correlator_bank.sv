@@ -1,0 +1,159 @@
+// ============================================================================
+// correlator_bank.sv : error event correlator and parity correction
+// ============================================================================
+
+module correlator_bank (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         in_valid,
+    input  logic [5:0]   in_pos,
+    input  logic         in_bit,
+    input  logic [6:0]   in_sample,
+    input  logic         in_erased,
+    input  logic         in_copy,
+    input  logic         in_window_valid,
+    input  logic [2:0]   in_prior,
+    input  logic [47:0]  cfg_taps,
+    input  logic [13:0]  cfg_shape,
+    input  logic [63:0]  cfg_events,
+    output logic         out_done,
+    output logic [2:0]   out_syndrome,
+    output logic         out_found,
+    output logic [5:0]   out_pos,
+    output logic [2:0]   out_event,
+    output logic [3:0]   out_mask,
+    output logic [5:0]   out_margin,
+    output logic [111:0] out_ranked
+);
+
+    // ------------------------------------------------------------------------
+    // Error signal
+    // ------------------------------------------------------------------------
+    logic signed [15:0] corr;
+    logic               corr_valid;
+    logic               corr_first;
+    logic               corr_last;
+    logic               corr_bit;
+    logic               corr_erased;
+    logic               corr_copy;
+    logic               corr_window;
+
+    error_filter u_error_filter (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .in_valid        (in_valid),
+        .in_pos          (in_pos),
+        .in_bit          (in_bit),
+        .in_sample       (in_sample),
+        .in_erased       (in_erased),
+        .in_copy         (in_copy),
+        .in_window_valid (in_window_valid),
+        .in_prior        (in_prior),
+        .cfg_taps        (cfg_taps),
+        .corr            (corr),
+        .corr_valid      (corr_valid),
+        .corr_first      (corr_first),
+        .corr_last       (corr_last),
+        .corr_bit        (corr_bit),
+        .corr_erased     (corr_erased),
+        .corr_copy       (corr_copy),
+        .corr_window     (corr_window)
+    );
+
+    // ------------------------------------------------------------------------
+    // Target autocorrelation
+    // ------------------------------------------------------------------------
+    logic signed [13:0] lag0;
+    logic signed [12:0] lag1;
+    logic signed [12:0] lag2;
+    logic signed [11:0] lag3;
+
+    tap_autocorrelation u_autocorrelation (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .start      (in_valid && in_pos == 6'd63),
+        .start_copy (in_copy),
+        .cfg_taps   (cfg_taps),
+        .lag0       (lag0),
+        .lag1       (lag1),
+        .lag2       (lag2),
+        .lag3       (lag3)
+    );
+
+    // ------------------------------------------------------------------------
+    // Margins
+    // ------------------------------------------------------------------------
+    logic [15:0][5:0] margin;
+    logic             next_copy;
+    logic             score_valid;
+    logic             score_first;
+    logic             score_last;
+    logic             score_bit;
+    logic             score_erased;
+    logic             score_copy;
+    logic             score_window;
+
+    event_scorer u_scorer (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .corr         (corr),
+        .corr_valid   (corr_valid),
+        .corr_first   (corr_first),
+        .corr_last    (corr_last),
+        .corr_bit     (corr_bit),
+        .corr_erased  (corr_erased),
+        .corr_copy    (corr_copy),
+        .corr_window  (corr_window),
+        .lag0         (lag0),
+        .lag1         (lag1),
+        .lag2         (lag2),
+        .lag3         (lag3),
+        .cfg_shape    (cfg_shape),
+        .margin       (margin),
+        .next_copy    (next_copy),
+        .score_valid  (score_valid),
+        .score_first  (score_first),
+        .score_last   (score_last),
+        .score_bit    (score_bit),
+        .score_erased (score_erased),
+        .score_copy   (score_copy),
+        .score_window (score_window)
+    );
+
+    // ------------------------------------------------------------------------
+    // Ranking and correction
+    // ------------------------------------------------------------------------
+    event_ranker u_ranker (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .margin       (margin),
+        .next_copy    (next_copy),
+        .score_valid  (score_valid),
+        .score_first  (score_first),
+        .score_last   (score_last),
+        .score_bit    (score_bit),
+        .score_erased (score_erased),
+        .score_copy   (score_copy),
+        .score_window (score_window),
+        .cfg_events   (cfg_events),
+        .out_done     (out_done),
+        .out_syndrome (out_syndrome),
+        .out_found    (out_found),
+        .out_pos      (out_pos),
+        .out_event    (out_event),
+        .out_mask     (out_mask),
+        .out_margin   (out_margin),
+        .out_ranked   (out_ranked)
+    );
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+    // The pipeline has no stall, so positions must fall by one a cycle
+    // within a window
+    position_order: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        in_valid && in_pos != 6'd63 |-> $past(in_valid) && $past(in_pos) == in_pos + 6'd1
+    );
+
+endmodule
