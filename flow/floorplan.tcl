@@ -205,12 +205,14 @@ set south_order {
 }
 
 # West edge, north to south: APB above the west window stores, core
-# clock, reset and scan below them
+# clock, scan and reset below them. rst_n and test_mode take the south
+# corner, because both gate smp_ready and dec_valid at the far end of the
+# south edge without a register between.
 set west_north_order {
     pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr
 }
 set west_south_order {
-    clk rst_n test_mode scan_en scan_in scan_out
+    clk scan_en scan_in scan_out test_mode rst_n
 }
 
 # Port names of each listed port or bus, bits from the least significant

@@ -4,8 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# No constraints are read here: the swap makes the flops anew, and the
+# exceptions that name them would be dropped
 read_db $results_dir/1_floorplan.odb
-read_flow_constraints
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
