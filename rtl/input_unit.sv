@@ -36,8 +36,12 @@ module input_unit #(
     output logic [6:0]              flag_data
 );
 
-    localparam int GROUP = ENGINES;
+    localparam int GROUP    = ENGINES;
     localparam int BRANCHES = 14;
+
+    // Three beat slots let five engines take five beats in eight cycles
+    localparam int SLOTS    = (ENGINES > 4) ? 3 : 2;
+    localparam int RING     = 8 * SLOTS;
 
     // ------------------------------------------------------------------------
     // Ideal values of both configuration copies
@@ -100,8 +104,8 @@ module input_unit #(
     logic [2:0] window_slot;
     logic       ready_q;
 
-    logic [4:0] count;
-    logic [4:0] count_next;
+    logic [5:0] count;
+    logic [5:0] count_next;
     logic       space;
     logic       holding;
     logic       accept;
@@ -113,7 +117,7 @@ module input_unit #(
     logic       window_end;
     logic       tick;
 
-    assign space    = count <= 5'd8;
+    assign space    = count <= 6'(RING - 8);
     assign accept   = smp_valid && ready_q;
     assign opening  = accept && mode == BOUNDARY && !sector_open;
     assign copy_now = opening ? start_copy : sector_copy;
@@ -159,7 +163,7 @@ module input_unit #(
         endcase
     end
 
-    assign count_next = count + (put ? 5'd8 : 5'd0) - (tick ? 5'(GROUP) : 5'd0);
+    assign count_next = count + (put ? 6'd8 : 6'd0) - (tick ? 6'(GROUP) : 6'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -173,7 +177,7 @@ module input_unit #(
             ready_q       <= 1'b0;
         end else begin
             mode    <= mode_next;
-            ready_q <= enable && count_next <= 5'd8 && (mode_next == BOUNDARY || mode_next == SECTOR);
+            ready_q <= enable && count_next <= 6'(RING - 8) && (mode_next == BOUNDARY || mode_next == SECTOR);
             if (put) begin
                 beat <= beat + 3'd1;
             end
@@ -205,21 +209,38 @@ module input_unit #(
     // Window flags
     // ------------------------------------------------------------------------
 
-    // Written when a window opens and again when its last beat closes it
-    logic first_now;
+    // Written when a window opens and again when its last beat closes it.
+    // The write leaves from flops to keep the sample port off the table.
+    logic       first_now;
+    logic       flag_now;
+    logic [6:0] flag_value;
 
-    assign first_now   = (mode == BOUNDARY) ? !sector_open : window_first;
-    assign flag_write  = (put && mode == BOUNDARY) || closing;
-    assign flag_engine = window_engine;
-    assign flag_slot   = window_slot;
+    assign first_now = (mode == BOUNDARY) ? !sector_open : window_first;
+    assign flag_now  = (put && mode == BOUNDARY) || closing;
 
     always_comb begin
         if (!accept) begin
-            flag_data = 7'd0;
+            flag_value = 7'd0;
         end else if (smp_last) begin
-            flag_data = {copy_now, beat, 1'b1, first_now, 1'b1};
+            flag_value = {copy_now, beat, 1'b1, first_now, 1'b1};
         end else begin
-            flag_data = {copy_now, 3'd7, 1'b0, first_now, 1'b1};
+            flag_value = {copy_now, 3'd7, 1'b0, first_now, 1'b1};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            flag_write <= 1'b0;
+        end else begin
+            flag_write <= flag_now;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (flag_now) begin
+            flag_engine <= window_engine;
+            flag_slot   <= window_slot;
+            flag_data   <= flag_value;
         end
     end
 
@@ -227,24 +248,34 @@ module input_unit #(
     // Position ring
     // ------------------------------------------------------------------------
 
-    // Two beat slots. Padding and flush beats are erased positions of sample 0.
-    logic [7:0] ring       [16];
-    logic [1:0] ring_copy;
-    logic [1:0] ring_valid;
-    logic [1:0] ring_live;
-    logic       write_slot;
-    logic [3:0] read_point;
-    logic [63:0] put_data;
+    // Padding and flush beats are erased positions of sample 0
+    logic [7:0]       ring       [RING];
+    logic [SLOTS-1:0] ring_copy;
+    logic [SLOTS-1:0] ring_valid;
+    logic [SLOTS-1:0] ring_live;
+    logic [1:0]       write_slot;
+    logic [4:0]       read_point;
+    logic [4:0]       read_after;
+    logic [4:0]       place      [GROUP];
+    logic [63:0]      put_data;
 
     assign put_data = accept ? smp_data : {8{8'h80}};
 
-    for (genvar w = 0; w < 2; w++) begin : g_ring_slot
+    // Ring positions taken by this group, and the read point after it
+    always_comb begin
+        for (int i = 0; i < GROUP; i++) begin
+            place[i] = (read_point + 5'(i) >= 5'(RING)) ? read_point + 5'(i) - 5'(RING) : read_point + 5'(i);
+        end
+        read_after = (read_point + 5'(GROUP) >= 5'(RING)) ? read_point + 5'(GROUP) - 5'(RING) : read_point + 5'(GROUP);
+    end
+
+    for (genvar w = 0; w < SLOTS; w++) begin : g_ring_slot
         logic clk_slot;
         logic ending;
 
         clock_gate u_gate_slot (
             .clk       (clk),
-            .enable    ((put && write_slot == 1'(w)) || !rst_n),
+            .enable    ((put && write_slot == 2'(w)) || !rst_n),
             .test_mode (test_mode),
             .gated_clk (clk_slot)
         );
@@ -270,7 +301,7 @@ module input_unit #(
         always_comb begin
             ending = 1'b0;
             for (int i = 0; i < GROUP; i++) begin
-                if (read_point + 4'(i) == 4'(8*w + 7)) begin
+                if (place[i] == 5'(8*w + 7)) begin
                     ending = tick;
                 end
             end
@@ -279,7 +310,7 @@ module input_unit #(
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 ring_live[w] <= 1'b0;
-            end else if (put && write_slot == 1'(w)) begin
+            end else if (put && write_slot == 2'(w)) begin
                 ring_live[w] <= 1'b1;
             end else if (ending) begin
                 ring_live[w] <= 1'b0;
@@ -289,16 +320,16 @@ module input_unit #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            count      <= 5'd0;
-            write_slot <= 1'b0;
-            read_point <= 4'd0;
+            count      <= 6'd0;
+            write_slot <= 2'd0;
+            read_point <= 5'd0;
         end else begin
             count <= count_next;
             if (put) begin
-                write_slot <= !write_slot;
+                write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
             end
             if (tick) begin
-                read_point <= read_point + 4'(GROUP);
+                read_point <= read_after;
             end
         end
     end
@@ -328,17 +359,15 @@ module input_unit #(
     assign slot_free = !row_full || row_taken;
     assign row_load  = present[2] && group[2] == 2'd3 && slot_free;
     assign advance   = !present[2] || group[2] != 2'd3 || slot_free;
-    assign tick      = advance && count >= 5'(GROUP);
+    assign tick      = advance && count >= 6'(GROUP);
 
     always_comb begin
         take_valid = 1'b0;
         for (int i = 0; i < GROUP; i++) begin
-            logic [3:0] place;
-            place          = read_point + 4'(i);
-            take_sample[i] = ring[place][6:0];
-            take_erased[i] = ring[place][7];
-            take_copy[i]   = ring_copy[place[3]];
-            take_valid     = take_valid || ring_valid[place[3]];
+            take_sample[i] = ring[place[i]][6:0];
+            take_erased[i] = ring[place[i]][7];
+            take_copy[i]   = ring_copy[place[i][4:3]];
+            take_valid     = take_valid || ring_valid[place[i][4:3]];
         end
     end
 
@@ -471,7 +500,7 @@ module input_unit #(
     // Assertions
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (!rst_n) count <= 5'd16);
+    assert property (@(posedge clk) disable iff (!rst_n) count <= 6'(RING));
     assert property (@(posedge clk) disable iff (!rst_n) accept |-> space);
     assert property (@(posedge clk) disable iff (!rst_n) row_taken |-> full_q);
 
