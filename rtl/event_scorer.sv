@@ -38,28 +38,13 @@ module event_scorer (
     // syndrome 0 everywhere and is left out.
 
     // ------------------------------------------------------------------------
-    // Signed terms
+    // Signs
     // ------------------------------------------------------------------------
+    // x(n) x(n+d) R(d) takes R(d) or its negation, so only the signs are
+    // kept and 2 x(n) x(n+d) R(d) is added as 2 (R(d) ^ s) + 2 s
     logic [2:0]         later_bit;
-    logic signed [15:0] signed_corr;
-    logic signed [12:0] pair1;
-    logic signed [12:0] pair2;
-    logic signed [11:0] pair3;
-
-    // Decisions of positions n+1 to n+3
-    always_ff @(posedge clk) begin
-        later_bit <= {later_bit[1:0], corr_bit};
-    end
-
-    assign signed_corr = corr_bit ? corr : -corr;
-    assign pair1       = corr_bit == later_bit[0] ? lag1 : -lag1;
-    assign pair2       = corr_bit == later_bit[1] ? lag2 : -lag2;
-    assign pair3       = corr_bit == later_bit[2] ? lag3 : -lag3;
-
     logic signed [15:0] signed_corr_q;
-    logic signed [12:0] pair1_q;
-    logic signed [12:0] pair2_q;
-    logic signed [11:0] pair3_q;
+    logic [3:1]         flip_q;
     logic               sum_valid;
     logic               sum_first;
     logic               sum_last;
@@ -67,6 +52,11 @@ module event_scorer (
     logic               sum_erased;
     logic               sum_copy;
     logic               sum_window;
+
+    // Decisions of positions n+1 to n+3
+    always_ff @(posedge clk) begin
+        later_bit <= {later_bit[1:0], corr_bit};
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -77,10 +67,8 @@ module event_scorer (
     end
 
     always_ff @(posedge clk) begin
-        signed_corr_q <= signed_corr;
-        pair1_q       <= pair1;
-        pair2_q       <= pair2;
-        pair3_q       <= pair3;
+        signed_corr_q <= corr_bit ? corr : -corr;
+        flip_q        <= {corr_bit != later_bit[2], corr_bit != later_bit[1], corr_bit != later_bit[0]};
         sum_first     <= corr_first;
         sum_last      <= corr_last;
         sum_bit       <= corr_bit;
@@ -94,6 +82,9 @@ module event_scorer (
     // ------------------------------------------------------------------------
     // Widths hold the largest sum of each mask weight: 28,672 for one bit,
     // 63,488 for two, 102,400 for three and 143,360 for four.
+    logic signed [12:0] pair1;
+    logic signed [12:0] pair2;
+    logic signed [11:0] pair3;
     logic signed [15:0] delta1;
     logic signed [16:0] delta3;
     logic signed [16:0] delta5;
@@ -109,13 +100,20 @@ module event_scorer (
     logic signed [17:0] delta11_q;
     logic signed [18:0] delta15_q;
 
+    assign pair1 = lag1 ^ {13{flip_q[1]}};
+    assign pair2 = lag2 ^ {13{flip_q[2]}};
+    assign pair3 = lag3 ^ {12{flip_q[3]}};
+
     assign delta1  = signed_corr_q + 16'(lag0);
-    assign delta3  = 17'(delta1) + (17'(pair1_q) <<< 1) + 17'(delta1_q[0]);
-    assign delta5  = 17'(delta1) + (17'(pair2_q) <<< 1) + 17'(delta1_q[1]);
-    assign delta9  = 17'(delta1) + (17'(pair3_q) <<< 1) + 17'(delta1_q[2]);
-    assign delta7  = 18'(delta1) + (18'(pair1_q) <<< 1) + (18'(pair2_q) <<< 1) + 18'(delta3_q);
-    assign delta11 = 18'(delta1) + (18'(pair1_q) <<< 1) + (18'(pair3_q) <<< 1) + 18'(delta5_q);
-    assign delta15 = 19'(delta1) + (19'(pair1_q) <<< 1) + (19'(pair2_q) <<< 1) + (19'(pair3_q) <<< 1) + 19'(delta7_q);
+    assign delta3  = 17'(delta1) + (17'(pair1) <<< 1) + 17'({flip_q[1], 1'b0}) + 17'(delta1_q[0]);
+    assign delta5  = 17'(delta1) + (17'(pair2) <<< 1) + 17'({flip_q[2], 1'b0}) + 17'(delta1_q[1]);
+    assign delta9  = 17'(delta1) + (17'(pair3) <<< 1) + 17'({flip_q[3], 1'b0}) + 17'(delta1_q[2]);
+    assign delta7  = 18'(delta1) + (18'(pair1) <<< 1) + (18'(pair2) <<< 1)
+                     + 18'({flip_q[1] & flip_q[2], flip_q[1] ^ flip_q[2], 1'b0}) + 18'(delta3_q);
+    assign delta11 = 18'(delta1) + (18'(pair1) <<< 1) + (18'(pair3) <<< 1)
+                     + 18'({flip_q[1] & flip_q[3], flip_q[1] ^ flip_q[3], 1'b0}) + 18'(delta5_q);
+    assign delta15 = 19'(delta1) + (19'(pair1) <<< 1) + (19'(pair2) <<< 1) + (19'(pair3) <<< 1)
+                     + 19'({2'(flip_q[1]) + 2'(flip_q[2]) + 2'(flip_q[3]), 1'b0}) + 19'(delta7_q);
 
     logic margin_valid;
     logic margin_first;
