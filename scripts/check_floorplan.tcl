@@ -258,6 +258,9 @@ foreach supply {VDD VSS} {
 # repair put in, and must match the chain list that the stitch wrote
 set repeater {^(BUF|INV|CKINV|HB)}
 
+# Repair may give the lockup latch another size or Vt
+set lockup_family "[lindex [split $lockup_cell x] 0]x*"
+
 proc follow {net} {
     set found {}
     set nets [list $net]
@@ -270,7 +273,7 @@ proc follow {net} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin    [[$iterm getMTerm] getName]
-            if {$pin eq "SI" || ($master eq $::lockup_cell && $pin eq "D")} {
+            if {$pin eq "SI" || ([string match $::lockup_family $master] && $pin eq "D")} {
                 lappend found $inst
             } elseif {[regexp $::repeater $master]} {
                 foreach output [$inst getITerms] {
@@ -354,7 +357,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         }
         dict set visited [$inst getName] 1
         lappend order [string map {\\ {}} [$inst getName]]
-        if {[[$inst getMaster] getName] eq $lockup_cell} {
+        if {[string match $lockup_family [[$inst getMaster] getName]]} {
             set net [[$inst findITerm Q] getNet]
         } else {
             set net [[$inst findITerm QN] getNet]
