@@ -23,6 +23,7 @@ module input_unit #(
     output logic                    framing_error,
 
     input  logic                    busy,
+    output logic                    holding,
 
     output logic [256*ENGINES-1:0]  row_data,
     output logic                    row_full,
@@ -42,6 +43,8 @@ module input_unit #(
     // Three beat slots let five engines take five beats in eight cycles
     localparam int SLOTS    = (ENGINES > 4) ? 3 : 2;
     localparam int RING     = 8 * SLOTS;
+    localparam int WIDE     = $clog2(RING);
+    localparam int SLOT_BITS = $clog2(SLOTS);
 
     // ------------------------------------------------------------------------
     // Ideal values of both configuration copies
@@ -107,7 +110,6 @@ module input_unit #(
     logic [5:0] count;
     logic [5:0] count_next;
     logic       space;
-    logic       holding;
     logic       accept;
     logic       insert;
     logic       put;
@@ -129,7 +131,7 @@ module input_unit #(
         if (!accept && space) begin
             case (mode)
                 PADDING, FLUSH: insert = 1'b1;
-                BOUNDARY:       insert = !sector_open && (busy || holding) && !(smp_valid && enable);
+                BOUNDARY:       insert = !sector_open && busy && !(smp_valid && enable);
                 default:        insert = 1'b0;
             endcase
         end
@@ -253,10 +255,10 @@ module input_unit #(
     logic [SLOTS-1:0] ring_copy;
     logic [SLOTS-1:0] ring_valid;
     logic [SLOTS-1:0] ring_live;
-    logic [1:0]       write_slot;
-    logic [4:0]       read_point;
-    logic [4:0]       read_after;
-    logic [4:0]       place      [GROUP];
+    logic [SLOT_BITS-1:0] write_slot;
+    logic [WIDE-1:0]      read_point;
+    logic [WIDE-1:0]      read_after;
+    logic [WIDE-1:0]      place      [GROUP];
     logic [63:0]      put_data;
 
     assign put_data = accept ? smp_data : {8{8'h80}};
@@ -264,9 +266,9 @@ module input_unit #(
     // Ring positions taken by this group, and the read point after it
     always_comb begin
         for (int i = 0; i < GROUP; i++) begin
-            place[i] = (read_point + 5'(i) >= 5'(RING)) ? read_point + 5'(i) - 5'(RING) : read_point + 5'(i);
+            place[i] = WIDE'((6'(read_point) + 6'(i)) % 6'(RING));
         end
-        read_after = (read_point + 5'(GROUP) >= 5'(RING)) ? read_point + 5'(GROUP) - 5'(RING) : read_point + 5'(GROUP);
+        read_after = WIDE'((6'(read_point) + 6'(GROUP)) % 6'(RING));
     end
 
     for (genvar w = 0; w < SLOTS; w++) begin : g_ring_slot
@@ -275,7 +277,7 @@ module input_unit #(
 
         clock_gate u_gate_slot (
             .clk       (clk),
-            .enable    ((put && write_slot == 2'(w)) || !rst_n),
+            .enable    ((put && write_slot == SLOT_BITS'(w)) || !rst_n),
             .test_mode (test_mode),
             .gated_clk (clk_slot)
         );
@@ -301,7 +303,7 @@ module input_unit #(
         always_comb begin
             ending = 1'b0;
             for (int i = 0; i < GROUP; i++) begin
-                if (place[i] == 5'(8*w + 7)) begin
+                if (place[i] == WIDE'(8*w + 7)) begin
                     ending = tick;
                 end
             end
@@ -310,7 +312,7 @@ module input_unit #(
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 ring_live[w] <= 1'b0;
-            end else if (put && write_slot == 2'(w)) begin
+            end else if (put && write_slot == SLOT_BITS'(w)) begin
                 ring_live[w] <= 1'b1;
             end else if (ending) begin
                 ring_live[w] <= 1'b0;
@@ -321,12 +323,12 @@ module input_unit #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count      <= 6'd0;
-            write_slot <= 2'd0;
-            read_point <= 5'd0;
+            write_slot <= '0;
+            read_point <= '0;
         end else begin
             count <= count_next;
             if (put) begin
-                write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
+                write_slot <= (write_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
             end
             if (tick) begin
                 read_point <= read_after;
@@ -366,8 +368,8 @@ module input_unit #(
         for (int i = 0; i < GROUP; i++) begin
             take_sample[i] = ring[place[i]][6:0];
             take_erased[i] = ring[place[i]][7];
-            take_copy[i]   = ring_copy[place[i][4:3]];
-            take_valid     = take_valid || ring_valid[place[i][4:3]];
+            take_copy[i]   = ring_copy[place[i][WIDE-1:3]];
+            take_valid     = take_valid || ring_valid[place[i][WIDE-1:3]];
         end
     end
 

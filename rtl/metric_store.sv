@@ -14,6 +14,7 @@ module metric_store #(
     input  logic                    row_next,
     input  logic                    row_valid,
     output logic                    row_taken,
+    input  logic                    holding,
 
     input  logic                    flag_write,
     input  logic [2:0]              flag_engine,
@@ -454,7 +455,8 @@ module metric_store #(
         end
     end
 
-    assign busy = busy_count != 7'd0;
+    // Sector data still in the input unit counts too
+    assign busy = busy_count != 7'd0 || holding;
 
     // ------------------------------------------------------------------------
     // Assertions

@@ -143,6 +143,7 @@ module trellis_detector #(
     logic                    row_next;
     logic                    row_valid;
     logic                    row_taken;
+    logic                    holding;
     logic                    flag_write;
     logic [2:0]              flag_engine;
     logic [2:0]              flag_slot;
@@ -165,6 +166,7 @@ module trellis_detector #(
         .start_copy    (start_copy),
         .framing_error (framing_error),
         .busy          (busy),
+        .holding       (holding),
         .row_data      (row_data),
         .row_full      (row_full),
         .row_next      (row_next),
@@ -204,6 +206,7 @@ module trellis_detector #(
         .row_next    (row_next),
         .row_valid   (row_valid),
         .row_taken   (row_taken),
+        .holding     (holding),
         .flag_write  (flag_write),
         .flag_engine (flag_engine),
         .flag_slot   (flag_slot),
