@@ -78,5 +78,9 @@ set scan_twins {
 # Placement
 # ---------------------------------------------------------------------------
 set place_density     0.60
-set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 set route_adjustment  0.25
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+
+# Flops and latches stay off SLVT, for the hold of the SRAM inputs
+lappend dont_use_cells DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL \
+    DLL*_ASAP7_75t_SL ASYNC_DFF*_ASAP7_75t_SL

@@ -18,8 +18,10 @@ foreach vt {R L SL} {
 }
 
 foreach vt {RVT LVT SLVT} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-        read_liberty $lib
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+        foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*] {
+            read_liberty $lib
+        }
     }
 }
 read_liberty $platform_dir/lib/NLDM/$macro_master.lib
