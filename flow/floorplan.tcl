@@ -195,6 +195,27 @@ place_stack [lrange $banks 0 [expr {$west_count - 1}]] [expr {$channel_west - $m
 place_stack [lrange $banks $west_count end] $channel_east R0
 place_stack [lrange $stores $west_count end] [expr {$die_width - $macro_width}] R0
 
+# Every SRAM inside the die, on the M4 grid and clear of the others
+set die_box [$block getDieArea]
+set grid    [expr {round($m4_pitch * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die_box xMin] || [$box xMax] > [$die_box xMax]
+        || [$box yMin] < [$die_box yMin] || [$box yMax] > [$die_box yMax]} {
+        error "[$inst getName] lies outside the die"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        error "[$inst getName] is off the M4 grid"
+    }
+    foreach other $macros {
+        set next [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+            && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
