@@ -69,8 +69,9 @@ module input_unit #(
         return sum;
     endfunction
 
-    // Follows the configuration every cycle. A copy never changes in the
-    // cycle that a sector takes it, so the extra cycle is safe.
+    // Registered from the configuration every cycle. A copy is written at
+    // least one APB access before a sector can take it, so the cycle of delay
+    // is never seen.
     logic [251:0] ideal;
     logic [7:0]   shift;
 

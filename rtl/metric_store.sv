@@ -41,11 +41,11 @@ module metric_store #(
     // Schedule table
     // ------------------------------------------------------------------------
 
-    localparam int STREAMS   = 3 * ENGINES;
-    localparam int BANK_BITS = $clog2(ENGINES);
-    localparam int WARMUP    = 0;
-    localparam int BACKWARD  = 1;
-    localparam int FORWARD   = 2;
+    localparam int STREAMS     = 3 * ENGINES;
+    localparam int BANK_BITS   = $clog2(ENGINES);
+    localparam int WARMUP      = 0;
+    localparam int BACKWARD    = 1;
+    localparam int FORWARD     = 2;
     localparam int WRITE_CYCLE = 3;
 
     function automatic int first_slot(input int engines);
@@ -79,7 +79,9 @@ module metric_store #(
         return (kind == BACKWARD) ? 1 : 2;
     endfunction
 
-    // Oldest read age plus the correlator and a margin, in frames
+    // Frames from the last row of sector data until its windows have left
+    // the recursions: the oldest word age, four frames of correlator latency
+    // and eight of margin for the window store
     function automatic int busy_frames(input int engines);
         case (engines)
             3:       return 68;
@@ -95,9 +97,9 @@ module metric_store #(
         return -((-value + divisor - 1) / divisor);
     endfunction
 
-    // A stream reads word 16 ENGINES (t + shift) + offset in step j of slot t,
-    // with 0 <= offset < 16 ENGINES. Both come back packed as
-    // (shift + 1) 16 ENGINES + offset.
+    // In step j of slot t a stream reads word 16 ENGINES (t + shift) + offset,
+    // with the offset below 16 ENGINES and the shift -1, 0 or 1. The function
+    // returns (shift + 1) 16 ENGINES + offset.
     function automatic int read_word(input int engines, input int engine, input int kind, input int step);
         int span;
         span = 16 * engines;
@@ -133,7 +135,7 @@ module metric_store #(
 
     logic       run_q;
     logic [1:0] phase;
-    logic [6:0] frame;
+    logic [5:0] frame;
     logic       start;
     logic       run_next;
     logic [1:0] phase_next;
@@ -150,12 +152,12 @@ module metric_store #(
         if (!rst_n) begin
             run_q <= 1'b0;
             phase <= 2'd0;
-            frame <= 7'd0;
+            frame <= 6'd0;
         end else begin
             run_q <= run_next;
             phase <= phase_next;
             if (frame_step) begin
-                frame <= frame + 7'd1;
+                frame <= frame + 6'd1;
             end
         end
     end
@@ -258,7 +260,7 @@ module metric_store #(
         assign writing = run_next && phase_next == 2'(WRITE_CYCLE);
 
         always_comb begin
-            address = writing ? frame[5:0] : 6'd0;
+            address = writing ? frame : 6'd0;
             for (int s = 0; s < STREAMS; s++) begin
                 asking[b][s] = run_next
                             && phase_next == 2'(read_cycle(ENGINES, s / 3, s % 3))
@@ -381,7 +383,8 @@ module metric_store #(
             record_q <= crossed;
         end
 
-        // Reset to the read of the frame before frame 0
+        // Reset to the read of the frame before frame 0, so that positions
+        // follow the schedule from the first active cycle
         always_ff @(posedge clk_stream) begin
             if (!rst_n) begin
                 word_q <= 4'(word_offset(ENGINES, ENGINE, KIND, STEP) % 16);
