@@ -1,0 +1,437 @@
+// ============================================================================
+// register_file.sv : core registers and both configuration copies
+// ============================================================================
+
+module register_file #(
+    parameter int ENGINES = 4
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    input  logic        req_async,
+    input  logic        write_async,
+    input  logic [11:0] addr_async,
+    input  logic [31:0] wdata_async,
+    output logic        ack,
+    output logic [31:0] rdata,
+    output logic        err,
+
+    output logic [47:0] cfg_taps,
+    output logic [13:0] cfg_shape,
+    output logic [63:0] cfg_events,
+    output logic        enable,
+
+    input  logic        sector_start,
+    output logic        start_copy,
+    input  logic        framing_error,
+    input  logic        sector_end,
+    input  logic        sector_end_copy,
+    input  logic        window_corrected,
+    input  logic        window_uncorrected,
+    input  logic        busy,
+    output logic        sector_open
+);
+
+    // ------------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------------
+    localparam logic [11:0] ID_ADDRESS          = 12'h000;
+    localparam logic [11:0] CONFIG_ADDRESS      = 12'h004;
+    localparam logic [11:0] CTRL_ADDRESS        = 12'h008;
+    localparam logic [11:0] BSTATUS_ADDRESS     = 12'h00C;
+    localparam logic [11:0] STATUS_ADDRESS      = 12'h010;
+    localparam logic [11:0] SECTORS_ADDRESS     = 12'h014;
+    localparam logic [11:0] CORRECTED_ADDRESS   = 12'h018;
+    localparam logic [11:0] UNCORRECTED_ADDRESS = 12'h01C;
+    localparam logic [11:0] TAPS_ADDRESS        = 12'h020;
+    localparam logic [11:0] SHAPE_ADDRESS       = 12'h024;
+    localparam logic [11:0] EVENTS_ADDRESS      = 12'h028;
+
+    localparam logic [31:0] ID_VALUE     = 32'h5444_0001;
+    localparam logic [31:0] TAPS_RESET   = 32'h0810_1008;
+    localparam logic [31:0] SHAPE_RESET  = 32'h0000_0002;
+    localparam logic [31:0] EVENTS_RESET = 32'h0B95_F731;
+
+    // Configuration fields as the units take them
+    function automatic logic [23:0] pack_taps(input logic [31:0] value);
+        return {value[29:24], value[21:16], value[13:8], value[5:0]};
+    endfunction
+
+    function automatic logic [31:0] unpack_taps(input logic [23:0] taps);
+        return {2'b00, taps[23:18], 2'b00, taps[17:12], 2'b00, taps[11:6], 2'b00, taps[5:0]};
+    endfunction
+
+    function automatic logic [6:0] pack_shape(input logic [31:0] value);
+        return {value[10:8], value[3:0]};
+    endfunction
+
+    function automatic logic [31:0] unpack_shape(input logic [6:0] shape);
+        return {21'b0, shape[6:4], 4'b0000, shape[3:0]};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Request from the bridge
+    // ------------------------------------------------------------------------
+    logic request;
+    logic access;
+
+    synchronizer u_sync_req (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (req_async),
+        .data_out (request)
+    );
+
+    // One access per request: ack stays high until the request falls
+    assign access = request && !ack;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ack <= 1'b0;
+        end else if (access) begin
+            ack <= 1'b1;
+        end else if (!request) begin
+            ack <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Address decode
+    // ------------------------------------------------------------------------
+    logic [9:0] word;
+    logic       hit_id;
+    logic       hit_config;
+    logic       hit_ctrl;
+    logic       hit_status;
+    logic       hit_sectors;
+    logic       hit_corrected;
+    logic       hit_uncorrected;
+    logic       hit_taps;
+    logic       hit_shape;
+    logic       hit_events;
+    logic       hit_copy;
+    logic       mapped;
+    logic       read_only;
+
+    assign word            = addr_async[11:2];
+    assign hit_id          = word == ID_ADDRESS[11:2];
+    assign hit_config      = word == CONFIG_ADDRESS[11:2];
+    assign hit_ctrl        = word == CTRL_ADDRESS[11:2];
+    assign hit_status      = word == STATUS_ADDRESS[11:2];
+    assign hit_sectors     = word == SECTORS_ADDRESS[11:2];
+    assign hit_corrected   = word == CORRECTED_ADDRESS[11:2];
+    assign hit_uncorrected = word == UNCORRECTED_ADDRESS[11:2];
+    assign hit_taps        = word == TAPS_ADDRESS[11:2];
+    assign hit_shape       = word == SHAPE_ADDRESS[11:2];
+    assign hit_events      = word == EVENTS_ADDRESS[11:2];
+
+    assign hit_copy  = hit_taps || hit_shape || hit_events;
+    assign read_only = hit_id || hit_config || hit_sectors || hit_corrected || hit_uncorrected;
+    assign mapped    = read_only || hit_ctrl || hit_status || hit_copy;
+
+    // ------------------------------------------------------------------------
+    // Copy selection and sectors in flight
+    // ------------------------------------------------------------------------
+    logic       active_copy;
+    logic       commit;
+    logic       shadow_copy;
+    logic [7:0] in_flight [2];
+    logic [7:0] in_flight_next [2];
+    logic       shadow_busy;
+    logic       shadow_taken;
+    logic       end_seen;
+    logic       end_copy_seen;
+
+    assign shadow_copy = !active_copy;
+    assign start_copy  = active_copy ^ commit;
+    assign shadow_busy = in_flight[shadow_copy] != 8'd0;
+
+    // A sector starting with COMMIT pending takes the shadow copy in this cycle
+    assign shadow_taken = sector_start && commit;
+
+    for (genvar c = 0; c < 2; c++) begin : g_flight
+        logic       up;
+        logic       down;
+        logic [7:0] count;
+
+        assign up   = sector_start && (start_copy == c);
+        assign down = end_seen && (end_copy_seen == c);
+
+        always_comb begin
+            case ({up, down})
+                2'b10:   in_flight_next[c] = in_flight[c] + 8'd1;
+                2'b01:   in_flight_next[c] = in_flight[c] - 8'd1;
+                default: in_flight_next[c] = in_flight[c];
+            endcase
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                count <= 8'd0;
+            end else begin
+                count <= in_flight_next[c];
+            end
+        end
+
+        assign in_flight[c] = count;
+
+        no_overflow : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            up && !down |-> count != 8'hFF
+        );
+
+        no_underflow : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            down && !up |-> count != 8'd0
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sector_open <= 1'b0;
+        end else begin
+            sector_open <= in_flight_next[0] != 8'd0 || in_flight_next[1] != 8'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Refusal
+    // ------------------------------------------------------------------------
+    logic write_access;
+    logic refused;
+
+    assign write_access = access && write_async;
+
+    always_comb begin
+        refused = !mapped;
+        if (write_async && read_only) begin
+            refused = 1'b1;
+        end
+        if (write_async && hit_copy && (shadow_busy || shadow_taken)) begin
+            refused = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Control and status
+    // ------------------------------------------------------------------------
+    logic ctrl_write;
+    logic status_write;
+    logic framing_flag;
+    logic busy_seen;
+
+    assign ctrl_write   = write_access && hit_ctrl;
+    assign status_write = write_access && hit_status;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            enable <= 1'b0;
+        end else if (ctrl_write) begin
+            enable <= wdata_async[0];
+        end
+    end
+
+    // Writing 1 to a pending COMMIT does nothing, also in the cycle in which
+    // a sector consumes it, so a read-modify-write of CTRL never commits twice
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            commit <= 1'b0;
+        end else if (commit) begin
+            commit <= !sector_start;
+        end else begin
+            commit <= ctrl_write && wdata_async[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active_copy <= 1'b0;
+        end else if (shadow_taken) begin
+            active_copy <= !active_copy;
+        end
+    end
+
+    // A new framing error wins over a clear in the same cycle
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            framing_flag <= 1'b0;
+        end else if (framing_error) begin
+            framing_flag <= 1'b1;
+        end else if (status_write && wdata_async[0]) begin
+            framing_flag <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Event capture
+    // ------------------------------------------------------------------------
+    // Pulses from the output unit cross the die, so they are registered here
+    // before they reach the counters and their clock gates
+    logic corrected_seen;
+    logic uncorrected_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            end_seen         <= 1'b0;
+            end_copy_seen    <= 1'b0;
+            corrected_seen   <= 1'b0;
+            uncorrected_seen <= 1'b0;
+            busy_seen        <= 1'b0;
+        end else begin
+            end_seen         <= sector_end;
+            end_copy_seen    <= sector_end_copy;
+            corrected_seen   <= window_corrected;
+            uncorrected_seen <= window_uncorrected;
+            busy_seen        <= busy;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+    // Each counter steps in two halves of 16 bits, with the carry into the
+    // upper half looked up a step ahead, so that no 32-bit carry chain lies
+    // in one core cycle.
+    logic [2:0]  counted;
+    logic [31:0] counts [3];
+
+    assign counted = {uncorrected_seen, corrected_seen, end_seen};
+
+    for (genvar k = 0; k < 3; k++) begin : g_counter
+        logic        clk_count;
+        logic [15:0] low;
+        logic [15:0] high;
+        logic        low_full;
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (counted[k] || !rst_n),
+            .test_mode (test_mode),
+            .gated_clk (clk_count)
+        );
+
+        always_ff @(posedge clk_count) begin
+            if (!rst_n) begin
+                low      <= '0;
+                high     <= '0;
+                low_full <= 1'b0;
+            end else begin
+                low      <= low + 16'd1;
+                low_full <= low == 16'hFFFE;
+                if (low_full) begin
+                    high <= high + 16'd1;
+                end
+            end
+        end
+
+        assign counts[k] = {high, low};
+    end
+
+    // ------------------------------------------------------------------------
+    // Configuration copies
+    // ------------------------------------------------------------------------
+    logic [23:0] taps   [2];
+    logic [6:0]  shape  [2];
+    logic [31:0] events [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_copy
+        logic        clk_copy;
+        logic        selected;
+        logic [23:0] taps_q;
+        logic [6:0]  shape_q;
+        logic [31:0] events_q;
+
+        // The gate opens on any write to this copy. Refusal depends on the
+        // sector start, which arrives late, so it only steers the data.
+        assign selected = write_access && hit_copy && (shadow_copy == c);
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (selected || !rst_n),
+            .test_mode (test_mode),
+            .gated_clk (clk_copy)
+        );
+
+        always_ff @(posedge clk_copy) begin
+            if (!rst_n) begin
+                taps_q   <= pack_taps(TAPS_RESET);
+                shape_q  <= pack_shape(SHAPE_RESET);
+                events_q <= EVENTS_RESET;
+            end else if (!refused) begin
+                if (hit_taps) begin
+                    taps_q <= pack_taps(wdata_async);
+                end
+                if (hit_shape) begin
+                    shape_q <= pack_shape(wdata_async);
+                end
+                if (hit_events) begin
+                    events_q <= wdata_async;
+                end
+            end
+        end
+
+        assign taps[c]   = taps_q;
+        assign shape[c]  = shape_q;
+        assign events[c] = events_q;
+    end
+
+    assign cfg_taps   = {taps[1], taps[0]};
+    assign cfg_shape  = {shape[1], shape[0]};
+    assign cfg_events = {events[1], events[0]};
+
+    // ------------------------------------------------------------------------
+    // Read data
+    // ------------------------------------------------------------------------
+    logic [31:0] register_value;
+
+    always_comb begin
+        case (word)
+            ID_ADDRESS[11:2]:          register_value = ID_VALUE;
+            CONFIG_ADDRESS[11:2]:      register_value = 32'(ENGINES);
+            CTRL_ADDRESS[11:2]:        register_value = {30'b0, commit, enable};
+            STATUS_ADDRESS[11:2]:      register_value = {28'b0, busy_seen, shadow_busy, active_copy, framing_flag};
+            SECTORS_ADDRESS[11:2]:     register_value = counts[0];
+            CORRECTED_ADDRESS[11:2]:   register_value = counts[1];
+            UNCORRECTED_ADDRESS[11:2]: register_value = counts[2];
+            TAPS_ADDRESS[11:2]:        register_value = unpack_taps(taps[shadow_copy]);
+            SHAPE_ADDRESS[11:2]:       register_value = unpack_shape(shape[shadow_copy]);
+            EVENTS_ADDRESS[11:2]:      register_value = events[shadow_copy];
+            default:                   register_value = '0;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Response, held while ack is high
+    // ------------------------------------------------------------------------
+    logic        clk_response;
+    logic [31:0] read_data;
+    logic        read_error;
+
+    clock_gate u_gate_response (
+        .clk       (clk),
+        .enable    (access || !rst_n),
+        .test_mode (test_mode),
+        .gated_clk (clk_response)
+    );
+
+    always_ff @(posedge clk_response) begin
+        if (!rst_n) begin
+            read_data  <= '0;
+            read_error <= 1'b0;
+        end else begin
+            read_data  <= (write_async || refused) ? 32'd0 : register_value;
+            read_error <= refused;
+        end
+    end
+
+    assign rdata = read_data;
+    assign err   = read_error;
+
+    // BSTATUS lives in the bridge and never reaches the core
+    no_bridge_register : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        access |-> word != BSTATUS_ADDRESS[11:2]
+    );
+
+endmodule
