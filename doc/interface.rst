@@ -185,7 +185,13 @@ then stops too. No beat is lost or repeated.
 The APB3 port follows the protocol's setup and access phases. ``BSTATUS`` lives in the bridge and completes without
 wait states. Every other register lives in the register file in the ``clk`` domain. The bridge passes an access to it
 by a four-phase request and acknowledge, each through a two-stage synchronizer, with the address and data held stable,
-and holds ``pready`` low until the acknowledge returns.
+and holds ``pready`` low until the acknowledge returns. The register file acts on a request at most once. At the
+nominal clocks an access to the core completes after three to six wait states, the upper figures where it follows
+another core access closely or a synchronizer resolves late. The bridge issues no request while the acknowledge of the
+previous one is still high.
+
+The bridge takes a transfer when it sees ``psel`` high, in the setup phase or, if that phase fell into its reset, in the
+access phase. The transfer then completes normally, with wait states.
 
 An access is refused (``pready`` and ``pslverr`` high, a write has no effect and a read returns 0) in these cases.
 
@@ -195,7 +201,7 @@ An access is refused (``pready`` and ``pslverr`` high, a write has no effect and
    * - case
      - outcome
    * - any register but ``BSTATUS`` while ``BSTATUS.CORE_READY`` is 0
-     - refused without a request to the core
+     - refused without a request to the core and without wait states
    * - a write to ``TAPS``, ``SHAPE`` or ``EVENTS`` while the shadow copy is in use, or in the cycle in which a sector takes it
      - refused, the copy keeps its contents
    * - an address not in the map
@@ -209,7 +215,8 @@ bridge sees it, and the bridge drops the request so that the core never performs
 3.2 Register map
 ----------------
 
-The registers are listed below by byte address. Bits not listed read 0 and ignore writes.
+The registers are listed below by byte address. Bits not listed read 0 and ignore writes. A write to the read-only bits
+of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their values.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +259,8 @@ The registers are listed below by byte address. Bits not listed read 0 and ignor
      - W1C, RO, RO, RO
      - 0
      - ``FRAMING_ERROR`` is set by ``smp_last`` on a beat that does not end a window. ``ACTIVE_COPY`` is the copy that
-       the next sector takes. ``SHADOW_BUSY`` shows the other copy in use. ``BUSY`` shows windows in the pipeline
+       a new sector takes while no commit is pending. ``SHADOW_BUSY`` shows the other copy in use. ``BUSY`` shows
+       windows in the pipeline
    * - 0x014
      - ``SECTORS``
      - 31:0
@@ -299,7 +307,8 @@ The register file holds two copies of ``TAPS``, ``SHAPE`` and ``EVENTS``. ``STAT
 next sector takes, and the other one is the shadow copy. A sector takes the active copy with its first beat and keeps it
 until its last window has left the output unit. After ``CTRL.COMMIT`` the next sector to start flips
 ``STATUS.ACTIVE_COPY`` first and so takes the former shadow copy. A copy is in use while any sector that took it is in
-the pipeline. Both copies reset to the values in the register map.
+the pipeline, and stops being in use one ``clk`` cycle after the beat with ``dec_last`` of its last such sector
+transfers. Both copies reset to the values in the register map.
 
 4. Resets
 =========
@@ -313,20 +322,30 @@ position, every window in the pipeline, ``CTRL``, ``STATUS``, the counters and b
 contents of the SRAMs are not cleared and are never read before they are written again.
 
 A sector cut by a core reset ends on the decision stream without ``dec_last``, and ``BSTATUS.SECTOR_CUT`` is set. The
-front end must resend it. After the reset, ``smp_ready`` stays 0 until firmware sets ``CTRL.ENABLE``, and the first beat
-after that starts a new sector.
+front end must resend it. The bridge sees the start of the core reset and the end of the open sector through separate
+synchronizers, so the flag is exact only away from the edges of a sector. A sector whose beat with ``dec_last``
+transfers less than four ``pclk`` cycles before ``rst_n`` falls may also set it, and a sector whose first beat is
+accepted less than two ``pclk`` cycles before ``rst_n`` falls may not.
 
-The bridge sees the core in reset up to three ``pclk`` cycles after ``rst_n`` rises, and ``BSTATUS.CORE_READY`` is 0 for
+After the reset, ``smp_ready`` stays 0 until firmware sets ``CTRL.ENABLE``, and the first beat after that starts a new
+sector.
+
+The bridge sees the core in reset up to four ``pclk`` cycles after ``rst_n`` rises, and ``BSTATUS.CORE_READY`` is 0 for
 that time. Accesses in that time are refused as in section 3.1. The first access after ``CORE_READY`` rises completes
 normally.
 
 4.2 APB reset
 -------------
 
-``presetn`` is asserted asynchronously and released through a two-stage synchronizer on ``pclk``. It resets the bridge
-and ``BSTATUS`` only, and the detector keeps running. While the bridge is in reset ``pready`` is 0. A request that
-``presetn`` cuts short may or may not be performed by the core, and is never performed twice. The first access after the
-bridge leaves reset completes normally.
+``presetn`` is asserted asynchronously and released through a two-stage synchronizer on ``pclk``, so the bridge leaves
+reset on the second ``pclk`` edge after ``presetn`` rises. It resets the bridge and ``BSTATUS`` only, and the detector
+keeps running. While the bridge is in reset ``pready`` is 0, from the moment ``presetn`` falls. A request that
+``presetn`` cuts short may or may not be performed by the core, and is never performed twice. The first access after
+``presetn`` rises completes normally, with wait states until the bridge has left reset and the acknowledge of a cut
+request has fallen.
+
+The APB master is reset with the bridge. A transfer that the master still holds when the bridge leaves reset is taken
+as a new access. ``SECTOR_CUT`` records only core resets that begin while the bridge is out of reset.
 
 4.3 Both resets
 ---------------
@@ -359,7 +378,9 @@ Where two events meet on one register or resource in the same ``clk`` cycle, the
      - the flag stays set
    * - a configuration write and the sector start that takes that copy
      - the write is refused
-   * - ``CTRL.COMMIT`` and a sector start
-     - the sector takes the copy that was active before the write
+   * - a write of 1 to ``CTRL.COMMIT`` while it reads 0, and a sector start
+     - the sector takes the copy that was active before the write, and ``COMMIT`` stays pending for the next sector
+   * - a write of 1 to ``CTRL.COMMIT`` while it reads 1, and the sector start that takes the committed copy
+     - the write has no effect, and ``COMMIT`` reads 0 afterwards
    * - a write clearing ``CTRL.ENABLE`` and a beat offered
      - the beat is accepted if ``smp_ready`` was high in that cycle
