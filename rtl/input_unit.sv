@@ -119,6 +119,8 @@ module input_unit #(
     logic       closing;
     logic       window_end;
     logic       tick;
+    logic       fits_after_put;
+    logic       fits_after_idle;
 
     assign space    = count <= 6'(RING - 8);
     assign accept   = smp_valid && ready_q;
@@ -168,6 +170,10 @@ module input_unit #(
 
     assign count_next = count + (put ? 6'd8 : 6'd0) - (tick ? 6'(GROUP) : 6'd0);
 
+    // Both outcomes of the sample port are ready before it arrives
+    assign fits_after_put  = count + 6'd8 - (tick ? 6'(GROUP) : 6'd0) <= 6'(RING - 8);
+    assign fits_after_idle = count - (tick ? 6'(GROUP) : 6'd0) <= 6'(RING - 8);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             mode          <= BOUNDARY;
@@ -180,7 +186,8 @@ module input_unit #(
             ready_q       <= 1'b0;
         end else begin
             mode    <= mode_next;
-            ready_q <= enable && count_next <= 6'(RING - 8) && (mode_next == BOUNDARY || mode_next == SECTOR);
+            ready_q <= enable && (put ? fits_after_put : fits_after_idle)
+                    && (mode_next == BOUNDARY || mode_next == SECTOR);
             if (put) begin
                 beat <= beat + 3'd1;
             end
@@ -251,11 +258,12 @@ module input_unit #(
     // Position ring
     // ------------------------------------------------------------------------
 
-    // Padding and flush beats are erased positions of sample 0
-    logic [7:0]       ring       [RING];
-    logic [SLOTS-1:0] ring_copy;
-    logic [SLOTS-1:0] ring_valid;
-    logic [SLOTS-1:0] ring_live;
+    // Padding and flush beats are erased positions of sample 0. The arrays
+    // are filled out to a power of two so that no index reads past the end.
+    logic [7:0]                  ring       [1 << WIDE];
+    logic [(1 << SLOT_BITS)-1:0] ring_copy;
+    logic [(1 << SLOT_BITS)-1:0] ring_valid;
+    logic [SLOTS-1:0]            ring_live;
     logic [SLOT_BITS-1:0] write_slot;
     logic [WIDE-1:0]      read_point;
     logic [WIDE-1:0]      read_after;
@@ -270,6 +278,15 @@ module input_unit #(
             place[i] = WIDE'((6'(read_point) + 6'(i)) % 6'(RING));
         end
         read_after = WIDE'((6'(read_point) + 6'(GROUP)) % 6'(RING));
+    end
+
+    for (genvar p = RING; p < (1 << WIDE); p++) begin : g_ring_fill
+        assign ring[p] = 8'd0;
+    end
+
+    for (genvar w = SLOTS; w < (1 << SLOT_BITS); w++) begin : g_slot_fill
+        assign ring_copy[w]  = 1'b0;
+        assign ring_valid[w] = 1'b0;
     end
 
     for (genvar w = 0; w < SLOTS; w++) begin : g_ring_slot
@@ -497,7 +514,7 @@ module input_unit #(
     // Sector data still held here
     // ------------------------------------------------------------------------
 
-    assign holding = (|(ring_live & ring_valid)) || (|(present & valid)) || (|assembly_valid) || valid_q;
+    assign holding = (|(ring_live & ring_valid[SLOTS-1:0])) || (|(present & valid)) || (|assembly_valid) || valid_q;
 
     // ------------------------------------------------------------------------
     // Assertions

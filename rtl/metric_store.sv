@@ -253,7 +253,7 @@ module metric_store #(
     logic [255:0]         bank_data    [ENGINES];
     logic [STREAMS-1:0]   asking       [ENGINES];
 
-    for (genvar b = 0; b < ENGINES; b++) begin : g_request
+    for (genvar b = 0; b < ENGINES; b++) begin : g_bank
         logic       writing;
         logic [5:0] address;
 
