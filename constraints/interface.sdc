@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 # The layout's netlist is flat, with dotted names. Synthesis keeps the units
 # as modules and shows the same cells with '/' between the levels. A pattern
-# that finds no cell stops the file, so that no exception loses its ends.
+# that finds no cell is an error, so that no exception loses its ends.
 proc cells_named {pattern} {
     set found [get_cells -quiet $pattern]
     if {![llength $found]} {
