@@ -1,18 +1,64 @@
 {
   "top": "trellis_detector",
-  "files": [],
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/register_file.sv",
+    "rtl/branch_metric.sv",
+    "rtl/input_unit.sv",
+    "rtl/metric_store.sv",
+    "rtl/add_compare_select.sv",
+    "rtl/trellis_step.sv",
+    "rtl/sector_first_step.sv",
+    "rtl/relative_metrics.sv",
+    "rtl/soft_output.sv",
+    "rtl/error_filter.sv",
+    "rtl/tap_autocorrelation.sv",
+    "rtl/event_scorer.sv",
+    "rtl/event_ranker.sv",
+    "rtl/correlator_bank.sv",
+    "rtl/window_readout.sv",
+    "rtl/window_engine.sv",
+    "rtl/output_unit.sv",
+    "rtl/trellis_detector.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "trellis_detector_tb",
-    "files": ["tb/trellis_detector_tb.sv"],
+    "files": [
+      "tb/trellis_detector_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -30,9 +76,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "tests/model/trellis_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -283,7 +283,7 @@ module register_file #(
             end_copy_seen    <= sector_end_copy;
             corrected_seen   <= window_corrected;
             uncorrected_seen <= window_uncorrected;
-            busy_seen        <= busy;
+            busy_seen        <= busy || sector_open;
         end
     end
 
