@@ -383,11 +383,23 @@ module window_engine (
     // Event word: flags 6:0, syndrome 9:7, found 10, position 16:11,
     // event 19:17, mask 23:20, margin 29:24, ranked events 141:30
     logic         event_capture;
+    logic         event_seen_q;
     logic         clk_event;
     logic [141:0] event_word_q;
     logic         event_pending_q;
 
-    assign event_capture = run && correlator_done;
+    // The correlator raises out_done at an active edge and holds it, with its
+    // result, until the next one. The result is taken in the first cycle it
+    // shows, so that a window finishes even if frames stop at that edge.
+    assign event_capture = correlator_done && !event_seen_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            event_seen_q <= 1'b0;
+        end else begin
+            event_seen_q <= correlator_done;
+        end
+    end
 
     clock_gate u_gate_event (
         .clk       (clk),
