@@ -22,8 +22,9 @@ module input_unit #(
     input  logic                    start_copy,
     output logic                    framing_error,
 
-    input  logic                    busy,
+    input  logic                    flush,
     output logic                    holding,
+    output logic                    window_open,
 
     output logic [256*ENGINES-1:0]  row_data,
     output logic                    row_full,
@@ -134,7 +135,7 @@ module input_unit #(
         if (!accept && space) begin
             case (mode)
                 PADDING, FLUSH: insert = 1'b1;
-                BOUNDARY:       insert = !sector_open && busy && !(smp_valid && enable);
+                BOUNDARY:       insert = !sector_open && flush && !(smp_valid && enable);
                 default:        insert = 1'b0;
             endcase
         end
@@ -212,6 +213,7 @@ module input_unit #(
     end
 
     assign smp_ready     = ready_q;
+    assign window_open   = accept && mode == BOUNDARY;
     assign sector_start  = opening;
     assign framing_error = accept && smp_last && beat != 3'd7;
 

@@ -15,6 +15,8 @@ module metric_store #(
     input  logic                    row_valid,
     output logic                    row_taken,
     input  logic                    holding,
+    input  logic                    window_open,
+    input  logic                    window_done,
 
     input  logic                    flag_write,
     input  logic [2:0]              flag_engine,
@@ -23,6 +25,7 @@ module metric_store #(
 
     input  logic [ENGINES-1:0]      room,
     output logic                    run,
+    output logic                    flush,
     output logic                    busy,
 
     output logic [64*ENGINES-1:0]   fwd_rec,
@@ -443,23 +446,39 @@ module metric_store #(
     end
 
     // ------------------------------------------------------------------------
-    // Busy
+    // Flush and busy
     // ------------------------------------------------------------------------
 
-    logic [6:0] busy_count;
+    // Flush windows keep the frames going until the last row of sector data
+    // has left the recursions. Sector data still in the input unit counts too.
+    logic [6:0] flush_count;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            busy_count <= 7'd0;
+            flush_count <= 7'd0;
         end else if (row_taken && row_valid) begin
-            busy_count <= 7'(busy_frames(ENGINES));
-        end else if (row_taken && busy_count != 7'd0) begin
-            busy_count <= busy_count - 7'd1;
+            flush_count <= 7'(busy_frames(ENGINES));
+        end else if (row_taken && flush_count != 7'd0) begin
+            flush_count <= flush_count - 7'd1;
         end
     end
 
-    // Sector data still in the input unit counts too
-    assign busy = busy_count != 7'd0 || holding;
+    assign flush = flush_count != 7'd0 || holding;
+
+    // Sector windows from their first beat in to their last beat out
+    logic [6:0] windows;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            windows <= 7'd0;
+        end else if (window_open && !window_done) begin
+            windows <= windows + 7'd1;
+        end else if (window_done && !window_open) begin
+            windows <= windows - 7'd1;
+        end
+    end
+
+    assign busy = windows != 7'd0;
 
     // ------------------------------------------------------------------------
     // Assertions
@@ -473,6 +492,7 @@ module metric_store #(
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) row_taken |-> row_full);
+    assert property (@(posedge clk) disable iff (!rst_n) (window_done && !window_open) |-> windows != 7'd0);
 
     // Word ages, from the plain formulas and a record of the frame that
     // last wrote each row

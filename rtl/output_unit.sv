@@ -25,7 +25,8 @@ module output_unit #(
     output logic                    sector_end,
     output logic                    sector_end_copy,
     output logic                    window_corrected,
-    output logic                    window_uncorrected
+    output logic                    window_uncorrected,
+    output logic                    window_done
 );
 
     localparam int TURN_BITS = $clog2(ENGINES);
@@ -88,6 +89,7 @@ module output_unit #(
 
     assign window_corrected   = taken && beat == 3'd0 && flags[0] && corrected;
     assign window_uncorrected = taken && beat == 3'd0 && flags[0] && uncorrected;
+    assign window_done        = taken && beat == 3'd7 && flags[0];
 
     // ------------------------------------------------------------------------
     // Two-entry queue

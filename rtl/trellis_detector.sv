@@ -80,6 +80,9 @@ module trellis_detector #(
     logic        sector_end_copy;
     logic        window_corrected;
     logic        window_uncorrected;
+    logic        window_open;
+    logic        window_done;
+    logic        flush;
     logic        busy;
 
     apb_bridge u_bridge (
@@ -165,8 +168,9 @@ module trellis_detector #(
         .sector_start  (sector_start),
         .start_copy    (start_copy),
         .framing_error (framing_error),
-        .busy          (busy),
+        .flush         (flush),
         .holding       (holding),
+        .window_open   (window_open),
         .row_data      (row_data),
         .row_full      (row_full),
         .row_next      (row_next),
@@ -207,12 +211,15 @@ module trellis_detector #(
         .row_valid   (row_valid),
         .row_taken   (row_taken),
         .holding     (holding),
+        .window_open (window_open),
+        .window_done (window_done),
         .flag_write  (flag_write),
         .flag_engine (flag_engine),
         .flag_slot   (flag_slot),
         .flag_data   (flag_data),
         .room        (room),
         .run         (run),
+        .flush       (flush),
         .busy        (busy),
         .fwd_rec     (fwd_rec),
         .fwd_pos     (fwd_pos),
@@ -294,7 +301,8 @@ module trellis_detector #(
         .sector_end         (sector_end),
         .sector_end_copy    (sector_end_copy),
         .window_corrected   (window_corrected),
-        .window_uncorrected (window_uncorrected)
+        .window_uncorrected (window_uncorrected),
+        .window_done        (window_done)
     );
 
     // ------------------------------------------------------------------------
