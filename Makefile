@@ -7,7 +7,7 @@ SHELL         := bash
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-ENGINES ?= 4
+ENGINES ?= 3
 THREADS ?= 4
 
 export THREADS
