@@ -1,0 +1,30 @@
+=============
+Run records
+=============
+
+Each run that decided something has its own record beside this file. The table lists them with the stage that each
+reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 01
+     - 0060d12
+     - synthesis at 3, 4, 5 engines
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,341 (3 engines)
+     - 01_trial_synthesis.rst
