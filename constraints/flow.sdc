@@ -36,8 +36,11 @@ set stream_load           4.0
 source [file join [file dirname [info script]] interface.sdc]
 
 # ----------------------------------------------------------------------------
-# Test controls into the APB domain
+# Static test controls
 # ----------------------------------------------------------------------------
 # scan_en and test_mode hold still in every mode, and their budget counts
 # against clk, so their paths into pclk registers and ports are not timed
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+# test_mode reaches smp_ready and dec_valid through the reset bypass, a path
+# that no mode uses, since the sign-off modes fix test_mode
+set_false_path -from [get_ports test_mode] -to [all_outputs]
