@@ -15,8 +15,11 @@ of two. Every window of 64 positions is a codeword of a parity code with generat
 eight programmable error events against the reconstructed error signal, and where a window's syndrome is nonzero the
 best event with a matching syndrome is flipped.
 
-The work is split over ``ENGINES`` window engines (3, 4 or 5, default 4). Each engine yields one decision a cycle, so
-the block delivers ``ENGINES`` x 0.8 Gb/s. Each engine adds two 64x256 SRAMs, one metric bank and one window store.
+The work is split over ``ENGINES`` window engines. Each engine yields one decision a cycle, so the block delivers
+``ENGINES`` x 0.8 Gb/s, and each engine adds two 64x256 SRAMs, one metric bank and one window store. The RTL builds at
+3, 4 and 5 engines. The trial synthesis gave 54,781 cells at three engines and 76,712 at four, before scan and
+repair, so ``ENGINES`` is 3, the count nearest the 50,000-cell estimate (run 01 of the run records). The block therefore
+delivers 2.4 Gb/s with six SRAMs.
 
 1.1 Units
 ---------
@@ -257,8 +260,8 @@ reaches 5 x 15 = 75 and the two operands of a compare differ by up to 90. A 7-bi
 With taps 8, 16, 16, 8, s = 2, a uniform start and the noiseless bits 0, 0, 1, 0, 0, 1, 1, 1 (samples -48, -48, -32,
 -16, -16, -16, 0, 32), state 111 compares 0 with 75 at the eighth position, which 7 bits read as +53, and the metrics
 never rejoin the exact ones. With 8 bits the same case is exact. At a sector's first window the start penalty of 32
-gives a spread of at most 32 + 4 x 15 = 92 within the first four positions and 107 between compare operands, still below
-128. Four positions of forward metrics then fill one 256-bit word.
+gives a spread of at most 32 + 4 x 15 = 92 within the first four positions and 107 between compare operands, still
+below 128. Four positions of forward metrics then fill one 256-bit word.
 
 5. Soft output
 ==============
@@ -459,10 +462,35 @@ output unit are 64 bits a cycle.
 9.4 Window store
 ----------------
 
-Each engine's window store is one 64 x 256 SRAM. It holds the forward metrics of two windows (16 words each, four
-positions of eight 8-bit metrics a word), and for up to four finished windows the output lanes (two words of 32 lanes)
-and the ranked events with the syndrome (one word). Its single port serves in each frame one forward write, one
-forward-metric read for the backward recursion, and the lane, event and output accesses.
+Each engine's window store is one 64 x 256 SRAM. Words 0 to 31 hold the forward metrics of two windows, 16 words
+each, with four positions a word. A position keeps its seven metrics relative to state 0 as signed 8-bit numbers (the
+values A(s) of section 5, state 0 being 0), so the backward recursion reads them ready for the soft output. Four slots of
+four words from word 32 on hold, for each finished window, the output lanes (two words of 32 lanes) and the event word
+(the flags, the syndrome, the chosen correction and the seven ranked events). The single port serves in each frame one
+forward write and one forward-metric read. The two lane writes, the event write and the three read-out reads of each
+window take free cycles, and every cycle of a stalled frame is free for read-out.
+
+9.6 Latencies
+-------------
+
+The table gives the fixed latencies of the pipeline at three engines, in cycles of ``clk`` with frames back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency
+   * - first beat of a sector to its first decision beat
+     - 264 cycles
+   * - backward position to its decision in the lane register
+     - 5 cycles
+   * - position 0 of a window to the correlator's result
+     - 16 cycles
+   * - read of a bank word to its stream register
+     - 2 cycles (issue, then capture through the crossbar)
+
+The flush runs frames for 68 frames after the last row of sector data at three engines (60 at four, 71 at five). That is
+the oldest word age of section 8.3, four frames for the correlator, and eight frames of margin.
 
 9.5 Configuration
 -----------------
@@ -524,3 +552,54 @@ higher start position wins. In the workload case 24 of 32 corrections were chose
 corrected windows restored the written data. Ranking by the unclamped change restored 16 of 32 in the model, so the clamp
 is not the main loss. With the default events every nonzero syndrome has a candidate, so ``UNCORRECTED`` counts only
 when events are disabled or erasures exclude every candidate.
+
+11. Clocks, resets and test
+===========================
+
+11.1 Clocks
+-----------
+
+The block has two clocks, asynchronous to each other, both entering on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - domain
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - input unit, metric store, engines, output unit, register file
+   * - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - APB bridge
+
+The only crossings are the bridge's request and acknowledge, each through a two-stage synchronizer, the address, write
+data, read data and response flags that the handshake holds stable, the core reset synchronizer's output and the
+sector-open level, each into a two-stage synchronizer on ``pclk``. They are bounded in the constraints with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. No clock group or blanket false path is used.
+
+Clock gates (integrated cells behind the ``clock_gate`` wrapper) sit on every register group with an enable: the
+recursions, the stream registers and the input unit's pipeline on ``run``, the output unit's registers on their loads,
+and the register file on its writes. Every gate's enable includes the synchronized reset, so that synchronously reset
+flops see edges during reset (design review L2).
+
+11.2 Resets
+-----------
+
+The outcome of each reset alone and of both together is specified in the interface specification, section 4. Inside
+the block, ``rst_n`` and ``presetn`` are released through two-stage reset synchronizers, and every register of a domain
+uses the synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Only the
+synchronizer flops have an asynchronous clear. ``smp_ready`` and ``dec_valid`` are ANDed at the ports with the core
+reset synchronizer's output, which falls with ``rst_n`` without a clock edge.
+
+11.3 Test
+---------
+
+Every flop but the synchronizer flops is swapped for its scan twin after the floorplan and stitched after the first
+global placement into eight chains balanced to within one flop. Chains are ordered by location, the ``pclk`` flops at the
+start of their chain with a lockup latch where the chain passes to ``clk`` flops. ``test_mode`` bypasses both reset
+synchronizers and drives the test enable of every clock gate, so that every flop shifts.
