@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : trellis detector from RTL to layout, views and checks
+# Makefile : trellis detector from RTL to layout and its checks
 # ============================================================================
 
 SHELL         := bash
@@ -31,12 +31,12 @@ RTL_LIST       := $(SYN_DIR)/rtl.f
 FLOW_SDC       := constraints/flow.sdc
 SDC_FILES      := $(wildcard constraints/*.sdc)
 
-# The layout's hand-over to equivalence and sign-off; flow/flow.mk names its own
+# Placed layout, read by the equivalence check and the early sign-off
 PLACED_DEF     := $(PNR_DIR)/placed.def
 PLACED_NETLIST := $(PNR_DIR)/placed.v
 
 # Sources, include folders and defines of design.json
-DESIGN_FIELDS   = python3 -c 'import json, sys; d = json.load(open("design.json")); \
+DESIGN_FIELDS   = python3 -c 'import json; d = json.load(open("design.json")); \
                   [print(x) for x in d["files"]]; [print("+incdir+" + x) for x in d.get("inc") or []]; \
                   [print("+define+" + x) for x in d.get("defines") or []]'
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
