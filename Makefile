@@ -108,7 +108,7 @@ $(STAMP_DIR)/trial_%: FORCE
 equiv: $(EQ_DIR)/equiv.pass
 
 $(STAMP_DIR)/equiv: $(PLACED_NETLIST) $(NETLIST) FORCE
-	$(call content_stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.py,ENGINES=$(ENGINES) $(EQCHECK_VERSION) $(SYNTH_VERSION))
+	$(call content_stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.py,ENGINES=$(ENGINES) $(EQUIV_VERSION))
 
 $(EQ_DIR)/equiv.pass: $(STAMP_DIR)/equiv
 	@mkdir -p $(EQ_DIR)
