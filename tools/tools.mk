@@ -35,10 +35,10 @@ SIM_RUN        = $(SIM) sim
 EQCHECK         := eqcheck
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
 
-# $(call EQUIV_RUN,netlist,file list,synthesis stages,work folder)
 # The reference comes from synthesis, so both versions matter
 EQUIV_VERSION    = $(EQCHECK_VERSION) $(SYNTH_VERSION)
 
+# $(call EQUIV_RUN,netlist,file list,synthesis stages,work folder)
 EQUIV_RUN        = python3 tools/equiv.py --netlist $(1) --files $(2) --hints $(3) --work $(4) \
                    --engines $(ENGINES) --threads $(THREADS) --wall 1800
 
