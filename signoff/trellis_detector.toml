@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/syn/trellis_detector.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "build/pnr_route/final.def"
+gds   = "build/pnr_route/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -41,3 +41,41 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are put in after the floorplan and stitched after placement"
+
+# A lockup latch joins the pclk part of a chain to its clk part
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch between the pclk and clk flops of a scan chain, transparent while clk is low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# During scan shift test_mode bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode drives the resets straight from the ports while shifting"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside resets, asserted asynchronously and released through the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req", "u_regs.ack", "u_core_reset.stage_q", "u_regs.sector_open"]
+reason = "four-phase request and acknowledge, core reset status and sector-open level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.address", "u_bridge.write_data", "u_bridge.write_access"]
+reason = "held stable from the request until the acknowledge, and read by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data", "u_regs.read_error"]
+reason = "held stable while the acknowledge is high, and sampled by the bridge only after its synchronized acknowledge"
