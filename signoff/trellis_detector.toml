@@ -48,6 +48,12 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch between the pclk and clk flops of a scan chain, transparent while clk is low"
 
+# APB addresses are word-aligned
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte-address bits are ignored as the interface specification states"
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
