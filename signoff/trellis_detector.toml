@@ -6,10 +6,14 @@ include  = "signoff/trellis_detector.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The routed layout's folder; -D layout=FOLDER judges a copy of it
+[vars]
+layout = "build/pnr_route"
+
 [files]
 synth = "build/syn/trellis_detector.v"
-def   = "build/pnr_route/final.def"
-gds   = "build/pnr_route/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
