@@ -99,6 +99,7 @@ $(STAMP_DIR)/trial_%: FORCE
 # Layout: floorplan, grid, scan, placement and later stages
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+-include flow/backend.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last layout netlist with the RTL

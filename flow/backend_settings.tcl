@@ -1,0 +1,125 @@
+# ---------------------------------------------------------------------------
+# backend_settings.tcl : clock tree, routing and hand-off settings
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+# Setup is repaired at SS and hold at FF, both in one session. The platform
+# has one set of wire values, so both corners share the same RC.
+set corner_library_files {
+    asap7sc7p5t_AO_%sVT_%s_nldm_211120.lib.gz
+    asap7sc7p5t_INVBUF_%sVT_%s_nldm_220122.lib.gz
+    asap7sc7p5t_OA_%sVT_%s_nldm_211120.lib.gz
+    asap7sc7p5t_SIMPLE_%sVT_%s_nldm_211120.lib.gz
+    asap7sc7p5t_SEQ_%sVT_%s_nldm_220123.lib
+}
+set library_vts       {R L SL}
+
+# ---------------------------------------------------------------------------
+# Clock tree (ps, um)
+# ---------------------------------------------------------------------------
+set clock_buffers     {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    30
+
+# SRAM clock pins are tapped from the register tree ahead of the mean
+# register arrival at FF, which holds the macro's 50 ps hold time. The aim
+# keeps 5 ps over the budget for what routed wires change.
+set sram_advance_ff   40
+set sram_advance_aim  45
+set sram_tap_buffer   BUFx6f_ASAP7_75t_L
+set sram_tap_reach    120
+
+# A gated clock with this few registers or fewer may be left without a tree
+set small_gated_clock 10
+set gated_clock_buffer BUFx4f_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Timing repair (ps)
+# ---------------------------------------------------------------------------
+set setup_margin_cts  15
+set hold_margin       10
+set setup_margin_grt  5
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# M2 carries most pin access, so it keeps more room than the layers above
+set route_layer_adjustments {
+    M2 0.45
+    M3 0.30
+    M4 0.25
+    M5 0.20
+    M6 0.15
+    M7 0.15
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route and fill
+# ---------------------------------------------------------------------------
+# Each threshold voltage needs fill of its own kind beside it
+set fill_cells {}
+foreach vt $library_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set extraction_rules  rcx_patterns.rules
+
+# ---------------------------------------------------------------------------
+# Shared procedures
+# ---------------------------------------------------------------------------
+# Standard cell libraries of one corner (SS, FF or TT)
+proc corner_libraries {corner} {
+    set paths {}
+    foreach vt $::library_vts {
+        foreach pattern $::corner_library_files {
+            lappend paths $::platform_dir/lib/NLDM/[format $pattern $vt $corner]
+        }
+    }
+    return $paths
+}
+
+# FF libraries beside the SS ones of setup.tcl, and one scene for each
+proc define_corners_ss_ff {} {
+    set slow [lmap library [get_libs *_SS_*] {get_name $library}]
+    set fast [corner_libraries FF]
+    foreach path $fast {
+        read_liberty $path
+    }
+    define_scene ss -liberty [concat $slow $::macro_master]
+    define_scene ff -liberty [concat $fast $::macro_master]
+}
+
+# Rising clock arrival at a pin in one scene, midway between early and late
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pins of the edge-triggered registers of a clock, without macros and
+# clock gates
+proc register_clock_pins {clock} {
+    set macros {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master isBlock]} {
+                lappend macros [$master getName]
+            }
+        }
+    }
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {[get_name $cell] in $macros || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
