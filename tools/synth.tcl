@@ -154,7 +154,7 @@ foreach cell [get_cells *] {
     dict set tally "$unit|area" [expr {$area + [get_property $cell area]}]
     if {[regexp {^(DFF|SDF)} $master]} {
         dict incr tally "$unit|flops"
-        set reset_stage [regexp {^u_(core|apb)_reset[./]} $name]
+        set reset_stage [regexp {^u_(core|port|apb)_reset[./]} $name]
         if {![regexp {^DFF[HL]QNx[123]_} $master] && !($reset_stage && [string match DFFASRHQNx1_* $master])} {
             lappend faults "$name is $master, which has no scan twin"
         }
