@@ -61,8 +61,9 @@ set v6_cut_pitch      0.078
 set scan_chains       8
 set lockup_cell       DLLx1_ASAP7_75t_R
 
-# Synchronizer and reset synchronizer flops stay out of the chains
-set scan_excluded     {*u_sync_* *u_core_reset.* *u_apb_reset.*}
+# Synchronizer and reset synchronizer flops stay out of the chains: the
+# stages of every u_sync_* and every u_*_reset (core, port and APB)
+set scan_excluded     {*u_sync_*.stage_q* *u_*_reset.stage_q*}
 
 # Plain flop and its scan twin, by drive strength; Vt is kept
 set scan_twins {
