@@ -20,7 +20,10 @@ module reset_sync (
         end
     end
 
-    // Test mode hands the reset port straight to the scan flops
-    assign reset_out_n = test_mode ? reset_in_n : stage_q[1];
+    // Test mode hands the reset port straight to the scan flops. The port
+    // also gates the output directly, which gives the same function as a
+    // select (the last stage is clear while the port is low) without a mux
+    // on the assertion path to the stream ports.
+    assign reset_out_n = reset_in_n && (stage_q[1] || test_mode);
 
 endmodule

@@ -40,6 +40,7 @@ module trellis_detector #(
     // ------------------------------------------------------------------------
 
     logic core_rst_n;
+    logic port_rst_n;
     logic apb_rst_n;
 
     reset_sync u_core_reset (
@@ -47,6 +48,16 @@ module trellis_detector #(
         .reset_in_n  (rst_n),
         .test_mode   (test_mode),
         .reset_out_n (core_rst_n)
+    );
+
+    // A copy of the core reset synchronizer gates the two stream ports alone.
+    // The core's own copy drives every synchronous reset, and its fanout
+    // would otherwise lie on the path from rst_n to smp_ready and dec_valid.
+    reset_sync u_port_reset (
+        .clk         (clk),
+        .reset_in_n  (rst_n),
+        .test_mode   (test_mode),
+        .reset_out_n (port_rst_n)
     );
 
     reset_sync u_apb_reset (
@@ -311,8 +322,8 @@ module trellis_detector #(
 
     // The reset synchronizer output falls with rst_n, without a clock, so
     // neither stream shows a transfer while the core is in reset
-    assign smp_ready = ready && core_rst_n;
-    assign dec_valid = decision_valid && core_rst_n;
+    assign smp_ready = ready && port_rst_n;
+    assign dec_valid = decision_valid && port_rst_n;
 
     // Chains are stitched after placement
     assign scan_out = 8'd0;
