@@ -50,7 +50,7 @@ reason = "scan flops, chains and lockup latches are put in after the floorplan a
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latch between the pclk and clk flops of a scan chain, transparent while clk is low"
+reason = "lockup latch between the pclk and clk flops of a scan chain, clocked by pclk and transparent while pclk is low"
 
 # APB addresses are word-aligned
 [[allow]]
