@@ -2,7 +2,7 @@
 # trellis_detector.toml : sign-off configuration of the trellis detector
 # ---------------------------------------------------------------------------
 
-include  = "signoff/trellis_detector.limits.toml"
+include  = ["signoff/trellis_detector.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 3
 
@@ -89,3 +89,12 @@ reason = "held stable from the request until the acknowledge, and read by the co
 scheme = "qualified"
 from   = ["u_regs.read_data", "u_regs.read_error"]
 reason = "held stable while the acknowledge is high, and sampled by the bridge only after its synchronized acknowledge"
+
+# ---------------------------------------------------------------------------
+# Committed files that the flow writes
+# ---------------------------------------------------------------------------
+
+# Supply sources where the chip's M8 straps land on the M7 straps
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/pnr/power_sources.toml"
