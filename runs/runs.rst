@@ -28,3 +28,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - \-
      - 8,341 (3 engines)
      - 01_trial_synthesis.rst
+   * - 02
+     - 9abe549 (+ ef5c148)
+     - detailed placement
+     - -53.9
+     - -280.4
+     - \-
+     - \-
+     - \-
+     - 9,322 (cells with scan twins)
+     - 02_placement.rst
