@@ -26,6 +26,7 @@ STAMP_DIR      := $(BUILD)/stamps
 
 DESIGN         := trellis_detector
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES  ?= 8
 NETLIST        := $(SYN_DIR)/$(DESIGN).v
 RTL_LIST       := $(SYN_DIR)/rtl.f
 FLOW_SDC       := constraints/flow.sdc
@@ -123,9 +124,9 @@ $(EQ_DIR)/equiv.pass: $(STAMP_DIR)/equiv
 # ----------------------------------------------------------------------------
 .PHONY: signoff signoff-quick early vt-mix
 
-# Lock, design description and testbench, from the sources alone
+# Lock, design description, testbench, coverage and mutants, from the sources alone
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/quick
 
 # Constraints and taps on the placed layout
 early: $(PLACED_DEF)
