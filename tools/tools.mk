@@ -27,7 +27,7 @@ SIM           := poppy
 SIM_VERSION   := $(shell $(SIM) --version 2>&1)
 
 # $(SIM_RUN) -f files.f --top bench +plusargs
-SIM_RUN        = $(SIM) sim
+SIM_RUN        = $(SIM) sim --threads 1
 
 # ----------------------------------------------------------------------------
 # Equivalence
