@@ -140,11 +140,22 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 
 # ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+.PHONY: scan-shift
+
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(PNR_DIR)/scan_chains.tsv \
+	    --simulator "$(SIM_RUN)" --work $(BUILD)/scan/run
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs once. Once synthesis or placement fails, the steps that
 # need their results are counted as failed without being run.
-CI_STEPS    := tool-check signoff-quick synth place equiv early check-floorplan vt-mix
+CI_STEPS    := tool-check signoff-quick synth place equiv early check-floorplan scan-shift vt-mix
 CI_BLOCKING := tool-check synth place
 
 .PHONY: ci
