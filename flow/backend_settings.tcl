@@ -17,6 +17,11 @@ set corner_library_files {
 set library_vts       {R L SL}
 
 # ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+set port_buffer       BUFx4f_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
 # Clock tree (ps, um)
 # ---------------------------------------------------------------------------
 set clock_buffers     {BUFx12f_ASAP7_75t_L}
@@ -91,6 +96,43 @@ proc define_corners_ss_ff {} {
     }
     define_scene ss -liberty [concat $slow $::macro_master]
     define_scene ff -liberty [concat $fast $::macro_master]
+}
+
+# Setup repair with the port-to-port paths set apart. This timer derates the
+# clock path of a port budget's reference register differently at launch and
+# at capture, so these paths read about 50 ps worse than at sign-off. Left
+# in, they stop the repair of every other path. Their cells are held as they
+# are meanwhile, so that the repair takes none of their slack for area.
+proc repair_setup {margin} {
+    set starts {}
+    foreach port [all_inputs] {
+        if {[llength [find_timing_paths -from $port -to [all_outputs] -path_delay max]]} {
+            lappend starts $port
+        }
+    }
+    if {![llength $starts]} {
+        repair_timing -setup -setup_margin $margin
+        return
+    }
+
+    set reached {}
+    foreach cell [get_fanout -from $starts -flat -only_cells] {
+        dict set reached [get_full_name $cell] 1
+    }
+    set held {}
+    foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {$name ne "" && [dict exists $reached $name]} {
+            lappend held $cell
+        }
+    }
+    puts "set apart for setup repair: paths from [lmap port $starts {get_name $port}] to outputs, [llength $held] cells"
+
+    set_false_path -from $starts -to [all_outputs]
+    set_dont_touch $held
+    repair_timing -setup -setup_margin $margin
+    unset_dont_touch $held
+    unset_path_exceptions -from $starts -to [all_outputs]
 }
 
 # Rising clock arrival at a pin in one scene, midway between early and late

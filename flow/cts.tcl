@@ -30,6 +30,35 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# A port that meets logic gets one buffer, so that the port sees the
+# buffer's load and drive alone. Buffers and inverters already there serve.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk pclk}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {[kind_of [$iterm getInst]] ni {is_buffer is_inverter}} {
+            incr logic
+        }
+    }
+    if {$logic == 0} {
+        continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} {
+        error "output [$bterm getName] also feeds logic inside the block"
+    }
+    lappend port_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+        -buffer_name port_buffer -net_name port_net]
+}
+set_dont_touch $port_buffers
+puts "ports given a buffer: [llength $port_buffers]"
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ---------------------------------------------------------------------------
 # The tree builder would give the SRAMs a tree of their own, clocked well
@@ -214,7 +243,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin_cts
+repair_setup $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -44,7 +44,7 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_grt
+repair_setup $setup_margin_grt
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
