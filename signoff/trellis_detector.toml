@@ -6,12 +6,13 @@ include  = ["signoff/trellis_detector.limits.toml", "signoff/power_sources.toml"
 design   = "design.json"
 patience = 3
 
-# The routed layout's folder; -D layout=FOLDER judges a copy of it
+# The routed layout's folder and the synthesized netlist; -D judges copies
 [vars]
 layout = "build/pnr_route"
+synth  = "build/syn/trellis_detector.v"
 
 [files]
-synth = "build/syn/trellis_detector.v"
+synth = "$synth"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
