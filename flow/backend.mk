@@ -44,11 +44,33 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 # Layout stream
 # ----------------------------------------------------------------------------
 # The stream is written beside the DEF, whose folder the LEF paths count from
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
-	cd $(ROUTE_DIR) && DEF=final.def GDS=final.gds PLATFORM_DIR=$(PLATFORM_DIR) \
+# $(call stream_gds,folder)
+define stream_gds
+	cd $(1) && DEF=final.def GDS=final.gds PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(KLAYOUT) -zz -r $(CURDIR)/flow/gds.py > gds.log 2>&1 \
 	    || { tail -20 gds.log; rm -f final.gds; exit 1; }
-	@grep -E '^gds:' $(ROUTE_DIR)/gds.log
+	@grep -E '^gds:' $(1)/gds.log
+endef
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(call stream_gds,$(ROUTE_DIR))
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed layout
+# ----------------------------------------------------------------------------
+# Its layout files sit in a folder of their own, which sign-off can be
+# pointed at in place of the routed layout's
+ECO_DIR := $(ROUTE_DIR)/eco
+
+$(ECO_DIR)/final.odb: $(FINAL_DB) flow/eco.tcl $(ROUTE_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(ECO_DIR)
+	$(ROUTE_ENV) ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	$(call stream_gds,$(ECO_DIR))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -81,7 +103,7 @@ $(VIEWS_DIR)/$(DESIGN).def: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: cts route-global route final gds views route-picture clock-report route-channel-report
+.PHONY: cts route-global route final gds eco views route-picture clock-report route-channel-report
 
 cts: $(ROUTE_DIR)/7_cts.odb
 
@@ -101,6 +123,8 @@ route: $(ROUTE_DIR)/9_route_detail.odb
 final: $(FINAL_DEF) $(FINAL_NETLIST)
 
 gds: $(FINAL_GDS)
+
+eco: $(ECO_DIR)/final.gds
 
 views: $(VIEW_FILES)
 

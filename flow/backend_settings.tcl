@@ -47,6 +47,8 @@ set gated_clock_buffer BUFx4f_ASAP7_75t_L
 set setup_margin_cts  15
 set hold_margin       10
 set setup_margin_grt  5
+set setup_margin_eco  0
+set hold_margin_eco   5
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -98,34 +100,45 @@ proc define_corners_ss_ff {} {
     define_scene ff -liberty [concat $fast $::macro_master]
 }
 
-# Setup repair with the port-to-port paths set apart. This timer derates the
-# clock path of a port budget's reference register differently at launch and
-# at capture, so these paths read about 50 ps worse than at sign-off. Left
-# in, they stop the repair of every other path. Their cells are held as they
-# are meanwhile, so that the repair takes none of their slack for area.
-proc repair_setup {margin} {
+# Inputs with a timed path to an output
+proc port_to_port_starts {} {
     set starts {}
     foreach port [all_inputs] {
         if {[llength [find_timing_paths -from $port -to [all_outputs] -path_delay max]]} {
             lappend starts $port
         }
     }
-    if {![llength $starts]} {
-        repair_timing -setup -setup_margin $margin
-        return
-    }
+    return $starts
+}
 
+# Cells between those inputs and the outputs
+proc port_to_port_cells {starts} {
     set reached {}
     foreach cell [get_fanout -from $starts -flat -only_cells] {
         dict set reached [get_full_name $cell] 1
     }
-    set held {}
+    set cells {}
     foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
         set name [get_full_name $cell]
         if {$name ne "" && [dict exists $reached $name]} {
-            lappend held $cell
+            lappend cells $cell
         }
     }
+    return $cells
+}
+
+# Setup repair with the port-to-port paths set apart. This timer derates the
+# clock path of a port budget's reference register differently at launch and
+# at capture, so these paths read about 50 ps worse than at sign-off. Left
+# in, they stop the repair of every other path. Their cells are held as they
+# are meanwhile, so that the repair takes none of their slack for area.
+proc repair_setup {margin} {
+    set starts [port_to_port_starts]
+    if {![llength $starts]} {
+        repair_timing -setup -setup_margin $margin
+        return
+    }
+    set held [port_to_port_cells $starts]
     puts "set apart for setup repair: paths from [lmap port $starts {get_name $port}] to outputs, [llength $held] cells"
 
     set_false_path -from $starts -to [all_outputs]
@@ -133,6 +146,22 @@ proc repair_setup {margin} {
     repair_timing -setup -setup_margin $margin
     unset_dont_touch $held
     unset_path_exceptions -from $starts -to [all_outputs]
+}
+
+# Standard cells without fill and taps, and their area
+proc report_cells {} {
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    set area  0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
+        incr count
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    puts [format "standard cells %d, area %.1f um2" $count $area]
 }
 
 # Rising clock arrival at a pin in one scene, midway between early and late

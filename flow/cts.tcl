@@ -264,5 +264,6 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap f
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $results_dir/7_cts.hold.rpt
 report_design_area
+report_cells
 
 write_db $results_dir/7_cts.odb

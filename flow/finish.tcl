@@ -83,3 +83,4 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap f
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $results_dir/final.hold.rpt
 report_design_area
+report_cells

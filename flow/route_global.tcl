@@ -64,5 +64,6 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap f
     > $results_dir/8_route_global.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_cells
 
 write_db $results_dir/8_route_global.odb
