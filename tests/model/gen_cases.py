@@ -6,6 +6,7 @@
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -177,9 +178,50 @@ THIRD_CONFIG = Config(taps=(-4, 14, 22, 10), shift=1, start=3, events=(0x1, 0x3,
 NO_EVENTS = Config(events=(0,) * 8)
 PARITY_ONLY_EVENTS = Config(events=(0xD, 0x0, 0x0, 0xD, 0x0, 0x0, 0x0, 0x0))
 
+# Sectors written after other bits than the start state. A shift of 5 keeps
+# the reliabilities of their first positions below saturation.
+START_CONFIGS = (Config(shift=5), Config(shift=5, start=5))
+
 WORKLOAD_SIGMA = 5.75
 LOW_SIGMA = 5.0
 HIGH_SIGMA = 7.5
+
+# Sparse event tables. A mask shifted left by t flips what the same mask
+# flips from t positions later and so never wins, so a table holds at most one
+# mask of each shift family ({3, 6, 12}, {5, 10}) and no single flip, which
+# would win most corrections. Over these tables and those of the targets
+# below, every event number holds each of 3, 5, 6, 9, 10, 12 and 15 once, so
+# every mask is one bit away from a mask that each event number holds.
+EVENT_TABLES = (0x0F000003, 0x0000030F, 0x00030F00, 0x030F0050, 0x00005006, 0x00500600, 0x50060000,
+                0x060000A0, 0x0000A00C, 0x90A00C00, 0xA00C0090, 0x0C009000, 0x00900000)
+
+# Shifts of the tables, so that margins meet the saturation limit of each
+TABLE_SHIFTS = (0, 1, 2, 3, 4, 5, 6, 7, 2, 2, 2, 2, 2)
+
+# Targets over the whole tap range: ideal values up to +-128, first tap at or
+# above the second, mixed signs, every start state and shifts from 0 to 12.
+# The noise of each gives most windows a nonzero syndrome. From a shift of 13
+# on nearly every metric is 0 and no window has one.
+TARGETS = (
+    # taps                 shift  start  events       noise
+    ((31, 31, 31, 31),       8,     7,   0xF0000030,   7.0),
+    ((-32, -32, -32, -32),   9,     1,   0x000030F0,   7.0),
+    ((20, 8, -4, -2),        0,     2,   0x0030F005,   5.0),
+    ((16, 16, 8, 4),         3,     6,   0x30F00500,   9.0),
+    ((31, -32, 31, -32),    10,     5,   0x00050060,  24.0),
+    ((-17, 25, 30, -9),      5,     4,   0x05006000,  13.0),
+    ((12, 24, 18, 6),        4,     3,   0x0060000A,  13.0),
+    ((3, 5, 2, 1),           0,     0,   0x60000A00,   3.0),
+    ((27, 3, -25, 14),       6,     7,   0x000A00C0,  20.0),
+    ((-8, -16, -16, -8),     2,     2,   0x0A00C009,   9.0),
+    ((25, 31, 9, -31),       7,     1,   0x00C00900,  20.0),
+    ((5, 29, 29, 5),        11,     6,   0xC0090000,   9.0),
+    ((30, 12, 0, -20),      12,     4,   0x09000000,  10.0),
+)
+
+
+def table_config(events, taps=DEFAULT_CONFIG.taps, shift=DEFAULT_CONFIG.shift, start=DEFAULT_CONFIG.start):
+    return Config(taps=taps, shift=shift, start=start, events=tuple((events >> (4 * j)) & 0xF for j in range(8)))
 
 
 # ------------------------------------------------------------------------------
@@ -201,6 +243,45 @@ def stalls():
         bits, samples = case.noisy(case.rng.randint(2, 4), sigma, config)
         case.add(to_beats(samples), config, bits)
     return case
+
+
+# Window k of a sector of back-to-back windows goes to engine (first + k) mod
+# ENGINES, and ENGINES is 3
+ENGINES = 3
+
+
+def masks_chosen(result, config):
+    """(mask, engine offset) of every correction in a sector."""
+    return {(config.events[w.correction.number], k % ENGINES) for k, w in enumerate(result.windows) if w.correction}
+
+
+def live_masks(config):
+    """(mask, engine offset) pairs that a table can give, the syndrome-0 mask 1101 aside."""
+    return {(mask, k) for mask in config.events if mask not in (0, 0xD) for k in range(ENGINES)}
+
+
+def every_mask_chosen(case, config, sigma, limit=12):
+    """Sectors of one window per engine until each mask of the table was chosen on every engine."""
+    wanted = live_masks(config)
+    for _ in range(limit):
+        bits, samples = case.noisy(ENGINES, sigma, config)
+        wanted -= masks_chosen(case.add(to_beats(samples), config, bits), config)
+        if not wanted:
+            break
+
+
+def best_sector(case, config, sigma, windows, wanted, draws=8):
+    """Of `draws` sectors, add the one whose corrections take most pairs off `wanted`."""
+    best = None
+    for _ in range(draws):
+        bits, samples = case.noisy(windows, sigma, config)
+        beats = to_beats(samples)
+        gained = masks_chosen(run_sector(beats, config), config) & wanted
+        if best is None or len(gained) > len(best[2]):
+            best = (beats, bits, gained)
+    beats, bits, gained = best
+    case.add(beats, config, bits)
+    wanted -= gained
 
 
 def erase(case, bits, samples, positions, config=DEFAULT_CONFIG):
@@ -248,6 +329,15 @@ def erasures():
             marked, erased = erase(case, bits, samples, positions)
             case.add(to_beats(marked, erased), bits=bits)
         found += 1
+
+    # Sectors written after other bits than the start state says, each kind
+    # several times in a row, so that its first window falls on every engine
+    for config in START_CONFIGS:
+        for written in range(8):
+            if written != config.start:
+                for _ in range(4 * ENGINES):
+                    bits, samples = case.noisy(1, WORKLOAD_SIGMA, replace(config, start=written))
+                    case.add(to_beats(samples), config, bits)
     return case
 
 
@@ -282,6 +372,10 @@ def syndromes():
             if run_sector(beats, config).uncorrected:
                 case.add(beats, config, bits)
                 added += 1
+
+    # Every mask of the sparse tables deciding corrections
+    for events, shift in zip(EVENT_TABLES, TABLE_SHIFTS):
+        every_mask_chosen(case, table_config(events, shift=shift), HIGH_SIGMA, limit=16)
     return case
 
 
@@ -292,6 +386,14 @@ def config_change():
         config, sigma = configs[index % 3]
         bits, samples = case.noisy(2, sigma, config)
         case.add(to_beats(samples), config, bits)
+
+    # Targets over the tap range, one sector at a time as above. Their number
+    # is odd, so each round puts every target in the other copy.
+    targets = [(table_config(events, taps, shift, start), sigma) for taps, shift, start, events, sigma in TARGETS]
+    wanted = [live_masks(config) for config, _ in targets]
+    for _ in range(4):
+        for (config, sigma), left in zip(targets, wanted):
+            best_sector(case, config, sigma, 2 * ENGINES, left)
     return case
 
 
