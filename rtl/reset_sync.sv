@@ -20,10 +20,9 @@ module reset_sync (
         end
     end
 
-    // Test mode hands the reset port straight to the scan flops. The port
-    // also gates the output directly, which gives the same function as a
-    // select (the last stage is clear while the port is low) without a mux
-    // on the assertion path to the stream ports.
-    assign reset_out_n = reset_in_n && (stage_q[1] || test_mode);
+    // Test mode hands the reset port straight to the scan flops. In
+    // functional mode only the last stage drives the output, so the raw
+    // reset reaches nothing but the two stages.
+    assign reset_out_n = test_mode ? reset_in_n : stage_q[1];
 
 endmodule
