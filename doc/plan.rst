@@ -709,11 +709,16 @@ At SS, 0.63 V and 100 C, with 5% derates and 35 ps of setup uncertainty, a regis
      - one cycle, about 16 gate levels
      - not among the failing paths
    * - ``rst_n`` to ``dec_valid``
-     - 1,250 - 500 (input) - 550 (output) - 35 = 165 ps across about 240 um
-     - -52 ps before the port reset synchronizer was split off
+     - 1,250 - 500 (input) - 550 (output) - 35 = 165 ps across about 240 um, where such a path exists
+     - no path in functional mode; -52 ps under the flow's constraints (run 02)
    * - correlator sums
      - one cycle
      - -54 ps, re-timed after run 02
+
+In functional mode ``test_mode`` is 0, so the reset reaches the stream ports only through the asynchronous clear of the
+port reset synchronizer, and the timer finds no path from ``rst_n`` to ``dec_valid``. The flow's own constraints leave
+``test_mode`` free so that the shift paths get hold repair, and there the test-mode select gives that path, which the
+flow sets apart during setup repair. In scan shift the path has 10 ns.
 
 13.2 SRAM hold
 --------------

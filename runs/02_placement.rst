@@ -54,11 +54,15 @@ cannot shorten a chain of adders, so the fix is in the RTL.
 
 ``dec_valid`` misses because the path from ``rst_n`` (west edge) to ``dec_valid`` (east end of the south edge) has
 165 ps for about 240 um once the 500 ps input and 550 ps output budgets are taken. In the run it passed through the
-reset synchronizer's test-mode select (52 ps in one AO222 cell) and a chain of inverters across the die.
+reset synchronizer's test-mode select (52 ps in one AO222 cell) and a chain of inverters across the die. A later timing
+run with the functional constraints, where ``test_mode`` is 0, found no path from ``rst_n`` to ``dec_valid`` at all:
+the path exists only under the flow's constraints, which leave ``test_mode`` free.
 
 3. Fix
 ======
 
-The correlator's filter, scorer and autocorrelation are re-timed over more pipeline stages, bit-exact. The reset
-synchronizer's output becomes the port ANDed with its last stage or ``test_mode``, the same function without the select,
-and a copy of the synchronizer gates the stream ports alone (commit ef5c148). The next placement run records the result.
+The correlator's filter, scorer and autocorrelation are re-timed over more pipeline stages, bit-exact. A copy of the
+reset synchronizer gates the stream ports alone (commit ef5c148), so that the core's reset fanout stays off the port
+path. The synchronizer's output was also tried as the port ANDed with its last stage or ``test_mode``, without the
+select, but then the raw reset reached every synchronous reset in functional mode and the sign-off crossing check failed
+on it, so the select was restored (commit 45e5473).
