@@ -34,10 +34,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ---------------------------------------------------------------------------
 # A port that meets logic gets one buffer, so that the port sees the
 # buffer's load and drive alone. Buffers and inverters already there serve.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk pclk}} {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
         continue
     }
     set logic 0
