@@ -29,7 +29,8 @@ module correlator_bank (
     // ------------------------------------------------------------------------
     // Error signal
     // ------------------------------------------------------------------------
-    logic signed [15:0] corr;
+    logic [16:0]        corr_sum;
+    logic [16:1]        corr_carry;
     logic               corr_valid;
     logic               corr_first;
     logic               corr_last;
@@ -50,7 +51,8 @@ module correlator_bank (
         .in_window_valid (in_window_valid),
         .in_prior        (in_prior),
         .cfg_taps        (cfg_taps),
-        .corr            (corr),
+        .corr_sum        (corr_sum),
+        .corr_carry      (corr_carry),
         .corr_valid      (corr_valid),
         .corr_first      (corr_first),
         .corr_last       (corr_last),
@@ -85,65 +87,72 @@ module correlator_bank (
     // ------------------------------------------------------------------------
     logic [15:0][5:0] margin;
     logic             next_copy;
+    logic             margin_valid;
+    logic             margin_first;
+    logic             margin_erased;
     logic             score_valid;
     logic             score_first;
     logic             score_last;
     logic             score_bit;
-    logic             score_erased;
     logic             score_copy;
     logic             score_window;
 
     event_scorer u_scorer (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .corr         (corr),
-        .corr_valid   (corr_valid),
-        .corr_first   (corr_first),
-        .corr_last    (corr_last),
-        .corr_bit     (corr_bit),
-        .corr_erased  (corr_erased),
-        .corr_copy    (corr_copy),
-        .corr_window  (corr_window),
-        .lag0         (lag0),
-        .lag1         (lag1),
-        .lag2         (lag2),
-        .lag3         (lag3),
-        .cfg_shape    (cfg_shape),
-        .margin       (margin),
-        .next_copy    (next_copy),
-        .score_valid  (score_valid),
-        .score_first  (score_first),
-        .score_last   (score_last),
-        .score_bit    (score_bit),
-        .score_erased (score_erased),
-        .score_copy   (score_copy),
-        .score_window (score_window)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .corr_sum      (corr_sum),
+        .corr_carry    (corr_carry),
+        .corr_valid    (corr_valid),
+        .corr_first    (corr_first),
+        .corr_last     (corr_last),
+        .corr_bit      (corr_bit),
+        .corr_erased   (corr_erased),
+        .corr_copy     (corr_copy),
+        .corr_window   (corr_window),
+        .lag0          (lag0),
+        .lag1          (lag1),
+        .lag2          (lag2),
+        .lag3          (lag3),
+        .cfg_shape     (cfg_shape),
+        .margin        (margin),
+        .next_copy     (next_copy),
+        .margin_valid  (margin_valid),
+        .margin_first  (margin_first),
+        .margin_erased (margin_erased),
+        .score_valid   (score_valid),
+        .score_first   (score_first),
+        .score_last    (score_last),
+        .score_bit     (score_bit),
+        .score_copy    (score_copy),
+        .score_window  (score_window)
     );
 
     // ------------------------------------------------------------------------
     // Ranking and correction
     // ------------------------------------------------------------------------
     event_ranker u_ranker (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .margin       (margin),
-        .next_copy    (next_copy),
-        .score_valid  (score_valid),
-        .score_first  (score_first),
-        .score_last   (score_last),
-        .score_bit    (score_bit),
-        .score_erased (score_erased),
-        .score_copy   (score_copy),
-        .score_window (score_window),
-        .cfg_events   (cfg_events),
-        .out_done     (out_done),
-        .out_syndrome (out_syndrome),
-        .out_found    (out_found),
-        .out_pos      (out_pos),
-        .out_event    (out_event),
-        .out_mask     (out_mask),
-        .out_margin   (out_margin),
-        .out_ranked   (out_ranked)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .margin        (margin),
+        .next_copy     (next_copy),
+        .margin_valid  (margin_valid),
+        .margin_first  (margin_first),
+        .margin_erased (margin_erased),
+        .score_valid   (score_valid),
+        .score_first   (score_first),
+        .score_last    (score_last),
+        .score_bit     (score_bit),
+        .score_copy    (score_copy),
+        .score_window  (score_window),
+        .cfg_events    (cfg_events),
+        .out_done      (out_done),
+        .out_syndrome  (out_syndrome),
+        .out_found     (out_found),
+        .out_pos       (out_pos),
+        .out_event     (out_event),
+        .out_mask      (out_mask),
+        .out_margin    (out_margin),
+        .out_ranked    (out_ranked)
     );
 
     // ------------------------------------------------------------------------

@@ -3,41 +3,41 @@
 // ============================================================================
 
 module error_filter (
-    input  logic               clk,
-    input  logic               rst_n,
-    input  logic               in_valid,
-    input  logic [5:0]         in_pos,
-    input  logic               in_bit,
-    input  logic [6:0]         in_sample,
-    input  logic               in_erased,
-    input  logic               in_copy,
-    input  logic               in_window_valid,
-    input  logic [2:0]         in_prior,
-    input  logic [47:0]        cfg_taps,
-    output logic signed [15:0] corr,
-    output logic               corr_valid,
-    output logic               corr_first,
-    output logic               corr_last,
-    output logic               corr_bit,
-    output logic               corr_erased,
-    output logic               corr_copy,
-    output logic               corr_window
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        in_valid,
+    input  logic [5:0]  in_pos,
+    input  logic        in_bit,
+    input  logic [6:0]  in_sample,
+    input  logic        in_erased,
+    input  logic        in_copy,
+    input  logic        in_window_valid,
+    input  logic [2:0]  in_prior,
+    input  logic [47:0] cfg_taps,
+    output logic [16:0] corr_sum,
+    output logic [16:1] corr_carry,
+    output logic        corr_valid,
+    output logic        corr_first,
+    output logic        corr_last,
+    output logic        corr_bit,
+    output logic        corr_erased,
+    output logic        corr_copy,
+    output logic        corr_window
 );
 
     // ------------------------------------------------------------------------
     // Input line
     // ------------------------------------------------------------------------
-    // Entry 0 holds the newest position. The error of the position in entry 3
-    // needs the three decisions that arrive after it.
-    logic [3:0]      line_valid;
-    logic [3:0]      line_first;
-    logic [3:0]      line_last;
-    logic [3:0]      line_bit;
-    logic [3:0]      line_erased;
-    logic [3:0]      line_copy;
-    logic [3:0]      line_window;
-    logic [3:0][6:0] line_sample;
-    logic [2:0]      prior_q;
+    // Entry 0 holds the newest position, whose decision every entry needs
+    logic [3:0] line_valid;
+    logic [3:0] line_first;
+    logic [3:0] line_last;
+    logic [3:0] line_bit;
+    logic [3:0] line_erased;
+    logic [3:0] line_copy;
+    logic [3:0] line_window;
+    logic [6:0] sample_q;
+    logic [2:0] prior_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -54,7 +54,7 @@ module error_filter (
         line_erased <= {line_erased[2:0], in_erased};
         line_copy   <= {line_copy[2:0], in_copy};
         line_window <= {line_window[2:0], in_window_valid};
-        line_sample <= {line_sample[2:0], in_sample};
+        sample_q    <= in_sample;
     end
 
     always_ff @(posedge clk) begin
@@ -66,37 +66,46 @@ module error_filter (
     // ------------------------------------------------------------------------
     // Error signal
     // ------------------------------------------------------------------------
-    logic [23:0]       error_taps;
-    logic [3:0]        decision;
-    logic signed [8:0] ideal;
+    // Entry j holds position n and takes off g_j x(n-j), where n-j is the
+    // position in entry 0. Once entry k holds position 0, that entry and the
+    // ones above it take b(-k) from the prior state instead.
+    logic [3:0]        later;
+    logic [3:0][5:0]   line_tap;
+    logic signed [7:0] residual1_q;
+    logic signed [7:0] residual2_q;
+    logic signed [8:0] residual3_q;
     logic signed [8:0] error;
 
-    assign error_taps = line_copy[3] ? cfg_taps[47:24] : cfg_taps[23:0];
-
-    // Decisions before the window come from the prior state
-    assign decision[0] = line_bit[3];
-    assign decision[1] = line_last[3] ? prior_q[2] : line_bit[2];
-    assign decision[2] = line_last[3] ? prior_q[1] : line_last[2] ? prior_q[2] : line_bit[1];
-    assign decision[3] = line_last[3] ? prior_q[0] : line_last[2] ? prior_q[1] : line_last[1] ? prior_q[2] : line_bit[0];
+    assign later[0] = line_bit[0];
+    assign later[1] = line_last[1] ? prior_q[2] : line_bit[0];
+    assign later[2] = line_last[2] ? prior_q[1] : later[1];
+    assign later[3] = line_last[3] ? prior_q[0] : later[2];
 
     always_comb begin
-        ideal = '0;
-        for (int i = 0; i < 4; i++) begin
-            if (decision[i]) begin
-                ideal = ideal + 9'(signed'(error_taps[6*i +: 6]));
-            end else begin
-                ideal = ideal - 9'(signed'(error_taps[6*i +: 6]));
-            end
+        for (int j = 0; j < 4; j++) begin
+            line_tap[j] = line_copy[j] ? cfg_taps[24 + 6*j +: 6] : cfg_taps[6*j +: 6];
         end
     end
 
-    assign error = line_erased[3] ? 9'sd0 : 9'(signed'(line_sample[3])) - ideal;
+    function automatic logic signed [8:0] ideal_term(input logic [5:0] tap, input logic decision);
+        ideal_term = decision ? 9'(signed'(tap)) : -9'(signed'(tap));
+    endfunction
+
+    always_ff @(posedge clk) begin
+        residual1_q <= 8'(9'(signed'(sample_q)) - ideal_term(line_tap[0], later[0]));
+        residual2_q <= 8'(9'(residual1_q) - ideal_term(line_tap[1], later[1]));
+        residual3_q <= 9'(residual2_q) - ideal_term(line_tap[2], later[2]);
+    end
+
+    assign error = line_erased[3] ? 9'sd0 : residual3_q - ideal_term(line_tap[3], later[3]);
 
     // ------------------------------------------------------------------------
     // Filter stage
     // ------------------------------------------------------------------------
+    // The errors of positions n+1 to n+3 trail position n, and position 63
+    // clears them, since e(j) is 0 past the window
     logic signed [8:0] error_q;
-    logic [23:0]       filter_taps;
+    logic [2:0][8:0]   trail_q;
     logic              filter_valid;
     logic              filter_first;
     logic              filter_last;
@@ -115,7 +124,7 @@ module error_filter (
 
     always_ff @(posedge clk) begin
         error_q       <= error;
-        filter_taps   <= error_taps;
+        trail_q       <= line_first[3] ? '0 : {trail_q[1:0], error_q};
         filter_first  <= line_first[3];
         filter_last   <= line_last[3];
         filter_bit    <= line_bit[3];
@@ -124,24 +133,94 @@ module error_filter (
         filter_window <= line_window[3];
     end
 
-    // Transposed form: errors arrive in falling position order, so each one
-    // adds its later terms into the sums of the positions still to come.
-    // The sums restart at position 63, since e(j) is 0 past the window.
-    logic signed [13:0] product [4];
-    logic signed [13:0] partial3_q;
-    logic signed [14:0] partial2_q;
-    logic signed [15:0] partial1_q;
+    // ------------------------------------------------------------------------
+    // Booth digits of x(n) g_i
+    // ------------------------------------------------------------------------
+    // Each tap gives three radix-4 digits, worked out one stage ahead from
+    // the taps of the position's copy and its decision: a digit selects 0, e
+    // or 2e, and x(n) = -1 turns its sign
+    logic [3:0][2:0] digit_one_q;
+    logic [3:0][2:0] digit_two_q;
+    logic [3:0][2:0] digit_minus_q;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int i = 0; i < 4; i++) begin
-            product[i] = 14'(signed'(filter_taps[6*i +: 6])) * 14'(error_q);
+            logic [6:0] bits;
+            logic       one;
+            logic       two;
+            bits = {line_copy[3] ? cfg_taps[24 + 6*i +: 6] : cfg_taps[6*i +: 6], 1'b0};
+            for (int k = 0; k < 3; k++) begin
+                one = bits[2*k + 1] ^ bits[2*k];
+                two = (bits[2*k + 2] & !bits[2*k + 1] & !bits[2*k]) | (!bits[2*k + 2] & bits[2*k + 1] & bits[2*k]);
+                digit_one_q[i][k]   <= one;
+                digit_two_q[i][k]   <= two;
+                digit_minus_q[i][k] <= (bits[2*k + 2] ^ !line_bit[3]) & (one | two);
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        partial3_q <= product[3];
-        partial2_q <= 15'(product[2]) + (filter_first ? 15'sd0 : 15'(partial3_q));
-        partial1_q <= 16'(product[1]) + (filter_first ? 16'sd0 : 16'(partial2_q));
+    // ------------------------------------------------------------------------
+    // Booth rows of x(n) c(n)
+    // ------------------------------------------------------------------------
+    // A row is shifted by two bits a digit. A negative one is inverted, and
+    // the one that completes its negation goes into a free low column of the
+    // tap's next row. The last digit of each tap has no next row, so those
+    // four ones are counted into a row of their own.
+    logic [3:0][8:0]   operand;
+    logic [11:0][16:0] row;
+    logic [16:0]       top_count;
+
+    assign operand = {trail_q, error_q};
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int k = 0; k < 3; k++) begin
+                logic [16:0] multiple;
+                multiple = digit_two_q[i][k] ? 17'(signed'(operand[i])) << 1
+                         : digit_one_q[i][k] ? 17'(signed'(operand[i])) : 17'd0;
+                row[3*i + k] = (multiple ^ {17{digit_minus_q[i][k]}}) << (2*k);
+                if (k > 0) begin
+                    row[3*i + k][2*k - 2] = digit_minus_q[i][k-1];
+                end
+            end
+        end
+        top_count = '0;
+        for (int i = 0; i < 4; i++) begin
+            top_count = top_count + (17'(digit_minus_q[i][2]) << 4);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Carry-save tree
+    // ------------------------------------------------------------------------
+    // Thirteen rows reduce to two in five levels of full adders. Both are
+    // registered, so the carry-propagate addition falls in the next stage.
+    // Rows are 17 bits wide, one more than x(n) c(n) needs, so that the
+    // two words also add up to B(n) in the scorer.
+    function automatic logic [33:0] compress(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+        compress = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+    endfunction
+
+    logic [16:0] level1 [9];
+    logic [16:0] level2 [6];
+    logic [16:0] level3 [4];
+    logic [16:0] level4 [3];
+    logic [16:0] level5 [2];
+
+    always_comb begin
+        for (int t = 0; t < 4; t++) begin
+            {level1[2*t], level1[2*t + 1]} = compress(row[3*t], row[3*t + 1], row[3*t + 2]);
+        end
+        level1[8] = top_count;
+        for (int t = 0; t < 3; t++) begin
+            {level2[2*t], level2[2*t + 1]} = compress(level1[3*t], level1[3*t + 1], level1[3*t + 2]);
+        end
+        for (int t = 0; t < 2; t++) begin
+            {level3[2*t], level3[2*t + 1]} = compress(level2[3*t], level2[3*t + 1], level2[3*t + 2]);
+        end
+        {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+        level4[2] = level3[3];
+        {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
     end
 
     // ------------------------------------------------------------------------
@@ -156,7 +235,8 @@ module error_filter (
     end
 
     always_ff @(posedge clk) begin
-        corr        <= 16'(product[0]) + (filter_first ? 16'sd0 : partial1_q);
+        corr_sum    <= level5[0];
+        corr_carry  <= level5[1][16:1];
         corr_first  <= filter_first;
         corr_last   <= filter_last;
         corr_bit    <= filter_bit;

@@ -7,11 +7,13 @@ module event_ranker (
     input  logic             rst_n,
     input  logic [15:0][5:0] margin,
     input  logic             next_copy,
+    input  logic             margin_valid,
+    input  logic             margin_first,
+    input  logic             margin_erased,
     input  logic             score_valid,
     input  logic             score_first,
     input  logic             score_last,
     input  logic             score_bit,
-    input  logic             score_erased,
     input  logic             score_copy,
     input  logic             score_window,
     input  logic [63:0]      cfg_events,
@@ -37,23 +39,27 @@ module event_ranker (
     // ------------------------------------------------------------------------
     // Position and erasures
     // ------------------------------------------------------------------------
+    // Worked out from the margin stage one cycle ahead, so that the bins see
+    // registers only
     logic [5:0] position_q;
     logic [5:0] position;
     logic [2:0] later_erased;
     logic [4:1] clear;
+    logic [4:1] clear_q;
 
-    assign position = score_first ? 6'd63 : position_q - 6'd1;
-
-    always_ff @(posedge clk) begin
-        position_q   <= position;
-        later_erased <= {later_erased[1:0], score_erased};
-    end
+    assign position = margin_first ? 6'd63 : position_q - 6'd1;
 
     // Spans of 1 to 4 inside the window and free of erasures
-    assign clear[1] = score_valid && !score_erased;
+    assign clear[1] = margin_valid && !margin_erased;
     assign clear[2] = clear[1] && !later_erased[0] && position != 6'd63;
     assign clear[3] = clear[2] && !later_erased[1] && position != 6'd62;
     assign clear[4] = clear[3] && !later_erased[2] && position != 6'd61;
+
+    always_ff @(posedge clk) begin
+        position_q   <= position;
+        later_erased <= {later_erased[1:0], margin_erased};
+        clear_q      <= clear;
+    end
 
     // ------------------------------------------------------------------------
     // Event table
@@ -86,13 +92,13 @@ module event_ranker (
     always_comb begin
         for (int m = 0; m < 16; m++) begin
             if (m >= 8) begin
-                scored[m] = enabled[m] && clear[4];
+                scored[m] = enabled[m] && clear_q[4];
             end else if (m >= 4) begin
-                scored[m] = enabled[m] && clear[3];
+                scored[m] = enabled[m] && clear_q[3];
             end else if (m >= 2) begin
-                scored[m] = enabled[m] && clear[2];
+                scored[m] = enabled[m] && clear_q[2];
             end else begin
-                scored[m] = enabled[m] && clear[1];
+                scored[m] = enabled[m] && clear_q[1];
             end
         end
     end
@@ -141,7 +147,7 @@ module event_ranker (
             kept[p]         = !score_first && bin_found_q[(p+1) % 7];
             take[p]         = offer[p] && (!kept[p] || offer_margin[p] < bin_margin_q[(p+1) % 7]);
             bin_found[p]    = offer[p] || kept[p];
-            bin_position[p] = take[p] ? position : kept[p] ? bin_position_q[(p+1) % 7] : 6'd0;
+            bin_position[p] = take[p] ? position_q : kept[p] ? bin_position_q[(p+1) % 7] : 6'd0;
             bin_event[p]    = take[p] ? offer_event[p] : kept[p] ? bin_event_q[(p+1) % 7] : 3'd0;
             bin_margin[p]   = take[p] ? offer_margin[p] : kept[p] ? bin_margin_q[(p+1) % 7] : 6'd0;
         end

@@ -5,7 +5,8 @@
 module event_scorer (
     input  logic                clk,
     input  logic                rst_n,
-    input  logic signed [15:0]  corr,
+    input  logic [16:0]         corr_sum,
+    input  logic [16:1]         corr_carry,
     input  logic                corr_valid,
     input  logic                corr_first,
     input  logic                corr_last,
@@ -20,31 +21,80 @@ module event_scorer (
     input  logic [13:0]         cfg_shape,
     output logic [15:0][5:0]    margin,
     output logic                next_copy,
+    output logic                margin_valid,
+    output logic                margin_first,
+    output logic                margin_erased,
     output logic                score_valid,
     output logic                score_first,
     output logic                score_last,
     output logic                score_bit,
-    output logic                score_erased,
     output logic                score_copy,
     output logic                score_window
 );
 
-    // The work is shared between masks. With D_m(n) = dM / 4 of mask m at
-    // start n, an odd mask splits into its own first bit and the mask
-    // shifted down by one, started one position later:
-    //   D_m(n) = R(0) + x(n) c(n) + 2 sum over d in m>>1 of x(n) x(n+d) R(d)
-    //            + D_(m>>1)(n+1)
+    // The work is shared between masks. With a(n) = R(0) + x(n) c(n),
+    // p_d(n) = 2 x(n) x(n+d) R(d) and D_m(n) = dM / 4 of mask m at start n,
+    // an odd mask adds its first bit to the mask shifted down by one, started
+    // one position later:
+    //   D_3(n)  = a(n+1) + B(n),            B(n) = a(n) + p_1(n)
+    //   D_5(n)  = a(n+2) + a(n) + p_2(n)    D_9(n)  = a(n+3) + a(n) + p_3(n)
+    //   D_7(n)  = D_3(n+1) + B(n) + p_2(n)  D_11(n) = D_5(n+1) + B(n) + p_3(n)
+    //   D_15(n) = D_7(n+1) + B(n) + p_2(n) + p_3(n)
     // and an even mask m << t has the margin of m at n + t. Mask 1101 has
     // syndrome 0 everywhere and is left out.
+    //
+    // No sum is carried across bit 9 in the stage that forms it. Each sum is
+    // kept as a high part, a low part of nine bits and the carry out of the
+    // low part, which the next sum adds into its high part. Only the margin
+    // stage adds the last carry in. So a stage holds two short adders and no
+    // long one.
 
     // ------------------------------------------------------------------------
     // Signs
     // ------------------------------------------------------------------------
-    // x(n) x(n+d) R(d) takes R(d) or its negation, so only the signs are
-    // kept and 2 x(n) x(n+d) R(d) is added as 2 (R(d) ^ s) + 2 s
-    logic [2:0]         later_bit;
-    logic signed [15:0] signed_corr_q;
-    logic [3:1]         flip_q;
+    // x(n) x(n+d) is -1 where the decisions differ, and p_d then takes
+    // (2 R(d) inverted) + 1
+    logic [2:0] later_bit;
+    logic [3:1] flip;
+
+    // Decisions of positions n+1 to n+3
+    always_ff @(posedge clk) begin
+        later_bit <= {later_bit[1:0], corr_bit};
+    end
+
+    assign flip = {corr_bit ^ later_bit[2], corr_bit ^ later_bit[1], corr_bit ^ later_bit[0]};
+
+    function automatic logic [18:0] pair(input logic signed [12:0] lag, input logic negate);
+        pair = (19'(lag) <<< 1) ^ {19{negate}};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Sum stage: a(n) and B(n)
+    // ------------------------------------------------------------------------
+    // The filter hands over x(n) c(n) as a sum and a carry word, 17 bits each
+    logic [16:0]        lag0_word;
+    logic [16:0]        pair1;
+    logic [10:0]        a_low;
+    logic [10:0]        b_low;
+    logic signed [6:0]  a_high;
+    logic signed [7:0]  b_high;
+
+    assign lag0_word = 17'(lag0);
+    assign pair1     = 17'(pair(lag1, flip[1]));
+
+    assign a_low  = 11'(corr_sum[8:0]) + 11'({corr_carry[8:1], 1'b0}) + 11'(lag0_word[8:0]);
+    assign b_low  = 11'(corr_sum[8:0]) + 11'({corr_carry[8:1], 1'b0}) + 11'(lag0_word[8:0])
+                    + 11'(pair1[8:0]) + 11'(flip[1]);
+    assign a_high = corr_sum[15:9] + corr_carry[15:9] + lag0_word[15:9];
+    assign b_high = corr_sum[16:9] + corr_carry[16:9] + lag0_word[16:9] + pair1[16:9];
+
+    logic signed [6:0]  a_high_q;
+    logic [8:0]         a_low_q;
+    logic [1:0]         a_carry_q;
+    logic signed [7:0]  b_high_q;
+    logic [8:0]         b_low_q;
+    logic [1:0]         b_carry_q;
+    logic [3:2]         flip_q;
     logic               sum_valid;
     logic               sum_first;
     logic               sum_last;
@@ -52,11 +102,6 @@ module event_scorer (
     logic               sum_erased;
     logic               sum_copy;
     logic               sum_window;
-
-    // Decisions of positions n+1 to n+3
-    always_ff @(posedge clk) begin
-        later_bit <= {later_bit[1:0], corr_bit};
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -67,59 +112,91 @@ module event_scorer (
     end
 
     always_ff @(posedge clk) begin
-        signed_corr_q <= corr_bit ? corr : -corr;
-        flip_q        <= {corr_bit != later_bit[2], corr_bit != later_bit[1], corr_bit != later_bit[0]};
-        sum_first     <= corr_first;
-        sum_last      <= corr_last;
-        sum_bit       <= corr_bit;
-        sum_erased    <= corr_erased;
-        sum_copy      <= corr_copy;
-        sum_window    <= corr_window;
+        a_high_q   <= a_high;
+        a_low_q    <= a_low[8:0];
+        a_carry_q  <= a_low[10:9];
+        b_high_q   <= b_high;
+        b_low_q    <= b_low[8:0];
+        b_carry_q  <= b_low[10:9];
+        flip_q     <= flip[3:2];
+        sum_first  <= corr_first;
+        sum_last   <= corr_last;
+        sum_bit    <= corr_bit;
+        sum_erased <= corr_erased;
+        sum_copy   <= corr_copy;
+        sum_window <= corr_window;
     end
 
     // ------------------------------------------------------------------------
-    // Sums of the odd masks
+    // Delta stage: sums of the odd masks
     // ------------------------------------------------------------------------
-    // Widths hold the largest sum of each mask weight: 28,672 for one bit,
-    // 63,488 for two, 102,400 for three and 143,360 for four.
-    logic signed [12:0] pair1;
-    logic signed [12:0] pair2;
-    logic signed [11:0] pair3;
-    logic signed [15:0] delta1;
-    logic signed [16:0] delta3;
-    logic signed [16:0] delta5;
-    logic signed [16:0] delta9;
-    logic signed [17:0] delta7;
-    logic signed [17:0] delta11;
-    logic signed [18:0] delta15;
-    logic signed [15:0] delta1_q [3];
-    logic signed [16:0] delta3_q;
-    logic signed [16:0] delta5_q;
-    logic signed [16:0] delta9_q;
-    logic signed [17:0] delta7_q;
-    logic signed [17:0] delta11_q;
-    logic signed [18:0] delta15_q;
+    // Entry k of the a line holds a(n+1+k), with the carry added in as it
+    // enters. Widths hold the largest sum of each mask weight: 28,672 for one
+    // bit, 63,488 for two, 102,400 for three and 143,360 for four. High parts
+    // are sign-extended, low parts and carries are not.
+    logic signed [15:0] line_q [3];
+    logic [18:0]        pair2;
+    logic [18:0]        pair3;
 
-    assign pair1 = lag1 ^ {13{flip_q[1]}};
-    assign pair2 = lag2 ^ {13{flip_q[2]}};
-    assign pair3 = lag3 ^ {12{flip_q[3]}};
+    assign pair2 = pair(lag2, flip_q[2]);
+    assign pair3 = pair(13'(lag3), flip_q[3]);
 
-    assign delta1  = signed_corr_q + 16'(lag0);
-    assign delta3  = 17'(delta1) + (17'(pair1) <<< 1) + 17'({flip_q[1], 1'b0}) + 17'(delta1_q[0]);
-    assign delta5  = 17'(delta1) + (17'(pair2) <<< 1) + 17'({flip_q[2], 1'b0}) + 17'(delta1_q[1]);
-    assign delta9  = 17'(delta1) + (17'(pair3) <<< 1) + 17'({flip_q[3], 1'b0}) + 17'(delta1_q[2]);
-    assign delta7  = 18'(delta1) + (18'(pair1) <<< 1) + (18'(pair2) <<< 1)
-                     + 18'({flip_q[1] & flip_q[2], flip_q[1] ^ flip_q[2], 1'b0}) + 18'(delta3_q);
-    assign delta11 = 18'(delta1) + (18'(pair1) <<< 1) + (18'(pair3) <<< 1)
-                     + 18'({flip_q[1] & flip_q[3], flip_q[1] ^ flip_q[3], 1'b0}) + 18'(delta5_q);
-    assign delta15 = 19'(delta1) + (19'(pair1) <<< 1) + (19'(pair2) <<< 1) + (19'(pair3) <<< 1)
-                     + 19'({2'(flip_q[1]) + 2'(flip_q[2]) + 2'(flip_q[3]), 1'b0}) + 19'(delta7_q);
+    always_ff @(posedge clk) begin
+        line_q <= '{{7'(a_high_q + 7'(a_carry_q)), a_low_q}, line_q[0], line_q[1]};
+    end
 
-    logic margin_valid;
-    logic margin_first;
+    logic signed [7:0]  delta3_high_q;
+    logic signed [7:0]  delta5_high_q;
+    logic signed [7:0]  delta9_high_q;
+    logic signed [8:0]  delta7_high_q;
+    logic signed [8:0]  delta11_high_q;
+    logic signed [9:0]  delta15_high_q;
+    logic [8:0]         delta3_low_q;
+    logic [8:0]         delta5_low_q;
+    logic [8:0]         delta9_low_q;
+    logic [8:0]         delta7_low_q;
+    logic [8:0]         delta11_low_q;
+    logic [8:0]         delta15_low_q;
+    logic               delta3_carry_q;
+    logic [1:0]         delta5_carry_q;
+    logic [1:0]         delta9_carry_q;
+    logic [1:0]         delta7_carry_q;
+    logic [1:0]         delta11_carry_q;
+    logic [1:0]         delta15_carry_q;
+
+    logic [9:0]  delta3_low;
+    logic [10:0] delta5_low;
+    logic [10:0] delta9_low;
+    logic [10:0] delta7_low;
+    logic [10:0] delta11_low;
+    logic [10:0] delta15_low;
+    logic [7:0]  delta3_high;
+    logic [7:0]  delta5_high;
+    logic [7:0]  delta9_high;
+    logic [8:0]  delta7_high;
+    logic [8:0]  delta11_high;
+    logic [9:0]  delta15_high;
+
+    assign delta3_low   = 10'(line_q[0][8:0]) + 10'(b_low_q);
+    assign delta5_low   = 11'(line_q[1][8:0]) + 11'(a_low_q) + 11'(pair2[8:0]) + 11'(flip_q[2]);
+    assign delta9_low   = 11'(line_q[2][8:0]) + 11'(a_low_q) + 11'(pair3[8:0]) + 11'(flip_q[3]);
+    assign delta7_low   = 11'(delta3_low_q) + 11'(b_low_q) + 11'(pair2[8:0]) + 11'(flip_q[2]);
+    assign delta11_low  = 11'(delta5_low_q) + 11'(b_low_q) + 11'(pair3[8:0]) + 11'(flip_q[3]);
+    assign delta15_low  = 11'(delta7_low_q) + 11'(b_low_q) + 11'(pair2[8:0]) + 11'(pair3[8:0])
+                          + 11'(flip_q[2]) + 11'(flip_q[3]);
+
+    assign delta3_high  = 8'(signed'(line_q[0][15:9])) + b_high_q + 8'(b_carry_q);
+    assign delta5_high  = 8'(signed'(line_q[1][15:9])) + 8'(a_high_q) + pair2[16:9] + 8'(a_carry_q);
+    assign delta9_high  = 8'(signed'(line_q[2][15:9])) + 8'(a_high_q) + pair3[16:9] + 8'(a_carry_q);
+    assign delta7_high  = 9'(delta3_high_q) + 9'(b_high_q) + pair2[17:9]
+                          + 9'(delta3_carry_q) + 9'(b_carry_q);
+    assign delta11_high = 9'(delta5_high_q) + 9'(b_high_q) + pair3[17:9]
+                          + 9'(delta5_carry_q) + 9'(b_carry_q);
+    assign delta15_high = 10'(delta7_high_q) + 10'(b_high_q) + pair2[18:9] + pair3[18:9]
+                          + 10'(delta7_carry_q) + 10'(b_carry_q);
+
     logic margin_last;
     logic margin_bit;
-    logic margin_erased;
     logic margin_copy;
     logic margin_window;
 
@@ -132,25 +209,37 @@ module event_scorer (
     end
 
     always_ff @(posedge clk) begin
-        delta1_q      <= '{delta1, delta1_q[0], delta1_q[1]};
-        delta3_q      <= delta3;
-        delta5_q      <= delta5;
-        delta9_q      <= delta9;
-        delta7_q      <= delta7;
-        delta11_q     <= delta11;
-        delta15_q     <= delta15;
-        margin_first  <= sum_first;
-        margin_last   <= sum_last;
-        margin_bit    <= sum_bit;
-        margin_erased <= sum_erased;
-        margin_copy   <= sum_copy;
-        margin_window <= sum_window;
+        delta3_high_q   <= delta3_high;
+        delta5_high_q   <= delta5_high;
+        delta9_high_q   <= delta9_high;
+        delta7_high_q   <= delta7_high;
+        delta11_high_q  <= delta11_high;
+        delta15_high_q  <= delta15_high;
+        delta3_low_q    <= delta3_low[8:0];
+        delta5_low_q    <= delta5_low[8:0];
+        delta9_low_q    <= delta9_low[8:0];
+        delta7_low_q    <= delta7_low[8:0];
+        delta11_low_q   <= delta11_low[8:0];
+        delta15_low_q   <= delta15_low[8:0];
+        delta3_carry_q  <= delta3_low[9];
+        delta5_carry_q  <= delta5_low[10:9];
+        delta9_carry_q  <= delta9_low[10:9];
+        delta7_carry_q  <= delta7_low[10:9];
+        delta11_carry_q <= delta11_low[10:9];
+        delta15_carry_q <= delta15_low[10:9];
+        margin_first    <= sum_first;
+        margin_last     <= sum_last;
+        margin_bit      <= sum_bit;
+        margin_erased   <= sum_erased;
+        margin_copy     <= sum_copy;
+        margin_window   <= sum_window;
     end
 
     // ------------------------------------------------------------------------
     // Margins
     // ------------------------------------------------------------------------
-    // min(63, max(0, floor(4 D / 2^s))). A positive D saturates from
+    // The pending carry is added into the high part first. Then
+    // min(63, max(0, floor(4 D / 2^s))), where a positive D saturates from
     // 2^(s+4) on, so one threshold mask serves every mask.
     logic [3:0]  shift;
     logic [17:0] limit;
@@ -163,15 +252,17 @@ module event_scorer (
         end
     end
 
-    function automatic logic [5:0] margin_of(input logic signed [18:0] delta, input logic [3:0] amount, input logic [17:0] threshold);
-        logic [5:0] scaled;
-        scaled = 6'({delta, 2'b00} >> amount);
+    function automatic logic [5:0] margin_of(input logic signed [9:0] high, input logic [8:0] low,
+                                             input logic [1:0] carry, input logic [3:0] amount,
+                                             input logic [17:0] threshold);
+        logic signed [18:0] delta;
+        delta = {high + 10'(carry), low};
         if (delta[18]) begin
             margin_of = 6'd0;
         end else if (|(delta[17:0] & threshold)) begin
             margin_of = 6'd63;
         end else begin
-            margin_of = scaled;
+            margin_of = 6'({delta, 2'b00} >> amount);
         end
     endfunction
 
@@ -183,13 +274,13 @@ module event_scorer (
     logic [5:0] fresh11;
     logic [5:0] fresh15;
 
-    assign fresh1  = margin_of(19'(delta1_q[0]), shift, limit);
-    assign fresh3  = margin_of(19'(delta3_q), shift, limit);
-    assign fresh5  = margin_of(19'(delta5_q), shift, limit);
-    assign fresh7  = margin_of(19'(delta7_q), shift, limit);
-    assign fresh9  = margin_of(19'(delta9_q), shift, limit);
-    assign fresh11 = margin_of(19'(delta11_q), shift, limit);
-    assign fresh15 = margin_of(19'(delta15_q), shift, limit);
+    assign fresh1  = margin_of(10'(signed'(line_q[0][15:9])), line_q[0][8:0], 2'd0, shift, limit);
+    assign fresh3  = margin_of(10'(delta3_high_q), delta3_low_q, 2'(delta3_carry_q), shift, limit);
+    assign fresh5  = margin_of(10'(delta5_high_q), delta5_low_q, delta5_carry_q, shift, limit);
+    assign fresh7  = margin_of(10'(delta7_high_q), delta7_low_q, delta7_carry_q, shift, limit);
+    assign fresh9  = margin_of(10'(delta9_high_q), delta9_low_q, delta9_carry_q, shift, limit);
+    assign fresh11 = margin_of(10'(delta11_high_q), delta11_low_q, delta11_carry_q, shift, limit);
+    assign fresh15 = margin_of(delta15_high_q, delta15_low_q, delta15_carry_q, shift, limit);
 
     // ------------------------------------------------------------------------
     // Margins by mask
@@ -222,7 +313,6 @@ module event_scorer (
         score_first  <= margin_first;
         score_last   <= margin_last;
         score_bit    <= margin_bit;
-        score_erased <= margin_erased;
         score_copy   <= margin_copy;
         score_window <= margin_window;
     end
