@@ -64,13 +64,20 @@ ECO_DIR := $(ROUTE_DIR)/eco
 
 $(ECO_DIR)/final.odb: $(FINAL_DB) flow/eco.tcl $(ROUTE_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(ECO_DIR)
+	@start=$$(date +%s); \
 	$(ROUTE_ENV) ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee -a $(ROUTE_DIR)/runtimes.txt
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
 	$(call stream_gds,$(ECO_DIR))
+
+# The layout handed over is the repaired one
+HANDOFF_DB     := $(ECO_DIR)/final.odb
+HANDOFF_DEF    := $(ECO_DIR)/final.def
+HANDOFF_GDS    := $(ECO_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -80,9 +87,9 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_D
               $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc \
               $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).def
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(ROUTE_SCRIPTS) $(SDC_FILES)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) flow/views.tcl $(ROUTE_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR)
-	$(ROUTE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* FINAL_DB=$(FINAL_DB) \
+	$(ROUTE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* FINAL_DB=$(HANDOFF_DB) \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
@@ -92,11 +99,11 @@ $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc: \
     $(VIEWS_DIR)/$(DESIGN)_ss.lib
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).def: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN).def: $(HANDOFF_DEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -131,13 +138,13 @@ views: $(VIEW_FILES)
 # Layout picture of the routed design; the place-and-route tool draws none
 route-picture: $(ROUTE_DIR)/routed.png
 
-$(ROUTE_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl
-	DEF=$(FINAL_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(ROUTE_DIR)/routed.png: $(HANDOFF_DEF) flow/picture.tcl
+	DEF=$(HANDOFF_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
 	    || { tail -5 $(ROUTE_DIR)/picture.log; exit 1; }
 
 # Skew, insertion delay and SRAM clock advance of a database with its tree
-CLOCK_DB ?= $(FINAL_DB)
+CLOCK_DB ?= $(HANDOFF_DB)
 
 clock-report: $(CLOCK_DB)
 	$(ROUTE_ENV) DATABASE=$(CLOCK_DB) REPORT=$(ROUTE_DIR)/clock.rpt \
@@ -146,9 +153,9 @@ clock-report: $(CLOCK_DB)
 	@cat $(ROUTE_DIR)/clock.rpt
 
 # Bank-to-stream paths and channel use on the routed design
-route-channel-report: $(FINAL_DB)
+route-channel-report: $(HANDOFF_DB)
 	echo 'set ::clock_tree_built 1; source scripts/report_channel.tcl' > $(ROUTE_DIR)/channel_run.tcl
-	$(ROUTE_ENV) DATABASE=$(FINAL_DB) REPORT=$(ROUTE_DIR)/channel.rpt \
+	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) REPORT=$(ROUTE_DIR)/channel.rpt \
 	    $(PNR_RUN) $(ROUTE_DIR)/channel_run.tcl > $(ROUTE_DIR)/channel.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/channel.log; exit 1; }
 	@cat $(ROUTE_DIR)/channel.rpt
