@@ -136,8 +136,21 @@ early: $(PLACED_DEF)
 vt-mix: $(PLACED_DEF)
 	python3 scripts/vt_mix.py $(PLACED_DEF)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+# Four-state reset check in the simulator
+.PHONY: four-state
+four-state:
+	OUT=$(BUILD)/four_state bash scripts/four_state.sh "$(SIM_RUN)"
+
+# The whole sign-off on the handed-over layout, then the project's own checks:
+# scan shift through every chain of the final netlist, the four-state reset
+# check, the Vt mix of the final layout, and clock skew and insertion delay
+signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_DIR) -D synth=$(NETLIST) \
+	    --out $(SIGNOFF_DIR)/full
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory four-state
+	python3 scripts/vt_mix.py $(HANDOFF_DEF)
+	$(MAKE) --no-print-directory clock-report
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -8,7 +8,7 @@ patience = 3
 
 # The routed layout's folder and the synthesized netlist; -D judges copies
 [vars]
-layout = "build/pnr_route"
+layout = "build/pnr_route/eco"
 synth  = "build/syn/trellis_detector.v"
 
 [files]
