@@ -14,41 +14,41 @@ set corner_library_files {
     asap7sc7p5t_SIMPLE_%sVT_%s_nldm_211120.lib.gz
     asap7sc7p5t_SEQ_%sVT_%s_nldm_220123.lib
 }
-set library_vts       {R L SL}
+set library_vts        {R L SL}
 
 # ---------------------------------------------------------------------------
 # Ports
 # ---------------------------------------------------------------------------
-set port_buffer       BUFx4f_ASAP7_75t_L
+set port_buffer        BUFx4f_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Clock tree (ps, um)
 # ---------------------------------------------------------------------------
-set clock_buffers     {BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_wire_layer  M5
-set clock_max_skew    30
+set clock_buffers      {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_skew     30
 
 # SRAM clock pins are tapped from the register tree ahead of the mean
 # register arrival at FF, which holds the macro's 50 ps hold time. The aim
 # keeps 5 ps over the budget for what routed wires change.
-set sram_advance_ff   40
-set sram_advance_aim  45
-set sram_tap_buffer   BUFx6f_ASAP7_75t_L
-set sram_tap_reach    120
+set sram_advance_ff    40
+set sram_advance_aim   45
+set sram_tap_buffer    BUFx6f_ASAP7_75t_L
+set sram_tap_reach     120
 
 # A gated clock with this few registers or fewer may be left without a tree
-set small_gated_clock 10
+set small_gated_clock  10
 set gated_clock_buffer BUFx4f_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Timing repair (ps)
 # ---------------------------------------------------------------------------
-set setup_margin_cts  15
-set hold_margin       10
-set setup_margin_grt  5
-set setup_margin_eco  0
-set hold_margin_eco   5
+set setup_margin_cts   15
+set hold_margin        10
+set setup_margin_grt   5
+set setup_margin_eco   0
+set hold_margin_eco    5
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -73,7 +73,7 @@ foreach vt $library_vts {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
-set extraction_rules  rcx_patterns.rules
+set extraction_rules   rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
 # Shared procedures
