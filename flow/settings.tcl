@@ -60,6 +60,9 @@ set v6_cut_pitch      0.078
 # ---------------------------------------------------------------------------
 set scan_chains       8
 set lockup_cell       DLLx1_ASAP7_75t_R
+# Each chain's last flop reaches its scan_out port through a buffer of its
+# own, so that the port never shares a net with functional loads
+set scan_out_buffer   BUFx2_ASAP7_75t_R
 
 # Synchronizer and reset synchronizer flops stay out of the chains: the
 # stages of every u_sync_* and every u_*_reset (core, port and APB)
