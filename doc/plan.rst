@@ -708,17 +708,18 @@ At SS, 0.63 V and 100 C, with 5% derates and 35 ps of setup uncertainty, a regis
    * - add-compare-select loop
      - one cycle, about 16 gate levels
      - not among the failing paths
-   * - ``rst_n`` to ``dec_valid``
-     - 1,250 - 500 (input) - 550 (output) - 35 = 165 ps across about 240 um, where such a path exists
-     - no path in functional mode; -52 ps under the flow's constraints (run 02)
+   * - ``rst_n`` to ``smp_ready`` and ``dec_valid``
+     - 1,250 - 500 (input) - 550 (output) - 35 = 165 ps across up to 240 um
+     - -52 ps under the flow's constraints (run 02); closed by the ECO stage on the routed layout
    * - correlator sums
-     - one cycle
-     - -54 ps, re-timed after run 02
+     - one cycle, no more than 11 full adders in a row
+     - -54 ps in run 02, +87 ps or more after re-timing (commit d21dc67)
 
-In functional mode ``test_mode`` is 0, so the reset reaches the stream ports only through the asynchronous clear of the
-port reset synchronizer, and the timer finds no path from ``rst_n`` to ``dec_valid``. The flow's own constraints leave
-``test_mode`` free so that the shift paths get hold repair, and there the test-mode select gives that path, which the
-flow sets apart during setup repair. In scan shift the path has 10 ns.
+The reset reaches the stream ports through the port reset synchronizer's test-mode select. With ``test_mode`` held at
+0 the select still leaves a timing arc from ``rst_n`` through its gates, so the path is timed in functional mode. The
+flow's own constraints leave ``test_mode`` free so that the shift paths get hold repair, which makes the path look about
+50 ps worse there. The flow therefore sets the two port paths apart during setup repair, and the ECO stage sizes their
+cells against the functional constraints. In scan shift the path has 10 ns.
 
 13.2 SRAM hold
 --------------
