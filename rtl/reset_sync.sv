@@ -20,9 +20,13 @@ module reset_sync (
         end
     end
 
-    // Test mode hands the reset port straight to the scan flops. In
-    // functional mode only the last stage drives the output, so the raw
-    // reset reaches nothing but the two stages.
-    assign reset_out_n = test_mode ? reset_in_n : stage_q[1];
+    // Test mode hands the reset port straight to the scan flops. The last
+    // stage is clear whenever the port is low, so an OR of the stage and the
+    // port gated by test_mode is the select between the two. In functional
+    // mode the gate is held at 0, so the raw reset reaches only the stages.
+    logic bypass_n;
+
+    assign bypass_n    = test_mode && reset_in_n;
+    assign reset_out_n = stage_q[1] || bypass_n;
 
 endmodule
