@@ -99,6 +99,13 @@ set row_pair    [expr {2 * $row_height}]
 set core_height [expr {$row_pair * round(($die_height - 2*$m) / $row_pair)}]
 set core_width  [expr {$site_width * round(($a * $die_height - 2*$m) / $site_width)}]
 
+# The outline is frozen at RTL freeze; the derivation is still printed
+if {[info exists frozen_core]} {
+    puts [format "derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+        $core_width $core_height {*}$frozen_core]
+    lassign $frozen_core core_width core_height
+}
+
 set die_width  [expr {$core_width + 2*$m}]
 set die_height [expr {$core_height + 2*$m}]
 

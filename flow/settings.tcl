@@ -10,6 +10,9 @@ set design_name       trellis_detector
 set core_utilization  0.46
 set aspect_ratio      1.4
 set core_margin       1.08
+# Core outline fixed at RTL freeze (commit 324ba63) from the derivation of
+# its netlist at 46% utilization and 1.4:1
+set frozen_core       {240.894 171.720}
 set corner_room       10.0
 set macro_master      fakeram7_64x256
 set metric_bank_name  *u_store*g_bank*u_bank*
