@@ -38,3 +38,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - \-
      - 9,322 (cells with scan twins)
      - 02_placement.rst
+   * - 03
+     - 68c8df8
+     - routed, ECO, whole sign-off (FAIL: crossings, slack)
+     - -3.1
+     - -3.1
+     - +8.5
+     - 0
+     - 0
+     - 10,333
+     - 03_first_signoff.rst
