@@ -733,3 +733,26 @@ inputs are RVT or LVT. Synthesis uses no SLVT flop at all.
 
 SLVT is held to at most 35% of the cells for the drive's leakage budget. Synthesis gives 2.7% at three engines (run 01),
 and the placed design 2.7% (run 02).
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit 324ba63. From then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
+records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells, flops
+     - 55,530, 13,879
+   * - standard cells after scan insertion, at the size of their scan twins
+     - 9,510.6 um2
+   * - SRAMs
+     - 9,336.6 um2 (6 of 33.25 x 46.80 um)
+   * - core at 46% utilization and 1.4:1
+     - 240.894 x 171.720 um
+   * - die
+     - 243.058 x 173.880 um
