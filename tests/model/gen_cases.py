@@ -9,10 +9,13 @@ import sys
 from dataclasses import replace
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trellis_model import (  # noqa: E402
-    BEATS_PER_WINDOW, DEFAULT_CONFIG, LANES, RHO, WINDOW, Config, join_lanes, run_sector, split_lanes)
+    BEATS_PER_WINDOW, DEFAULT_CONFIG, FORBIDDEN, LANES, RHO, WINDOW, Config, Recursions, detect_sector, join_lanes,
+    pad_beats, run_sector, split_lanes)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -181,6 +184,8 @@ PARITY_ONLY_EVENTS = Config(events=(0xD, 0x0, 0x0, 0xD, 0x0, 0x0, 0x0, 0x0))
 # Sectors written after other bits than the start state. A shift of 5 keeps
 # the reliabilities of their first positions below saturation.
 START_CONFIGS = (Config(shift=5), Config(shift=5, start=5))
+FIRST_STEP_DRAWS = 100
+FIRST_STEP_SECTORS = 8
 
 WORKLOAD_SIGMA = 5.75
 LOW_SIGMA = 5.0
@@ -188,15 +193,22 @@ HIGH_SIGMA = 7.5
 
 # Sparse event tables. A mask shifted left by t flips what the same mask
 # flips from t positions later and so never wins, so a table holds at most one
-# mask of each shift family ({3, 6, 12}, {5, 10}) and no single flip, which
-# would win most corrections. Over these tables and those of the targets
-# below, every event number holds each of 3, 5, 6, 9, 10, 12 and 15 once, so
-# every mask is one bit away from a mask that each event number holds.
-EVENT_TABLES = (0x0F000003, 0x0000030F, 0x00030F00, 0x030F0050, 0x00005006, 0x00500600, 0x50060000,
-                0x060000A0, 0x0000A00C, 0x90A00C00, 0xA00C0090, 0x0C009000, 0x00900000)
+# mask of each shift family ({1, 2, 4, 8}, {3, 6, 12}, {5, 10}, {7, 14}).
+# Over these tables and those of the targets below, every event number holds
+# each of 3, 5, 6, 9, 10, 12 and 15 once, so every mask is one bit away from a
+# mask that each event number holds. Where the families allow, a table also
+# holds the mask that shares a syndrome bin with each of those (14, 8, 11, 7,
+# 1, 4 and 2 in turn), so that both masks of a bin compete.
+EVENT_TABLES = (0x0F2000E3, 0x000203EF, 0x0203EF00, 0x030FE850, 0x000B5806, 0x0B580600, 0x5006008B,
+                0x060B70A0, 0x7100A00C, 0x90A10C70, 0xA70C0094, 0x0C409000, 0x00904000)
 
 # Shifts of the tables, so that margins meet the saturation limit of each
 TABLE_SHIFTS = (0, 1, 2, 3, 4, 5, 6, 7, 2, 2, 2, 2, 2)
+
+# Targets of the tables, near the default one but with other tap products
+TABLE_TAPS = ((8, 16, 16, 8), (10, 18, 12, 2), (-4, 14, 22, 10), (6, 14, 14, 6), (12, 16, 10, 4), (4, 12, 20, 12),
+              (9, 17, 15, 7), (11, 13, 13, 11), (5, 15, 17, 9), (14, 18, 8, 2), (7, 19, 13, 3), (2, 10, 18, 14),
+              (13, 15, 11, 5))
 
 # Targets over the whole tap range: ideal values up to +-128, first tap at or
 # above the second, mixed signs, every start state and shifts from 0 to 12.
@@ -204,20 +216,24 @@ TABLE_SHIFTS = (0, 1, 2, 3, 4, 5, 6, 7, 2, 2, 2, 2, 2)
 # on nearly every metric is 0 and no window has one.
 TARGETS = (
     # taps                 shift  start  events       noise
-    ((31, 31, 31, 31),       8,     7,   0xF0000030,   7.0),
-    ((-32, -32, -32, -32),   9,     1,   0x000030F0,   7.0),
-    ((20, 8, -4, -2),        0,     2,   0x0030F005,   5.0),
-    ((16, 16, 8, 4),         3,     6,   0x30F00500,   9.0),
-    ((31, -32, 31, -32),    10,     5,   0x00050060,  24.0),
-    ((-17, 25, 30, -9),      5,     4,   0x05006000,  13.0),
-    ((12, 24, 18, 6),        4,     3,   0x0060000A,  13.0),
-    ((3, 5, 2, 1),           0,     0,   0x60000A00,   3.0),
-    ((27, 3, -25, 14),       6,     7,   0x000A00C0,  20.0),
-    ((-8, -16, -16, -8),     2,     2,   0x0A00C009,   9.0),
-    ((25, 31, 9, -31),       7,     1,   0x00C00900,  20.0),
-    ((5, 29, 29, 5),        11,     6,   0xC0090000,   9.0),
-    ((30, 12, 0, -20),      12,     4,   0x09000000,  10.0),
+    ((31, 31, 31, 31),       8,     7,   0xF2000E30,   7.0),
+    ((-32, -32, -32, -32),   9,     1,   0x00203EF0,   7.0),
+    ((20, 8, -4, -2),        0,     2,   0x0030FE85,   5.0),
+    ((16, 16, 8, 4),         3,     6,   0x30FE8500,   9.0),
+    ((31, -32, 31, -32),    10,     5,   0x00B58060,  24.0),
+    ((-17, 25, 30, -9),      5,     4,   0xB5806000,  13.0),
+    ((12, 24, 18, 6),        4,     3,   0x0060B70A,  13.0),
+    ((3, 5, 2, 1),           0,     0,   0x60B70A00,   3.0),
+    ((27, 3, -25, 14),       6,     7,   0x100A00C7,  20.0),
+    ((-8, -16, -16, -8),     2,     2,   0x4A07C009,   9.0),
+    ((25, 31, 9, -31),       7,     1,   0x00C40900,  20.0),
+    ((5, 29, 29, 5),        11,     6,   0xC4090000,   9.0),
+    ((30, 12, 0, -20),      12,     4,   0x09040000,  10.0),
 )
+
+
+def tap_norm(config):
+    return math.sqrt(sum(tap * tap for tap in config.taps))
 
 
 def table_config(events, taps=DEFAULT_CONFIG.taps, shift=DEFAULT_CONFIG.shift, start=DEFAULT_CONFIG.start):
@@ -270,6 +286,21 @@ def every_mask_chosen(case, config, sigma, limit=12):
             break
 
 
+def each_mask_on_every_engine(case, config, sigma, draws=40):
+    """One-window sectors, each corrected with a mask not yet seen, given once per engine in a row."""
+    wanted = {mask for mask in config.events if mask not in (0, 0xD)}
+    for _ in range(draws):
+        if not wanted:
+            break
+        bits, samples = case.noisy(1, sigma, config)
+        beats = to_beats(samples)
+        fix = run_sector(beats, config).windows[0].correction
+        if fix and config.events[fix.number] in wanted:
+            wanted.discard(config.events[fix.number])
+            for _ in range(ENGINES):
+                case.add(beats, config, bits)
+
+
 def best_sector(case, config, sigma, windows, wanted, draws=8):
     """Of `draws` sectors, add the one whose corrections take most pairs off `wanted`."""
     best = None
@@ -282,6 +313,44 @@ def best_sector(case, config, sigma, windows, wanted, draws=8):
     beats, bits, gained = best
     case.add(beats, config, bits)
     wanted -= gained
+
+
+def compared_targets(start):
+    """States whose first step compares two predecessors, the start state being neither, with those predecessors."""
+    targets = {}
+    for target in range(8):
+        pair = [v % 8 for v in (2 * target, 2 * target + 1) if v not in FORBIDDEN]
+        if len(pair) == 2 and start not in pair:
+            targets[target] = pair
+    return targets
+
+
+class RaisedFirstStep(Recursions):
+    """Recursions whose first forward step of a sector gives one state a metric 1 higher."""
+
+    def __init__(self, state):
+        super().__init__()
+        self.state = state
+        self.pending = True
+
+    def forward(self, exact, held, metrics):
+        if not (self.pending and metrics.shape[1] == WINDOW):
+            return super().forward(exact, held, metrics)
+        self.pending = False
+        first_exact, first_held = super().forward(exact, held, metrics[:, :1])
+        raised = first_exact[:, 1].copy()
+        raised[:, self.state] += 1
+        rest_exact, rest_held = super().forward(*self.start(raised), metrics[:, 1:])
+        return (np.concatenate([first_exact[:, :1], rest_exact], axis=1),
+                np.concatenate([first_held[:, :1], rest_held], axis=1))
+
+
+def first_step_matters(beats, config, state):
+    """True if the sector's decisions or reliabilities follow the first-step metric of `state`."""
+    samples, erased = pad_beats(beats)
+    base = detect_sector(samples[None], erased[None], config, Recursions())
+    raised = detect_sector(samples[None], erased[None], config, RaisedFirstStep(state))
+    return not (np.array_equal(base[0], raised[0]) and np.array_equal(base[1], raised[1]))
 
 
 def erase(case, bits, samples, positions, config=DEFAULT_CONFIG):
@@ -330,14 +399,24 @@ def erasures():
             case.add(to_beats(marked, erased), bits=bits)
         found += 1
 
-    # Sectors written after other bits than the start state says, each kind
-    # several times in a row, so that its first window falls on every engine
+    # Sectors written after other bits than the start state says. For each
+    # state whose first step compares two predecessors, sectors written after
+    # either of them are kept where the output follows that compare. Each goes
+    # in once per engine in a row, so that its window meets every engine. For
+    # some states the path from the start state always wins, and none is found.
     for config in START_CONFIGS:
-        for written in range(8):
-            if written != config.start:
-                for _ in range(4 * ENGINES):
-                    bits, samples = case.noisy(1, WORKLOAD_SIGMA, replace(config, start=written))
-                    case.add(to_beats(samples), config, bits)
+        for target, pair in compared_targets(config.start).items():
+            kept = 0
+            for draw in range(FIRST_STEP_DRAWS):
+                written = replace(config, start=pair[draw % 2])
+                bits, samples = case.noisy(1, WORKLOAD_SIGMA, written)
+                beats = to_beats(samples)
+                if first_step_matters(beats, config, target):
+                    for _ in range(ENGINES):
+                        case.add(beats, config, bits)
+                    kept += 1
+                    if kept == FIRST_STEP_SECTORS:
+                        break
     return case
 
 
@@ -374,8 +453,9 @@ def syndromes():
                 added += 1
 
     # Every mask of the sparse tables deciding corrections
-    for events, shift in zip(EVENT_TABLES, TABLE_SHIFTS):
-        every_mask_chosen(case, table_config(events, shift=shift), HIGH_SIGMA, limit=16)
+    for events, shift, taps in zip(EVENT_TABLES, TABLE_SHIFTS, TABLE_TAPS):
+        config = table_config(events, taps, shift)
+        every_mask_chosen(case, config, HIGH_SIGMA * tap_norm(config) / tap_norm(DEFAULT_CONFIG), limit=16)
     return case
 
 
@@ -394,6 +474,10 @@ def config_change():
     for _ in range(4):
         for (config, sigma), left in zip(targets, wanted):
             best_sector(case, config, sigma, 2 * ENGINES, left)
+
+    # A window of each mask of each target on every engine
+    for config, sigma in targets:
+        each_mask_on_every_engine(case, config, sigma)
     return case
 
 
