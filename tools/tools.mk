@@ -29,6 +29,9 @@ SIM_VERSION   := $(shell $(SIM) --version 2>&1)
 # $(SIM_RUN) -f files.f --top bench +plusargs
 SIM_RUN        = $(SIM) sim --threads 1
 
+# $(call SIM_LIST_RUN,top) files.f : a bench top and a file list given last
+SIM_LIST_RUN   = $(SIM_RUN) --top $(1) -f
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
