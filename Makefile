@@ -139,7 +139,7 @@ vt-mix: $(PLACED_DEF)
 # Four-state reset check in the simulator
 .PHONY: four-state
 four-state:
-	OUT=$(BUILD)/four_state bash scripts/four_state.sh "$(SIM_RUN) --top four_state_tb -f"
+	OUT=$(BUILD)/four_state bash scripts/four_state.sh "$(call SIM_LIST_RUN,four_state_tb)"
 
 # The whole sign-off on the handed-over layout, then the project's own checks:
 # scan shift through every chain of the final netlist, the four-state reset
