@@ -161,7 +161,7 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(PNR_DIR)/scan_chains.tsv \
-	    --simulator "$(SIM_RUN)" --work $(BUILD)/scan/run
+	    --simulator "$(call SIM_LIST_RUN,scan_shift_tb)" --work $(BUILD)/scan/run
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -206,7 +206,7 @@ def break_chain(text, chains, instances, models, chain, path):
 def simulator_from_tools():
     command = subprocess.run(
         ["make", "--no-print-directory", "-s", "-f", "tools/tools.mk",
-         "--eval", "scan-simulator: ; @echo $(SIM_RUN)", "scan-simulator"],
+         "--eval", "scan-simulator: ; @echo $(call SIM_LIST_RUN," + BENCH_TOP + ")", "scan-simulator"],
         cwd=ROOT, capture_output=True, text=True)
     if command.returncode != 0 or not command.stdout.strip():
         raise CheckError("no simulator command from tools/tools.mk: " + command.stderr.strip())
@@ -233,7 +233,7 @@ def cell_libraries(netlist_cells, kit_files, work):
 def simulate(simulator, files, plusargs, work, timeout):
     listing = work / "files.f"
     listing.write_text("".join(f"{path}\n" for path in files))
-    command = shlex.split(simulator) + ["-f", str(listing), "--top", BENCH_TOP] + plusargs
+    command = shlex.split(simulator) + [str(listing)] + plusargs
     (work / "command.txt").write_text(shlex.join(command) + "\n")
     log = work / "simulation.log"
     with open(log, "w") as handle:
@@ -274,7 +274,8 @@ def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist.")
     parser.add_argument("netlist", nargs="?", default=str(ROOT / "build/pnr/placed.v"))
     parser.add_argument("chains", nargs="?", default=str(ROOT / "build/pnr/scan_chains.tsv"))
-    parser.add_argument("--simulator", help="simulator command line, by default SIM_RUN of tools/tools.mk")
+    parser.add_argument("--simulator", help="simulator command line that takes the bench's file list last, "
+                        "by default SIM_LIST_RUN of tools/tools.mk")
     parser.add_argument("--work", default=str(ROOT / "build/scan/run"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
