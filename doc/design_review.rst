@@ -107,5 +107,42 @@ into the specification, and the test or run that covers it. Bench runs are named
 2. Status
 =========
 
-The status of each covering test or run is kept in the run records under runs/ and in the sign-off pending list. A
-finding whose test is missing or failing is listed there as a miss.
+The table gives the result of each finding's test or run, as last run. Bench runs ran in the sign-off command's bench
+check of run 03 and of the runs before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - test or run
+     - result
+   * - O1
+     - model self-test (7-bit and 8-bit case), model assertion on every compare, ``test=syndromes``
+     - pass; largest compare difference 92 over the study, 7 bits pick the wrong survivor and 8 do not
+   * - O2, B1
+     - RTL assertions on the start metrics, bit-exact windows in every bench run
+     - pass
+   * - O3, L1
+     - ``test=stalls``, ``test=flush``
+     - pass
+   * - O4, B2
+     - ``test=workload``, throughput goal
+     - pass, 2.438 Gb/s at three engines (0.813 per engine)
+   * - O5, B3
+     - trial synthesis, run 01
+     - done; the store came to 6,300 cells at three engines, and the input unit and engines set the total
+   * - L2
+     - ``test=reset_values``, four-state reset check
+     - pass
+   * - L3
+     - ``test=core_reset``, ``test=short_last``
+     - pass
+   * - L4
+     - ``test=core_reset``
+     - pass
+   * - L5
+     - ``test=erasures``, ``test=config_change``
+     - pass
+   * - B4
+     - hold at FF in the whole sign-off, SRAM clock advance from the clock report
+     - pass in run 03 (hold +8.5 ps at FF); the advance was 44.6 to 52.9 ps at FF against 40 ps
