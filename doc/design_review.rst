@@ -145,4 +145,5 @@ check of run 03 and of the runs before it.
      - pass
    * - B4
      - hold at FF in the whole sign-off, SRAM clock advance from the clock report
-     - pass in run 03 (hold +8.5 ps at FF); the advance was 44.6 to 52.9 ps at FF against 40 ps
+     - pass in run 03 (hold +8.5 ps at FF); the clock report of the first routed layouts gave an advance of 44.6 to
+       52.9 ps at FF against 40 ps
