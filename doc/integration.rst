@@ -5,7 +5,8 @@ Trellis detector: integration notes
 1. Block
 ========
 
-``trellis_detector`` is a flat hard macro in ASAP7 with a rectangular outline of 241.906 x 172.800 um (placement run 02).
+``trellis_detector`` is a flat hard macro in ASAP7 with a rectangular outline of 243.058 x 173.880 um, frozen with the RTL
+(run 04).
 The drive's controller carries two, one per actuator. Each copy needs the two clocks, the two resets, the APB port, the
 two streams and the scan ports of the interface specification, and nothing else.
 
@@ -92,6 +93,6 @@ grid above M7 must stay within the rest of the supply's budget.
 =======
 
 Scan shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]`` and hold 1,703 or 1,704 flops each. Chain 0 starts with the 83 ``pclk`` flops and
+``scan_in[i]`` to ``scan_out[i]`` and hold 1,733 or 1,734 flops each. Chain 0 starts with the 83 ``pclk`` flops and
 passes to ``clk`` flops through a lockup latch. The chain order and the inversion at each flop are in the scan chain
 file that the flow writes.

@@ -682,8 +682,9 @@ stage.
 12.4 Scan chains
 ----------------
 
-The eight chains hold 1,703 or 1,704 flops each, 13,625 in all. The 83 ``pclk`` flops start chain 0, followed by the
-lockup latch ``scan_lockup_0`` (a latch on ``pclk``) and the ``clk`` flops. The 14 synchronizer flops are on no chain.
+The eight chains hold 1,733 or 1,734 flops each, 13,865 in all at the frozen RTL. The 83 ``pclk`` flops start chain
+0, followed by the lockup latch ``scan_lockup_0`` (a latch on ``pclk``) and the ``clk`` flops. The 14 synchronizer flops
+are on no chain, and each chain's last flop drives its ``scan_out`` port through a buffer of its own.
 Every scan flop of ASAP7 has only an inverted output, so a chain inverts at some flops. The flow writes each chain's
 flops in order, with their inversion, to a file that the scan shift simulation reads.
 
