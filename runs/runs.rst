@@ -48,3 +48,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 10,333
      - 03_first_signoff.rst
+   * - 04
+     - 324ba63
+     - routed, ECO, whole sign-off (PASS)
+     - +99.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 10,336
+     - 04_signoff_pass.rst
