@@ -78,7 +78,7 @@ into the specification, and the test or run that covers it. Bench runs are named
        three bits before a sector
      - medium
      - erased positions have an error of 0, no event covering them is scored, and they leave with reliability 0; the
-       sector start state comes from ``SHAPE.START``
+       sector start state comes from ``SHAPE.START`` (the scoring rule was replaced by S1)
      - ``test=erasures``; sectors of ``test=config_change`` whose first bits differ from the start state
    * - B1
      - with the warm-up read in cycle 2 the backward start metric of window kF arrives after the backward recursion
@@ -103,6 +103,63 @@ into the specification, and the test or run that covers it. Bench runs are named
      - SRAM clock pins tapped at least 40 ps ahead of the register leaves at FF; flops that drive SRAM inputs are RVT
        or LVT
      - hold at FF on every SRAM input in the first full sign-off
+
+A second review after the RTL freeze worked cases through the plan and the requirements in the same way. Every case
+below held for the design as frozen, and each fix changed the specification, the model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - an asperity erases samples 20 to 31, so bits 20 to 28 are guesses and the syndrome is usually nonzero. No event
+       over the burst is scored, so the best matching event outside it is flipped, where the decisions were right, and
+       leaves with a nonzero reliability
+     - high
+     - events are scored over erased positions, with the error and the event's response both left out at unknown
+       samples, so an event inside the burst costs 0 and wins; erased positions keep reliability 0 when flipped
+       (specification sections 6.1, 6.2, 6.4)
+     - model self-tests of the burst; burst sectors in ``test=erasures``; the bench's check that every erased input
+       position leaves with reliability 0
+   * - S2
+     - taps 8, 16, 16, 8, s = 2, zeros before a window that starts 1, 1, with the last sample before it at -39: alpha_0
+       alone prefers state 001, the correlator sees false errors at positions 0 to 2 and flips bit 0 instead of a real
+       error at bit 35
+     - medium
+     - the prior state minimizes alpha_0 + beta_0, taken from the soft output's sums at position 0; ``SHAPE.START``
+       stays at a sector's first window (section 6.1)
+     - model self-test of the case; boundary sectors in ``test=syndromes``
+   * - S3
+     - an error in bit 63 reaches samples 63 to 66, but the error signal stopped at 63 while the margin charged the full
+       response, so with ordinary noise a correct bit near the end beats a real error elsewhere, or a real error at 63
+       is never chosen
+     - medium
+     - the next window's first three samples and the backward warm-up's survivor bits complete the error signal to
+       position 66; at a sector's last window those samples count as unknown (section 6.1)
+     - model self-tests of both readings; sectors with errors at positions 60 to 63 in ``test=syndromes``
+   * - S4
+     - ``rst_n`` falls just before a ``clk`` edge with traffic flowing: the asynchronous port gate pulls ``smp_ready`` and
+       ``dec_valid`` low inside the setup window of the neighbors, which are not reset, so their flops may disagree
+     - high
+     - both edges of ``rst_n`` pass the core reset synchronizer, and its registered output drives the core reset and
+       the port gates, so the ports change only on a ``clk`` edge, together with the start of reset (interface
+       specification sections 2 and 4.1)
+     - the bench's check in every run that both ports change only at a rising ``clk`` edge; ``test=core_reset`` with
+       ``rst_n`` falling at several points of the cycle; RTL assertion that the core reset and the port gate agree
+   * - S5
+     - firmware writes all registers and commits, later writes only ``g0`` and commits: the write went to the other
+       copy, which still holds reset values or those of two commits ago, so the next sector runs with stale taps,
+       shift and events
+     - high
+     - once the old copy is free, it is refreshed from the committed one; until then configuration writes and
+       ``COMMIT`` complete with ``pslverr`` (interface specification section 3.3)
+     - ``test=config_change`` writing only the registers that change, with directed checks of the refusal and the read
+       values; RTL assertions on the refresh
 
 2. Status
 =========

@@ -118,8 +118,8 @@ where s (0 to 15) is the programmable shift. The error y - d(v) lies within -188
 -----------
 
 Bit 7 of a sample lane is an erasure flag from the front end (thermal asperity). An erased position has all 14
-metrics 0. It keeps its sample in the record, is given an error of 0 in the correlator, is covered by no scored event,
-and leaves with reliability 0.
+metrics 0. It keeps its sample in the record, but the correlator treats its sample as unknown (section 6.1), and it
+leaves with reliability 0, also when a correction flips it.
 
 2.4 Position record
 -------------------
@@ -249,7 +249,8 @@ Each window's starts are set as follows.
 
 The start state is the last three bits of the sync mark, ``SHAPE.START = 4 b(-1) + 2 b(-2) + b(-3)``. The penalty of
 32 keeps the spread below 128 (section 4.5). The warm-up length of 32 positions moves the soft output against a
-whole-sector max-log-MAP by the amount given in section 10.3.
+whole-sector max-log-MAP by the amount given in section 10.3. The backward warm-up also gives the correlator the three
+bits and samples after the window (section 6.1).
 
 4.5 Metric width
 ----------------
@@ -283,29 +284,53 @@ b(n) = 1 (v of 8 or more) and M0 the least over b(n) = 0,
 6.1 Error signal
 ----------------
 
-The correlator of an engine runs beside its backward recursion, on the decisions of one window. The three bits before
-the window come from the best state of alpha_0, the state with the least A(s) (the lowest state number on a tie), as
-b(-1) = bit 2, b(-2) = bit 1 and b(-3) = bit 0 of that state. At a sector's first window this is ``SHAPE.START``.
-With x(n) = 2 b(n) - 1 from the decisions,
+The correlator of an engine runs beside its backward recursion, on the detected decisions of one window. It rebuilds
+the ideal signal over positions 0 to 66, so it needs three bits on each side of the window.
 
-   d(n) = g0 x(n) + g1 x(n-1) + g2 x(n-2) + g3 x(n-3)
-   e(n) = y(n) - d(n), and 0 at an erased position
-   c(n) = g0 e(n) + g1 e(n+1) + g2 e(n+2) + g3 e(n+3), with e(j) = 0 for j > 63
+The three bits before the window come from a prior state, as b(-1) = bit 2, b(-2) = bit 1 and b(-3) = bit 0. At a
+sector's first window the prior state is ``SHAPE.START`` of the sector's copy, since the sync mark is known. At every
+other window it is the state s with the least
 
-and, from the taps alone, R(k) = sum over i from 0 to 3-k of g_i g_{i+k} for k = 0 to 3.
+   S(s) = min over allowed v with v mod 8 = s of M(v) at position 0
+
+where M(v) is the soft output's sum of section 5. S(s) is alpha_0(s) + beta_0(s) up to a constant, so the choice uses
+the whole window and not the forward start alone. On equal S the lowest state number wins. States 2 and 5 have one
+branch each (2 and 13).
+
+The three bits after the window, b(64) to b(66), come from the backward warm-up that gives the window's beta_64
+(section 4.4). During that warm-up every state keeps the first three bits of its survivor. At position n, state s takes
+the branch v that its compare chose for beta_n(s), the branch with b(n) = 1 on equal sums, and keeps b(n) = v div 8
+followed by the first two bits kept by state v div 2 at position n + 1. At position 64 this gives, for each state, the
+bits that follow it. The correlator takes them from the state 4 b(63) + 2 b(62) + b(61) of its own decisions. The
+samples y(64) to y(66) and their erasure flags are the next window's first three positions, which the same warm-up
+reads.
+
+A sample j is known (W(j) = 1) unless it is erased. Samples 64 to 66 are also unknown at a sector's last window, which
+has no next window. With x(n) = 2 b(n) - 1,
+
+   d(j)   = g0 x(j) + g1 x(j-1) + g2 x(j-2) + g3 x(j-3)
+   e(j)   = y(j) - d(j) where W(j) = 1, else 0                 (j = 0 to 66)
+   c(n)   = g0 e(n) + g1 e(n+1) + g2 e(n+2) + g3 e(n+3)        (n = 0 to 63)
+   L_k(n) = sum over i from k to 3 of W(n+i) g_i g_{i-k}        (k = 0 to 3)
+
+L_k(n) is the tap autocorrelation R(k) with the unknown samples left out, and equals R(k) where all four are known.
 
 6.2 Events and margins
 ----------------------
 
 ``EVENTS`` holds eight masks of four bits. Mask m_j flips position n+i where its bit i is set. A mask of 0 disables the
 event. The span of a mask is the index of its highest set bit plus one. Event j is scored at start position n when
-n + span - 1 is at most 63 and no position from n to n + span - 1 is erased. Flipping it changes the squared error of
-the window by
+n + span - 1 is at most 63, whether or not its positions are erased. Flipping it changes the squared error over the
+known samples by
 
-   dM = 4 ( |m| R(0) + 2 sum over k < l in m of x(n+k) x(n+l) R(l-k) + sum over k in m of x(n+k) c(n+k) )
+   dM = 4 ( sum over k in m of ( L_0(n+k) + x(n+k) c(n+k) ) + 2 sum over k < l in m of x(n+k) x(n+l) L_{l-k}(n+k) )
 
-where |m| is the number of set bits and k, l run over the set bit positions. Its margin is
-``min(63, max(0, floor(dM / 2^s)))``, in the units of the branch metrics.
+where k and l run over the set bit positions. Both the error and the event's change of the ideal signal are left out at
+unknown samples. Its margin is ``min(63, max(0, floor(dM / 2^s)))``, in the units of the branch metrics.
+
+An event whose whole response falls on erased samples therefore has margin 0. Within a burst of erasures such events
+win the ranking, so the parity is restored by flipping bits that were only guesses, and the correct decisions around the
+burst are left alone. The padding of a short last window is erased too, so its syndrome is usually met there.
 
 6.3 Syndromes
 -------------
@@ -322,7 +347,8 @@ as 1101, has syndrome 0 everywhere and is never chosen.
 For each nonzero syndrome value the correlator keeps the scored event with the least margin, with its start position,
 its event number and its margin. On equal margins the higher start position wins, then the lower event number. If the
 window's syndrome S is nonzero and an event with syndrome S was kept, that event is the correction. Its flipped
-positions leave with the decision inverted, the corrected flag set, and its margin as reliability. Every other position
+positions leave with the decision inverted, the corrected flag set, and its margin as reliability, except that an
+erased position keeps reliability 0. Every other position
 leaves as detected, with the corrected flag clear. A window whose syndrome is nonzero counts in ``CORRECTED`` if it was
 corrected, else in ``UNCORRECTED``. Flush windows count in neither.
 
@@ -466,7 +492,9 @@ Each engine's window store is one 64 x 256 SRAM. Words 0 to 31 hold the forward 
 each, with four positions a word. A position keeps its seven metrics relative to state 0 as signed 8-bit numbers (the
 values A(s) of section 5, state 0 being 0), so the backward recursion reads them ready for the soft output. Four slots of
 four words from word 32 on hold, for each finished window, the output lanes (two words of 32 lanes) and the event word
-(the flags, the syndrome, the chosen correction and the seven ranked events). The single port serves in each frame one
+(the flags, the syndrome, the chosen correction and the seven ranked events). A stored lane holds the decision, the
+erasure flag in the place of the corrected flag, and the reliability, so that the read-out can keep an erased position's
+reliability at 0 when it applies a correction. The single port serves in each frame one
 forward write and one forward-metric read. The two lane writes, the event write and the three read-out reads of each
 window take free cycles, and every cycle of a stalled frame is free for read-out.
 
@@ -592,9 +620,11 @@ flops see edges during reset (design review L2).
 
 The outcome of each reset alone and of both together is specified in the interface specification, section 4. Inside
 the block, ``rst_n`` and ``presetn`` are released through two-stage reset synchronizers, and every register of a domain
-uses the synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Only the
-synchronizer flops have an asynchronous clear. ``smp_ready`` and ``dec_valid`` are ANDed at the ports with the core
-reset synchronizer's output, which falls with ``rst_n`` without a clock edge.
+uses the synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core
+reset synchronizer passes both edges of ``rst_n`` through its two stages, so the core enters reset on a ``clk`` edge.
+``smp_ready`` and ``dec_valid`` are ANDed at the ports with the same registered reset, so they fall right after the edge
+on which the core enters reset and never between edges, where the neighbors' flops could see them change inside their
+setup window (design review S4). Only the APB reset synchronizer has an asynchronous clear.
 
 11.3 Test
 ---------
@@ -739,7 +769,9 @@ and the placed design 2.7% (run 02).
 ==============
 
 The RTL is frozen at commit 324ba63. From then on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
+test, named in its commit. The second design review (findings S1 to S5 of the design review record) changed the
+correlator's error signal and scoring, the core reset's entry and the configuration copies after the freeze. The
+outline stayed fixed. The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
 records).
 
 .. list-table::
