@@ -19,9 +19,8 @@ module soft_output (
     output logic [5:0]   next_pos,
     output logic         lane_valid,
     output logic [5:0]   lane_pos,
-    output logic [223:0] lane_word,
+    output logic [255:0] lane_word,
     output logic [6:0]   lane_sample,
-    output logic         lane_erased,
     output logic [2:0]   prior_state
 );
 
@@ -29,13 +28,17 @@ module soft_output (
         return index + ((index >= 5) ? 1 : 0) + ((index >= 9) ? 1 : 0);
     endfunction
 
+    function automatic int branch_index(int branch);
+        return branch - ((branch > 5) ? 1 : 0) - ((branch > 10) ? 1 : 0);
+    endfunction
+
     function automatic logic [9:0] lesser(logic [9:0] a, logic [9:0] b);
         return ($signed(a) < $signed(b)) ? a : b;
     endfunction
 
-    function automatic logic [10:0] better_state(logic [10:0] a, logic [10:0] b);
+    function automatic logic [12:0] better_state(logic [12:0] a, logic [12:0] b);
         // {value, state}; the lower state wins a tie and comes first
-        return ($signed(b[10:3]) < $signed(a[10:3])) ? b : a;
+        return ($signed(b[12:3]) < $signed(a[12:3])) ? b : a;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -114,24 +117,11 @@ module soft_output (
         end
     end
 
-    // Best state of alpha_0, for the correlator's bits before the window
-    logic [10:0] state_candidate [8];
-    logic [10:0] state_pair [4];
-
-    assign state_candidate[0] = {8'd0, 3'd0};
-    for (genvar state = 1; state < 8; state++) begin : g_state_candidate
-        assign state_candidate[state] = {alpha_word[8*(state-1) +: 8], 3'(state)};
-    end
-    for (genvar pair = 0; pair < 4; pair++) begin : g_state_pair
-        assign state_pair[pair] = better_state(state_candidate[2*pair], state_candidate[2*pair+1]);
-    end
-
     logic        total_valid_q;
     logic [5:0]  total_pos_q;
     logic [9:0]  total_q [14];
     logic [6:0]  total_sample_q;
     logic        total_erased_q;
-    logic [10:0] state_half_q [2];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -146,8 +136,6 @@ module soft_output (
         total_q         <= total;
         total_sample_q  <= partial_sample_q;
         total_erased_q  <= partial_erased_q;
-        state_half_q[0] <= better_state(state_pair[0], state_pair[1]);
-        state_half_q[1] <= better_state(state_pair[2], state_pair[3]);
     end
 
     // ------------------------------------------------------------------------
@@ -164,20 +152,38 @@ module soft_output (
     assign zero_first  = lesser(lesser(total_q[0], total_q[1]), lesser(total_q[2], total_q[3]));
     assign zero_second = lesser(lesser(total_q[4], total_q[5]), total_q[6]);
 
-    // Last level of the best state
-    logic [10:0] best_state;
+    // Prior state: S(s) is the least total of the branches that leave state
+    // s, and the first level picks the better state of each pair. Only the
+    // low state bit is kept, so that no flop holds a constant.
+    logic [9:0]  state_sum [8];
+    logic [12:0] state_pair [4];
 
-    assign best_state = better_state(state_half_q[0], state_half_q[1]);
+    for (genvar state = 0; state < 8; state++) begin : g_state_sum
+        localparam int ZERO_INDEX = branch_index(state);
+        localparam int ONE_INDEX  = branch_index(state + 8);
+        if (state == 2) begin : g_zero_only
+            assign state_sum[state] = total_q[ZERO_INDEX];
+        end else if (state == 5) begin : g_one_only
+            assign state_sum[state] = total_q[ONE_INDEX];
+        end else begin : g_both
+            assign state_sum[state] = lesser(total_q[ZERO_INDEX], total_q[ONE_INDEX]);
+        end
+    end
 
-    logic       minimum_valid_q;
-    logic [5:0] minimum_pos_q;
-    logic [9:0] one_first_q;
-    logic [9:0] one_second_q;
-    logic [9:0] zero_first_q;
-    logic [9:0] zero_second_q;
-    logic [6:0] minimum_sample_q;
-    logic       minimum_erased_q;
-    logic [2:0] best_state_q;
+    for (genvar pair = 0; pair < 4; pair++) begin : g_state_pair
+        assign state_pair[pair] = better_state({state_sum[2*pair], 3'(2*pair)},
+                                               {state_sum[2*pair+1], 3'(2*pair+1)});
+    end
+
+    logic        minimum_valid_q;
+    logic [5:0]  minimum_pos_q;
+    logic [9:0]  one_first_q;
+    logic [9:0]  one_second_q;
+    logic [9:0]  zero_first_q;
+    logic [9:0]  zero_second_q;
+    logic [6:0]  minimum_sample_q;
+    logic        minimum_erased_q;
+    logic [10:0] state_pair_q [4];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -195,7 +201,9 @@ module soft_output (
         zero_second_q    <= zero_second;
         minimum_sample_q <= total_sample_q;
         minimum_erased_q <= total_erased_q;
-        best_state_q     <= best_state[2:0];
+        for (int pair = 0; pair < 4; pair++) begin
+            state_pair_q[pair] <= {state_pair[pair][12:3], state_pair[pair][0]};
+        end
     end
 
     assign next_valid = minimum_valid_q;
@@ -237,6 +245,19 @@ module soft_output (
     assign decision    = difference[10];
     assign magnitude   = decision ? -difference : difference;
 
+    // Last two levels of the prior state, beside the decision
+    logic [12:0] state_candidate [4];
+    logic [12:0] state_half [2];
+    logic [12:0] best_state;
+
+    for (genvar pair = 0; pair < 4; pair++) begin : g_state_candidate
+        assign state_candidate[pair] = {state_pair_q[pair][10:1], 2'(pair), state_pair_q[pair][0]};
+    end
+
+    assign state_half[0] = better_state(state_candidate[0], state_candidate[1]);
+    assign state_half[1] = better_state(state_candidate[2], state_candidate[3]);
+    assign best_state    = better_state(state_half[0], state_half[1]);
+
     always_comb begin
         if (minimum_erased_q) begin
             reliability = 6'd0;
@@ -248,7 +269,8 @@ module soft_output (
     end
 
     // Lanes shift in at the bottom, so that after 32 positions in falling order
-    // lane i of the word holds position 32k + i at bits 7i+6 to 7i.
+    // lane i of the word holds position 32k + i at bits 8i+7 to 8i, as the
+    // decision, the erasure flag and the reliability.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lane_valid <= 1'b0;
@@ -259,10 +281,9 @@ module soft_output (
 
     always_ff @(posedge clk) begin
         lane_pos    <= minimum_pos_q;
-        lane_word   <= {lane_word[216:0], decision, reliability};
+        lane_word   <= {lane_word[247:0], decision, minimum_erased_q, reliability};
         lane_sample <= minimum_sample_q;
-        lane_erased <= minimum_erased_q;
-        prior_state <= best_state_q;
+        prior_state <= best_state[2:0];
     end
 
 endmodule

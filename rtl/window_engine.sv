@@ -84,22 +84,50 @@ module window_engine (
 
     assign warm_in = warm_restart_q ? 64'd0 : warm_state_q;
 
+    logic [7:0]  warm_branch_bits;
+
     trellis_step #(.BACKWARD(1'b0)) u_warm_forward (
         .metrics_in     (warm_in),
         .branch_metrics (wu_rec[55:0]),
-        .metrics_out    (warm_forward_next)
+        .metrics_out    (warm_forward_next),
+        .branch_bits    ()
     );
 
     trellis_step #(.BACKWARD(1'b1)) u_warm_backward (
         .metrics_in     (warm_in),
         .branch_metrics (wu_rec[55:0]),
-        .metrics_out    (warm_backward_next)
+        .metrics_out    (warm_backward_next),
+        .branch_bits    (warm_branch_bits)
     );
 
     assign warm_next = warm_backward_q ? warm_backward_next : warm_forward_next;
 
     always_ff @(posedge clk_run) begin
         warm_state_q <= warm_next;
+    end
+
+    // Survivor bits of the backward warm-up, b(n) in the low bit of each state.
+    // The register keeps the two bits that the next step uses. It and the last
+    // two records shift in every active cycle, since what they hold before the
+    // third backward position is never captured.
+    logic [23:0] warm_paths_next;
+    logic [15:0] warm_paths_q;
+    logic [15:0] warm_tail_q;
+
+    for (genvar state = 0; state < 8; state++) begin : g_warm_path
+        localparam int ZERO_NEXT = state / 2;
+        localparam int ONE_NEXT  = state / 2 + 4;
+        logic [1:0] later_bits;
+        assign later_bits = warm_branch_bits[state] ? warm_paths_q[2*ONE_NEXT +: 2]
+                                                    : warm_paths_q[2*ZERO_NEXT +: 2];
+        assign warm_paths_next[3*state +: 3] = {later_bits, warm_branch_bits[state]};
+    end
+
+    always_ff @(posedge clk_run) begin
+        for (int state = 0; state < 8; state++) begin
+            warm_paths_q[2*state +: 2] <= warm_paths_next[3*state +: 2];
+        end
+        warm_tail_q <= {warm_tail_q[7:0], wu_rec[63:56]};
     end
 
     // Start registers
@@ -131,8 +159,16 @@ module window_engine (
         forward_start_q <= warm_next;
     end
 
+    // The next window's first three positions come with the backward start
+    logic [23:0] tail_paths_start_q;
+    logic [20:0] tail_samples_start_q;
+    logic [2:0]  tail_erased_start_q;
+
     always_ff @(posedge clk_backward_start) begin
-        backward_start_q <= warm_next;
+        backward_start_q     <= warm_next;
+        tail_paths_start_q   <= warm_paths_next;
+        tail_samples_start_q <= {warm_tail_q[14:8], warm_tail_q[6:0], wu_rec[62:56]};
+        tail_erased_start_q  <= {warm_tail_q[15], warm_tail_q[7], wu_rec[63]};
     end
 
     // ------------------------------------------------------------------------
@@ -176,7 +212,8 @@ module window_engine (
     trellis_step #(.BACKWARD(1'b0)) u_forward_step (
         .metrics_in     (forward_input),
         .branch_metrics (fwd_rec[55:0]),
-        .metrics_out    (forward_step)
+        .metrics_out    (forward_step),
+        .branch_bits    ()
     );
 
     sector_first_step u_sector_step (
@@ -273,7 +310,8 @@ module window_engine (
     trellis_step #(.BACKWARD(1'b1)) u_backward_step (
         .metrics_in     (backward_beta),
         .branch_metrics (delay_record_q[1][55:0]),
-        .metrics_out    (backward_next)
+        .metrics_out    (backward_next),
+        .branch_bits    ()
     );
 
     always_ff @(posedge clk_run) begin
@@ -290,9 +328,8 @@ module window_engine (
     logic [5:0]   next_pos;
     logic         lane_valid;
     logic [5:0]   lane_pos;
-    logic [223:0] lane_word;
+    logic [255:0] lane_word;
     logic [6:0]   lane_sample;
-    logic         lane_erased;
     logic [2:0]   prior_state;
 
     soft_output u_soft_output (
@@ -311,7 +348,6 @@ module window_engine (
         .lane_pos      (lane_pos),
         .lane_word     (lane_word),
         .lane_sample   (lane_sample),
-        .lane_erased   (lane_erased),
         .prior_state   (prior_state)
     );
 
@@ -344,9 +380,36 @@ module window_engine (
         end
     end
 
+    // Tail of the window at the lane stage, taken with its flags. The start
+    // registers take the next window's tail before this window's last lane.
+    logic        clk_tail;
+    logic [23:0] tail_paths_q;
+    logic [20:0] tail_samples_q;
+    logic [2:0]  tail_known_q;
+
+    clock_gate u_gate_tail (
+        .clk       (clk),
+        .enable    (window_opening | !rst_n),
+        .test_mode (test_mode),
+        .gated_clk (clk_tail)
+    );
+
+    always_ff @(posedge clk_tail) begin
+        tail_paths_q   <= tail_paths_start_q;
+        tail_samples_q <= tail_samples_start_q;
+        tail_known_q   <= ~tail_erased_start_q & {3{!backward_flags_q[2]}};
+    end
+
     // ------------------------------------------------------------------------
     // Correlator
     // ------------------------------------------------------------------------
+    // A sector's first window follows the sync mark
+    logic [2:0] correlator_prior;
+
+    assign correlator_prior = !lane_flags_q[1] ? prior_state
+                            : lane_flags_q[6]  ? cfg_shape[13:11]
+                                               : cfg_shape[6:4];
+
     logic         correlator_done;
     logic [2:0]   correlator_syndrome;
     logic         correlator_found;
@@ -361,12 +424,15 @@ module window_engine (
         .rst_n           (rst_n),
         .in_valid        (lane_valid),
         .in_pos          (lane_pos),
-        .in_bit          (lane_word[6]),
+        .in_bit          (lane_word[7]),
         .in_sample       (lane_sample),
-        .in_erased       (lane_erased),
+        .in_erased       (lane_word[6]),
         .in_copy         (lane_flags_q[6]),
         .in_window_valid (lane_flags_q[0]),
-        .in_prior        (prior_state),
+        .in_prior        (correlator_prior),
+        .in_tail_paths   (tail_paths_q),
+        .in_tail_samples (tail_samples_q),
+        .in_tail_known   (tail_known_q),
         .cfg_taps        (cfg_taps),
         .cfg_shape       (cfg_shape),
         .cfg_events      (cfg_events),
@@ -495,9 +561,8 @@ module window_engine (
                                  8'd0, forward_collect_q[111:56],
                                  8'd0, forward_collect_q[55:0]};
 
-    for (genvar lane = 0; lane < 32; lane++) begin : g_lane_store
-        assign lane_store_word[8*lane +: 8] = {lane_word[7*lane + 6], 1'b0, lane_word[7*lane +: 6]};
-    end
+    // Stored lanes carry the erasure flag where the output has the corrected flag
+    assign lane_store_word = lane_word;
 
     assign event_store_word = {114'd0, event_word_q};
 
@@ -636,6 +701,32 @@ module window_engine (
     assert property (@(posedge clk) disable iff (!rst_n)
         forward_read_request && backward_flags_q[0] |-> forward_word_written_q[{written_buffer_q, bwd_pos[5:2]}])
         else $error("forward metrics read before they were written");
+
+    // A tail is marked when taken with the backward start and cleared when
+    // its window reaches the lane stage. Taken after the backward start was
+    // used, it would belong to the next window.
+    logic        tail_fresh_q;
+    logic [47:0] tail_word;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tail_fresh_q <= 1'b0;
+        end else if (backward_start_load) begin
+            tail_fresh_q <= 1'b1;
+        end else if (window_opening) begin
+            tail_fresh_q <= 1'b0;
+        end
+    end
+
+    assign tail_word = {tail_paths_q, tail_samples_q, tail_known_q};
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        window_opening && backward_flags_q[0] && !backward_flags_q[2] |-> tail_fresh_q && !backward_start_fresh_q)
+        else $error("next window's tail not registered with this window's backward start");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        lane_valid && lane_pos != 6'd63 |-> tail_word === $past(tail_word))
+        else $error("tail changed while its window was presented");
 
     // Registered restarts follow the positions
     logic streams_running_q;

@@ -38,7 +38,7 @@ module window_readout (
     logic         lane_arrival_q;
     logic [2:0]   beat_q;
     logic         hold_valid_q;
-    logic [223:0] hold_q;
+    logic [255:0] hold_q;
     logic         out_load;
 
     // ------------------------------------------------------------------------
@@ -169,17 +169,11 @@ module window_readout (
     // Beats
     // ------------------------------------------------------------------------
     logic         clk_hold;
-    logic [223:0] arriving_lanes;
-    logic [55:0]  beat_lanes;
+    logic [63:0]  beat_lanes;
     logic         beat_available;
     logic         on_flip_beat;
     logic         after_flip_beat;
     logic [63:0]  corrected_data;
-
-    // Lanes are stored as decision, a zero corrected flag and reliability
-    for (genvar lane = 0; lane < 32; lane++) begin : g_arriving
-        assign arriving_lanes[7*lane +: 7] = {read_data[8*lane + 7], read_data[8*lane +: 6]};
-    end
 
     clock_gate u_gate_hold (
         .clk       (clk),
@@ -189,11 +183,11 @@ module window_readout (
     );
 
     always_ff @(posedge clk_hold) begin
-        hold_q <= arriving_lanes;
+        hold_q <= read_data;
     end
 
     // The first beat of a lane word goes out straight from the read data
-    assign beat_lanes     = lane_arrival_q ? arriving_lanes[55:0] : hold_q[56*beat_q[1:0] +: 56];
+    assign beat_lanes     = lane_arrival_q ? read_data[63:0] : hold_q[64*beat_q[1:0] +: 64];
     assign beat_available = lane_arrival_q || hold_valid_q;
     assign out_load       = beat_available && (!out_valid || out_ready);
 
@@ -222,17 +216,23 @@ module window_readout (
     assign on_flip_beat    = beat_q == flip_beat_q;
     assign after_flip_beat = {1'b0, beat_q} == {1'b0, flip_beat_q} + 4'd1;
 
+    // Lanes are stored as the decision, the erasure flag and the reliability.
+    // A flipped erased position keeps reliability 0.
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-        logic flip;
-        logic decision;
+        logic       flip;
+        logic       decision;
+        logic       erased;
+        logic [5:0] flip_reliability;
         if (lane < 3) begin : g_spill
             assign flip = corrected_q && ((on_flip_beat && flip_q[lane]) || (after_flip_beat && flip_q[8 + lane]));
         end else begin : g_inside
             assign flip = corrected_q && on_flip_beat && flip_q[lane];
         end
-        assign decision = beat_lanes[7*lane + 6];
-        assign corrected_data[8*lane +: 8] = flip ? {!decision, 1'b1, margin_q}
-                                                  : {decision, 1'b0, beat_lanes[7*lane +: 6]};
+        assign decision         = beat_lanes[8*lane + 7];
+        assign erased           = beat_lanes[8*lane + 6];
+        assign flip_reliability = erased ? 6'd0 : margin_q;
+        assign corrected_data[8*lane +: 8] = flip ? {!decision, 1'b1, flip_reliability}
+                                                  : {decision, 1'b0, beat_lanes[8*lane +: 6]};
     end
 
     logic clk_beat;
