@@ -32,13 +32,13 @@ module correlator_bank (
     // ------------------------------------------------------------------------
     // Error signal
     // ------------------------------------------------------------------------
+    logic [3:0]         filter_known;
     logic [16:0]        corr_sum;
     logic [16:1]        corr_carry;
     logic               corr_valid;
     logic               corr_first;
     logic               corr_last;
     logic               corr_bit;
-    logic               corr_erased;
     logic               corr_copy;
     logic               corr_window;
 
@@ -53,20 +53,23 @@ module correlator_bank (
         .in_copy         (in_copy),
         .in_window_valid (in_window_valid),
         .in_prior        (in_prior),
+        .in_tail_paths   (in_tail_paths),
+        .in_tail_samples (in_tail_samples),
+        .in_tail_known   (in_tail_known),
         .cfg_taps        (cfg_taps),
+        .filter_known    (filter_known),
         .corr_sum        (corr_sum),
         .corr_carry      (corr_carry),
         .corr_valid      (corr_valid),
         .corr_first      (corr_first),
         .corr_last       (corr_last),
         .corr_bit        (corr_bit),
-        .corr_erased     (corr_erased),
         .corr_copy       (corr_copy),
         .corr_window     (corr_window)
     );
 
     // ------------------------------------------------------------------------
-    // Target autocorrelation
+    // Lags over the known samples
     // ------------------------------------------------------------------------
     logic signed [13:0] lag0;
     logic signed [12:0] lag1;
@@ -79,6 +82,7 @@ module correlator_bank (
         .start      (in_valid && in_pos == 6'd63),
         .start_copy (in_copy),
         .cfg_taps   (cfg_taps),
+        .known      (filter_known),
         .lag0       (lag0),
         .lag1       (lag1),
         .lag2       (lag2),
@@ -92,7 +96,6 @@ module correlator_bank (
     logic             next_copy;
     logic             margin_valid;
     logic             margin_first;
-    logic             margin_erased;
     logic             score_valid;
     logic             score_first;
     logic             score_last;
@@ -109,7 +112,6 @@ module correlator_bank (
         .corr_first    (corr_first),
         .corr_last     (corr_last),
         .corr_bit      (corr_bit),
-        .corr_erased   (corr_erased),
         .corr_copy     (corr_copy),
         .corr_window   (corr_window),
         .lag0          (lag0),
@@ -121,7 +123,6 @@ module correlator_bank (
         .next_copy     (next_copy),
         .margin_valid  (margin_valid),
         .margin_first  (margin_first),
-        .margin_erased (margin_erased),
         .score_valid   (score_valid),
         .score_first   (score_first),
         .score_last    (score_last),
@@ -140,7 +141,6 @@ module correlator_bank (
         .next_copy     (next_copy),
         .margin_valid  (margin_valid),
         .margin_first  (margin_first),
-        .margin_erased (margin_erased),
         .score_valid   (score_valid),
         .score_first   (score_first),
         .score_last    (score_last),

@@ -13,14 +13,17 @@ module error_filter (
     input  logic        in_copy,
     input  logic        in_window_valid,
     input  logic [2:0]  in_prior,
+    input  logic [23:0] in_tail_paths,
+    input  logic [20:0] in_tail_samples,
+    input  logic [2:0]  in_tail_known,
     input  logic [47:0] cfg_taps,
+    output logic [3:0]  filter_known,
     output logic [16:0] corr_sum,
     output logic [16:1] corr_carry,
     output logic        corr_valid,
     output logic        corr_first,
     output logic        corr_last,
     output logic        corr_bit,
-    output logic        corr_erased,
     output logic        corr_copy,
     output logic        corr_window
 );
@@ -100,12 +103,55 @@ module error_filter (
     assign error = line_erased[3] ? 9'sd0 : residual3_q - ideal_term(line_tap[3], later[3]);
 
     // ------------------------------------------------------------------------
+    // Errors past the window
+    // ------------------------------------------------------------------------
+    // e(64) to e(66) go into the trail when position 63 reaches entry 3. The
+    // terms of x(61) to x(63) are taken off a cycle earlier, when the three
+    // lead the line and pick the next window's survivor of state
+    // s* = 4 b(63) + 2 b(62) + b(61).
+    logic [3:0][5:0]   tail_tap;
+    logic signed [7:0] tail_sample [3];
+    logic signed [8:0] partial64_q;
+    logic signed [7:0] partial65_q;
+    logic signed [7:0] partial66_q;
+    logic [2:0]        survivor_q;
+    logic [2:0][8:0]   tail_error;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            tail_tap[j] = line_copy[0] ? cfg_taps[24 + 6*j +: 6] : cfg_taps[6*j +: 6];
+        end
+        for (int j = 0; j < 3; j++) begin
+            tail_sample[j] = 8'(signed'(in_tail_samples[7*j +: 7]));
+        end
+    end
+
+    // Entries 2, 1 and 0 hold positions 63, 62 and 61
+    always_ff @(posedge clk) begin
+        partial64_q <= 9'(tail_sample[0]) - ideal_term(tail_tap[1], line_bit[2])
+                       - ideal_term(tail_tap[2], line_bit[1]) - ideal_term(tail_tap[3], line_bit[0]);
+        partial65_q <= tail_sample[1] - 8'(ideal_term(tail_tap[2], line_bit[2]))
+                       - 8'(ideal_term(tail_tap[3], line_bit[1]));
+        partial66_q <= tail_sample[2] - 8'(ideal_term(tail_tap[3], line_bit[2]));
+        survivor_q  <= in_tail_paths[3*line_bit[2:0] +: 3];
+    end
+
+    assign tail_error[0] = in_tail_known[0] ? partial64_q - ideal_term(tail_tap[0], survivor_q[0]) : 9'sd0;
+    assign tail_error[1] = in_tail_known[1] ? 9'(partial65_q) - ideal_term(tail_tap[1], survivor_q[0])
+                                              - ideal_term(tail_tap[0], survivor_q[1]) : 9'sd0;
+    assign tail_error[2] = in_tail_known[2] ? 9'(partial66_q) - ideal_term(tail_tap[2], survivor_q[0])
+                                              - ideal_term(tail_tap[1], survivor_q[1])
+                                              - ideal_term(tail_tap[0], survivor_q[2]) : 9'sd0;
+
+    // ------------------------------------------------------------------------
     // Filter stage
     // ------------------------------------------------------------------------
     // The errors of positions n+1 to n+3 trail position n, and position 63
-    // clears them, since e(j) is 0 past the window
+    // takes e(64) to e(66) in their place. The known flags W(n) to W(n+3)
+    // trail in the same way for the masked lags.
     logic signed [8:0] error_q;
     logic [2:0][8:0]   trail_q;
+    logic [2:0]        known_trail_q;
     logic              filter_valid;
     logic              filter_first;
     logic              filter_last;
@@ -124,7 +170,8 @@ module error_filter (
 
     always_ff @(posedge clk) begin
         error_q       <= error;
-        trail_q       <= line_first[3] ? '0 : {trail_q[1:0], error_q};
+        trail_q       <= line_first[3] ? tail_error : {trail_q[1:0], error_q};
+        known_trail_q <= line_first[3] ? in_tail_known : {known_trail_q[1:0], !filter_erased};
         filter_first  <= line_first[3];
         filter_last   <= line_last[3];
         filter_bit    <= line_bit[3];
@@ -132,6 +179,8 @@ module error_filter (
         filter_copy   <= line_copy[3];
         filter_window <= line_window[3];
     end
+
+    assign filter_known = {known_trail_q, !filter_erased};
 
     // ------------------------------------------------------------------------
     // Booth digits of x(n) g_i
@@ -240,7 +289,6 @@ module error_filter (
         corr_first  <= filter_first;
         corr_last   <= filter_last;
         corr_bit    <= filter_bit;
-        corr_erased <= filter_erased;
         corr_copy   <= filter_copy;
         corr_window <= filter_window;
     end

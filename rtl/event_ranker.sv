@@ -9,7 +9,6 @@ module event_ranker (
     input  logic             next_copy,
     input  logic             margin_valid,
     input  logic             margin_first,
-    input  logic             margin_erased,
     input  logic             score_valid,
     input  logic             score_first,
     input  logic             score_last,
@@ -37,27 +36,25 @@ module event_ranker (
     localparam logic [6:0][2:0] SLOT_SYNDROME = {3'd5, 3'd7, 3'd6, 3'd3, 3'd4, 3'd2, 3'd1};
 
     // ------------------------------------------------------------------------
-    // Position and erasures
+    // Position
     // ------------------------------------------------------------------------
     // Worked out from the margin stage one cycle ahead, so that the bins see
     // registers only
     logic [5:0] position_q;
     logic [5:0] position;
-    logic [2:0] later_erased;
     logic [4:1] clear;
     logic [4:1] clear_q;
 
     assign position = margin_first ? 6'd63 : position_q - 6'd1;
 
-    // Spans of 1 to 4 inside the window and free of erasures
-    assign clear[1] = margin_valid && !margin_erased;
-    assign clear[2] = clear[1] && !later_erased[0] && position != 6'd63;
-    assign clear[3] = clear[2] && !later_erased[1] && position != 6'd62;
-    assign clear[4] = clear[3] && !later_erased[2] && position != 6'd61;
+    // Spans of 1 to 4 inside the window
+    assign clear[1] = margin_valid;
+    assign clear[2] = clear[1] && position != 6'd63;
+    assign clear[3] = clear[2] && position != 6'd62;
+    assign clear[4] = clear[3] && position != 6'd61;
 
     always_ff @(posedge clk) begin
         position_q   <= position;
-        later_erased <= {later_erased[1:0], margin_erased};
         clear_q      <= clear;
     end
 

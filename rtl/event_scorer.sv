@@ -11,7 +11,6 @@ module event_scorer (
     input  logic                corr_first,
     input  logic                corr_last,
     input  logic                corr_bit,
-    input  logic                corr_erased,
     input  logic                corr_copy,
     input  logic                corr_window,
     input  logic signed [13:0]  lag0,
@@ -23,7 +22,6 @@ module event_scorer (
     output logic                next_copy,
     output logic                margin_valid,
     output logic                margin_first,
-    output logic                margin_erased,
     output logic                score_valid,
     output logic                score_first,
     output logic                score_last,
@@ -32,8 +30,8 @@ module event_scorer (
     output logic                score_window
 );
 
-    // The work is shared between masks. With a(n) = R(0) + x(n) c(n),
-    // p_d(n) = 2 x(n) x(n+d) R(d) and D_m(n) = dM / 4 of mask m at start n,
+    // The work is shared between masks. With a(n) = L_0(n) + x(n) c(n),
+    // p_d(n) = 2 x(n) x(n+d) L_d(n) and D_m(n) = dM / 4 of mask m at start n,
     // an odd mask adds its first bit to the mask shifted down by one, started
     // one position later:
     //   D_3(n)  = a(n+1) + B(n),            B(n) = a(n) + p_1(n)
@@ -53,7 +51,7 @@ module event_scorer (
     // Signs
     // ------------------------------------------------------------------------
     // x(n) x(n+d) is -1 where the decisions differ, and p_d then takes
-    // (2 R(d) inverted) + 1
+    // (2 L_d(n) inverted) + 1
     logic [2:0] later_bit;
     logic [3:1] flip;
 
@@ -99,7 +97,6 @@ module event_scorer (
     logic               sum_first;
     logic               sum_last;
     logic               sum_bit;
-    logic               sum_erased;
     logic               sum_copy;
     logic               sum_window;
 
@@ -122,7 +119,6 @@ module event_scorer (
         sum_first  <= corr_first;
         sum_last   <= corr_last;
         sum_bit    <= corr_bit;
-        sum_erased <= corr_erased;
         sum_copy   <= corr_copy;
         sum_window <= corr_window;
     end
@@ -230,7 +226,6 @@ module event_scorer (
         margin_first    <= sum_first;
         margin_last     <= sum_last;
         margin_bit      <= sum_bit;
-        margin_erased   <= sum_erased;
         margin_copy     <= sum_copy;
         margin_window   <= sum_window;
     end
