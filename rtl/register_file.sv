@@ -138,14 +138,12 @@ module register_file #(
     logic       shadow_copy;
     logic [7:0] in_flight [2];
     logic [7:0] in_flight_next [2];
-    logic       shadow_busy;
     logic       shadow_taken;
     logic       end_seen;
     logic       end_copy_seen;
 
     assign shadow_copy = !active_copy;
     assign start_copy  = active_copy ^ commit;
-    assign shadow_busy = in_flight[shadow_copy] != 8'd0;
 
     // A sector starting with COMMIT pending takes the shadow copy in this cycle
     assign shadow_taken = sector_start && commit;
@@ -196,6 +194,34 @@ module register_file #(
     end
 
     // ------------------------------------------------------------------------
+    // Shadow refresh
+    // ------------------------------------------------------------------------
+    // The copy that a commit leaves as shadow is loaded from the active one
+    // in the first cycle in which no sector in flight holds it. Until then
+    // the shadow copy is busy, from the cycle of the sector start on.
+    logic refresh_pending;
+    logic refresh;
+    logic shadow_busy;
+    logic read_copy;
+
+    assign refresh     = refresh_pending && in_flight[shadow_copy] == 8'd0;
+    assign shadow_busy = refresh_pending || shadow_taken;
+
+    // While the refresh is pending the active copy holds what the shadow copy
+    // will receive
+    assign read_copy = refresh_pending ? active_copy : shadow_copy;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            refresh_pending <= 1'b0;
+        end else if (shadow_taken) begin
+            refresh_pending <= 1'b1;
+        end else if (refresh) begin
+            refresh_pending <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Refusal
     // ------------------------------------------------------------------------
     logic write_access;
@@ -208,7 +234,10 @@ module register_file #(
         if (write_async && read_only) begin
             refused = 1'b1;
         end
-        if (write_async && hit_copy && (shadow_busy || shadow_taken)) begin
+        if (write_async && hit_copy && shadow_busy) begin
+            refused = 1'b1;
+        end
+        if (write_async && hit_ctrl && wdata_async[1] && shadow_busy) begin
             refused = 1'b1;
         end
     end
@@ -221,7 +250,7 @@ module register_file #(
     logic framing_flag;
     logic busy_seen;
 
-    assign ctrl_write   = write_access && hit_ctrl;
+    assign ctrl_write   = write_access && hit_ctrl && !refused;
     assign status_write = write_access && hit_status;
 
     always_ff @(posedge clk) begin
@@ -232,8 +261,9 @@ module register_file #(
         end
     end
 
-    // Writing 1 to a pending COMMIT does nothing, also in the cycle in which
-    // a sector consumes it, so a read-modify-write of CTRL never commits twice
+    // Writing 1 to a pending COMMIT does nothing, so a read-modify-write of
+    // CTRL never commits twice. In the cycle in which a sector consumes it,
+    // that write is refused like any commit while the shadow copy is busy.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             commit <= 1'b0;
@@ -338,17 +368,19 @@ module register_file #(
     for (genvar c = 0; c < 2; c++) begin : g_copy
         logic        clk_copy;
         logic        selected;
+        logic        refreshed;
         logic [23:0] taps_q;
         logic [6:0]  shape_q;
         logic [31:0] events_q;
 
         // The gate opens on any write to this copy. Refusal depends on the
         // sector start, which arrives late, so it only steers the data.
-        assign selected = write_access && hit_copy && (shadow_copy == c);
+        assign selected  = write_access && hit_copy && (shadow_copy == c);
+        assign refreshed = refresh && (shadow_copy == c);
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (selected || !rst_n),
+            .enable    (selected || refreshed || !rst_n),
             .test_mode (test_mode),
             .gated_clk (clk_copy)
         );
@@ -358,6 +390,10 @@ module register_file #(
                 taps_q   <= pack_taps(TAPS_RESET);
                 shape_q  <= pack_shape(SHAPE_RESET);
                 events_q <= EVENTS_RESET;
+            end else if (refreshed) begin
+                taps_q   <= taps[1 - c];
+                shape_q  <= shape[1 - c];
+                events_q <= events[1 - c];
             end else if (!refused) begin
                 if (hit_taps) begin
                     taps_q <= pack_taps(wdata_async);
@@ -394,9 +430,9 @@ module register_file #(
             SECTORS_ADDRESS[11:2]:     register_value = counts[0];
             CORRECTED_ADDRESS[11:2]:   register_value = counts[1];
             UNCORRECTED_ADDRESS[11:2]: register_value = counts[2];
-            TAPS_ADDRESS[11:2]:        register_value = unpack_taps(taps[shadow_copy]);
-            SHAPE_ADDRESS[11:2]:       register_value = unpack_shape(shape[shadow_copy]);
-            EVENTS_ADDRESS[11:2]:      register_value = events[shadow_copy];
+            TAPS_ADDRESS[11:2]:        register_value = unpack_taps(taps[read_copy]);
+            SHAPE_ADDRESS[11:2]:       register_value = unpack_shape(shape[read_copy]);
+            EVENTS_ADDRESS[11:2]:      register_value = events[read_copy];
             default:                   register_value = '0;
         endcase
     end
@@ -428,10 +464,41 @@ module register_file #(
     assign rdata = read_data;
     assign err   = read_error;
 
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
     // BSTATUS lives in the bridge and never reaches the core
     no_bridge_register : assert property (
         @(posedge clk) disable iff (!rst_n)
         access |-> word != BSTATUS_ADDRESS[11:2]
+    );
+
+    no_commit_while_refresh : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        refresh_pending |-> !commit
+    );
+
+    no_start_on_pending_copy : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        sector_start |-> !(refresh_pending && start_copy == shadow_copy)
+    );
+
+    idle_shadow_without_refresh : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !refresh_pending |-> in_flight[shadow_copy] == 8'd0
+    );
+
+    copies_equal_after_refresh : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        refresh |=> taps[0] == taps[1] && shape[0] == shape[1] && events[0] == events[1]
+    );
+
+    active_copy_held : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        $past(rst_n) && $stable(active_copy) |->
+            taps[active_copy] == $past(taps[active_copy])
+            && shape[active_copy] == $past(shape[active_copy])
+            && events[active_copy] == $past(events[active_copy])
     );
 
 endmodule
