@@ -38,9 +38,10 @@ source [file join [file dirname [info script]] interface.sdc]
 # ----------------------------------------------------------------------------
 # Static test controls
 # ----------------------------------------------------------------------------
-# scan_en and test_mode hold still in every mode, and their budget counts
-# against clk, so their paths into pclk registers and ports are not timed
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
-# test_mode reaches smp_ready and dec_valid through the reset bypass, a path
-# that no mode uses, since the sign-off modes fix test_mode
-set_false_path -from [get_ports test_mode] -to [all_outputs]
+# scan_en holds still in every mode, and its budget counts against clk, so
+# its paths into pclk registers are not timed
+set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+# Every sign-off mode fixes test_mode by case analysis, so no path from it is
+# timed there. Left in, its reset bypass into every synchronous reset reads
+# as a functional path from an input and takes setup repair.
+set_false_path -from [get_ports test_mode]
