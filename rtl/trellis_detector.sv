@@ -40,24 +40,16 @@ module trellis_detector #(
     // ------------------------------------------------------------------------
 
     logic core_rst_n;
-    logic port_rst_n;
     logic apb_rst_n;
 
-    reset_sync u_core_reset (
+    // The core reset enters and leaves on a clk edge
+    reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_core_reset (
         .clk         (clk),
         .reset_in_n  (rst_n),
         .test_mode   (test_mode),
         .reset_out_n (core_rst_n)
-    );
-
-    // A copy of the core reset synchronizer gates the two stream ports alone.
-    // The core's own copy drives every synchronous reset, and its fanout
-    // would otherwise lie on the path from rst_n to smp_ready and dec_valid.
-    reset_sync u_port_reset (
-        .clk         (clk),
-        .reset_in_n  (rst_n),
-        .test_mode   (test_mode),
-        .reset_out_n (port_rst_n)
     );
 
     reset_sync u_apb_reset (
@@ -320,10 +312,13 @@ module trellis_detector #(
     // Ports
     // ------------------------------------------------------------------------
 
-    // The reset synchronizer output falls with rst_n, without a clock, so
-    // neither stream shows a transfer while the core is in reset
-    assign smp_ready = ready && port_rst_n;
-    assign dec_valid = decision_valid && port_rst_n;
+    // The core reset's last stage gates both ports, so they fall right after
+    // the edge on which the core enters reset and never between edges. A copy
+    // of that stage for the ports would give the first stage two loads, which
+    // a synchronizer must not have, and the path from the stage has most of
+    // a cycle even behind the reset's fanout.
+    assign smp_ready = ready && core_rst_n;
+    assign dec_valid = decision_valid && core_rst_n;
 
     // Chains are stitched after placement
     assign scan_out = 8'd0;
