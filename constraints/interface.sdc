@@ -71,12 +71,12 @@ set_input_delay  {*}$apb_edge  -min 0                      $apb_reset
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-set core_reset_stages [concat [cells_named u_core_reset.stage_q*] [cells_named u_port_reset.stage_q*]]
+set core_reset_stages [cells_named u_core_reset.stage_q*]
 set apb_reset_stages  [cells_named u_apb_reset.stage_q*]
 
-# rst_n clears both core reset synchronizers without a clock, so only its wire is bounded
+# rst_n reaches only the D pin of the core reset synchronizer's first stage, so only its wire is bounded
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $core_reset_stages
-# rst_n has no hold relation to clk at the clear pins
+# rst_n is asynchronous to clk, so it has no hold relation at that pin
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
 # presetn clears the APB reset synchronizer without a clock, so only its wire is bounded
 set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] -to $apb_reset_stages

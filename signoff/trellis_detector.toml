@@ -74,12 +74,12 @@ reason = "test_mode drives the resets straight from the ports while shifting"
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "outside resets, asserted asynchronously and released through the two-stage reset synchronizers"
+reason = "outside resets: rst_n enters only the first stage of the core reset synchronizer, which passes both edges, and presetn clears the APB reset synchronizer, which releases it through two stages"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_bridge.req", "u_regs.ack", "u_core_reset.stage_q", "u_regs.sector_open"]
-reason = "four-phase request and acknowledge, core reset status and sector-open level, each into a two-stage synchronizer"
+reason = "four-phase request and acknowledge, the core reset's last stage and the sector-open level, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
