@@ -161,7 +161,9 @@ cycle.
 
 ``smp_ready`` is low during a core reset and from its end until ``CTRL.ENABLE`` is set, while ``CTRL.ENABLE`` is clear,
 while the input unit has no room, and at a window boundary while a flush window runs. It is gated at the port by the
-core reset synchronizer, so it falls as soon as ``rst_n`` falls, without a clock edge.
+registered output of the core reset synchronizer, so it falls right after the ``clk`` edge on which the core enters
+reset (section 4.1) and never changes between edges. Beats accepted after ``rst_n`` falls, up to that edge, belong to
+the sector that the reset cuts.
 
 With ``smp_valid`` and ``dec_ready`` held high the block accepts ``ENGINES`` / 8 beats a cycle on average.
 
@@ -171,7 +173,8 @@ With ``smp_valid`` and ``dec_ready`` held high the block accepts ``ENGINES`` / 8
 A beat transfers on a rising edge of ``clk`` with ``dec_valid`` and ``dec_ready`` both high. Lane k of ``dec_data``
 holds the decision in bit 7, the corrected flag in bit 6 and the reliability in bits 5 to 0. ``dec_last`` marks the last
 beat of a sector. Once ``dec_valid`` is high, ``dec_data`` and ``dec_last`` hold until the beat transfers. Only a core
-reset takes ``dec_valid`` low before that, since the port is gated by the core reset synchronizer.
+reset takes ``dec_valid`` low before that, right after the ``clk`` edge on which the core enters reset, since the port
+is gated by the same registered reset as ``smp_ready``.
 
 When ``dec_ready`` stays low, the output unit fills, then the window stores, and the pipeline stops. The sample stream
 then stops too. No beat is lost or repeated.
@@ -202,8 +205,10 @@ An access is refused (``pready`` and ``pslverr`` high, a write has no effect and
      - outcome
    * - any register but ``BSTATUS`` while ``BSTATUS.CORE_READY`` is 0
      - refused without a request to the core and without wait states
-   * - a write to ``TAPS``, ``SHAPE`` or ``EVENTS`` while the shadow copy is in use, or in the cycle in which a sector takes it
-     - refused, the copy keeps its contents
+   * - a write to ``TAPS``, ``SHAPE`` or ``EVENTS`` while ``STATUS.SHADOW_BUSY`` is 1 (section 3.3)
+     - refused, both copies keep their contents
+   * - a write to ``CTRL`` with ``COMMIT`` = 1 while ``STATUS.SHADOW_BUSY`` is 1
+     - refused, ``ENABLE`` and ``COMMIT`` keep their values
    * - an address not in the map
      - refused
    * - a write to a read-only register (``ID``, ``CONFIG``, ``SECTORS``, ``CORRECTED``, ``UNCORRECTED``)
@@ -245,7 +250,8 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - RW, W1S
      - 0
      - ``ENABLE`` lets sample beats in. Writing 1 to ``COMMIT`` makes the shadow copy active for the next sector that
-       starts; it reads 1 until that happens, and writing 0 has no effect
+       starts; it reads 1 until that happens, and writing 0 has no effect. A write with ``COMMIT`` = 1 is refused
+       while ``SHADOW_BUSY`` is 1
    * - 0x00C
      - ``BSTATUS``
      - 0 ``CORE_READY``, 1 ``SECTOR_CUT``
@@ -259,8 +265,8 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - W1C, RO, RO, RO
      - 0
      - ``FRAMING_ERROR`` is set by ``smp_last`` on a beat that does not end a window. ``ACTIVE_COPY`` is the copy that
-       a new sector takes while no commit is pending. ``SHADOW_BUSY`` shows the other copy in use. ``BUSY`` shows
-       windows in the pipeline
+       a new sector takes while no commit is pending. ``SHADOW_BUSY`` is 1 from the sector start that takes a
+       committed copy until the shadow copy is refreshed (section 3.3). ``BUSY`` shows windows in the pipeline
    * - 0x014
      - ``SECTORS``
      - 31:0
@@ -298,7 +304,9 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - 0x0B95_F731
      - error event masks of the shadow copy
 
-Reads of ``TAPS``, ``SHAPE`` and ``EVENTS`` return the shadow copy, which is the one that writes change.
+Writes to ``TAPS``, ``SHAPE`` and ``EVENTS`` change the shadow copy. Reads return the shadow copy, or the active copy
+while ``STATUS.SHADOW_BUSY`` is 1, which is what the shadow copy will receive. A read therefore returns the value that
+the next commit will use if nothing is written.
 
 3.3 Configuration copies
 ------------------------
@@ -310,29 +318,42 @@ until its last window has left the output unit. After ``CTRL.COMMIT`` the next s
 the pipeline, and stops being in use one ``clk`` cycle after the beat with ``dec_last`` of its last such sector
 transfers. Both copies reset to the values in the register map.
 
+When a sector takes a committed copy, the former active copy becomes the shadow copy and is refreshed. In the first
+``clk`` cycle in which it is not in use, at the earliest the cycle after the sector start, it is loaded with the
+contents of the active copy in one cycle. From the cycle of that sector start to the cycle of the refresh, both
+included, ``STATUS.SHADOW_BUSY`` is 1, and writes to ``TAPS``, ``SHAPE`` and ``EVENTS`` and writes to ``CTRL`` with
+``COMMIT`` = 1 are refused. A write to ``CTRL`` with ``COMMIT`` = 0 is taken as usual. A core reset drops a pending
+refresh.
+
+Firmware therefore writes only the registers that change, then sets ``COMMIT``. After the sector that takes the commit
+has started (``COMMIT`` reads 0), it waits for ``SHADOW_BUSY`` = 0, or retries on ``pslverr``, before its next write.
+
 4. Resets
 =========
 
 4.1 Core reset
 --------------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk``. It must stay low for at
-least four ``pclk`` cycles. From the moment it falls, ``smp_ready`` and ``dec_valid`` are 0. It clears the stream
-position, every window in the pipeline, ``CTRL``, ``STATUS``, the counters and both configuration copies. The
+Both edges of ``rst_n`` pass through a two-stage synchronizer on ``clk``, so ``clk`` must run while ``rst_n`` is low.
+``rst_n`` must stay low for at least four ``pclk`` cycles. The core enters reset on the second or third ``clk`` edge
+after ``rst_n`` falls and leaves it on the second or third edge after ``rst_n`` rises. ``smp_ready`` and ``dec_valid``
+are 0 from right after the edge on which the core enters reset, and the input and output units take the reset on the
+next edge, so no port shows a transfer while the logic behind it is in reset. The reset clears the stream position,
+every window in the pipeline, ``CTRL``, ``STATUS``, the counters, a pending refresh and both configuration copies. The
 contents of the SRAMs are not cleared and are never read before they are written again.
 
 A sector cut by a core reset ends on the decision stream without ``dec_last``, and ``BSTATUS.SECTOR_CUT`` is set. The
 front end must resend it. The bridge sees the start of the core reset and the end of the open sector through separate
 synchronizers, so the flag is exact only away from the edges of a sector. A sector whose beat with ``dec_last``
-transfers less than four ``pclk`` cycles before ``rst_n`` falls may also set it, and a sector whose first beat is
-accepted less than two ``pclk`` cycles before ``rst_n`` falls may not.
+transfers less than four ``pclk`` cycles before ``rst_n`` falls, or after it falls, may also set it, and a sector whose
+first beat is accepted less than two ``pclk`` cycles before ``rst_n`` falls, or after it falls, may not.
 
 After the reset, ``smp_ready`` stays 0 until firmware sets ``CTRL.ENABLE``, and the first beat after that starts a new
 sector.
 
-The bridge sees the core in reset up to four ``pclk`` cycles after ``rst_n`` rises, and ``BSTATUS.CORE_READY`` is 0 for
-that time. Accesses in that time are refused as in section 3.1. The first access after ``CORE_READY`` rises completes
-normally.
+The bridge sees the core enter reset up to four ``pclk`` cycles after ``rst_n`` falls, and sees it in reset until up
+to four ``pclk`` cycles after ``rst_n`` rises. ``BSTATUS.CORE_READY`` is 0 for that time. Accesses in that time are
+refused as in section 3.1. The first access after ``CORE_READY`` rises completes normally.
 
 4.2 APB reset
 -------------
@@ -356,9 +377,11 @@ With both resets asserted the block is in its reset state as above. They may be 
 =======
 
 In scan shift both clock ports are driven at 100 MHz, ``test_mode`` and ``scan_en`` are 1, and eight chains run from
-``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` bypasses both reset synchronizers and turns every clock gate on. The
-synchronizer flops are not on a chain. A chain that passes from ``pclk`` flops to ``clk`` flops does so through a lockup
-latch. In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is don't-care.
+``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` turns every clock gate on and bypasses both reset synchronizers, so
+that ``rst_n`` drives the core reset and the gates of ``smp_ready`` and ``dec_valid`` directly, and ``presetn`` the
+bridge's reset. The synchronizer flops are not on a chain, and the last stage of the core reset synchronizer holds 0 in
+test mode. A chain that passes from ``pclk`` flops to ``clk`` flops does so through a lockup latch. In functional mode
+``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is don't-care.
 
 6. Order of events that meet
 ============================
@@ -378,9 +401,23 @@ Where two events meet on one register or resource in the same ``clk`` cycle, the
      - the flag stays set
    * - a configuration write and the sector start that takes that copy
      - the write is refused
+   * - a configuration write and the refresh of the shadow copy
+     - the write is refused
    * - a write of 1 to ``CTRL.COMMIT`` while it reads 0, and a sector start
      - the sector takes the copy that was active before the write, and ``COMMIT`` stays pending for the next sector
    * - a write of 1 to ``CTRL.COMMIT`` while it reads 1, and the sector start that takes the committed copy
-     - the write has no effect, and ``COMMIT`` reads 0 afterwards
+     - the write is refused, and ``COMMIT`` reads 0 afterwards
+   * - a write to ``CTRL`` with ``COMMIT`` = 0, and the sector start that takes the committed copy
+     - the write is taken, and ``COMMIT`` reads 0 afterwards
+   * - a write of 1 to ``CTRL.COMMIT`` while the refresh of the shadow copy is pending
+     - the write is refused, and the next sector takes the active copy
+   * - a read of ``STATUS`` and the sector start that takes the committed copy
+     - ``SHADOW_BUSY`` reads 1
+   * - a read of ``TAPS``, ``SHAPE`` or ``EVENTS`` and the sector start that takes the committed copy, or the refresh
+     - the read returns the committed copy's value
+   * - a sector start with no commit pending, and the refresh of the shadow copy
+     - the sector takes the active copy, and the refresh takes place
+   * - a core reset while the refresh of the shadow copy is pending
+     - the refresh is dropped, and both copies take their reset values
    * - a write clearing ``CTRL.ENABLE`` and a beat offered
      - the beat is accepted if ``smp_ready`` was high in that cycle
