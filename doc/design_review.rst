@@ -128,8 +128,8 @@ below held for the design as frozen, and each fix changed the specification, the
        position leaves with reliability 0
    * - S2
      - taps 8, 16, 16, 8, s = 2, zeros before a window that starts 1, 1, with the last sample before it at -39: alpha_0
-       alone prefers state 001, the correlator sees false errors at positions 0 to 2 and flips bit 0 instead of a real
-       error at bit 35
+       alone prefers a state with b(-1) = 1, the correlator sees false errors at positions 0 to 2 and flips bit 0 instead
+       of a real error at bit 35
      - medium
      - the prior state minimizes alpha_0 + beta_0, taken from the soft output's sums at position 0; ``SHAPE.START``
        stays at a sector's first window (section 6.1)

@@ -77,8 +77,11 @@ arrival at the block's registers.
      - 35 ps and 150 ps setup uncertainty, 8 ps hold
      - BUFx4 driver
 
-``rst_n`` must stay low for at least four ``pclk`` cycles. It reaches ``smp_ready`` and ``dec_valid`` through a gate
-without a register, so that neither stream transfers once it has fallen.
+``rst_n`` must stay low for at least four ``pclk`` cycles, and ``clk`` must run while it is low, because the core
+enters reset on a ``clk`` edge. ``smp_ready`` and ``dec_valid`` fall right after the edge on which the core enters
+reset, the second or third after ``rst_n`` falls, and never between edges. At power-up both are unknown until ``clk``
+has run three cycles with ``rst_n`` low, so the front end and the sector decoder must not leave their own reset before
+that.
 
 5. Power
 ========
