@@ -326,11 +326,14 @@ known samples by
    dM = 4 ( sum over k in m of ( L_0(n+k) + x(n+k) c(n+k) ) + 2 sum over k < l in m of x(n+k) x(n+l) L_{l-k}(n+k) )
 
 where k and l run over the set bit positions. Both the error and the event's change of the ideal signal are left out at
-unknown samples. Its margin is ``min(63, max(0, floor(dM / 2^s)))``, in the units of the branch metrics.
+unknown samples. In the units of the branch metrics, its rank is ``max(-1024, min(63, floor(dM / 2^s)))`` and its
+margin is ``max(0, rank)``.
 
-An event whose whole response falls on erased samples therefore has margin 0. Within a burst of erasures such events
-win the ranking, so the parity is restored by flipping bits that were only guesses, and the correct decisions around the
-burst are left alone. The padding of a short last window is erased too, so its syndrome is usually met there.
+An event whose whole response falls on erased samples therefore has rank 0. Within a burst of erasures such events
+win over every event that would raise the squared error, so the parity is restored by flipping bits that were only
+guesses, and the correct decisions around the burst are left alone. An event that lowers the squared error has a
+negative rank and still wins over them. The padding of a short last window is erased too, so its syndrome is usually met
+there.
 
 6.3 Syndromes
 -------------
@@ -344,8 +347,8 @@ as 1101, has syndrome 0 everywhere and is never chosen.
 6.4 Ranking and correction
 --------------------------
 
-For each nonzero syndrome value the correlator keeps the scored event with the least margin, with its start position,
-its event number and its margin. On equal margins the higher start position wins, then the lower event number. If the
+For each nonzero syndrome value the correlator keeps the scored event with the least rank, with its start position,
+its event number and its margin. On equal ranks the higher start position wins, then the lower event number. If the
 window's syndrome S is nonzero and an event with syndrome S was kept, that event is the correction. Its flipped
 positions leave with the decision inverted, the corrected flag set, and its margin as reliability, except that an
 erased position keeps reliability 0. Every other position
@@ -575,11 +578,10 @@ warm-ups of 16 positions changed 2 decisions in 262,144 bits at sigma 6.0, and w
 10.4 Known weaknesses
 ---------------------
 
-The margin is clamped at 0 before ranking, so events that would each lower the squared error tie at margin 0 and the
-higher start position wins. In the workload case 24 of 32 corrections were chosen at margin 0, and 15 of the 32
-corrected windows restored the written data. Ranking by the unclamped change restored 16 of 32 in the model, so the clamp
-is not the main loss. With the default events every nonzero syndrome has a candidate, so ``UNCORRECTED`` counts only
-when events are disabled or erasures exclude every candidate.
+Events are ranked on the change of the squared error saturated at -1,024, because a rank clamped at 0, as the margin
+is, would let an event inside a burst of erasures (rank 0) tie with an event that corrects a real error, and the higher
+start position would win. With the default events every nonzero syndrome has a candidate, so ``UNCORRECTED`` counts
+only when events are disabled.
 
 11. Clocks, resets and test
 ===========================
@@ -739,18 +741,17 @@ At SS, 0.63 V and 100 C, with 5% derates and 35 ps of setup uncertainty, a regis
    * - add-compare-select loop
      - one cycle, about 16 gate levels
      - not among the failing paths
-   * - ``rst_n`` to ``smp_ready`` and ``dec_valid``
-     - 1,250 - 500 (input) - 550 (output) - 35 = 165 ps across up to 240 um
-     - -52 ps under the flow's constraints (run 02); closed by the ECO stage on the routed layout
+   * - core reset synchronizer to ``smp_ready`` and ``dec_valid``
+     - 1,250 - 550 (output) - 35 = 665 ps from the register at the west edge's south corner
+     - about +500 ps at placement, without parasitics
    * - correlator sums
      - one cycle, no more than 11 full adders in a row
      - -54 ps in run 02, +87 ps or more after re-timing (commit d21dc67)
 
-The reset reaches the stream ports through the port reset synchronizer's test-mode select. With ``test_mode`` held at
-0 the select still leaves a timing arc from ``rst_n`` through its gates, so the path is timed in functional mode. The
-flow's own constraints leave ``test_mode`` free so that the shift paths get hold repair, which makes the path look about
-50 ps worse there. The flow therefore sets the two port paths apart during setup repair, and the ECO stage sizes their
-cells against the functional constraints. In scan shift the path has 10 ns.
+In functional mode the stream ports are gated by the core reset synchronizer's last stage, a register. ``rst_n``
+reaches them without a register only through the test-mode bypass, which scan shift alone uses, with 10 ns. The flow's
+own constraints leave ``test_mode`` free, so they see that bypass as a path of 165 ps between ports, and the flow sets
+port-to-port paths apart during setup repair.
 
 13.2 SRAM hold
 --------------

@@ -68,7 +68,7 @@ set lockup_cell       DLLx1_ASAP7_75t_R
 set scan_out_buffer   BUFx2_ASAP7_75t_R
 
 # Synchronizer and reset synchronizer flops stay out of the chains: the
-# stages of every u_sync_* and every u_*_reset (core, port and APB)
+# stages of every u_sync_* and of both reset synchronizers (core and APB)
 set scan_excluded     {*u_sync_*.stage_q* *u_*_reset.stage_q*}
 
 # Plain flop and its scan twin, by drive strength; Vt is kept
