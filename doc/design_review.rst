@@ -161,6 +161,39 @@ below held for the design as frozen, and each fix changed the specification, the
      - ``test=config_change`` writing only the registers that change, with directed checks of the refusal and the read
        values; RTL assertions on the refresh
 
+The fixes were reviewed in the same way before they were built into a layout. The review found the three faults below,
+and the cases that it worked through for the other fixes held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - with S1 every event inside a burst has margin 0, and so has every event that lowers the squared error, since the
+       margin is clamped at 0. On the tie the higher start wins, so a burst at samples 50 to 61 beats the real error at
+       bit 29 that the old rule corrected
+     - medium
+     - events are ranked on floor(dM / 2^s) saturated at -1,024 and 63, and the margin is that rank clamped at 0
+       (specification sections 6.2 and 6.4)
+     - model self-test of the case; burst sectors with a real error outside the burst in ``test=erasures``
+   * - R2
+     - with S4 the core leaves a minimal reset (four ``pclk`` cycles) while the bridge may still hold a request that it
+       has already answered with ``pslverr``, and the register file can then perform it
+     - low
+     - after a core reset the register file performs a request only once it has seen the request low (interface
+       specification section 4.1)
+     - RTL assertion; unit test of the register file across a minimal reset
+   * - R3
+     - with S4 the stream handshakes are unknown at power-up until ``clk`` has run with ``rst_n`` low
+     - low
+     - stated in the interface specification, section 4.1, and the integration notes
+     - four-state reset check
+
 2. Status
 =========
 
