@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trellis_model import (  # noqa: E402
     BEATS_PER_WINDOW, DEFAULT_CONFIG, FORBIDDEN, LANES, RHO, WINDOW, Config, Recursions, detect_sector, join_lanes,
-    pad_beats, run_sector, split_lanes)
+    pad_beats, run_sector, score_events, split_lanes, window_inputs, window_syndrome)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -82,6 +82,25 @@ def quantize(value):
 
 def noisy_samples(rng, bits, config, sigma):
     return [quantize(y + rng.gauss(0.0, sigma)) if sigma else y for y in ideal_samples(bits, config)]
+
+
+def keeps_mtr(bits, start):
+    """True if no four bits in a row, the start state's included, carry three transitions."""
+    bits = prior_bits(start) + list(bits)
+    return not any(breaks_mtr(bits[:i + 1]) for i in range(3, len(bits)))
+
+
+def error_samples(rng, bits, samples, position, config, jitter=1.0):
+    """Samples past the midpoint toward the bits with `position` flipped, so that the detector errs there."""
+    flipped = list(bits)
+    flipped[position] ^= 1
+    ideal, other = ideal_samples(bits, config), ideal_samples(flipped, config)
+    samples = list(samples)
+    for j in range(position, min(position + 4, len(bits))):
+        middle = (ideal[j] + other[j]) / 2
+        step = math.copysign(1.0, other[j] - ideal[j])
+        samples[j] = quantize(middle + step + (rng.gauss(0.0, jitter) if jitter else 0.0))
+    return samples
 
 
 def to_beats(samples, erased=None, beats=None):
@@ -252,12 +271,71 @@ def workload():
     return case
 
 
+def changed_registers(before, after):
+    return [i for i, (old, new) in enumerate(zip(before.registers(), after.registers())) if old != new]
+
+
+def stale_config(shadow, config, register):
+    """`config` with every register but one as the shadow copy holds it."""
+    registers = list(shadow.registers())
+    registers[register] = config.registers()[register]
+    return Config.from_registers(*registers)
+
+
+def one_register_steps(case, config, committed, steps, draws=20):
+    """Sectors whose configurations differ from the one before in a single register.
+
+    The testbench writes only the registers that change. Each sector is drawn
+    until its output differs from that of a shadow copy that kept the other
+    registers of the commit before last.
+    """
+    for step in steps:
+        following = replace(config, **step)
+        changed = changed_registers(config, following)
+        assert len(changed) == 1
+        stale = stale_config(committed[-2], following, changed[0])
+        sigma = WORKLOAD_SIGMA * tap_norm(following) / tap_norm(DEFAULT_CONFIG)
+        for _ in range(draws):
+            bits, samples = case.noisy(2, sigma, following)
+            beats = to_beats(samples)
+            if run_sector(beats, following).beats != run_sector(beats, stale).beats:
+                case.add(beats, following, bits)
+                break
+        else:
+            raise AssertionError(f"no sector tells {following} from {stale}")
+        config = following
+        committed.append(following)
+
+
+# Only EVENTS, only SHAPE, only TAPS or one tap alone, never the same
+# register twice in a row, so that a stale register shows
+SPARSE_EVENTS = (0x9, 0x0, 0x5, 0x0, 0x0, 0x0, 0x0, 0x0)
+ODD_EVENTS = (0x0, 0xB, 0x0, 0x7, 0x0, 0x0, 0x0, 0x0)
+ONE_REGISTER_STEPS = (
+    dict(events=SPARSE_EVENTS),
+    dict(shift=2, start=0),
+    dict(taps=(8, 16, 16, 8)),
+    dict(events=DEFAULT_CONFIG.events),
+    dict(taps=(8, 16, 12, 8)),
+    dict(shift=4),
+    dict(taps=(-6, 16, 12, 8)),
+    dict(events=ODD_EVENTS),
+    dict(start=6),
+    dict(taps=(10, 18, 12, 2)),
+    dict(events=SECOND_CONFIG.events),
+    dict(taps=(10, 18, 12, 6)),
+)
+
+
 def stalls():
     case = Case("stalls", 1002)
     for index in range(12):
         config, sigma = (DEFAULT_CONFIG, WORKLOAD_SIGMA) if index < 6 else (SECOND_CONFIG, LOW_SIGMA)
         bits, samples = case.noisy(case.rng.randint(2, 4), sigma, config)
         case.add(to_beats(samples), config, bits)
+
+    # Configuration changes of one register each, under stalls
+    one_register_steps(case, SECOND_CONFIG, [DEFAULT_CONFIG, SECOND_CONFIG], ONE_REGISTER_STEPS)
     return case
 
 
@@ -350,7 +428,7 @@ def first_step_matters(beats, config, state):
     samples, erased = pad_beats(beats)
     base = detect_sector(samples[None], erased[None], config, Recursions())
     raised = detect_sector(samples[None], erased[None], config, RaisedFirstStep(state))
-    return not (np.array_equal(base[0], raised[0]) and np.array_equal(base[1], raised[1]))
+    return not (np.array_equal(base.decisions, raised.decisions) and np.array_equal(base.llr, raised.llr))
 
 
 def erase(case, bits, samples, positions, config=DEFAULT_CONFIG):
@@ -362,6 +440,56 @@ def erase(case, bits, samples, positions, config=DEFAULT_CONFIG):
         erased[n] = True
         samples[n] = quantize(ideal[n] + case.rng.uniform(30.0, 70.0))
     return samples, erased
+
+
+def burst_sector(case, config, windows, positions, window, draws=20):
+    """A sector with erased positions, drawn until `window` has a nonzero syndrome."""
+    for _ in range(draws):
+        bits, samples = case.noisy(windows, WORKLOAD_SIGMA, config)
+        marked, erased = erase(case, bits, samples, positions, config)
+        beats = to_beats(marked, erased)
+        if run_sector(beats, config).windows[window].syndrome:
+            case.add(beats, config, bits)
+            return
+    raise AssertionError(f"no burst at {positions[0]} to {positions[-1]} with a nonzero syndrome")
+
+
+def single_error(case, config, sigma, windows, position, erased_positions=(), draws=200):
+    """A sector drawn until its detector errs at `position` alone, erased positions aside.
+
+    The erased positions must lie in another window than the error.
+    """
+    for _ in range(draws):
+        bits, samples = case.noisy(windows, sigma, config)
+        flipped = list(bits)
+        flipped[position] ^= 1
+        if not keeps_mtr(flipped, config.start):
+            continue
+        samples = error_samples(case.rng, bits, samples, position, config)
+        samples, erased = erase(case, bits, samples, erased_positions, config)
+        result = run_sector(to_beats(samples, erased), config)
+        detected = [bit for window in result.windows for bit in window.bits]
+        if [n for n in range(len(bits)) if detected[n] != bits[n] and not erased[n]] == [position]:
+            case.add(to_beats(samples, erased), config, bits)
+            return
+    raise AssertionError(f"no sector with a single error at {position}")
+
+
+def burst_with_error(case, burst, draws=400):
+    """A sector drawn until a single real error beside the burst is its window's correction, at a rank below 0."""
+    window = burst[0] // WINDOW
+    for _ in range(draws):
+        bits, samples = case.noisy(2, WORKLOAD_SIGMA)
+        marked, erased = erase(case, bits, samples, burst)
+        beats = to_beats(marked, erased)
+        result = run_sector(beats)
+        detected = [bit for each in result.windows for bit in each.bits]
+        errors = [n - WINDOW * window for n in range(len(bits)) if detected[n] != bits[n] and not erased[n]]
+        fix = result.windows[window].correction
+        if fix and fix.rank < 0 and len(errors) == 1 and fix.flipped(DEFAULT_CONFIG.events[fix.number]) == errors:
+            case.add(beats, bits=bits)
+            return
+    raise AssertionError(f"no real error beside a burst at {burst[0]} to {burst[-1]}")
 
 
 def erasures():
@@ -417,7 +545,56 @@ def erasures():
                     kept += 1
                     if kept == FIRST_STEP_SECTORS:
                         break
+
+    # Bursts of 10 to 14 samples at the start, middle and end of windows with
+    # a nonzero syndrome, where events that lie in the burst cost nothing. The
+    # start burst opens the second window, whose prior state then sees an
+    # erased position 0. The end burst closes the first window at even
+    # lengths and the last one at odd lengths.
+    for length in range(10, 15):
+        config = START_CONFIGS[0] if length % 2 else DEFAULT_CONFIG
+        end = 2 * WINDOW if length % 2 else WINDOW
+        for first in (WINDOW, WINDOW // 2 - length // 2, end - length):
+            burst = list(range(first, first + length))
+            burst_sector(case, config, 2, burst, first // WINDOW)
+
+    # Burst over positions 0 to 2 of a window, which the window before
+    # leaves out past its position 63, with a real error there or none
+    config = START_CONFIGS[0]
+    burst_sector(case, config, 2, [64, 65, 66], 0)
+    for position in (62, 63):
+        single_error(case, config, LOW_SIGMA, 2, position, [64, 65, 66])
+
+    # Bursts of 12 samples with a single real error elsewhere in the window,
+    # which lowers the squared error and so wins over the events in the burst
+    for first in (50, 52, 36):
+        burst_with_error(case, list(range(first, first + 12)))
     return case
+
+
+PRIOR_SECTORS = 4
+PRIOR_DRAWS = 150
+
+
+def prior_matters(beats, config):
+    """True if a window's prior state is not the best state of its alpha_0, and its correction would differ."""
+    samples, erased = pad_beats(beats)
+    recursions = Recursions()
+    detection = detect_sector(samples[None], erased[None], config, recursions)
+    windows = len(samples) // WINDOW
+    for k in range(1, windows):
+        forward_best = int(np.argmin(recursions.relative(*detection.alpha_starts[k])[0]))
+        prior = int(detection.prior_states[0, k])
+        here = slice(WINDOW * k, WINDOW * (k + 1))
+        inputs = window_inputs(detection.decisions[0, here], samples[here.start:], erased[here.start:],
+                               detection.survivors[0, k], k == windows - 1)
+        syndrome = window_syndrome(inputs[0][:WINDOW])
+        if forward_best == prior or not syndrome:
+            continue
+        chosen = score_events(*inputs, prior, config).get(syndrome)
+        if chosen != score_events(*inputs, forward_best, config).get(syndrome):
+            return True
+    return False
 
 
 def syndromes():
@@ -456,6 +633,33 @@ def syndromes():
     for events, shift, taps in zip(EVENT_TABLES, TABLE_SHIFTS, TABLE_TAPS):
         config = table_config(events, taps, shift)
         every_mask_chosen(case, config, HIGH_SIGMA * tap_norm(config) / tap_norm(DEFAULT_CONFIG), limit=16)
+
+    # Windows whose bits before them differ from the best state of alpha_0,
+    # where that changes the correction. A last sample of each window that is
+    # off by 6 to 12 makes alpha_0 alone pick the wrong state more often.
+    for _ in range(PRIOR_SECTORS):
+        for _ in range(PRIOR_DRAWS):
+            bits, samples = case.noisy(3, HIGH_SIGMA)
+            for n in (WINDOW - 1, 2 * WINDOW - 1):
+                samples[n] = quantize(samples[n] + case.rng.choice((-1, 1)) * case.rng.uniform(6.0, 12.0))
+            beats = to_beats(samples)
+            if prior_matters(beats, DEFAULT_CONFIG):
+                case.add(beats, bits=bits)
+                break
+        else:
+            raise AssertionError("no window whose prior state changes its correction")
+
+    # A single real error at each of positions 60 to 63 of a window that is
+    # not the last and of a last window, with margins below saturation. The
+    # last bits of a sector are seen in few samples, and where the first tap
+    # is much smaller than the second they seldom hold a single error, so the
+    # last window goes with a target whose first two taps are 12 and 16.
+    for table, windows in ((4, (0, 1)), (6, (0,))):
+        config = table_config(EVENT_TABLES[table], TABLE_TAPS[table], TABLE_SHIFTS[table])
+        sigma = LOW_SIGMA * tap_norm(config) / tap_norm(DEFAULT_CONFIG)
+        for window in windows:
+            for position in range(60, 64):
+                single_error(case, config, sigma, 2, WINDOW * window + position)
     return case
 
 

@@ -5,8 +5,9 @@
 
 # Run with `python3 -m unittest discover tests/model` or `python3 tests/model/test_model.py`.
 # The last group breaks one model function at a time (saturation, the syndrome
-# table, the start penalty, the tie rule) and requires the hand-worked checks
-# above it to fail, so the checks are known to bite.
+# table, the start penalty, the tie rule, the lags over erasures, the rank
+# below 0, the prior state, the error past position 63) and requires the
+# hand-worked checks above it to fail, so the checks are known to bite.
 
 import random
 import sys
@@ -27,6 +28,9 @@ CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 REVIEW_BITS = (0, 0, 1, 0, 0, 1, 1, 1)
 REVIEW_SAMPLES = [-48, -48, -32, -16, -16, -16, 0, 32]
 
+# Margins below saturation, so that the tie rule does not hide the ranking
+END_CONFIG = Config(shift=5)
+
 
 def metrics_of(samples, config=DEFAULT_CONFIG, erased=None):
     samples = np.array([samples])
@@ -38,6 +42,94 @@ def written_sector(seed, windows, sigma, config=DEFAULT_CONFIG, head=()):
     rng = random.Random(seed)
     bits = gen_cases.sector_bits(rng, windows, config.start, head)
     return bits, gen_cases.noisy_samples(rng, bits, config, sigma)
+
+
+def detected_bits(result):
+    return [bit for window in result.windows for bit in window.bits]
+
+
+def output_bits(result):
+    return [lane >> 7 for window in result.windows for lane in window.lanes]
+
+
+def flipped_by(window, config):
+    fix = window.correction
+    return fix.flipped(config.events[fix.number]) if fix else []
+
+
+def single_error_sector(position, windows, config=END_CONFIG, sigma=gen_cases.LOW_SIGMA, jitter=1.0, offsets=None):
+    """First seeded sector whose detector errs at `position` alone, with ordinary noise elsewhere.
+
+    `offsets` maps positions to fixed errors that replace the noise there.
+    """
+    for seed in range(300):
+        rng = random.Random(seed)
+        bits = gen_cases.sector_bits(rng, windows, config.start)
+        flipped = list(bits)
+        flipped[position] ^= 1
+        if not gen_cases.keeps_mtr(flipped, config.start):
+            continue
+        samples = gen_cases.noisy_samples(rng, bits, config, sigma)
+        ideal = gen_cases.ideal_samples(bits, config)
+        for n, offset in (offsets(bits) if offsets else {}).items():
+            samples[n] = ideal[n] + offset
+        samples = gen_cases.error_samples(rng, bits, samples, position, config, jitter)
+        result = model.run_sector(gen_cases.to_beats(samples), config)
+        detected = detected_bits(result)
+        if [n for n in range(len(bits)) if detected[n] != bits[n]] == [position]:
+            return bits, samples, result
+    raise AssertionError(f"no sector with a single error at {position}")
+
+
+# Plain recursions on Python integers, the tie rule of the compare included
+
+def plain_forward(metrics, start):
+    alpha = list(start)
+    for m in metrics:
+        alpha = [min(alpha[v % 8] + m[v] for v in model.BRANCHES if v // 2 == t) for t in range(8)]
+    return alpha
+
+
+def plain_backward(metrics, end):
+    """beta at the first position and, for each position, the branch that each state took."""
+    beta, taken = list(end), []
+    for m in reversed(metrics):
+        choice = []
+        for state in range(8):
+            leaving = [v for v in model.BRANCHES if v % 8 == state]
+            choice.append(min(leaving, key=lambda v: (m[v] + beta[v // 2], -v)))
+        beta = [m[v] + beta[v // 2] for v in choice]
+        taken.insert(0, choice)
+    return beta, taken
+
+
+def squared_error_events(bits, samples, erased, prior_state, config):
+    """Best event of each syndrome from the change of the squared error over the known samples."""
+    g = config.taps
+    if len(bits) == 64:
+        bits, samples, erased = list(bits) + [0] * 3, list(samples) + [0] * 3, list(erased) + [True] * 3
+    prior = [(prior_state >> i) & 1 for i in range(3)]
+
+    def energy(decisions):
+        x = [2 * b - 1 for b in prior + decisions]
+        return sum((samples[j] - sum(g[i] * x[j + 3 - i] for i in range(4))) ** 2
+                   for j in range(67) if not erased[j])
+
+    base = energy(bits)
+    kept = {}
+    for number, mask in enumerate(config.events):
+        for n in range(65 - mask.bit_length()) if mask else ():
+            syndrome = model.event_syndrome(mask, n)
+            if not syndrome:
+                continue
+            flipped = list(bits)
+            for i in range(4):
+                flipped[n + i] ^= (mask >> i) & 1
+            rank = max(-1024, min(63, (energy(flipped) - base) >> config.shift))
+            best = kept.get(syndrome)
+            if best is None or (rank, -n, number) < (best.rank, -best.position, best.number):
+                kept[syndrome] = model.Event(syndrome, n, number, rank)
+    return kept
 
 
 # ------------------------------------------------------------------------------
@@ -143,25 +235,190 @@ class HandWorked:
         assert result.corrected == 1 and result.uncorrected == 0
 
     def check_erased_window(self):
-        # A fully erased window has no metric, no scored event and reliability 0
+        # A fully erased last window has no metric, and every event costs nothing
         samples = [63] * 64
         beats = gen_cases.to_beats(samples, [True] * 64)
         result = model.run_sector(beats)
         assert [data for data, _ in result.beats] == [0] * 8
         assert [last for _, last in result.beats] == [False] * 7 + [True]
-        assert result.windows[0].events == {}
+        assert len(result.windows[0].events) == 7
+        assert all(event.margin == 0 for event in result.windows[0].events.values())
 
-        # Erased positions inside a noisy window
-        bits, samples = written_sector(11, 2, 6.5)
-        erased = [n in (0, 1, 30, 62, 63, 64) for n in range(128)]
-        result = model.run_sector(gen_cases.to_beats(samples, erased))
-        lanes = result.windows[0].lanes + result.windows[1].lanes
-        assert all(lanes[n] & 0x7F == 0 for n in range(128) if erased[n])
-        for k, window in enumerate(result.windows):
-            for event in window.events.values():
-                span = DEFAULT_CONFIG.events[event.number].bit_length()
-                start = 64 * k + event.position
-                assert not any(erased[start:start + span])
+        # Erased positions inside noisy windows leave with reliability 0
+        for seed in range(11, 19):
+            bits, samples = written_sector(seed, 2, 6.5)
+            erased = [n in (0, 1, 30, 62, 63, 64) for n in range(128)]
+            result = model.run_sector(gen_cases.to_beats(samples, erased))
+            lanes = result.windows[0].lanes + result.windows[1].lanes
+            assert all(lanes[n] & 0x3F == 0 for n in range(128) if erased[n])
+
+    def check_burst(self):
+        # Burst over samples 20 to 31 of a window with a nonzero syndrome and
+        # right decisions elsewhere
+        burst = range(20, 32)
+        for seed in range(200):
+            bits, samples = written_sector(seed, 2, gen_cases.WORKLOAD_SIGMA)
+            erased = [n in burst for n in range(128)]
+            for n in burst:
+                samples[n] = min(63, samples[n] + 50)
+            result = model.run_sector(gen_cases.to_beats(samples, erased))
+            window = result.windows[0]
+            detected = detected_bits(result)
+            if window.syndrome and all(detected[n] == bits[n] for n in range(128) if n not in burst):
+                break
+        else:
+            raise AssertionError("no burst window with a nonzero syndrome")
+
+        # The correction lies in the burst and leaves with reliability 0
+        flipped = flipped_by(window, DEFAULT_CONFIG)
+        assert flipped and all(n in burst for n in flipped)
+        assert [n for n in range(64) if window.lanes[n] & 0x40] == flipped
+        assert all(window.lanes[n] & 0x3F == 0 for n in burst)
+        assert all(output_bits(result)[n] == bits[n] for n in range(128) if n not in burst)
+
+    def check_burst_and_error(self):
+        # Burst over samples 50 to 61, whose guesses keep the syndrome, and a
+        # single real error before it. The error lowers the squared error and
+        # wins over the events in the burst, which cost nothing.
+        burst = range(50, 62)
+        for seed in range(100):
+            bits, samples = written_sector(seed, 2, 6.5)
+            erased = [n in burst for n in range(128)]
+            for n in burst:
+                samples[n] = min(63, samples[n] + 50)
+            result = model.run_sector(gen_cases.to_beats(samples, erased))
+            detected = detected_bits(result)
+            errors = [n for n in range(128) if detected[n] != bits[n] and n not in burst]
+            if len(errors) == 1 and errors[0] < 50 and result.windows[0].syndrome == model.rho(63 - errors[0]):
+                break
+        else:
+            raise AssertionError("no burst window with a single real error before the burst")
+        window = result.windows[0]
+        assert window.correction.rank < 0 and window.correction.margin == 0
+        assert flipped_by(window, DEFAULT_CONFIG) == errors
+        assert all(output_bits(result)[n] == bits[n] for n in range(128) if n not in burst)
+
+    def check_erased_correction(self):
+        # A correction over an erased and a known position gives its margin to the known one alone
+        for seed in range(50):
+            bits, samples = written_sector(seed, 1, gen_cases.HIGH_SIGMA)
+            erased = [n == 30 for n in range(64)]
+            if model.run_sector(gen_cases.to_beats(samples, erased)).windows[0].syndrome:
+                break
+        else:
+            raise AssertionError("no window with a nonzero syndrome")
+        dibit = DEFAULT_CONFIG.events.index(0x3)
+        fixed = {syndrome: model.Event(syndrome, 30, dibit, 40) for syndrome in range(1, 8)}
+        with mock.patch.object(model, "score_events", lambda *args: fixed):
+            window = model.run_sector(gen_cases.to_beats(samples, erased)).windows[0]
+        assert window.syndrome and window.lanes[30] & 0x7F == 0x40 and window.lanes[31] & 0x7F == 0x40 | 40
+
+    def check_prior_state(self):
+        # Window of bits 1, 1 after bits 0, the last sample before it -39
+        # instead of -48, and a real error at bit 35
+        for seed in range(100):
+            rng = random.Random(seed)
+            bits = [0] * 64 + gen_cases.codeword(rng, [0, 0, 0], head=(1, 1))
+            flipped = list(bits)
+            flipped[64 + 35] ^= 1
+            if gen_cases.keeps_mtr(flipped, 0):
+                break
+        else:
+            raise AssertionError("no window that keeps the MTR rule with bit 35 flipped")
+        samples = gen_cases.ideal_samples(bits, DEFAULT_CONFIG)
+        samples[63] = -39
+        samples = gen_cases.error_samples(None, bits, samples, 64 + 35, DEFAULT_CONFIG, jitter=0)
+        result = model.run_sector(gen_cases.to_beats(samples))
+        detected = detected_bits(result)
+        assert [n for n in range(128) if detected[n] != bits[n]] == [64 + 35]
+
+        # alpha_0 alone favours b(-1) = 1 by 12 to 15
+        recursions = model.Recursions()
+        padded, erased = model.pad_beats(gen_cases.to_beats(samples))
+        detection = model.detect_sector(padded[None], erased[None], DEFAULT_CONFIG, recursions)
+        alpha = recursions.relative(*detection.alpha_starts[1])[0]
+        assert int(np.argmin(alpha)) == 4 and alpha[4] == -3
+
+        # alpha_0 + beta_0 gives 000, and the real error is corrected
+        metrics = metrics_of(samples)[0].tolist()
+        alpha = plain_forward(metrics[32:64], [0] * 8)
+        beta, _ = plain_backward(metrics[64:], [0] * 8)
+        sums = [a + b for a, b in zip(alpha, beta)]
+        window = result.windows[1]
+        assert window.prior_state == sums.index(min(sums)) == 0
+        assert flipped_by(window, DEFAULT_CONFIG) == [35]
+        assert output_bits(result) == bits
+
+    def check_survivor_bits(self):
+        # P_64 of the warm-up against a trace along the branches that each
+        # state took, and bits 64 to 66 of the window from the state of its
+        # bits 63, 62, 61
+        following = set()
+        for seed in range(8):
+            bits, samples = written_sector(30 + seed, 3, gen_cases.HIGH_SIGMA)
+            erased = [seed % 2 == 1 and 70 <= n < 76 for n in range(192)]
+            metrics = metrics_of(samples, erased=erased)[0].tolist()
+            beats = gen_cases.to_beats(samples, erased)
+            padded, erased = model.pad_beats(beats)
+            detection = model.detect_sector(padded[None], erased[None], DEFAULT_CONFIG, model.Recursions())
+            result = model.run_sector(beats)
+            for k in range(2):
+                _, taken = plain_backward(metrics[64 * k + 64:64 * k + 96], [0] * 8)
+                traces = []
+                for state in range(8):
+                    trace, current = [], state
+                    for n in range(3):
+                        branch = taken[n][current]
+                        trace.append(branch // 8)
+                        current = branch // 2
+                    assert detection.survivors[0, k, state].tolist() == trace
+                    traces.append(trace)
+                window = result.windows[k]
+                assert window.following == traces[4 * window.bits[63] + 2 * window.bits[62] + window.bits[61]]
+                following.add(tuple(window.following))
+
+        # Bits 64 to 66 that read differently backwards
+        assert any(list(bits) != list(bits)[::-1] for bits in following)
+
+    def check_window_end(self):
+        # A real error at bit 63 of a window that is not the last
+        bits, samples, result = single_error_sector(63, 2)
+        window = result.windows[0]
+        assert window.following == bits[64:67]
+        assert flipped_by(window, END_CONFIG) == [63]
+        assert output_bits(result) == bits
+
+    def check_error_before_end(self):
+        # A real error at bit 28, of the same syndrome as bit 63, at rank 6.
+        # Errors of -4 x(63) at samples 63 to 66 bring a flip of bit 63 to
+        # rank 4 if the samples past 63 are left out, and to 56 with them.
+        def toward_flip(bits):
+            return {n: 4 - 8 * bits[63] for n in range(63, 67)}
+
+        bits, samples, result = single_error_sector(28, 2, jitter=0, offsets=toward_flip)
+        window = result.windows[0]
+        assert model.rho(63 - 28) == model.rho(0)
+        assert window.events[1].rank == 6
+        assert flipped_by(window, END_CONFIG) == [28]
+        assert output_bits(result) == bits
+
+    def check_last_window_end(self):
+        # A real error at bit 63 of a sector's last window, whose positions 64 to 66 are unknown
+        bits, samples, result = single_error_sector(64 + 63, 2)
+        window = result.windows[1]
+        assert window.following == []
+        assert flipped_by(window, END_CONFIG) == [63]
+        assert output_bits(result) == bits
+
+    def check_erased_next_start(self):
+        # Erased positions 0 to 2 of the next window score as a last window
+        for seed in range(40, 44):
+            bits, samples = written_sector(seed, 2, gen_cases.HIGH_SIGMA, END_CONFIG)
+            erased = [64 <= n < 67 for n in range(128)]
+            result = model.run_sector(gen_cases.to_beats(samples, erased), END_CONFIG)
+            window = result.windows[0]
+            alone = model.score_events(window.bits, samples[:64], erased[:64], window.prior_state, END_CONFIG)
+            assert window.events == alone
 
     def check_tie_rule(self):
         # Noiseless window: every margin saturates at 63
@@ -213,30 +470,50 @@ class ModelTest(unittest.TestCase, HandWorked):
     def test_tie_rule(self):
         self.check_tie_rule()
 
+    def test_burst(self):
+        self.check_burst()
+
+    def test_burst_and_error(self):
+        self.check_burst_and_error()
+
+    def test_erased_correction(self):
+        self.check_erased_correction()
+
+    def test_prior_state(self):
+        self.check_prior_state()
+
+    def test_survivor_bits(self):
+        self.check_survivor_bits()
+
+    def test_window_end(self):
+        self.check_window_end()
+
+    def test_error_before_end(self):
+        self.check_error_before_end()
+
+    def test_last_window_end(self):
+        self.check_last_window_end()
+
+    def test_erased_next_start(self):
+        self.check_erased_next_start()
+
     def test_margin_matches_squared_error(self):
-        # dM of the specification against the change of the squared error of a flip
-        bits, samples = written_sector(21, 1, 6.0)
-        g = DEFAULT_CONFIG.taps
-        prior = gen_cases.prior_bits(DEFAULT_CONFIG.start)
-
-        def error_energy(decisions):
-            x = [2 * b - 1 for b in prior + decisions]
-            error = [samples[n] - sum(g[i] * x[n + 3 - i] for i in range(4)) for n in range(64)]
-            tail = [sum(g[i] * x[n + 3 - i] for i in range(4) if n - i <= 63) for n in range(64, 67)]
-            return error, tail
-
-        base_error, base_tail = error_energy(bits)
-        events = model.score_events(bits, samples, [False] * 64, DEFAULT_CONFIG.start, DEFAULT_CONFIG)
-        self.assertTrue(events)
-        for event in events.values():
-            flipped = list(bits)
-            for n in event.flipped(DEFAULT_CONFIG.events[event.number]):
-                flipped[n] ^= 1
-            error, tail = error_energy(flipped)
-            inside = sum(e * e for e in error) - sum(e * e for e in base_error)
-            beyond = sum((t - u) ** 2 for t, u in zip(tail, base_tail))
-            delta = inside + beyond
-            self.assertEqual(event.margin, min(63, max(0, delta >> DEFAULT_CONFIG.shift)))
+        # The lag form of dM against the change of the squared error over the
+        # known samples, ranked alike, for random windows, taps and erasures
+        rng = random.Random(17)
+        taps = (-4, 14, 22, 10)
+        self.assertEqual(model.known_lags(taps, [True] * 67), [[r] * 64 for r in model.autocorrelation(taps)])
+        for _ in range(200):
+            config = Config(taps=tuple(rng.randint(-32, 31) for _ in range(4)), shift=rng.randint(0, 12),
+                            start=rng.randint(0, 7), events=tuple(rng.randint(0, 15) for _ in range(8)))
+            length = rng.choice((64, 67))
+            bits = [rng.getrandbits(1) for _ in range(length)]
+            samples = [rng.randint(-64, 63) for _ in range(length)]
+            density = rng.choice((0.0, 0.1, 0.5))
+            erased = [rng.random() < density for _ in range(length)]
+            prior = rng.randint(0, 7)
+            scored = model.score_events(bits, samples, erased, prior, config)
+            self.assertEqual(scored, squared_error_events(bits, samples, erased, prior, config))
 
     def test_compare_range(self):
         # Worst spread from the first window's start penalty stays below 128
@@ -298,6 +575,27 @@ class BrokenModelTest(unittest.TestCase, HandWorked):
         broken = model.FORWARD_A.copy()
         broken[5] = 10
         self.assertFailsWith(self.check_review_case, model, "FORWARD_A", broken)
+
+    def test_lags_over_erasures(self):
+        lags = model.known_lags
+        self.assertFailsWith(self.check_burst, model, "known_lags", lambda taps, known: lags(taps, [True] * 67))
+
+    def test_rank_clamped(self):
+        self.assertFailsWith(self.check_burst_and_error, model, "RANK_MIN", 0)
+
+    def test_prior_from_forward_start(self):
+        def forward_start(recursions, alpha, beta, metrics):
+            return np.argmin(recursions.relative(*alpha), axis=1)
+
+        self.assertFailsWith(self.check_prior_state, model.Recursions, "prior_state", forward_start)
+
+    def test_window_stops_at_63(self):
+        inputs = model.window_inputs
+
+        def stop(bits, samples, erased, survivors, last):
+            return inputs(bits, samples, erased, survivors, True)
+
+        self.assertFailsWith(self.check_error_before_end, model, "window_inputs", stop)
 
 
 if __name__ == "__main__":

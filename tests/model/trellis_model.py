@@ -22,6 +22,7 @@ WARMUP = 32
 START_PENALTY = 32
 METRIC_MAX = 15
 RELIABILITY_MAX = 63
+RANK_MIN = -1024
 
 FORBIDDEN = (5, 10)
 BRANCHES = tuple(v for v in range(16) if v not in FORBIDDEN)
@@ -183,7 +184,7 @@ class Recursions:
         self.wrong_survivors += int(wrong.sum())
         exact = np.where(a_smaller, a_exact, b_exact)
         held = np.where(a_smaller, a_held, b_held)
-        return exact, held
+        return exact, held, a_smaller
 
     def start(self, exact):
         exact = np.asarray(exact, dtype=np.int64)
@@ -197,7 +198,7 @@ class Recursions:
         exact_out[:, 0], held_out[:, 0] = exact, held
         for n in range(count):
             m = metrics[:, n]
-            exact, held = self._select(
+            exact, held, _ = self._select(
                 exact[:, FORWARD_A % 8] + m[:, FORWARD_A],
                 exact[:, FORWARD_B % 8] + m[:, FORWARD_B],
                 (held[:, FORWARD_A % 8] + m[:, FORWARD_A]) % self.modulus,
@@ -206,21 +207,34 @@ class Recursions:
             exact_out[:, n + 1], held_out[:, n + 1] = exact, held
         return exact_out, held_out
 
-    def backward(self, exact, held, metrics):
-        """beta_0 .. beta_P for metrics of shape (rows, P, 16), beta_P given."""
-        count = metrics.shape[1]
-        exact_out = np.empty((exact.shape[0], count + 1, STATES), dtype=np.int64)
+    def backward(self, exact, held, metrics, survivors=False):
+        """beta_0 .. beta_P for metrics of shape (rows, P, 16), beta_P given.
+
+        With survivors set, also the first three bits b(0), b(1), b(2) of the
+        survivor that leaves each state at position 0, shape (rows, 8, 3).
+        """
+        rows, count = metrics.shape[:2]
+        exact_out = np.empty((rows, count + 1, STATES), dtype=np.int64)
         held_out = np.empty_like(exact_out)
         exact_out[:, count], held_out[:, count] = exact, held
+        paths = np.zeros((rows, STATES, 3), dtype=np.int64)
         for n in range(count - 1, -1, -1):
             m = metrics[:, n]
-            exact, held = self._select(
+            exact, held, a_smaller = self._select(
                 m[:, BACKWARD_A] + exact[:, BACKWARD_A // 2],
                 m[:, BACKWARD_B] + exact[:, BACKWARD_B // 2],
                 (m[:, BACKWARD_A] + held[:, BACKWARD_A // 2]) % self.modulus,
                 (m[:, BACKWARD_B] + held[:, BACKWARD_B // 2]) % self.modulus,
             )
             exact_out[:, n], held_out[:, n] = exact, held
+
+            # Survivor bits, on equal sums the branch with b(n) = 1
+            if survivors:
+                branch = np.where(a_smaller, BACKWARD_A, BACKWARD_B)
+                later = paths[np.arange(rows)[:, None], branch // 2]
+                paths = np.concatenate([(branch // 8)[..., None], later[..., :2]], axis=-1)
+        if survivors:
+            return exact_out, held_out, paths
         return exact_out, held_out
 
     def relative(self, exact, held):
@@ -249,6 +263,20 @@ class Recursions:
         # An erased position keeps its detected decision and leaves with reliability 0
         llr = np.where(erased, 0, llr)
         return decisions, llr
+
+    def prior_state(self, alpha, beta, metrics):
+        """State s of the least S(s), the least M_0(v) over the branches v that leave s.
+
+        alpha holds alpha_0 and beta holds beta_1 as (exact, held) pairs of
+        shape (rows, 8), metrics are those of position 0. On equal S the lowest
+        state number wins.
+        """
+        a = self.relative(*alpha)
+        b = self.relative(*beta)
+        total = a[:, FROM_STATE] + metrics + b[:, TO_STATE]
+        total = np.where(ALLOWED, total, np.iinfo(np.int64).max)
+        leaving = np.minimum(total[:, :STATES], total[:, STATES:])
+        return np.argmin(leaving, axis=1)
 
 
 def reliability(llr):
@@ -279,12 +307,22 @@ def autocorrelation(taps):
     return [sum(taps[i] * taps[i + k] for i in range(4 - k)) for k in range(4)]
 
 
+def known_lags(taps, known):
+    """L_d(n) for d = 0 .. 3 and n = 0 .. 63, the lags R(d) over the known samples."""
+    return [[sum(known[n + i] * taps[i] * taps[i - d] for i in range(d, 4)) for n in range(WINDOW)]
+            for d in range(4)]
+
+
 @dataclass
 class Event:
     syndrome: int
     position: int
     number: int
-    margin: int
+    rank: int
+
+    @property
+    def margin(self):
+        return max(0, self.rank)
 
     def flipped(self, mask):
         return [self.position + i for i in range(4) if (mask >> i) & 1]
@@ -293,24 +331,30 @@ class Event:
 def score_events(bits, samples, erased, prior_state, config):
     """Best scored event for each nonzero syndrome value.
 
-    `bits` are the window's detected decisions and `prior_state` the best state
-    of alpha_0, whose bits 2, 1, 0 stand for b(-1), b(-2), b(-3).
+    bits, samples and erased run over positions 0 to 66, where positions 64
+    to 66 are those of the next window and bits 64 to 66 come from the
+    backward warm-up. With 64 entries they stop at 63, as in a sector's last
+    window, whose positions 64 to 66 are unknown. Bits 2, 1, 0 of
+    `prior_state` stand for b(-1), b(-2), b(-3).
     """
     g = config.taps
-    prior = [(prior_state >> 0) & 1, (prior_state >> 1) & 1, (prior_state >> 2) & 1]
-    x_all = [2 * b - 1 for b in prior + list(bits)]
+    bits, samples, known = list(bits), list(samples), [not flag for flag in erased]
+    if len(bits) == WINDOW:
+        bits, samples, known = bits + [0] * 3, samples + [0] * 3, known + [False] * 3
+    assert len(bits) == len(samples) == len(known) == WINDOW + 3
+    prior = [(prior_state >> i) & 1 for i in range(3)]
+    x_all = [2 * b - 1 for b in prior + bits]
 
     def x(n):
         return x_all[n + 3]
 
-    # Error signal and its filtered form
-    error = [0] * (WINDOW + 3)
-    for n in range(WINDOW):
-        if not erased[n]:
-            ideal = g[0] * x(n) + g[1] * x(n - 1) + g[2] * x(n - 2) + g[3] * x(n - 3)
-            error[n] = samples[n] - ideal
+    # Error signal over the known samples and its filtered form
+    error = []
+    for j in range(WINDOW + 3):
+        ideal = sum(g[i] * x(j - i) for i in range(4))
+        error.append(samples[j] - ideal if known[j] else 0)
     filtered = [sum(g[i] * error[n + i] for i in range(4)) for n in range(WINDOW)]
-    r = autocorrelation(g)
+    lags = known_lags(g, known)
 
     # Score and rank
     kept = {}
@@ -320,20 +364,16 @@ def score_events(bits, samples, erased, prior_state, config):
         offsets = [i for i in range(4) if (mask >> i) & 1]
         span = offsets[-1] + 1
         for n in range(WINDOW - span + 1):
-            if any(erased[n:n + span]):
-                continue
             syndrome = event_syndrome(mask, n)
             if syndrome == 0:
                 continue
-            # The full autocorrelation counts the change of the ideal signal past
-            # position 63, as the margin formula of the specification does.
-            pairs = sum(x(n + k) * x(n + l) * r[l - k] for k in offsets for l in offsets if k < l)
-            linear = sum(x(n + k) * filtered[n + k] for k in offsets)
-            delta = 4 * (len(offsets) * r[0] + 2 * pairs + linear)
-            margin = min(RELIABILITY_MAX, max(0, delta >> config.shift))
+            singles = sum(lags[0][n + k] + x(n + k) * filtered[n + k] for k in offsets)
+            pairs = sum(x(n + k) * x(n + l) * lags[l - k][n + k] for k in offsets for l in offsets if k < l)
+            delta = 4 * (singles + 2 * pairs)
+            rank = max(RANK_MIN, min(RELIABILITY_MAX, delta >> config.shift))
             best = kept.get(syndrome)
-            if best is None or (margin, -n, number) < (best.margin, -best.position, best.number):
-                kept[syndrome] = Event(syndrome, n, number, margin)
+            if best is None or (rank, -n, number) < (best.rank, -best.position, best.number):
+                kept[syndrome] = Event(syndrome, n, number, rank)
     return kept
 
 
@@ -345,6 +385,7 @@ def score_events(bits, samples, erased, prior_state, config):
 class WindowResult:
     beats: int
     prior_state: int
+    following: list
     syndrome: int
     events: dict
     correction: Event = None
@@ -361,6 +402,15 @@ class SectorResult:
     uncorrected: int
     largest_difference: int
     wrong_survivors: int
+
+
+@dataclass
+class Detection:
+    decisions: np.ndarray
+    llr: np.ndarray
+    prior_states: np.ndarray
+    survivors: np.ndarray
+    alpha_starts: list
 
 
 def pad_beats(beats):
@@ -385,8 +435,10 @@ def start_metrics(start):
 def detect_sector(samples, erased, config, recursions):
     """Windowed detection of rows of whole windows sharing one configuration.
 
-    samples and erased have shape (rows, windows * 64). Returns the decisions,
-    the signed LLRs and the held alpha_0 of every window.
+    samples and erased have shape (rows, windows * 64). Besides the decisions
+    and the signed LLRs, gives each window's prior state (rows, windows), the
+    survivor bits P_64 of its backward warm-up (rows, windows, 8, 3), zero
+    for a last window, and the held alpha_0 of every window.
     """
     rows, length = samples.shape
     windows = length // WINDOW
@@ -394,6 +446,8 @@ def detect_sector(samples, erased, config, recursions):
     zero = np.zeros((rows, STATES), dtype=np.int64)
     decisions = np.zeros((rows, length), dtype=np.int64)
     llr = np.zeros((rows, length), dtype=np.int64)
+    prior_states = np.zeros((rows, windows), dtype=np.int64)
+    survivors = np.zeros((rows, windows, STATES, 3), dtype=np.int64)
     alpha_starts = []
 
     for k in range(windows):
@@ -412,8 +466,10 @@ def detect_sector(samples, erased, config, recursions):
             beta_start = recursions.start(zero)
         else:
             after = slice(WINDOW * (k + 1), WINDOW * (k + 1) + WARMUP)
-            warm_exact, warm_held = recursions.backward(*recursions.start(zero), metrics[:, after])
+            warm_exact, warm_held, paths = recursions.backward(*recursions.start(zero), metrics[:, after],
+                                                               survivors=True)
             beta_start = (warm_exact[:, 0], warm_held[:, 0])
+            survivors[:, k] = paths
 
         # Recursions and soft output
         alpha_exact, alpha_held = recursions.forward(*alpha_start, metrics[:, here])
@@ -422,13 +478,30 @@ def detect_sector(samples, erased, config, recursions):
             (alpha_exact[:, :WINDOW], alpha_held[:, :WINDOW]),
             (beta_exact[:, 1:], beta_held[:, 1:]),
             metrics[:, here], erased[:, here])
+
+        # Bits before the window
+        if k == 0:
+            prior_states[:, k] = config.start
+        else:
+            prior_states[:, k] = recursions.prior_state(alpha_start, (beta_exact[:, 1], beta_held[:, 1]),
+                                                        metrics[:, WINDOW * k])
         alpha_starts.append(alpha_start)
-    return decisions, llr, alpha_starts
+    return Detection(decisions, llr, prior_states, survivors, alpha_starts)
 
 
-def best_state(alpha_start, recursions):
-    relative = recursions.relative(alpha_start[0][:1], alpha_start[1][:1])[0]
-    return int(np.argmin(relative))
+def window_inputs(bits, samples, erased, survivors, last):
+    """Bits, samples and erasure flags of a window over positions 0 to 66.
+
+    Past a sector's last window they stop at 63. Otherwise bits 64 to 66 are
+    the warm-up survivor of the state that the window's own decisions end in,
+    and samples 64 to 66 are the next window's first three.
+    """
+    here = [int(b) for b in bits[:WINDOW]]
+    count = WINDOW if last else WINDOW + 3
+    if not last:
+        boundary = 4 * here[63] + 2 * here[62] + here[61]
+        here += [int(b) for b in survivors[boundary]]
+    return here, [int(y) for y in samples[:count]], [bool(e) for e in erased[:count]]
 
 
 def run_sector(beats, config=DEFAULT_CONFIG, width=8):
@@ -436,8 +509,8 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
     assert beats, "a sector has at least one beat"
     recursions = Recursions(width)
     samples, erased = pad_beats(beats)
-    decisions, llr, alpha_starts = detect_sector(samples[None], erased[None], config, recursions)
-    decisions, llr = decisions[0], llr[0]
+    detection = detect_sector(samples[None], erased[None], config, recursions)
+    decisions, llr = detection.decisions[0], detection.llr[0]
     windows = len(samples) // WINDOW
     real_beats = len(beats)
 
@@ -446,17 +519,16 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
     for k in range(windows):
         here = slice(WINDOW * k, WINDOW * (k + 1))
         bits = [int(b) for b in decisions[here]]
-        window_erased = [bool(e) for e in erased[here]]
-        window_samples = [int(s) for s in samples[here]]
-        prior_state = best_state(alpha_starts[k], recursions)
+        prior_state = int(detection.prior_states[0, k])
+        inputs = window_inputs(decisions[here], samples[WINDOW * k:], erased[WINDOW * k:],
+                               detection.survivors[0, k], k == windows - 1)
 
-        # The syndrome of a short last window includes the decisions made at
-        # its padding positions, which are erased and so carry no metric. The
-        # specification gives no exception for them, and no event can cover them.
+        # The padding of a short last window is erased, so an event there costs
+        # nothing and takes the syndrome of the decisions made in it.
         syndrome = window_syndrome(bits)
-        events = score_events(bits, window_samples, window_erased, prior_state, config)
+        events = score_events(*inputs, prior_state, config)
 
-        # Correction
+        # Correction, with erased positions kept at reliability 0
         out_bits = list(bits)
         corrected_flags = [0] * WINDOW
         out_reliability = [int(r) for r in reliability(llr[here])]
@@ -465,7 +537,7 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
             for n in correction.flipped(config.events[correction.number]):
                 out_bits[n] ^= 1
                 corrected_flags[n] = 1
-                out_reliability[n] = correction.margin
+                out_reliability[n] = 0 if erased[WINDOW * k + n] else correction.margin
             corrected += 1
         elif syndrome:
             uncorrected += 1
@@ -477,7 +549,8 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
             data = join_lanes(lanes[LANES * beat:LANES * (beat + 1)])
             last = k == windows - 1 and beat == window_beats - 1
             out_beats.append((data, last))
-        results.append(WindowResult(window_beats, prior_state, syndrome, events, correction, bits, lanes))
+        results.append(WindowResult(window_beats, prior_state, inputs[0][WINDOW:], syndrome, events, correction,
+                                    bits, lanes))
 
     return SectorResult(
         beats=out_beats,
@@ -541,9 +614,10 @@ def check_case(directory, show=None):
         if show == index:
             for k, window in enumerate(result.windows):
                 fix = window.correction
-                text = f"event {fix.number} at {fix.position}, margin {fix.margin}" if fix else "none"
+                text = f"event {fix.number} at {fix.position}, rank {fix.rank}" if fix else "none"
+                following = "".join(str(b) for b in window.following) or "-"
                 print(f"window {k}: beats {window.beats}, prior state {window.prior_state}, "
-                      f"syndrome {window.syndrome}, correction {text}")
+                      f"bits 64 to 66 {following}, syndrome {window.syndrome}, correction {text}")
     return failures
 
 

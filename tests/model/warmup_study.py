@@ -65,7 +65,8 @@ def main():
             bits, samples = sectors(rng, sigma, config)
             erased = np.zeros(samples.shape, dtype=bool)
             windowed = model.Recursions()
-            decisions, llr, _ = model.detect_sector(samples, erased, config, windowed)
+            detection = model.detect_sector(samples, erased, config, windowed)
+            decisions, llr = detection.decisions, detection.llr
             whole = model.Recursions()
             reference_decisions, reference_llr = whole_sector(samples, erased, config, whole)
             largest_difference = max(largest_difference, windowed.largest_difference, whole.largest_difference)
