@@ -74,17 +74,31 @@ module register_file #(
     // Request from the bridge
     // ------------------------------------------------------------------------
     logic request;
+    logic request_low_seen;
     logic access;
 
+    // Not cleared by the core reset, so that the first cycles after it show
+    // the bridge's request as it is and not a low left by the reset
     synchronizer u_sync_req (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .data_in  (req_async),
         .data_out (request)
     );
 
+    // A request still high when the core leaves reset was cut off by it, and
+    // the bridge answers it with pslverr. It must not be performed, so after
+    // a reset requests are taken only once the request has been seen low.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_low_seen <= 1'b0;
+        end else if (!request) begin
+            request_low_seen <= 1'b1;
+        end
+    end
+
     // One access per request: ack stays high until the request falls
-    assign access = request && !ack;
+    assign access = request && !ack && request_low_seen;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -467,6 +481,13 @@ module register_file #(
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // An access takes a request in its first cycle high, so one that was high
+    // when the core left reset is never performed
+    no_access_before_request_low : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        access |-> $past(!request)
+    );
+
     // BSTATUS lives in the bridge and never reaches the core
     no_bridge_register : assert property (
         @(posedge clk) disable iff (!rst_n)
