@@ -342,6 +342,8 @@ next edge, so no port shows a transfer while the logic behind it is in reset. Th
 every window in the pipeline, ``CTRL``, ``STATUS``, the counters, a pending refresh and both configuration copies. The
 contents of the SRAMs are not cleared and are never read before they are written again.
 
+At power-up ``smp_ready`` and ``dec_valid`` are unknown until ``clk`` has run three cycles with ``rst_n`` low.
+
 A sector cut by a core reset ends on the decision stream without ``dec_last``, and ``BSTATUS.SECTOR_CUT`` is set. The
 front end must resend it. The bridge sees the start of the core reset and the end of the open sector through separate
 synchronizers, so the flag is exact only away from the edges of a sector. A sector whose beat with ``dec_last``
@@ -354,6 +356,10 @@ sector.
 The bridge sees the core enter reset up to four ``pclk`` cycles after ``rst_n`` falls, and sees it in reset until up
 to four ``pclk`` cycles after ``rst_n`` rises. ``BSTATUS.CORE_READY`` is 0 for that time. Accesses in that time are
 refused as in section 3.1. The first access after ``CORE_READY`` rises completes normally.
+
+A request that the bridge has sent when the core enters reset ends with ``pslverr`` as in section 3.1, and it may still
+be high when the core leaves reset. Such a request is never performed, because after a core reset the register file
+takes a request only once it has seen its synchronized request low.
 
 4.2 APB reset
 -------------
