@@ -182,12 +182,14 @@ and the cases that it worked through for the other fixes held.
        (specification sections 6.2 and 6.4)
      - model self-test of the case; burst sectors with a real error outside the burst in ``test=erasures``
    * - R2
-     - with S4 the core leaves a minimal reset (four ``pclk`` cycles) while the bridge may still hold a request that it
-       has already answered with ``pslverr``, and the register file can then perform it
+     - with S4 the core leaves reset later, so a request that the bridge has already answered with ``pslverr`` may
+       still be high when the register file leaves reset, which would then perform it. At the minimum reset of four
+       ``pclk`` cycles the request falls about one ``pclk`` cycle before that in simulation, and with a reset of two
+       cycles the register file performed it
      - low
      - after a core reset the register file performs a request only once it has seen the request low (interface
        specification section 4.1)
-     - RTL assertion; unit test of the register file across a minimal reset
+     - RTL assertion on every access; unit test of the register file with a request held across the end of a reset
    * - R3
      - with S4 the stream handshakes are unknown at power-up until ``clk`` has run with ``rst_n`` low
      - low

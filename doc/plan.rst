@@ -622,7 +622,9 @@ flops see edges during reset (design review L2).
 
 The outcome of each reset alone and of both together is specified in the interface specification, section 4. Inside
 the block, ``rst_n`` and ``presetn`` are released through two-stage reset synchronizers, and every register of a domain
-uses the synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core
+uses the synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
+synchronizers of the bridge's request and acknowledge take no reset, so that a request still high when the core leaves
+reset is seen as high and never performed (design review R2). The core
 reset synchronizer passes both edges of ``rst_n`` through its two stages, so the core enters reset on a ``clk`` edge.
 ``smp_ready`` and ``dec_valid`` are ANDed at the ports with the same registered reset, so they fall right after the edge
 on which the core enters reset and never between edges, where the neighbors' flops could see them change inside their
