@@ -90,18 +90,18 @@ module correlator_bank (
     );
 
     // ------------------------------------------------------------------------
-    // Margins
+    // Ranks
     // ------------------------------------------------------------------------
-    logic [15:0][5:0] margin;
-    logic             next_copy;
-    logic             margin_valid;
-    logic             margin_first;
-    logic             score_valid;
-    logic             score_first;
-    logic             score_last;
-    logic             score_bit;
-    logic             score_copy;
-    logic             score_window;
+    logic [15:0][10:0] rank;
+    logic              next_copy;
+    logic              margin_valid;
+    logic              margin_first;
+    logic              score_valid;
+    logic              score_first;
+    logic              score_last;
+    logic              score_bit;
+    logic              score_copy;
+    logic              score_window;
 
     event_scorer u_scorer (
         .clk           (clk),
@@ -119,7 +119,7 @@ module correlator_bank (
         .lag2          (lag2),
         .lag3          (lag3),
         .cfg_shape     (cfg_shape),
-        .margin        (margin),
+        .rank          (rank),
         .next_copy     (next_copy),
         .margin_valid  (margin_valid),
         .margin_first  (margin_first),
@@ -137,7 +137,7 @@ module correlator_bank (
     event_ranker u_ranker (
         .clk           (clk),
         .rst_n         (rst_n),
-        .margin        (margin),
+        .rank          (rank),
         .next_copy     (next_copy),
         .margin_valid  (margin_valid),
         .margin_first  (margin_first),

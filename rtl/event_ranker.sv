@@ -3,27 +3,27 @@
 // ============================================================================
 
 module event_ranker (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic [15:0][5:0] margin,
-    input  logic             next_copy,
-    input  logic             margin_valid,
-    input  logic             margin_first,
-    input  logic             score_valid,
-    input  logic             score_first,
-    input  logic             score_last,
-    input  logic             score_bit,
-    input  logic             score_copy,
-    input  logic             score_window,
-    input  logic [63:0]      cfg_events,
-    output logic             out_done,
-    output logic [2:0]       out_syndrome,
-    output logic             out_found,
-    output logic [5:0]       out_pos,
-    output logic [2:0]       out_event,
-    output logic [3:0]       out_mask,
-    output logic [5:0]       out_margin,
-    output logic [111:0]     out_ranked
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic [15:0][10:0] rank,
+    input  logic              next_copy,
+    input  logic              margin_valid,
+    input  logic              margin_first,
+    input  logic              score_valid,
+    input  logic              score_first,
+    input  logic              score_last,
+    input  logic              score_bit,
+    input  logic              score_copy,
+    input  logic              score_window,
+    input  logic [63:0]       cfg_events,
+    output logic              out_done,
+    output logic [2:0]        out_syndrome,
+    output logic              out_found,
+    output logic [5:0]        out_pos,
+    output logic [2:0]        out_event,
+    output logic [3:0]        out_mask,
+    output logic [5:0]        out_margin,
+    output logic [111:0]      out_ranked
 );
 
     // An event of mask m at start n has the syndrome X^(63-n) A(m), with
@@ -103,50 +103,50 @@ module event_ranker (
     // ------------------------------------------------------------------------
     // Candidates per slot
     // ------------------------------------------------------------------------
-    // Both masks of a slot start at n: the smaller margin wins, then the
-    // lower event number
-    logic [6:0]      offer;
-    logic [6:0]      offer_high;
-    logic [6:0][2:0] offer_event;
-    logic [6:0][5:0] offer_margin;
+    // Both masks of a slot start at n: the lower rank wins, then the lower
+    // event number
+    logic [6:0]       offer;
+    logic [6:0]       offer_high;
+    logic [6:0][2:0]  offer_event;
+    logic [6:0][10:0] offer_rank;
 
     always_comb begin
         for (int p = 0; p < 7; p++) begin
             offer[p]        = scored[LOW_MASK[p]] || scored[HIGH_MASK[p]];
             offer_high[p]   = scored[HIGH_MASK[p]]
                               && (!scored[LOW_MASK[p]]
-                                  || margin[HIGH_MASK[p]] < margin[LOW_MASK[p]]
-                                  || (margin[HIGH_MASK[p]] == margin[LOW_MASK[p]]
+                                  || signed'(rank[HIGH_MASK[p]]) < signed'(rank[LOW_MASK[p]])
+                                  || (rank[HIGH_MASK[p]] == rank[LOW_MASK[p]]
                                       && number[HIGH_MASK[p]] < number[LOW_MASK[p]]));
             offer_event[p]  = offer_high[p] ? number[HIGH_MASK[p]] : number[LOW_MASK[p]];
-            offer_margin[p] = offer_high[p] ? margin[HIGH_MASK[p]] : margin[LOW_MASK[p]];
+            offer_rank[p]   = offer_high[p] ? rank[HIGH_MASK[p]] : rank[LOW_MASK[p]];
         end
     end
 
     // ------------------------------------------------------------------------
     // Bins
     // ------------------------------------------------------------------------
-    // A bin keeps its event on equal margins, since it holds the higher start.
+    // A bin keeps its event on equal ranks, since it holds the higher start.
     // Position 63 empties every bin.
-    logic [6:0]      bin_found_q;
-    logic [6:0][5:0] bin_position_q;
-    logic [6:0][2:0] bin_event_q;
-    logic [6:0][5:0] bin_margin_q;
-    logic [6:0]      kept;
-    logic [6:0]      take;
-    logic [6:0]      bin_found;
-    logic [6:0][5:0] bin_position;
-    logic [6:0][2:0] bin_event;
-    logic [6:0][5:0] bin_margin;
+    logic [6:0]       bin_found_q;
+    logic [6:0][5:0]  bin_position_q;
+    logic [6:0][2:0]  bin_event_q;
+    logic [6:0][10:0] bin_rank_q;
+    logic [6:0]       kept;
+    logic [6:0]       take;
+    logic [6:0]       bin_found;
+    logic [6:0][5:0]  bin_position;
+    logic [6:0][2:0]  bin_event;
+    logic [6:0][10:0] bin_rank;
 
     always_comb begin
         for (int p = 0; p < 7; p++) begin
             kept[p]         = !score_first && bin_found_q[(p+1) % 7];
-            take[p]         = offer[p] && (!kept[p] || offer_margin[p] < bin_margin_q[(p+1) % 7]);
+            take[p]         = offer[p] && (!kept[p] || signed'(offer_rank[p]) < signed'(bin_rank_q[(p+1) % 7]));
             bin_found[p]    = offer[p] || kept[p];
             bin_position[p] = take[p] ? position_q : kept[p] ? bin_position_q[(p+1) % 7] : 6'd0;
             bin_event[p]    = take[p] ? offer_event[p] : kept[p] ? bin_event_q[(p+1) % 7] : 3'd0;
-            bin_margin[p]   = take[p] ? offer_margin[p] : kept[p] ? bin_margin_q[(p+1) % 7] : 6'd0;
+            bin_rank[p]     = take[p] ? offer_rank[p] : kept[p] ? bin_rank_q[(p+1) % 7] : 11'd0;
         end
     end
 
@@ -154,7 +154,7 @@ module event_ranker (
         bin_found_q    <= bin_found;
         bin_position_q <= bin_position;
         bin_event_q    <= bin_event;
-        bin_margin_q   <= bin_margin;
+        bin_rank_q     <= bin_rank;
     end
 
     // ------------------------------------------------------------------------
@@ -179,10 +179,12 @@ module event_ranker (
     // ------------------------------------------------------------------------
     // The bins hold the window's result in the cycle after position 0, which
     // out_done marks. At n = 0 slot p holds syndrome X^p. A flush window gives
-    // syndrome 0, so it is never corrected.
-    logic        final_copy;
-    logic        final_window;
-    logic [31:0] final_events;
+    // syndrome 0, so it is never corrected. A negative rank leaves as
+    // margin 0.
+    logic            final_copy;
+    logic            final_window;
+    logic [31:0]     final_events;
+    logic [6:0][5:0] bin_margin;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -201,17 +203,24 @@ module event_ranker (
     assign final_events = final_copy ? cfg_events[63:32] : cfg_events[31:0];
 
     always_comb begin
+        for (int p = 0; p < 7; p++) begin
+            bin_margin[p] = bin_rank_q[p][10] ? 6'd0 : bin_rank_q[p][5:0];
+        end
+    end
+
+    always_comb begin
         out_found  = 1'b0;
         out_pos    = 6'd0;
         out_event  = 3'd0;
         out_margin = 6'd0;
         for (int p = 0; p < 7; p++) begin
-            out_ranked[16*(int'(SLOT_SYNDROME[p])-1) +: 16] = {bin_found_q[p], bin_position_q[p], bin_event_q[p], bin_margin_q[p]};
+            out_ranked[16*(int'(SLOT_SYNDROME[p])-1) +: 16] = {bin_found_q[p], bin_position_q[p], bin_event_q[p],
+                                                               bin_margin[p]};
             if (out_syndrome == SLOT_SYNDROME[p] && bin_found_q[p]) begin
                 out_found  = 1'b1;
                 out_pos    = bin_position_q[p];
                 out_event  = bin_event_q[p];
-                out_margin = bin_margin_q[p];
+                out_margin = bin_margin[p];
             end
         end
     end

@@ -1,5 +1,5 @@
 // ============================================================================
-// event_scorer.sv : error event margins for every mask
+// event_scorer.sv : error event ranks for every mask
 // ============================================================================
 
 module event_scorer (
@@ -18,7 +18,7 @@ module event_scorer (
     input  logic signed [12:0]  lag2,
     input  logic signed [11:0]  lag3,
     input  logic [13:0]         cfg_shape,
-    output logic [15:0][5:0]    margin,
+    output logic [15:0][10:0]   rank,
     output logic                next_copy,
     output logic                margin_valid,
     output logic                margin_first,
@@ -38,7 +38,7 @@ module event_scorer (
     //   D_5(n)  = a(n+2) + a(n) + p_2(n)    D_9(n)  = a(n+3) + a(n) + p_3(n)
     //   D_7(n)  = D_3(n+1) + B(n) + p_2(n)  D_11(n) = D_5(n+1) + B(n) + p_3(n)
     //   D_15(n) = D_7(n+1) + B(n) + p_2(n) + p_3(n)
-    // and an even mask m << t has the margin of m at n + t. Mask 1101 has
+    // and an even mask m << t has the rank of m at n + t. Mask 1101 has
     // syndrome 0 everywhere and is left out.
     //
     // No sum is carried across bit 9 in the stage that forms it. Each sum is
@@ -191,10 +191,13 @@ module event_scorer (
     assign delta15_high = 10'(delta7_high_q) + 10'(b_high_q) + pair2[18:9] + pair3[18:9]
                           + 10'(delta7_carry_q) + 10'(b_carry_q);
 
-    logic margin_last;
-    logic margin_bit;
-    logic margin_copy;
-    logic margin_window;
+    // The shift of the position's copy is taken a stage early, since it
+    // steers all seven shifters of the rank stage
+    logic       margin_last;
+    logic       margin_bit;
+    logic       margin_copy;
+    logic       margin_window;
+    logic [3:0] margin_shift;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -228,66 +231,76 @@ module event_scorer (
         margin_bit      <= sum_bit;
         margin_copy     <= sum_copy;
         margin_window   <= sum_window;
+        margin_shift    <= sum_copy ? cfg_shape[10:7] : cfg_shape[3:0];
     end
 
     // ------------------------------------------------------------------------
-    // Margins
+    // Ranks
     // ------------------------------------------------------------------------
     // The pending carry is added into the high part first. Then
-    // min(63, max(0, floor(4 D / 2^s))), where a positive D saturates from
-    // 2^(s+4) on, so one threshold mask serves every mask.
-    logic [3:0]  shift;
-    logic [17:0] limit;
-
-    assign shift = margin_copy ? cfg_shape[10:7] : cfg_shape[3:0];
+    // max(-1024, min(63, floor(4 D / 2^s))), where a positive D saturates from
+    // 2^(s+4) on and a negative one below -2^(s+8), so two threshold masks
+    // serve every mask.
+    logic [17:0] upper_limit;
+    logic [17:0] lower_limit;
 
     always_comb begin
         for (int k = 0; k < 18; k++) begin
-            limit[k] = k >= 32'(shift) + 4;
+            upper_limit[k] = k >= 32'(margin_shift) + 4;
+            lower_limit[k] = k >= 32'(margin_shift) + 8;
         end
     end
 
-    function automatic logic [5:0] margin_of(input logic signed [9:0] high, input logic [8:0] low,
-                                             input logic [1:0] carry, input logic [3:0] amount,
-                                             input logic [17:0] threshold);
+    function automatic logic [10:0] rank_of(input logic signed [9:0] high, input logic [8:0] low,
+                                            input logic [1:0] carry, input logic [3:0] amount,
+                                            input logic [17:0] upper, input logic [17:0] lower);
         logic signed [18:0] delta;
-        delta = {high + 10'(carry), low};
-        if (delta[18]) begin
-            margin_of = 6'd0;
-        end else if (|(delta[17:0] & threshold)) begin
-            margin_of = 6'd63;
+        logic signed [20:0] scaled;
+        delta  = {high + 10'(carry), low};
+        scaled = {delta, 2'b00};
+        if (!delta[18] && |(delta[17:0] & upper)) begin
+            rank_of = 11'd63;
+        end else if (delta[18] && |(~delta[17:0] & lower)) begin
+            rank_of = 11'h400;
         end else begin
-            margin_of = 6'({delta, 2'b00} >> amount);
+            rank_of = 11'(scaled >>> amount);
         end
     endfunction
 
-    logic [5:0] fresh1;
-    logic [5:0] fresh3;
-    logic [5:0] fresh5;
-    logic [5:0] fresh7;
-    logic [5:0] fresh9;
-    logic [5:0] fresh11;
-    logic [5:0] fresh15;
+    logic [10:0] fresh1;
+    logic [10:0] fresh3;
+    logic [10:0] fresh5;
+    logic [10:0] fresh7;
+    logic [10:0] fresh9;
+    logic [10:0] fresh11;
+    logic [10:0] fresh15;
 
-    assign fresh1  = margin_of(10'(signed'(line_q[0][15:9])), line_q[0][8:0], 2'd0, shift, limit);
-    assign fresh3  = margin_of(10'(delta3_high_q), delta3_low_q, 2'(delta3_carry_q), shift, limit);
-    assign fresh5  = margin_of(10'(delta5_high_q), delta5_low_q, delta5_carry_q, shift, limit);
-    assign fresh7  = margin_of(10'(delta7_high_q), delta7_low_q, delta7_carry_q, shift, limit);
-    assign fresh9  = margin_of(10'(delta9_high_q), delta9_low_q, delta9_carry_q, shift, limit);
-    assign fresh11 = margin_of(10'(delta11_high_q), delta11_low_q, delta11_carry_q, shift, limit);
-    assign fresh15 = margin_of(delta15_high_q, delta15_low_q, delta15_carry_q, shift, limit);
+    assign fresh1  = rank_of(10'(signed'(line_q[0][15:9])), line_q[0][8:0], 2'd0,
+                             margin_shift, upper_limit, lower_limit);
+    assign fresh3  = rank_of(10'(delta3_high_q), delta3_low_q, 2'(delta3_carry_q),
+                             margin_shift, upper_limit, lower_limit);
+    assign fresh5  = rank_of(10'(delta5_high_q), delta5_low_q, delta5_carry_q,
+                             margin_shift, upper_limit, lower_limit);
+    assign fresh7  = rank_of(10'(delta7_high_q), delta7_low_q, delta7_carry_q,
+                             margin_shift, upper_limit, lower_limit);
+    assign fresh9  = rank_of(10'(delta9_high_q), delta9_low_q, delta9_carry_q,
+                             margin_shift, upper_limit, lower_limit);
+    assign fresh11 = rank_of(10'(delta11_high_q), delta11_low_q, delta11_carry_q,
+                             margin_shift, upper_limit, lower_limit);
+    assign fresh15 = rank_of(delta15_high_q, delta15_low_q, delta15_carry_q,
+                             margin_shift, upper_limit, lower_limit);
 
     // ------------------------------------------------------------------------
-    // Margins by mask
+    // Ranks by mask
     // ------------------------------------------------------------------------
-    // Entry k of a history holds the margin of start n + k
-    logic [5:0] margin1_q [4];
-    logic [5:0] margin3_q [3];
-    logic [5:0] margin5_q [2];
-    logic [5:0] margin7_q [2];
-    logic [5:0] margin9_q;
-    logic [5:0] margin11_q;
-    logic [5:0] margin15_q;
+    // Entry k of a history holds the rank of start n + k
+    logic [10:0] rank1_q [4];
+    logic [10:0] rank3_q [3];
+    logic [10:0] rank5_q [2];
+    logic [10:0] rank7_q [2];
+    logic [10:0] rank9_q;
+    logic [10:0] rank11_q;
+    logic [10:0] rank15_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -298,13 +311,13 @@ module event_scorer (
     end
 
     always_ff @(posedge clk) begin
-        margin1_q    <= '{fresh1, margin1_q[0], margin1_q[1], margin1_q[2]};
-        margin3_q    <= '{fresh3, margin3_q[0], margin3_q[1]};
-        margin5_q    <= '{fresh5, margin5_q[0]};
-        margin7_q    <= '{fresh7, margin7_q[0]};
-        margin9_q    <= fresh9;
-        margin11_q   <= fresh11;
-        margin15_q   <= fresh15;
+        rank1_q      <= '{fresh1, rank1_q[0], rank1_q[1], rank1_q[2]};
+        rank3_q      <= '{fresh3, rank3_q[0], rank3_q[1]};
+        rank5_q      <= '{fresh5, rank5_q[0]};
+        rank7_q      <= '{fresh7, rank7_q[0]};
+        rank9_q      <= fresh9;
+        rank11_q     <= fresh11;
+        rank15_q     <= fresh15;
         score_first  <= margin_first;
         score_last   <= margin_last;
         score_bit    <= margin_bit;
@@ -314,21 +327,21 @@ module event_scorer (
 
     assign next_copy = margin_copy;
 
-    assign margin[0]  = 6'd0;
-    assign margin[1]  = margin1_q[0];
-    assign margin[2]  = margin1_q[1];
-    assign margin[3]  = margin3_q[0];
-    assign margin[4]  = margin1_q[2];
-    assign margin[5]  = margin5_q[0];
-    assign margin[6]  = margin3_q[1];
-    assign margin[7]  = margin7_q[0];
-    assign margin[8]  = margin1_q[3];
-    assign margin[9]  = margin9_q;
-    assign margin[10] = margin5_q[1];
-    assign margin[11] = margin11_q;
-    assign margin[12] = margin3_q[2];
-    assign margin[13] = 6'd0;
-    assign margin[14] = margin7_q[1];
-    assign margin[15] = margin15_q;
+    assign rank[0]  = 11'd0;
+    assign rank[1]  = rank1_q[0];
+    assign rank[2]  = rank1_q[1];
+    assign rank[3]  = rank3_q[0];
+    assign rank[4]  = rank1_q[2];
+    assign rank[5]  = rank5_q[0];
+    assign rank[6]  = rank3_q[1];
+    assign rank[7]  = rank7_q[0];
+    assign rank[8]  = rank1_q[3];
+    assign rank[9]  = rank9_q;
+    assign rank[10] = rank5_q[1];
+    assign rank[11] = rank11_q;
+    assign rank[12] = rank3_q[2];
+    assign rank[13] = 11'd0;
+    assign rank[14] = rank7_q[1];
+    assign rank[15] = rank15_q;
 
 endmodule
