@@ -580,8 +580,15 @@ warm-ups of 16 positions changed 2 decisions in 262,144 bits at sigma 6.0, and w
 
 Events are ranked on the change of the squared error saturated at -1,024, because a rank clamped at 0, as the margin
 is, would let an event inside a burst of erasures (rank 0) tie with an event that corrects a real error, and the higher
-start position would win. With the default events every nonzero syndrome has a candidate, so ``UNCORRECTED`` counts
-only when events are disabled.
+start position would win. The signed rank costs about 110 flops an engine. With the default events every nonzero
+syndrome has a candidate, so ``UNCORRECTED`` counts only when events are disabled.
+
+A window whose syndrome is met by flipping bits inside a burst of erasures counts in ``CORRECTED``, although the flipped
+bits are guesses. They leave with reliability 0, so the sector decoder treats them as erasures.
+
+On equal sums S(s) the lowest state is the prior state even where its branch into position 0 disagrees with the
+decision b(0). The review of the fixes met this 16 times in 27,432 noisy windows with erasures at window edges, and no
+correction came out worse than with the other state.
 
 11. Clocks, resets and test
 ===========================
