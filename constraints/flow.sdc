@@ -43,5 +43,10 @@ source [file join [file dirname [info script]] interface.sdc]
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 # Every sign-off mode fixes test_mode by case analysis, so no path from it is
 # timed there. Left in, its reset bypass into every synchronous reset reads
-# as a functional path from an input and takes setup repair.
-set_false_path -from [get_ports test_mode]
+# as a functional path from an input and takes setup repair. Hold stays, so
+# that the clock gates' test enables remain timed endpoints.
+set_false_path -setup -from [get_ports test_mode]
+# With test_mode free, rst_n reaches smp_ready and dec_valid through the same
+# bypass. Only scan shift uses that path, and the shift mode times it at
+# 100 MHz; in functional mode the ports are gated by a register.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports {smp_ready dec_valid}]
