@@ -14,8 +14,8 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trellis_model import (  # noqa: E402
-    BEATS_PER_WINDOW, DEFAULT_CONFIG, FORBIDDEN, LANES, RHO, WINDOW, Config, Recursions, detect_sector, join_lanes,
-    pad_beats, run_sector, score_events, split_lanes, window_inputs, window_syndrome)
+    BEATS_PER_WINDOW, DEFAULT_CONFIG, FORBIDDEN, LANES, RELIABILITY_MAX, RHO, WINDOW, Config, Recursions, detect_sector,
+    join_lanes, pad_beats, run_sector, score_events, split_lanes, window_inputs, window_syndrome)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -492,6 +492,60 @@ def burst_with_error(case, burst, draws=400):
     raise AssertionError(f"no real error beside a burst at {burst[0]} to {burst[-1]}")
 
 
+def erased_flips(result, beats, config):
+    """(window, position, margin) of every erased position that a correction flips."""
+    erased = [flag for data in beats for _, flag in split_lanes(data)]
+    flips = []
+    for k, window in enumerate(result.windows):
+        fix = window.correction
+        if fix:
+            flips += [(k, n, fix.margin) for n in fix.flipped(config.events[fix.number]) if erased[WINDOW * k + n]]
+    return flips
+
+
+def erased_correction(case, config, windows, window, count, chosen, draws=400):
+    """A sector whose correction in `window` flips erased positions at a margin of 1 to 62.
+
+    Noisy sectors are drawn until that window's correction flips `count`
+    positions at such a margin. The positions of it picked by `chosen` are
+    then erased, and the sector is kept if the correction stays the same, at
+    such a margin again.
+    """
+    def unsaturated(fix):
+        return fix is not None and 0 < fix.margin < RELIABILITY_MAX
+
+    for _ in range(draws):
+        bits, samples = case.noisy(windows, HIGH_SIGMA, config)
+        fix = run_sector(to_beats(samples), config).windows[window].correction
+        flipped = fix.flipped(config.events[fix.number]) if fix else []
+        if not unsaturated(fix) or len(flipped) != count:
+            continue
+        marked, erased = erase(case, bits, samples, [WINDOW * window + flipped[i] for i in chosen], config)
+        beats = to_beats(marked, erased)
+        after = run_sector(beats, config).windows[window].correction
+        if unsaturated(after) and (after.position, after.number) == (fix.position, fix.number):
+            result = case.add(beats, config, bits)
+            flips = erased_flips(result, beats, config)
+            assert len(flips) == len(chosen) and all(0 < margin < RELIABILITY_MAX for _, _, margin in flips)
+            return
+    raise AssertionError(f"no correction of {count} positions over erased ones {chosen} at a margin of 1 to 62")
+
+
+# Corrections over erased positions at a margin below saturation, so that
+# the margin differs from both 0 and 63: a lone erased bit, an event over an
+# erased and a known bit, an erased pair, the last bit of a three-bit event
+# in a window before another, and a lone bit in a last window after one.
+# They run at a shift of 5, because at 2 nearly every such margin saturates.
+ERASED_FLIP_SECTORS = (
+    # windows  window  flipped  erased
+    (1,        0,      1,       (0,)),
+    (1,        0,      2,       (0,)),
+    (1,        0,      2,       (0, 1)),
+    (2,        0,      3,       (2,)),
+    (2,        1,      1,       (0,)),
+)
+
+
 def erasures():
     case = Case("erasures", 1003)
 
@@ -569,6 +623,11 @@ def erasures():
     # which lowers the squared error and so wins over the events in the burst
     for first in (50, 52, 36):
         burst_with_error(case, list(range(first, first + 12)))
+
+    # Corrected erased positions at a positive margin, which still leave
+    # with reliability 0
+    for windows, window, count, chosen in ERASED_FLIP_SECTORS:
+        erased_correction(case, START_CONFIGS[0], windows, window, count, chosen)
     return case
 
 
