@@ -27,6 +27,7 @@ STAMP_DIR      := $(BUILD)/stamps
 DESIGN         := trellis_detector
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?=
 NETLIST        := $(SYN_DIR)/$(DESIGN).v
 RTL_LIST       := $(SYN_DIR)/rtl.f
 FLOW_SDC       := constraints/flow.sdc
@@ -146,7 +147,7 @@ four-state:
 # check, the Vt mix of the final layout, and clock skew and insertion delay
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_DIR) -D synth=$(NETLIST) \
-	    --out $(SIGNOFF_DIR)/full
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory four-state
 	python3 scripts/vt_mix.py $(HANDOFF_DEF)
