@@ -14,8 +14,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trellis_model import (  # noqa: E402
-    BEATS_PER_WINDOW, DEFAULT_CONFIG, FORBIDDEN, LANES, RELIABILITY_MAX, RHO, WINDOW, Config, Recursions, detect_sector,
-    join_lanes, pad_beats, run_sector, score_events, split_lanes, window_inputs, window_syndrome)
+    BACKWARD_A, BACKWARD_B, BEATS_PER_WINDOW, DEFAULT_CONFIG, FORBIDDEN, LANES, RELIABILITY_MAX, RHO, WINDOW, Config,
+    Recursions, detect_sector, join_lanes, pad_beats, run_sector, score_events, split_lanes, window_inputs,
+    window_syndrome)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -656,6 +657,140 @@ def prior_matters(beats, config):
     return False
 
 
+class WarmupCompares(Recursions):
+    """Recursions that keep the compares of every backward warm-up, one list of steps per window."""
+
+    def __init__(self):
+        super().__init__()
+        self.steps = None
+        self.warmups = []
+
+    def _select(self, *operands):
+        exact, held, a_smaller = super()._select(*operands)
+        if self.steps is not None:
+            self.steps.append(a_smaller[0])
+        return exact, held, a_smaller
+
+    def backward(self, exact, held, metrics, survivors=False):
+        if survivors:
+            self.steps = []
+            self.warmups.append(self.steps)
+        out = super().backward(exact, held, metrics, survivors)
+        self.steps = None
+        return out
+
+
+def warmup_paths(steps, flaw=None):
+    """P_64 of each state from a warm-up's compares.
+
+    A flaw (state, bit) makes that state take the later bits of its branch
+    with b(n) = bit at every step, whichever branch it chose.
+    """
+    paths = np.zeros((8, 3), dtype=np.int64)
+    for a_smaller in steps:
+        branch = np.where(a_smaller, BACKWARD_A, BACKWARD_B)
+        following = branch // 2
+        if flaw:
+            state, bit = flaw
+            following[state] = (BACKWARD_B if bit else BACKWARD_A)[state] // 2
+        paths = np.concatenate([(branch // 8)[:, None], paths[following, :2]], axis=1)
+    return paths
+
+
+def shown_correction(fix, config, erased):
+    """Flipped positions of a correction with the reliability that each leaves with."""
+    if fix is None:
+        return None
+    return [(n, 0 if erased[n] else fix.margin) for n in fix.flipped(config.events[fix.number])]
+
+
+def warmup_flaws_shown(beats, config):
+    """Warm-up flaws that change a window's correction or its margin.
+
+    Only bits 64 to 66 of a window depend on the warm-up survivors, so the
+    decisions and reliabilities stay and the correction alone can differ.
+    """
+    samples, erased = pad_beats(beats)
+    recursions = WarmupCompares()
+    detection = detect_sector(samples[None], erased[None], config, recursions)
+    shown = set()
+    for k, steps in enumerate(recursions.warmups):
+        assert np.array_equal(warmup_paths(steps), detection.survivors[0, k])
+        here = slice(WINDOW * k, WINDOW * (k + 1))
+        bits = detection.decisions[0, here]
+        boundary = 4 * bits[63] + 2 * bits[62] + bits[61]
+
+        def correction(paths):
+            inputs = window_inputs(bits, samples[here.start:], erased[here.start:], paths, False)
+            syndrome = window_syndrome(inputs[0][:WINDOW])
+            fix = score_events(*inputs, int(detection.prior_states[0, k]), config).get(syndrome) if syndrome else None
+            return shown_correction(fix, config, erased[here])
+
+        true = correction(detection.survivors[0, k])
+        for flaw in WARMUP_FLAWS:
+            paths = warmup_paths(steps, flaw)
+            if not np.array_equal(paths[boundary], detection.survivors[0, k, boundary]) and correction(paths) != true:
+                shown.add(flaw)
+    return shown
+
+
+# Flaws of the warm-up survivors: a state whose step compares two branches
+# takes the later bits of the branch with b(n) = bit at every step, whichever
+# it chose. Each is sought after a real error at position 63 that leaves the
+# first window's decisions ending in the boundary state 4 b(63) + 2 b(62) +
+# b(61) that brings it out most often.
+WARMUP_FLAWS = {
+    # (state, bit): boundary
+    (7, 1): 7,
+    (7, 0): 7,
+    (0, 1): 0,
+    (0, 0): 0,
+    (1, 1): 3,
+    (1, 0): 1,
+    (3, 1): 3,
+    (3, 0): 3,
+    (4, 1): 4,
+    (4, 0): 4,
+    (6, 1): 5,
+    (6, 0): 5,
+}
+
+
+def warmup_sectors(case, draws=100):
+    """Two-window sectors whose first correction shows every warm-up flaw, each sector once per engine."""
+    config = DEFAULT_CONFIG
+    wanted = list(WARMUP_FLAWS)
+    kept = []
+    while wanted:
+        flaw = wanted[0]
+        boundary = WARMUP_FLAWS[flaw]
+
+        # Bits 61 to 63 as written, before the error at 63
+        written = [boundary & 1, (boundary >> 1) & 1, 1 - (boundary >> 2)]
+        for _ in range(draws):
+            while True:
+                bits = sector_bits(case.rng, 2, config.start)
+                flipped = list(bits)
+                flipped[WINDOW - 1] ^= 1
+                if bits[WINDOW - 3:WINDOW] == written and keeps_mtr(flipped, config.start):
+                    break
+            samples = noisy_samples(case.rng, bits, config, LOW_SIGMA)
+            beats = to_beats(error_samples(case.rng, bits, samples, WINDOW - 1, config))
+            shown = warmup_flaws_shown(beats, config)
+            if flaw in shown:
+                for _ in range(ENGINES):
+                    case.add(beats, config, bits)
+                kept.append(beats)
+                wanted = [each for each in wanted if each not in shown]
+                break
+        else:
+            raise AssertionError(f"no sector shows warm-up flaw {flaw}")
+
+    # Every sector shows a flaw, and together they show all
+    shown = [warmup_flaws_shown(beats, config) for beats in kept]
+    assert all(shown) and set().union(*shown) == set(WARMUP_FLAWS)
+
+
 def syndromes():
     case = Case("syndromes", 1004)
 
@@ -719,6 +854,11 @@ def syndromes():
         for window in windows:
             for position in range(60, 64):
                 single_error(case, config, sigma, 2, WINDOW * window + position)
+
+    # Corrections whose margin or event follows bits 64 to 66 of the warm-up
+    # survivor, where a state that kept the later bits of one branch whatever
+    # it chose would change the output. Each goes in once per engine.
+    warmup_sectors(case)
     return case
 
 
