@@ -239,3 +239,32 @@ check of run 03 and of the runs before it.
      - hold at FF in the whole sign-off, SRAM clock advance from the clock report
      - pass in run 03 (hold +8.5 ps at FF); the clock report of the first routed layouts gave an advance of 44.6 to
        52.9 ps at FF against 40 ps
+   * - S1
+     - model self-tests (burst, burst beside a real error, flipped erased position), ``test=erasures`` with bursts and
+       with corrections that flip an erased position at a nonzero margin, the bench's reliability check of every
+       erased position
+     - pass; the erasures run saw 423 erased positions leave with reliability 0, 43 of them corrected
+   * - S2
+     - model self-test of the case, ``test=syndromes`` with boundary sectors whose prior state changes the correction
+     - pass; the case gives prior state 000 and corrects bit 35
+   * - S3
+     - model self-tests (window end, last window, erased next start, survivor bits against a trace-back),
+       ``test=syndromes`` with single errors at positions 60 to 63 and sectors that show every warm-up survivor flaw
+     - pass; the sectors of the warm-up flaws were added for a mutant of the default draw that had survived
+   * - S4
+     - the bench's edge check in every run, ``test=core_reset`` with ``rst_n`` falling 3 ps before, 1 ps after and
+       inside a ``clk`` cycle, the four-state reset check, crossings in the whole sign-off
+     - pass; the same checks fail on the frozen RTL
+   * - S5
+     - ``test=config_change`` (refusals, read values, partial writes), ``test=stalls`` (twelve one-register steps),
+       ``test=reset_values`` (core reset with a refresh pending), RTL assertions
+     - pass; the same runs fail on the frozen RTL
+   * - R1
+     - model self-test, burst sectors beside a real error in ``test=erasures``
+     - pass
+   * - R2
+     - RTL assertion, unit test of the register file with a request held across the end of a reset
+     - pass; the frozen register file performed the held request
+   * - R3
+     - four-state reset check
+     - pass
