@@ -96,6 +96,6 @@ grid above M7 must stay within the rest of the supply's budget.
 =======
 
 Scan shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]`` and hold 1,733 or 1,734 flops each. Chain 0 starts with the 83 ``pclk`` flops and
+``scan_in[i]`` to ``scan_out[i]`` and hold 1,888 or 1,889 flops each. Chain 0 starts with the 83 ``pclk`` flops and
 passes to ``clk`` flops through a lockup latch. The chain order and the inversion at each flop are in the scan chain
 file that the flow writes.

@@ -723,11 +723,11 @@ stage.
 12.4 Scan chains
 ----------------
 
-The eight chains hold 1,733 or 1,734 flops each, 13,865 in all at the frozen RTL. The 83 ``pclk`` flops start chain
-0, followed by the lockup latch ``scan_lockup_0`` (a latch on ``pclk``) and the ``clk`` flops. The 14 synchronizer flops
-are on no chain, and each chain's last flop drives its ``scan_out`` port through a buffer of its own.
-Every scan flop of ASAP7 has only an inverted output, so a chain inverts at some flops. The flow writes each chain's
-flops in order, with their inversion, to a file that the scan shift simulation reads.
+The eight chains hold 1,888 or 1,889 flops each, 15,109 in all with the second review's fixes (13,865 at the frozen
+RTL). The 83 ``pclk`` flops start chain 0, followed by the lockup latch ``scan_lockup_0`` (a latch on ``pclk``) and the
+``clk`` flops. The 12 synchronizer flops are on no chain, and each chain's last flop drives its ``scan_out`` port
+through a buffer of its own. Every scan flop of ASAP7 has only an inverted output, so a chain inverts at some flops.
+The flow writes each chain's flops in order, with their inversion, to a file that the scan shift simulation reads.
 
 13. Budgets and margins
 =======================
@@ -752,7 +752,7 @@ At SS, 0.63 V and 100 C, with 5% derates and 35 ps of setup uncertainty, a regis
      - not among the failing paths
    * - core reset synchronizer to ``smp_ready`` and ``dec_valid``
      - 1,250 - 550 (output) - 35 = 665 ps from the register at the west edge's south corner
-     - about +500 ps at placement, without parasitics
+     - +256 ps at SS on the routed layout (run 05)
    * - correlator sums
      - one cycle, no more than 11 full adders in a row
      - -54 ps in run 02, +87 ps or more after re-timing (commit d21dc67)
@@ -781,7 +781,8 @@ and the placed design 2.7% (run 02).
 The RTL is frozen at commit 324ba63. From then on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. The second design review (findings S1 to S5 of the design review record) changed the
 correlator's error signal and scoring, the core reset's entry and the configuration copies after the freeze. The
-outline stayed fixed. The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
+outline stayed fixed. The netlist grew to 61,217 cells and 15,121 flops, whose standard cells with scan twins take
+48.1% of the frozen core (run 05). The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
 records).
 
 .. list-table::
