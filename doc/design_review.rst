@@ -200,7 +200,7 @@ and the cases that it worked through for the other fixes held.
 =========
 
 The table gives the result of each finding's test or run, as last run. Bench runs ran in the sign-off command's bench
-check of run 03 and of the runs before it.
+check of run 05, the last whole sign-off.
 
 .. list-table::
    :header-rows: 1

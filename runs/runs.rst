@@ -58,3 +58,23 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 10,336
      - 04_signoff_pass.rst
+   * - 05
+     - cabb485
+     - routed, ECO, whole sign-off (FAIL: record only)
+     - +58.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 11,383
+     - 05_second_review.rst
+   * - 05
+     - 122dde3
+     - routed, ECO, whole sign-off with ``--record`` (PASS)
+     - +58.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 11,383
+     - 05_second_review.rst

@@ -2,17 +2,17 @@ name,figure,value
 trellis_detector,bench_cycles,2279
 trellis_detector,bench_engines,3
 trellis_detector,bench_gbps,2.438
-trellis_detector,cell_area_um2,10335.7
+trellis_detector,cell_area_um2,11382.7
 trellis_detector,core_area_um2,41366.3
 trellis_detector,die_area_um2,42262.9
-trellis_detector,excepted_endpoints,828
+trellis_detector,excepted_endpoints,816
 trellis_detector,exceptions,16
 trellis_detector,gbps_per_engine,0.812667
-trellis_detector,hold_slack_ns,0.007228
+trellis_detector,hold_slack_ns,0.006455
 trellis_detector,max_delays_ns,16.25
 trellis_detector,period_ns,1.25
-trellis_detector,power_mw,48.519
-trellis_detector,setup_slack_ns,0.098962
-trellis_detector,synth_cells,55530
-trellis_detector,timed_endpoints,58892
-trellis_detector,wire_length_um,494886
+trellis_detector,power_mw,50.2365
+trellis_detector,setup_slack_ns,0.058379
+trellis_detector,synth_cells,61217
+trellis_detector,timed_endpoints,63859
+trellis_detector,wire_length_um,537359
