@@ -773,7 +773,8 @@ inputs are RVT or LVT. Synthesis uses no SLVT flop at all.
 -----------
 
 SLVT is held to at most 35% of the cells for the drive's leakage budget. Synthesis gives 2.7% at three engines (run 01),
-and the placed design 2.7% (run 02).
+the placed design 2.7% (run 02), and the routed design with the second review's fixes 2.7% of 70,838 cells, with no
+SLVT flop (run 05).
 
 14. RTL freeze
 ==============
