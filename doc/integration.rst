@@ -5,97 +5,700 @@ Trellis detector: integration notes
 1. Block
 ========
 
-``trellis_detector`` is a flat hard macro in ASAP7 with a rectangular outline of 243.058 x 173.880 um, frozen with the RTL
-(run 04).
-The drive's controller carries two, one per actuator. Each copy needs the two clocks, the two resets, the APB port, the
-two streams and the scan ports of the interface specification, and nothing else.
+``trellis_detector`` is a flat hard macro in ASAP7. Its die is a rectangle of 243.058 x 173.880 um with the core of
+240.894 x 171.720 um placed 1.08 um inside it, and its origin is the lower left corner. The outline was fixed at the RTL
+freeze (run 04 of the run records). The block runs at 800 MHz with three window engines and six 64x256 SRAMs, and
+delivers 2.4 Gb/s.
+
+The drive's controller carries two copies, one per actuator. Each copy needs the two clocks, the two resets, the APB
+port, the two streams and the scan ports of the interface specification (section 1), and its supply on the M7 pins of
+section 9. It needs nothing else.
+
+Figures in these notes come from run 05 of the run records (commit 122dde3), whose whole sign-off passed, unless
+another run is named. The release run will renew them.
 
 2. Hand-off views
 =================
 
-``make views`` writes the views below into ``build/views``. Figures that rest on the SRAM's typical-only view are
-estimates.
+``make views`` writes the views into ``build/views`` from the repaired routed layout, which is the database of the ECO
+stage that sign-off judges. The table gives each view and what it was made from.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - use
+     - made from
    * - layout
      - ``trellis_detector.gds``
-     - the merged stream with the SRAMs and cells
+     - the stream of the repaired layout, merged with the cell layouts. The SRAM cells are empty, because the kit has
+       no layout of ``fakeram7_64x256``
    * - abstract
      - ``trellis_detector.lef``
-     - pins, obstructions and supply pins for the chip's place and route
-   * - timing at SS and FF
-     - ``trellis_detector_ss.lib``, ``trellis_detector_ff.lib``
-     - each written in a session of its own from constraints without the driving cells
+     - the repaired layout, written with each occupied layer obstructed (section 8)
+   * - timing at SS
+     - ``trellis_detector_ss.lib``
+     - the repaired layout at SS (0.63 V, 100 C) with the SPEF below, in a separate session (section 7)
+   * - timing at FF
+     - ``trellis_detector_ff.lib``
+     - the repaired layout at FF (0.77 V, 0 C) with the same SPEF, in a separate session
    * - netlist
      - ``trellis_detector.v``
-     - the routed netlist with scan
+     - the routed netlist of the repaired layout, with scan, clock trees and repair buffers
    * - parasitics
      - ``trellis_detector.spef``
-     - extracted from the routed layout
+     - extracted from the repaired layout's wires with the platform's extraction rules. ASAP7 has one set of RC
+       values, so the same file serves SS and FF
+   * - layout database
+     - ``trellis_detector.def``
+     - a copy of the repaired layout's DEF
    * - constraints
-     - ``trellis_detector.sdc``
-     - the functional mode's constraints as the block was signed off against them
+     - ``trellis_detector_func.sdc``, ``trellis_detector_shift.sdc``
+     - the functional and scan-shift modes, as sign-off timed them
+   * - pin order
+     - ``trellis_detector_pins.csv``
+     - read from the routed layout, with each pin's place along its edge, name, direction, edge, layer and centre in um
+
+The Liberty models are written one corner a session, because with both corners loaded the FF model takes the SS
+clock-to-output delays. They are written from the functional constraints without the ports' driving cells, so that
+the chip's drivers are not counted twice.
+
+``make handoff`` builds the views and gathers into ``build/views/reports`` the reports of the last ``make signoff``
+in the same build folder, and fails when one is missing. Views and reports describe one layout only when they come from
+one build. The reports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - content
+   * - sign-off
+     - the sign-off command's report with its verdict and summary lines
+   * - scan shift
+     - simulation of the routed netlist shifting through all eight chains
+   * - four-state reset
+     - simulation from an unknown state, in which no control output may stay unknown after reset
+   * - Vt mix
+     - SLVT share of the routed cells and the count of SLVT flops
+   * - clock
+     - skew, insertion delay and SRAM clock advance of the built trees
+   * - bank-to-stream and channel
+     - bank-to-stream paths at SS on extracted parasitics (slack, wire and cell delay) and global-route use per layer
+       over the crossbar channel
+   * - worst port arcs
+     - the worst arc of each port group in each Liberty model (section 7.2)
 
 3. Pins
 =======
 
-The stream pins sit on the south edge on M5, 1.68 um apart, in the order that the front end and the sector decoder
-already use: ``smp_valid``, ``smp_last``, ``smp_ready``, sample lanes 0 to 7 LSB first, decision lanes 0 to 7 LSB first,
-``dec_valid``, ``dec_last``, ``dec_ready``. Both neighbors abut this edge. The west edge carries the clocks, resets, APB
-and scan pins on M4, with ``rst_n`` and ``test_mode`` at its south corner.
+3.1 Edges and layers
+--------------------
 
-4. Timing at the boundary
+Signal pins are placed on two edges. The south edge (y = 0), a long edge, carries both streams on M5 in the order that
+the front end and the sector decoder already use, and both neighbors abut it. The west edge (x = 0) carries the clocks,
+resets, scan and APB on M4. The north and east edges have no signal pins. Each pin is a shape of 0.024 x 0.084 um on
+its layer at the die edge, its long side pointing into the block.
+
+The positions below are pin centres in um from the lower left corner. They were read from the repaired routed
+layout of run 05's design (``build/pnr_route/eco/final.def``), and the placed layout has the same pins.
+``trellis_detector_pins.csv`` lists all pins.
+
+3.2 South edge
+--------------
+
+The south pins are spread evenly from x = 10 um to x = 233 um and snapped to the M5 tracks. Adjacent pins are
+therefore 1.680 um apart (35 tracks), with a step of 1.632 um (34 tracks) at about one pin in seventeen. Lane k of a
+stream holds bits 8k to 8k+7, and its bits run LSB first from west to east. The table lists the groups from west to
+east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - first pin
+     - x (um)
+     - last pin
+     - x (um)
+   * - sample valid and last
+     - ``smp_valid``
+     - 9.996
+     - ``smp_last``
+     - 11.676
+   * - sample ready
+     - ``smp_ready``
+     - 13.356
+     -
+     -
+   * - sample lane 0
+     - ``smp_data[0]``
+     - 15.036
+     - ``smp_data[7]``
+     - 26.748
+   * - sample lane 1
+     - ``smp_data[8]``
+     - 28.428
+     - ``smp_data[15]``
+     - 40.188
+   * - sample lane 2
+     - ``smp_data[16]``
+     - 41.868
+     - ``smp_data[23]``
+     - 53.628
+   * - sample lane 3
+     - ``smp_data[24]``
+     - 55.260
+     - ``smp_data[31]``
+     - 67.020
+   * - sample lane 4
+     - ``smp_data[32]``
+     - 68.700
+     - ``smp_data[39]``
+     - 80.460
+   * - sample lane 5
+     - ``smp_data[40]``
+     - 82.140
+     - ``smp_data[47]``
+     - 93.852
+   * - sample lane 6
+     - ``smp_data[48]``
+     - 95.532
+     - ``smp_data[55]``
+     - 107.292
+   * - sample lane 7
+     - ``smp_data[56]``
+     - 108.972
+     - ``smp_data[63]``
+     - 120.684
+   * - decision lane 0
+     - ``dec_data[0]``
+     - 122.364
+     - ``dec_data[7]``
+     - 134.124
+   * - decision lane 1
+     - ``dec_data[8]``
+     - 135.804
+     - ``dec_data[15]``
+     - 147.516
+   * - decision lane 2
+     - ``dec_data[16]``
+     - 149.196
+     - ``dec_data[23]``
+     - 160.956
+   * - decision lane 3
+     - ``dec_data[24]``
+     - 162.636
+     - ``dec_data[31]``
+     - 174.348
+   * - decision lane 4
+     - ``dec_data[32]``
+     - 176.028
+     - ``dec_data[39]``
+     - 187.788
+   * - decision lane 5
+     - ``dec_data[40]``
+     - 189.468
+     - ``dec_data[47]``
+     - 201.180
+   * - decision lane 6
+     - ``dec_data[48]``
+     - 202.860
+     - ``dec_data[55]``
+     - 214.620
+   * - decision lane 7
+     - ``dec_data[56]``
+     - 216.300
+     - ``dec_data[63]``
+     - 228.012
+   * - decision valid and last
+     - ``dec_valid``
+     - 229.692
+     - ``dec_last``
+     - 231.372
+   * - decision ready
+     - ``dec_ready``
+     - 233.052
+     -
+     -
+
+3.3 West edge
+-------------
+
+The west edge holds two groups. The core group at its south end carries the core clock, reset and scan pins at a
+spacing of 1.344 or 1.392 um. The APB group at its north end, above the west window stores, carries the APB clock,
+reset and bus at a spacing of 0.288 or 0.336 um. The table lists the pins from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - first pin
+     - y (um)
+     - last pin
+     - y (um)
+   * - core reset and test mode
+     - ``rst_n``
+     - 9.996
+     - ``test_mode``
+     - 11.340
+   * - scan outputs
+     - ``scan_out[7]``
+     - 12.732
+     - ``scan_out[0]``
+     - 22.236
+   * - scan inputs
+     - ``scan_in[7]``
+     - 23.580
+     - ``scan_in[0]``
+     - 33.084
+   * - scan enable
+     - ``scan_en``
+     - 34.428
+     -
+     -
+   * - core clock
+     - ``clk``
+     - 35.820
+     -
+     -
+   * - APB response (``pslverr``, ``pready``)
+     - ``pslverr``
+     - 138.060
+     - ``pready``
+     - 138.348
+   * - read data
+     - ``prdata[31]``
+     - 138.684
+     - ``prdata[0]``
+     - 148.428
+   * - write data
+     - ``pwdata[31]``
+     - 148.764
+     - ``pwdata[0]``
+     - 158.508
+   * - address
+     - ``paddr[11]``
+     - 158.844
+     - ``paddr[0]``
+     - 162.300
+   * - APB control (``pwrite``, ``penable``, ``psel``)
+     - ``pwrite``
+     - 162.636
+     - ``psel``
+     - 163.260
+   * - APB reset and clock
+     - ``presetn``
+     - 163.548
+     - ``pclk``
+     - 163.884
+
+``rst_n`` and ``test_mode`` take the south corner because in test mode both reach the stream handshakes at the far
+end of the south edge without a register.
+
+4. Clocks
+=========
+
+The block has two clock inputs, each feeding clock trees built inside the block. The table gives their periods and
+the uncertainty that the block was closed with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - setup uncertainty
+     - hold uncertainty
+     - driver assumed
+   * - ``clk``
+     - 1,250 ps
+     - 10,000 ps
+     - 35 ps
+     - 8 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``pclk``
+     - 5,000 ps
+     - 10,000 ps
+     - 150 ps (35 ps in shift)
+     - 8 ps
+     - ``BUFx4_ASAP7_75t_R``
+
+In functional mode ``pclk`` is asynchronous to ``clk``. The clocks meet only at the bridge's request and acknowledge
+and at the core reset and sector status, each through a two-stage synchronizer, and the address, data and response
+that the handshake holds stable are bounded to one ``clk`` period (the specification, section 11.1). The chip
+therefore need not balance the two clocks in functional mode. In scan shift both ports are driven from one test clock
+(section 10).
+
+The table gives the trees as run 05 measured them on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - mean insertion delay of ``clk`` to the registers at SS
+     - 290 ps
+   * - clock skew, port skew
+     - 31 ps, 19 ps
+   * - SRAM clock advance at FF, least over the six SRAMs
+     - 44.4 ps (at least 40 ps required)
+
+The SRAM clock pins are tapped from the register tree ahead of the register leaves, about 75 ps at SS by plan, because
+the SRAM's typical-only view asks 50 ps of hold on each input at all corners (the specification, section 13.2). The
+chip sees this advance only through the block's hold margin.
+
+5. Resets
+=========
+
+5.1 Each reset alone
+--------------------
+
+The block has two active-low resets, ``rst_n`` for the core on ``clk`` and ``presetn`` for the APB bridge on ``pclk``.
+Either can be asserted alone, and the outcome at the ports is specified in the interface specification, section 4. The
+table gives the outline and the section that holds the rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - during reset
+     - after release
+     - interface specification
+   * - ``rst_n`` alone
+     - ``smp_ready`` and ``dec_valid`` are 0 from the ``clk`` edge on which the core enters reset. APB accesses other
+       than ``BSTATUS`` are refused while ``BSTATUS.CORE_READY`` is 0
+     - ``smp_ready`` stays 0 until firmware sets ``CTRL.ENABLE``. A cut sector ends without ``dec_last`` and sets
+       ``BSTATUS.SECTOR_CUT``
+     - section 4.1
+   * - ``presetn`` alone
+     - ``pready`` is 0 from the moment ``presetn`` falls. The detector keeps running and the streams are not affected
+     - the bridge leaves reset on the second ``pclk`` edge after ``presetn`` rises
+     - section 4.2
+   * - both
+     - the block is in its reset state
+     - released in either order
+     - section 4.3
+
+5.2 Rules for the chip
+----------------------
+
+The chip's reset controller must meet the rules below.
+
+* ``rst_n`` must stay low for at least four ``pclk`` cycles (20 ns at 200 MHz), and ``clk`` must run while it is low,
+  because both edges of ``rst_n`` pass a two-stage synchronizer on ``clk``.
+* At power-up ``smp_ready`` and ``dec_valid`` are unknown until ``clk`` has run three cycles with ``rst_n`` low. The
+  front end and the sector decoder must stay in reset until then.
+* ``presetn`` clears the APB reset synchronizer asynchronously, so it takes effect without a clock, and the
+  specification sets no minimum width for it. ``pclk`` must run for the bridge to leave reset. The APB master is reset
+  together with the bridge.
+* ``test_mode`` must be 0 in functional mode, because it bypasses both reset synchronizers.
+
+A power-up sequence that meets these rules is given below.
+
+#. Hold ``rst_n`` and ``presetn`` low, with ``test_mode`` and ``scan_en`` at 0.
+#. Run ``clk`` and ``pclk`` until ``clk`` has run three cycles and ``pclk`` four cycles.
+#. Release both resets, in either order.
+#. Wait until ``BSTATUS.CORE_READY`` reads 1, then configure the block (the interface specification, section 3.3)
+   and set ``CTRL.ENABLE``.
+
+6. Timing at the boundary
 =========================
 
-The block was closed against the budgets below, at SS 0.63 V 100 C with 5% OCV. Delays count from the mean clock
-arrival at the block's registers.
+Port delays count from the mean clock arrival at the block's registers (290 ps after the ``clk`` port at SS in run 05),
+not from the clock port. A neighbor whose registers see the same edge at that time has the whole budget. The block was
+closed against the budgets below at SS (0.63 V, 100 C) and checked for hold at FF (0.77 V, 0 C) and SS, with 5%
+OCV. The table gives the functional mode, in which ``scan_en`` and ``test_mode`` are held at 0.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget outside the block
-     - drive and load
-   * - ``smp_*`` inputs, ``dec_ready``
-     - 500 ps input delay on ``clk``
-     - BUFx2 driver
-   * - ``smp_ready``, ``dec_*`` outputs
-     - 550 ps output delay on ``clk``
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+     - driver or load
+   * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
+     - ``clk``
+     - 500 ps, 0 ps
+     -
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
+     - ``clk``
+     -
+     - 550 ps, 0 ps
      - 4 fF
-   * - APB inputs and outputs
-     - 2.0 ns each way on ``pclk``
-     - BUFx2 driver, 10 fF
-   * - ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, scan data
-     - 40% of their clock in functional mode, 2.0 ns in scan shift
-     - BUFx2 driver, 10 fF
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - 2,000 ps, 0 ps
+     -
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     -
+     - 2,000 ps, 0 ps
+     - 10 fF
+   * - ``scan_in``
+     - ``clk``
+     - 500 ps (40% of the period), 0 ps
+     -
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 500 ps (40% of the period), 0 ps
+     - 10 fF
+
+The two resets are timed as asynchronous inputs, each with a ``BUFx2_ASAP7_75t_R`` driver and an input delay of 40%
+of its clock's period. ``rst_n`` reaches only the D pin of the core reset synchronizer's first stage, and
+``presetn`` only the clear pins of the APB reset synchronizer. Each path is bounded by a maximum delay of one period
+of its clock (1,250 ps and 5,000 ps), which counts the input delay and the wire inside the block, and has no hold
+check.
+
+In scan shift each port has 2,000 ps of input or output delay against its clock at 10 ns, each output is loaded
+with 10 fF, and ``scan_en`` and ``test_mode`` are held at 1.
+
+Run 05 closed the whole block, these budgets included, with +58.4 ps of setup slack at SS and +6.5 ps of hold slack
+at FF. The stream ports' reset path, from the core reset register to ``dec_valid``, had +255.7 ps at SS, and scan
+shift had +4.58 ns of setup slack at SS.
+
+7. Liberty models
+=================
+
+7.1 Content
+-----------
+
+Each model describes the block as one cell, timed from its ports. The arcs are those of the functional constraints
+with propagated clocks and the SPEF of section 2, and they include the constraints' derates (5% on cells and nets, 10%
+on the SRAMs). A model holds the items below.
+
+* Setup and hold of each stream input against ``clk`` and of each APB input against ``pclk``.
+* Clock-to-output delays of each output from its clock, longest and shortest, as tables over the output load.
+* The capacitance, minimum pulse width and insertion delay (shortest and longest clock tree path) of each clock pin.
+* The capacitance and slew limit of each input, and the load limit of each output.
+* The cell area, which is the sum of the block's cells.
+
+The models hold no leakage or internal power. The only power figures are those of section 9.3. In functional mode no
+path runs from an input to an output without a register (the specification, section 13.1). Liberty cannot carry the
+maximum-delay bounds of ``rst_n``, ``presetn`` and the clock crossings (section 6). A chip that times the block flat
+from its netlist and SPEF takes them from the hand-off constraints.
+
+The SS model uses the SS cell libraries and the FF model the FF ones. The SRAM has a typical view only (0.7 V, 25 C),
+which both models use. An arc whose worst path ends at an SRAM pin therefore rests on that view, and its figure is an
+estimate. Run 05 wrote the models, but none of their arcs were recorded.
+
+7.2 Worst port arcs
+-------------------
+
+The table holds the worst arc of each port group in each model. Its values will be filled from the worst-arc report of
+the release run, which ``make handoff`` gathers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS
+     - FF
+   * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
+     - setup to ``clk`` rising
+     - release run
+     - release run
+   * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
+     - hold to ``clk`` rising
+     - release run
+     - release run
+   * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
+     - ``clk`` to output, longest and shortest
+     - release run
+     - release run
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - setup to ``pclk`` rising
+     - release run
+     - release run
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - hold to ``pclk`` rising
+     - release run
+     - release run
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk`` to output, longest and shortest
+     - release run
+     - release run
    * - ``clk``, ``pclk``
-     - 35 ps and 150 ps setup uncertainty, 8 ps hold
-     - BUFx4 driver
+     - pin capacitance
+     - release run
+     - release run
 
-``rst_n`` must stay low for at least four ``pclk`` cycles, and ``clk`` must run while it is low, because the core
-enters reset on a ``clk`` edge. ``smp_ready`` and ``dec_valid`` fall right after the edge on which the core enters
-reset, the second or third after ``rst_n`` falls, and never between edges. At power-up both are unknown until ``clk``
-has run three cycles with ``rst_n`` low, so the front end and the sector decoder must not leave their own reset before
-that.
+8. Abstract and layers
+======================
 
-5. Power
+Signals use M2 to M7 inside the block, and M1 carries the cells' pins and rails. M8 and M9 are left to the chip's power
+grid, and the routed layout of run 05 has no shape on them. The abstract is written with each occupied layer
+obstructed over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of
+section 3 and the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from
+how the abstract is written, and the LEF of run 05 was not inspected for them.
+
+ASAP7 has no antenna rules, and sign-off judged no antennas (run 05).
+
+9. Power
 ========
 
-The block's supply pins are M7 straps 0.544 um wide at a pitch of 10.8 um. M8 and M9 are free for the chip's grid. The
-block was judged with the chip's M8 straps at a pitch of 21.6 um, VDD a quarter pitch and VSS three quarters above each
-multiple of it, joined to every M7 strap of their net that they cross, and with 3 mW for each SRAM. The chip's grid
-must land its straps at that pitch or closer. The limit of 3% static drop per rail is the block's own, so the chip's
-grid above M7 must stay within the rest of the supply's budget.
+9.1 Supply pins
+---------------
 
-6. Test
-=======
+The block has one supply, ``VDD`` and ``VSS``. Its pins are the M7 straps of its grid, 0.544 um wide, running north
+to south from y = 1.071 um to y = 172.809 um. The straps of each net are 10.8 um apart, and the two nets alternate
+every 5.4 um. The table gives the straps as read from the routed layout of run 05.
 
-Scan shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]`` and hold 1,888 or 1,889 flops each. Chain 0 starts with the 83 ``pclk`` flops and
-passes to ``clk`` flops through a lockup latch. The chain order and the inversion at each flop are in the scan chain
-file that the flow writes.
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - first centre x (um)
+     - last centre x (um)
+     - pitch
+   * - ``VDD``
+     - 22
+     - 8.480
+     - 235.280
+     - 10.8 um
+   * - ``VSS``
+     - 23
+     - 3.080
+     - 240.680
+     - 10.8 um
+
+Below M7 the grid has M5 and M6 straps at a pitch of 5.4 um and M1 and M2 rails under the rows, and a macro grid on M5
+and M6 reaches the SRAMs' supply pins on M4 (the specification, section 12.3).
+
+9.2 Chip grid and sources
+-------------------------
+
+The block expects the chip's M8 straps to run east to west at a pitch of 21.6 um for each net, ``VDD`` at
+y = 5.4 + 21.6 k um and ``VSS`` at y = 16.2 + 21.6 k um, each joined by vias to each M7 strap of its net that it
+crosses. The static drop was judged with a source at each of those crossings, 176 for ``VDD`` and 184 for ``VSS``, as
+the power grid stage lists them in ``signoff/power_sources.toml``. A chip grid with a coarser M8 pitch or fewer vias to
+the M7 straps must judge the block's drop again.
+
+9.3 Drop and power
+------------------
+
+The block's share of the static drop is 3% per rail, measured from its M7 pins. The drops of the chip's grid and of the
+block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 05 read
+0.59% (4.1 mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs.
+
+The power of the workload run is given below (run 05). It comes from the typical cell libraries, the SRAM's
+typical-only view, the extracted parasitics and the activity of the testbench's workload run, so it is an estimate. No
+power figure was made at SS or FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value at TT
+   * - total
+     - 50.2 mW
+   * - SRAMs
+     - 32.0 mW
+   * - leakage
+     - 0.81 mW
+
+10. Test
+========
+
+10.1 Modes
+----------
+
+The block has two modes. In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is don't-care. In
+scan shift ``test_mode`` and ``scan_en`` are 1, both clock ports run at 100 MHz, and eight chains run from
+``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` turns all clock gates on and bypasses both reset synchronizers (the
+interface specification, section 5). No capture mode is constrained or simulated.
+
+To enter scan shift, set ``test_mode`` and ``scan_en`` to 1 with ``rst_n`` and ``presetn`` held high, and drive both
+clock ports from one 100 MHz test clock. Apply ``scan_in`` after a rising edge and sample ``scan_out`` before the next
+one. Each chain ends in a ``clk`` flop, which drives its ``scan_out`` port through a dedicated buffer. The scan shift
+simulation of run 05 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
+``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the routed netlist.
+
+10.2 Chains
+-----------
+
+The chains hold 15,109 scan flops. The 12 synchronizer flops are on no chain. Chain 0 starts with the 83 ``pclk`` flops,
+passes through the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and
+continues with ``clk`` flops. The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops
+shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains as the scan stitch
+stage built them for the layout of run 05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clocks
+     - ``scan_out`` shows
+   * - 0
+     - 1,889
+     - 83 on ``pclk``, lockup latch, 1,806 on ``clk``
+     - complement
+   * - 1 to 4
+     - 1,889 each
+     - ``clk``
+     - complement
+   * - 5 to 7
+     - 1,888 each
+     - ``clk``
+     - true value
+
+The stage writes the chain file ``build/pnr/scan_chains.tsv``, which holds the cells of each chain in shift order with
+their chain, position, instance, cell, clock and inversion. Its instance names match the routed netlist. A later stage
+may resize a flop, which keeps its kind.
+
+11. Known weaknesses and estimates
+==================================
+
+The table lists what a chip team must know of the block's limits and estimates, with the run or document that
+states it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - weakness or estimate
+     - effect for the chip
+     - source
+   * - The SRAM is the kit's ``fakeram7_64x256``, with a typical-only Liberty view and no layout.
+     - Its arcs in both models are estimates, derated 10%. Its cells are empty in the GDS, so the chip's DRC and LVS
+       see no SRAM layout.
+     - the specification, section 13.2, and the layout stream
+   * - Hold at FF has +6.5 ps of slack.
+     - Little margin remains where the chip's flat timing reads the block's hold worse than the block alone.
+     - run 05
+   * - The deck reported 43,841 markers in rules that stock ASAP7 blocks also break, and sign-off does not judge
+       them.
+     - The chip's DRC will show them.
+     - run 05
+   * - The SRAM power for the static drop is the assumed 3 mW each, and the power figures rest on the typical views.
+     - The drop of 0.59% and the power of 50.2 mW are estimates. The Liberty models hold no power.
+     - run 05
+   * - The bank-to-stream report of run 05 read no parasitics.
+     - Its worst slack of +913.5 ps has no wire delay in it. The release run reports it on extracted parasitics.
+     - run 05
+   * - No capture mode is timed or simulated, and no test patterns are delivered.
+     - The chip's test flow must add them.
+     - section 10
+   * - The cell count lies well over the estimate of 50,000 cells, and the second review's fixes raised utilization
+       in the frozen core to 48.1%.
+     - None at the boundary, since the outline did not change.
+     - run 05
+   * - A correction inside a burst of erasures counts in ``CORRECTED``, although its bits are guesses.
+     - Those bits leave with reliability 0, so the sector decoder treats them as erasures.
+     - the specification, section 10.4
+   * - With the default events every nonzero syndrome has a candidate.
+     - ``UNCORRECTED`` counts only when events are disabled.
+     - the specification, section 10.4
+   * - On equal sums the lowest state is the prior state of a window, even where its branch into position 0 disagrees
+       with the decision.
+     - The review of the fixes met this 16 times in 27,432 noisy windows, and no correction came out worse.
+     - the specification, section 10.4
+   * - The seven ranked error events are stored in each window store but never read back, and three control mutants
+       of the default draw survive.
+     - None at the ports.
+     - run 05
