@@ -264,8 +264,25 @@ def table_config(events, taps=DEFAULT_CONFIG.taps, shift=DEFAULT_CONFIG.shift, s
 # Cases
 # ------------------------------------------------------------------------------
 
+# The workload run counts decision bits from the first beat of sector 1 to
+# that of sector 4, 192 windows that begin and end on the same engine's turn
+# at three engines. Sector 4 keeps both streams full to the end of that span.
+WORKLOAD_SECTORS = 5
+WORKLOAD_WINDOWS = 64
+
+
 def workload():
-    case = Case("workload", 1001)
+    case = Case("workload", 1008)
+    for _ in range(WORKLOAD_SECTORS):
+        bits, samples = case.noisy(WORKLOAD_WINDOWS, WORKLOAD_SIGMA)
+        case.add(to_beats(samples), bits=bits)
+    return case
+
+
+# Short sectors for the reset runs, which cut one in mid-stream and send the
+# rest again
+def resets():
+    case = Case("resets", 1001)
     for _ in range(24):
         bits, samples = case.noisy(4, WORKLOAD_SIGMA)
         case.add(to_beats(samples), bits=bits)
@@ -901,7 +918,7 @@ def flush():
     return case
 
 
-CASE_BUILDERS = [workload, stalls, erasures, syndromes, config_change, short_last, flush]
+CASE_BUILDERS = [workload, resets, stalls, erasures, syndromes, config_change, short_last, flush]
 
 
 def main():
