@@ -196,6 +196,39 @@ and the cases that it worked through for the other fixes held.
      - stated in the interface specification, section 4.1, and the integration notes
      - four-state reset check
 
+Two faults of the testbench were found after run 05. Their fixes changed the testbench, its vectors and the
+specification's account of what they check, and left the design as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - ``test=workload`` counted the decision bits from the first output beat to the last, over 24 sectors of four
+       windows. The three windows of a slot leave within 32 cycles of every 64, so a span that ends with the last beat
+       leaves out the rest of the last slot, and the run printed 2.438 Gb/s, above the 2.400 Gb/s that three engines
+       can deliver
+     - medium
+     - five sectors of 64 windows; the bits are counted from the first decision beat of sector 1 to that of sector 4,
+       192 windows that start and end on the same engine's turn, and the run fails unless the span holds exactly
+       ``ENGINES`` bits a cycle (specification section 10.2)
+     - ``test=workload``; the reset runs keep the former sectors as a case of their own
+   * - T2
+     - no run checked the latency from the first beat of a sector to its first decision beat, which the specification
+       gave as 264 cycles. With sectors of 64 windows back to back it is 264, 253 and 244 cycles for a first window on
+       engine 0, 1 and 2, because the output unit takes the windows of a slot in engine order while the input phase of
+       a window start repeats every three windows
+     - low
+     - the latency is specified per engine of the first window, with the edges it is counted between and the stream
+       conditions under which it holds (specification section 9.6)
+     - the bench's check of every sector streamed back to back since a core reset, in every run; ``test=workload``,
+       ``test=apb_reset`` and ``test=flush`` must check all of their sectors
+
 2. Status
 =========
 
@@ -268,3 +301,11 @@ check of run 05, the last whole sign-off.
    * - R3
      - four-state reset check
      - pass
+   * - T1
+     - ``test=workload`` in the sign-off command's bench check at commit 149aec1
+     - pass; 12,288 bits in 4,096 cycles over sectors 1 to 3, 2.400 Gb/s (0.800 per engine). A copy of the RTL that
+       idles one cycle after every frame gives 1.920 Gb/s and fails
+   * - T2
+     - every bench run in the sign-off command's bench check at commit 149aec1
+     - pass; 104 sectors checked (38 on engine 0, 34 on engine 1, 32 on engine 2), every sector of ``test=workload``,
+       ``test=apb_reset`` and ``test=flush`` among them. An expected value one cycle too high fails

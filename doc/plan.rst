@@ -501,18 +501,22 @@ reliability at 0 when it applies a correction. The single port serves in each fr
 forward write and one forward-metric read. The two lane writes, the event write and the three read-out reads of each
 window take free cycles, and every cycle of a stalled frame is free for read-out.
 
+9.5 Configuration
+-----------------
+
+The register file holds two copies of ``TAPS``, ``SHAPE`` and ``EVENTS``. Both copies go to every unit, and each window
+uses the copy that its flags name, so a configuration change needs no drain.
+
 9.6 Latencies
 -------------
 
-The table gives the fixed latencies of the pipeline at three engines, in cycles of ``clk`` with frames back to back.
+The table gives the fixed latencies inside the pipeline at three engines, in cycles of ``clk`` with frames back to back.
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - latency
-   * - first beat of a sector to its first decision beat
-     - 264 cycles
    * - backward position to its decision in the lane register
      - 5 cycles
    * - position 0 of a window to the correlator's result
@@ -520,14 +524,47 @@ The table gives the fixed latencies of the pipeline at three engines, in cycles 
    * - read of a bank word to its stream register
      - 2 cycles (issue, then capture through the crossbar)
 
+The port latency of a sector is counted from the rising ``clk`` edge on which its first sample beat transfers
+(``smp_valid`` and ``smp_ready`` high) to the edge on which its first decision beat transfers (``dec_valid`` and
+``dec_ready`` high). At three engines it depends on the engine of the sector's first window, which is engine k mod 3 for
+stream window k (section 8.2). The table below gives it in cycles, with its two parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine of the first window
+     - first beat to the event words
+     - event words to the first decision beat
+     - port latency
+   * - 0
+     - 256
+     - 8
+     - 264
+   * - 1
+     - 235
+     - 18
+     - 253
+   * - 2
+     - 214
+     - 30
+     - 244
+
+Windows 3t, 3t + 1 and 3t + 2 share slot t, because the slot offsets are all 0 at three engines (section 8.3). Their
+recursions run in the same frames, and their event words are written to the three window stores in the same cycle. The
+sample stream takes three positions a cycle, so the first beat of window 3t + e is taken 64e / 3 cycles after that of
+window 3t, rounded down to 21 and 42 cycles. A window that starts on a later engine therefore waits less for its event
+word. The output unit then takes the three windows in engine order. Each window passes in 10 to 12 cycles, because the
+read of its second lane word waits until the first has left the hold register and for a free cycle of the window store.
+The first decision beat of the window on engine 1 therefore leaves 10 cycles after that of engine 0, and that of
+engine 2 another 12 cycles later.
+
+These values hold for every sector while the sample stream has offered a beat in every cycle since the first beat after
+a core reset, so that no flush window has run and every frame follows the one before, and while ``dec_ready`` has been
+high whenever a decision beat was due. Short last windows in earlier sectors do not change them. After a gap in either
+stream the port latency is not specified, and at four and five engines it is not given.
+
 The flush runs frames for 68 frames after the last row of sector data at three engines (60 at four, 71 at five). That is
 the oldest word age of section 8.3, four frames for the correlator, and eight frames of margin.
-
-9.5 Configuration
------------------
-
-The register file holds two copies of ``TAPS``, ``SHAPE`` and ``EVENTS``. Both copies go to every unit, and each window
-uses the copy that its flags name, so a configuration change needs no drain.
 
 10. Verification
 ================
@@ -542,9 +579,24 @@ on every window that no compare operand pair of the recursions differs by 128 or
 --------------
 
 The self-checking testbench drives the block from the model's vectors and compares every output beat. Its runs are
-listed in the design review record (doc/design_review.rst) against the findings that they cover. The workload run
-streams back-to-back sectors with ``dec_ready`` high and prints ``FIGURE gbps`` (decision bits delivered per nanosecond
-from the first output beat to the last) and ``FIGURE engines`` (read from ``CONFIG``).
+listed in the design review record against the findings that they cover.
+
+The workload run (``test=workload``) streams five sectors of 64 windows back to back, with a sample beat offered in
+every cycle and ``dec_ready`` held high. It measures the throughput over whole sectors after the fill and before the
+drain, from the first decision beat of sector 1 to that of sector 1 + m. Here m is the least number of sectors whose
+window count is a multiple of ``ENGINES``, so that both ends of the span fall on the same engine's turn. At three
+engines m is 3, and the span holds 192 windows, which must take 4,096 cycles. The run prints ``FIGURE gbps``, the
+decision bits of the span per nanosecond of its length to three decimals, with ``FIGURE engines`` (read from
+``CONFIG``) and ``FIGURE cycles`` (first sample beat to last decision beat). It fails when the case has too few sectors
+for a span, when either stream paused before the span ended, or when the span does not hold exactly ``ENGINES``
+decision bits a cycle. A count above that can only come from a fault of the measurement. The sign-off power check takes
+its switching activity from the same run.
+
+Every run checks the port latency of section 9.6 on each sector that meets its stream conditions, and prints how many
+sectors it checked on each engine. The runs ``test=workload``, ``test=apb_reset`` and ``test=flush`` stream every
+sector back to back, and they fail unless every sector was checked at three engines. The other runs check the sectors
+that meet the conditions, such as those sent after each core reset in ``test=core_reset`` and the back-to-back part of
+``test=short_last``.
 
 10.3 Warm-up accuracy
 ---------------------
