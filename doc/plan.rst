@@ -21,6 +21,28 @@ The work is split over ``ENGINES`` window engines. Each engine yields one decisi
 repair, so ``ENGINES`` is 3, the count nearest the 50,000-cell estimate (run 01 of the run records). The block therefore
 delivers 2.4 Gb/s with six SRAMs.
 
+The planned size is that of the design at three engines as it was measured after the second design review, in place
+of the statement of work's estimate of about 50,000 placed cells. The table gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - against 50,000
+     - run
+   * - synthesized, without scan
+     - 61,217 (15,121 flops)
+     - +22%
+     - 05
+   * - routed, with scan, clock trees and repair
+     - 70,838
+     - +42%
+     - 05
+
+The frozen RTL synthesized to 55,530 cells (run 04). The second design review's fixes added the remaining 10%.
+Nothing was added or removed to reach a size.
+
 1.1 Units
 ---------
 
@@ -48,8 +70,8 @@ The data flow passes through five units.
      - ``u_bridge``, ``u_regs``
      - APB3 bridge in ``pclk``, register file and configuration copies in ``clk``
 
-The ports, registers and their access rules are specified in the interface specification (doc/interface.rst is its
-file). This document specifies the function that they carry.
+The ports, registers and their access rules are specified in the interface specification. This document specifies
+the function that they carry.
 
 2. Trellis and branch metrics
 =============================
