@@ -116,11 +116,10 @@ cts: $(ROUTE_DIR)/7_cts.odb
 
 route-global: $(ROUTE_DIR)/8_route_global.channel.rpt
 
-# Channel use and bank-to-stream paths at global route. The report reads the
-# constraints itself, and needs the built tree to time the SRAM clock taps.
+# Channel use and bank-to-stream paths at global route, the paths on
+# placement estimates. The built tree times the SRAM clock taps.
 $(ROUTE_DIR)/8_route_global.channel.rpt: $(ROUTE_DIR)/8_route_global.odb scripts/report_channel.tcl
-	echo 'set ::clock_tree_built 1; source scripts/report_channel.tcl' > $(ROUTE_DIR)/channel_run.tcl
-	$(ROUTE_ENV) DATABASE=$< REPORT=$@ $(PNR_RUN) $(ROUTE_DIR)/channel_run.tcl \
+	$(ROUTE_ENV) DATABASE=$< REPORT=$@ CLOCK_TREE_BUILT=1 $(PNR_RUN) scripts/report_channel.tcl \
 	    > $(ROUTE_DIR)/8_route_global.channel.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/8_route_global.channel.log; rm -f $@; exit 1; }
 	@cat $@
@@ -144,18 +143,31 @@ $(ROUTE_DIR)/routed.png: $(HANDOFF_DEF) flow/picture.tcl
 	    || { tail -5 $(ROUTE_DIR)/picture.log; exit 1; }
 
 # Skew, insertion delay and SRAM clock advance of a database with its tree
-CLOCK_DB ?= $(HANDOFF_DB)
+CLOCK_DB     ?= $(HANDOFF_DB)
+CLOCK_REPORT ?= $(ROUTE_DIR)/clock.rpt
 
 clock-report: $(CLOCK_DB)
-	$(ROUTE_ENV) DATABASE=$(CLOCK_DB) REPORT=$(ROUTE_DIR)/clock.rpt \
-	    $(PNR_RUN) scripts/report_clock.tcl > $(ROUTE_DIR)/clock.log 2>&1 \
-	    || { tail -20 $(ROUTE_DIR)/clock.log; exit 1; }
-	@cat $(ROUTE_DIR)/clock.rpt
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	$(ROUTE_ENV) DATABASE=$(CLOCK_DB) REPORT=$(CLOCK_REPORT) \
+	    $(PNR_RUN) scripts/report_clock.tcl > $(CLOCK_REPORT:.rpt=.log) 2>&1 \
+	    || { tail -20 $(CLOCK_REPORT:.rpt=.log); exit 1; }
+	@cat $(CLOCK_REPORT)
 
-# Bank-to-stream paths and channel use on the routed design
-route-channel-report: $(HANDOFF_DB)
-	echo 'set ::clock_tree_built 1; source scripts/report_channel.tcl' > $(ROUTE_DIR)/channel_run.tcl
-	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) REPORT=$(ROUTE_DIR)/channel.rpt \
-	    $(PNR_RUN) $(ROUTE_DIR)/channel_run.tcl > $(ROUTE_DIR)/channel.log 2>&1 \
-	    || { tail -20 $(ROUTE_DIR)/channel.log; exit 1; }
-	@cat $(ROUTE_DIR)/channel.rpt
+# Bank-to-stream paths of the repaired layout at SS in the functional mode,
+# with parasitics extracted as for the hand-off SPEF, followed by the channel
+# use of the global-route stage
+CHANNEL_REPORT ?= $(ROUTE_DIR)/channel.rpt
+CHANNEL_WORK   := $(BUILD)/bank_to_stream
+
+route-channel-report: $(HANDOFF_DB) $(ROUTE_DIR)/8_route_global.odb
+	@mkdir -p $(CHANNEL_WORK) $(dir $(CHANNEL_REPORT))
+	@rm -f $(CHANNEL_REPORT) $(CHANNEL_WORK)/*.rpt
+	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) SDC=constraints/func.sdc PARASITICS=extracted CLOCK_TREE_BUILT=1 \
+	    SECTIONS=paths SPEF=$(CHANNEL_WORK)/final.spef REPORT=$(CHANNEL_WORK)/paths.rpt \
+	    $(PNR_RUN) scripts/report_channel.tcl > $(CHANNEL_WORK)/paths.log 2>&1 \
+	    || { tail -20 $(CHANNEL_WORK)/paths.log; exit 1; }
+	$(ROUTE_ENV) DATABASE=$(ROUTE_DIR)/8_route_global.odb SECTIONS=usage REPORT=$(CHANNEL_WORK)/usage.rpt \
+	    $(PNR_RUN) scripts/report_channel.tcl > $(CHANNEL_WORK)/usage.log 2>&1 \
+	    || { tail -20 $(CHANNEL_WORK)/usage.log; exit 1; }
+	{ cat $(CHANNEL_WORK)/paths.rpt; echo; cat $(CHANNEL_WORK)/usage.rpt; } > $(CHANNEL_REPORT)
+	@cat $(CHANNEL_REPORT)
