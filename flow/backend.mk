@@ -82,22 +82,35 @@ HANDOFF_GDS    := $(ECO_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
-              $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc \
-              $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).def
+# Each view is written in a session of its own, since one corner's libraries
+# or one mode's constraints must be all that the timer holds. The SS session
+# extracts the SPEF that the others read, and writes the corner-free views.
+VIEW_LOG_DIR := $(BUILD)/views_logs
+VIEW_SCRIPTS := flow/views.tcl flow/parasitics.tcl $(ROUTE_SCRIPTS)
+VIEW_INPUTS  := $(HANDOFF_DB) $(VIEW_SCRIPTS) $(SDC_FILES)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) flow/views.tcl $(ROUTE_SCRIPTS) $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	$(ROUTE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* FINAL_DB=$(HANDOFF_DB) \
-	    $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+SS_VIEWS     := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).lef \
+                $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pins.csv
+VIEW_FILES   := $(SS_VIEWS) $(VIEWS_DIR)/$(DESIGN)_ff.lib \
+                $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
+                $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).def
 
-# The SS session extracts the parasitics, and writes the corner-free views too
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
+# $(call write_view,view)
+define write_view
+	@mkdir -p $(VIEWS_DIR) $(VIEW_LOG_DIR)
+	$(ROUTE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) FINAL_DB=$(HANDOFF_DB) \
+	    $(PNR_RUN) flow/views.tcl > $(VIEW_LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(VIEW_LOG_DIR)/$(1).log; exit 1; }
+endef
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc: \
-    $(VIEWS_DIR)/$(DESIGN)_ss.lib
+$(SS_VIEWS) &: $(VIEW_INPUTS)
+	$(call write_view,ss)
+
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_INPUTS)
+	$(call write_view,ff)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_INPUTS)
+	$(call write_view,$*)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(VIEWS_DIR)
@@ -106,6 +119,13 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 $(VIEWS_DIR)/$(DESIGN).def: $(HANDOFF_DEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# The abstract must leave M8 and M9 to the chip and offer the M7 straps as
+# its supply pins
+$(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
+	python3 scripts/check_lef.py $< > $@.next || { cat $@.next; rm -f $@.next; exit 1; }
+	mv $@.next $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -132,7 +152,7 @@ gds: $(FINAL_GDS)
 
 eco: $(ECO_DIR)/final.gds
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt
 
 # Layout picture of the routed design; the place-and-route tool draws none
 route-picture: $(ROUTE_DIR)/routed.png
