@@ -581,4 +581,22 @@ module metric_store #(
         end
     end
 
+    // Read to stream register, against a copy of the bank as written
+    for (genvar b = 0; b < ENGINES; b++) begin : g_check_capture
+        logic [255:0] written_word [64];
+
+        always_ff @(posedge clk) begin
+            if (bank_enable[b] && bank_write[b]) begin
+                written_word[bank_address[b]] <= row_data[256*b +: 256];
+            end
+        end
+
+        for (genvar s = 0; s < STREAMS; s++) begin : g_stream_capture
+            read_to_stream: assert property (@(posedge clk) disable iff (!rst_n)
+                $past(bank_enable[b] && !bank_write[b] && asked_by[b] == 16'(1 << s), 2)
+                |-> g_stream[s].record_q === $past(written_word[bank_address[b]], 2))
+                else $error("bank %0d word not in stream register %0d two cycles after its read", b, s);
+        end
+    end
+
 endmodule

@@ -756,4 +756,25 @@ module window_engine (
     assert property (@(posedge clk) disable iff (!rst_n) event_capture |-> !event_pending_q)
         else $error("correlator result overtook an unwritten one");
 
+    // Latencies in active cycles, which the gated clock counts. The backward
+    // stream runs from its first position 63 on.
+    logic backward_streaming;
+    logic window_ending;
+
+    assign backward_streaming = run && (stream_started_q || bwd_pos == 6'd63);
+    assign window_ending      = backward_streaming && bwd_pos == 6'd0;
+
+    // Backward position to lane register
+    backward_to_lane: assert property (@(posedge clk_run) disable iff (!rst_n)
+        $past(backward_streaming, 6) |-> lane_valid
+                                         && lane_pos === $past(bwd_pos, 6)
+                                         && lane_sample === $past(bwd_rec[62:56], 6)
+                                         && lane_word[6] === $past(bwd_rec[63], 6))
+        else $error("backward position not in the lane register 6 active cycles later");
+
+    // Position 0 to correlator result
+    window_to_result: assert property (@(posedge clk_run) disable iff (!rst_n)
+        correlator_done === $past(window_ending, 16))
+        else $error("correlator result not exactly 16 active cycles after position 0");
+
 endmodule
