@@ -22,6 +22,7 @@ SYN_DIR        := $(BUILD)/syn
 PNR_DIR        := $(BUILD)/pnr
 EQ_DIR         := $(BUILD)/eq
 SIGNOFF_DIR    := $(BUILD)/signoff
+CHECKS_DIR     := $(SIGNOFF_DIR)/checks
 STAMP_DIR      := $(BUILD)/stamps
 
 DESIGN         := trellis_detector
@@ -144,14 +145,19 @@ four-state:
 
 # The whole sign-off on the handed-over layout, then the project's own checks:
 # scan shift through every chain of the final netlist, the four-state reset
-# check, the Vt mix of the final layout, and clock skew and insertion delay
-signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST)
+# check, the Vt mix of the final layout, clock skew and insertion delay, and
+# the bank-to-stream paths with the channel use. Each report is kept for the
+# hand-off, and those of an earlier run are removed first.
+signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(ROUTE_DIR)/8_route_global.odb
+	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
+	mkdir -p $(CHECKS_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_DIR) -D synth=$(NETLIST) \
-	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v
-	$(MAKE) --no-print-directory four-state
-	python3 scripts/vt_mix.py $(HANDOFF_DEF)
-	$(MAKE) --no-print-directory clock-report
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v | tee $(CHECKS_DIR)/scan_shift.txt
+	$(MAKE) --no-print-directory four-state | tee $(CHECKS_DIR)/four_state.txt
+	python3 scripts/vt_mix.py $(HANDOFF_DEF) | tee $(CHECKS_DIR)/vt_mix.txt
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt
+	$(MAKE) --no-print-directory route-channel-report CHANNEL_REPORT=$(CHECKS_DIR)/bank_to_stream.rpt
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

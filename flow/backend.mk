@@ -128,6 +128,35 @@ $(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 	@cat $@
 
 # ----------------------------------------------------------------------------
+# Reports for the hand-off
+# ----------------------------------------------------------------------------
+# Gathered from the last make signoff, which must have run on the layout
+# that the views come from
+HANDOFF_REPORTS := $(VIEWS_DIR)/reports
+SIGNOFF_REPORTS := $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
+                   $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/four_state.txt $(CHECKS_DIR)/vt_mix.txt \
+                   $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/bank_to_stream.rpt
+
+.PHONY: handoff
+handoff: views
+	@rm -rf $(HANDOFF_REPORTS)
+	@mkdir -p $(HANDOFF_REPORTS)
+	@for report in $(SIGNOFF_REPORTS); do \
+	    if [ ! -s $$report ]; then echo "handoff: missing $$report, run make signoff first"; exit 1; fi; \
+	    if [ $$report -ot $(HANDOFF_DB) ]; then echo "handoff: $$report is older than the layout"; exit 1; fi; \
+	done
+	@grep -q '^SIGNOFF ' $(SIGNOFF_DIR)/full.log || { echo "handoff: no verdict in $(SIGNOFF_DIR)/full.log"; exit 1; }
+	cp $(SIGNOFF_DIR)/full/report.json $(HANDOFF_REPORTS)/signoff_report.json
+	grep -E '^(signoff |PASS|FAIL|OPEN|N/A|SIGNOFF|figures:| )' $(SIGNOFF_DIR)/full.log > $(HANDOFF_REPORTS)/signoff_summary.txt
+	cp $(filter $(CHECKS_DIR)/%,$(SIGNOFF_REPORTS)) $(HANDOFF_REPORTS)/
+	cp $(VIEW_LOG_DIR)/abstract.txt $(HANDOFF_REPORTS)/abstract.txt
+	python3 scripts/liberty_arcs.py $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
+	    --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_REPORTS)/liberty_arcs.txt \
+	    || { cat $(HANDOFF_REPORTS)/liberty_arcs.txt; exit 1; }
+	@tail -1 $(HANDOFF_REPORTS)/signoff_summary.txt
+	@ls $(HANDOFF_REPORTS)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: cts route-global route final gds eco views route-picture clock-report route-channel-report
