@@ -196,8 +196,8 @@ and the cases that it worked through for the other fixes held.
      - stated in the interface specification, section 4.1, and the integration notes
      - four-state reset check
 
-Two faults of the testbench were found after run 05. Their fixes changed the testbench, its vectors and the
-specification's account of what they check, and left the design as it was.
+Three faults of the testbench and the specification were found after run 05. Their fixes changed the testbench, its
+vectors, the RTL's assertions and the specification's account of what they check, and left the design as it was.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +228,14 @@ specification's account of what they check, and left the design as it was.
        conditions under which it holds (specification section 9.6)
      - the bench's check of every sector streamed back to back since a core reset, in every run; ``test=workload``,
        ``test=apb_reset`` and ``test=flush`` must check all of their sectors
+   * - T3
+     - no run checked the three latencies inside the pipeline. The specification gave 5 cycles from a backward position
+       to the lane register, where the design takes 6 active cycles counted from the backward stream, and it left open
+       whether active or clock cycles were meant
+     - low
+     - each latency is specified with the cycles it is counted between, in active cycles (specification section 9.6),
+       and asserted in the RTL
+     - the RTL assertions ``backward_to_lane``, ``window_to_result`` and ``read_to_stream`` in every bench run
 
 2. Status
 =========
@@ -309,3 +317,8 @@ check of run 05, the last whole sign-off.
      - every bench run in the sign-off command's bench check at commit 149aec1
      - pass; 104 sectors checked (38 on engine 0, 34 on engine 1, 32 on engine 2), every sector of ``test=workload``,
        ``test=apb_reset`` and ``test=flush`` among them. An expected value one cycle too high fails
+   * - T3
+     - every bench run in the sign-off command's bench check at commit 55c510d
+     - pass; 6, 16 and 2 cycles. Copies that expect 5 or 7, 15 or 17, or a read count of 1, and copies with one more
+       register stage on each path, fail every run. A read count of 3 still passes, because the stream register holds its word for the rest of the
+       frame, so that assertion bounds the read latency from above only

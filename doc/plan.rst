@@ -532,19 +532,31 @@ uses the copy that its flags name, so a configuration change needs no drain.
 9.6 Latencies
 -------------
 
-The table gives the fixed latencies inside the pipeline at three engines, in cycles of ``clk`` with frames back to back.
+The table gives the fixed latencies inside the pipeline. They are counted in active cycles (cycles with ``run``
+high), which are cycles of ``clk`` when frames run back to back, and they do not depend on the engine count.
 
 .. list-table::
    :header-rows: 1
 
    * - path
+     - counted from
+     - counted to
      - latency
-   * - backward position to its decision in the lane register
-     - 5 cycles
+   * - backward position to the lane register
+     - the active cycle in which the backward stream delivers the position
+     - the active cycle in which the position is the newest lane register entry
+     - 6 active cycles
    * - position 0 of a window to the correlator's result
-     - 16 cycles
+     - the active cycle in which the backward stream delivers position 0
+     - the active cycle in which the correlator's done flag is high
+     - 16 active cycles
    * - read of a bank word to its stream register
-     - 2 cycles (issue, then capture through the crossbar)
+     - the cycle in which the read stands at the bank's pins (registered enable and address)
+     - the cycle in which the word is in the stream register, through the crossbar
+     - 2 cycles
+
+The stream register then holds the word for the rest of the frame. The RTL asserts each latency in every simulation
+(``backward_to_lane``, ``window_to_result`` and ``read_to_stream``).
 
 The port latency of a sector is counted from the rising ``clk`` edge on which its first sample beat transfers
 (``smp_valid`` and ``smp_ready`` high) to the edge on which its first decision beat transfers (``dec_valid`` and
