@@ -93,7 +93,7 @@ SS_VIEWS     := $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN).spef $(VIEW
                 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pins.csv
 VIEW_FILES   := $(SS_VIEWS) $(VIEWS_DIR)/$(DESIGN)_ff.lib \
                 $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
-                $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).def
+                $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN)_chains.tsv
 
 # $(call write_view,view)
 define write_view
@@ -119,6 +119,11 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 $(VIEWS_DIR)/$(DESIGN).def: $(HANDOFF_DEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Scan chains in shift order, as stitched after placement
+$(VIEWS_DIR)/$(DESIGN)_chains.tsv: $(HANDOFF_DB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/scan_chains.tsv $@
 
 # The abstract must leave M8 and M9 to the chip and offer the M7 straps as
 # its supply pins
