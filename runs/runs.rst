@@ -78,3 +78,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,383
      - 05_second_review.rst
+   * - 06
+     - aad18d5
+     - routed, ECO, whole sign-off with ``--record`` (PASS)
+     - +58.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 11,383
+     - 06_closure.rst
