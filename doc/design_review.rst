@@ -241,7 +241,7 @@ vectors, the RTL's assertions and the specification's account of what they check
 =========
 
 The table gives the result of each finding's test or run, as last run. Bench runs ran in the sign-off command's bench
-check of run 05, the last whole sign-off.
+check of run 06, the last whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,8 @@ check of run 05, the last whole sign-off.
      - pass
    * - O4, B2
      - ``test=workload``, throughput goal
-     - pass, 2.438 Gb/s at three engines (0.813 per engine)
+     - pass, 2.400 Gb/s at three engines (0.800 per engine) over whole sectors in steady state; run 05 printed 2.438
+       Gb/s from a span that finding T1 shows to be wrong
    * - O5, B3
      - trial synthesis, run 01
      - done; the store came to 6,300 cells at three engines, and the input unit and engines set the total

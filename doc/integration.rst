@@ -14,8 +14,8 @@ The drive's controller carries two copies, one per actuator. Each copy needs the
 port, the two streams and the scan ports of the interface specification (section 1), and its supply on the M7 pins of
 section 9. It needs nothing else.
 
-Figures in these notes come from run 05 of the run records (commit 122dde3), whose whole sign-off passed, unless
-another run is named. The release run will renew them.
+Figures in these notes come from run 06 of the run records (commit aad18d5), whose whole sign-off passed, unless
+another run is named. Its design and layout are those of run 05.
 
 2. Hand-off views
 =================
@@ -100,7 +100,7 @@ resets, scan and APB on M4. The north and east edges have no signal pins. Each p
 its layer at the die edge, its long side pointing into the block.
 
 The positions below are pin centres in um from the lower left corner. They were read from the repaired routed
-layout of run 05's design (``build/pnr_route/eco/final.def``), and the placed layout has the same pins.
+layout of run 06 (``build/pnr_route/eco/final.def``), and the placed layout has the same pins.
 ``trellis_detector_pins.csv`` lists all pins.
 
 3.2 South edge
@@ -328,7 +328,7 @@ that the handshake holds stable are bounded to one ``clk`` period (the specifica
 therefore need not balance the two clocks in functional mode. In scan shift both ports are driven from one test clock
 (section 10).
 
-The table gives the trees as run 05 measured them on the routed layout.
+The table gives the trees as run 06 measured them on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +403,7 @@ A power-up sequence that meets these rules is given below.
 6. Timing at the boundary
 =========================
 
-Port delays count from the mean clock arrival at the block's registers (290 ps after the ``clk`` port at SS in run 05),
+Port delays count from the mean clock arrival at the block's registers (290 ps after the ``clk`` port at SS in run 06),
 not from the clock port. A neighbor whose registers see the same edge at that time has the whole budget. The block was
 closed against the budgets below at SS (0.63 V, 100 C) and checked for hold at FF (0.77 V, 0 C) and SS, with 5%
 OCV. The table gives the functional mode, in which ``scan_en`` and ``test_mode`` are held at 0.
@@ -456,7 +456,7 @@ check.
 In scan shift each port has 2,000 ps of input or output delay against its clock at 10 ns, each output is loaded
 with 10 fF, and ``scan_en`` and ``test_mode`` are held at 1.
 
-Run 05 closed the whole block, these budgets included, with +58.4 ps of setup slack at SS and +6.5 ps of hold slack
+Run 06 closed the whole block, these budgets included, with +58.4 ps of setup slack at SS and +6.5 ps of hold slack
 at FF. The stream ports' reset path, from the core reset register to ``dec_valid``, had +255.7 ps at SS, and scan
 shift had +4.58 ns of setup slack at SS.
 
@@ -476,20 +476,23 @@ on the SRAMs). A model holds the items below.
 * The capacitance and slew limit of each input, and the load limit of each output.
 * The cell area, which is the sum of the block's cells.
 
-The models hold no leakage or internal power. The only power figures are those of section 9.3. In functional mode no
+Each model holds the leakage of the whole block at its corner as the cell's leakage (1.060 mW at SS, 0.794 mW at FF
+in run 06), and no internal or switching power. The power of the workload run is given in section 9.3. In functional mode no
 path runs from an input to an output without a register (the specification, section 13.1). Liberty cannot carry the
 maximum-delay bounds of ``rst_n``, ``presetn`` and the clock crossings (section 6). A chip that times the block flat
 from its netlist and SPEF takes them from the hand-off constraints.
 
 The SS model uses the SS cell libraries and the FF model the FF ones. The SRAM has a typical view only (0.7 V, 25 C),
 which both models use. An arc whose worst path ends at an SRAM pin therefore rests on that view, and its figure is an
-estimate. Run 05 wrote the models, but none of their arcs were recorded.
+estimate.
 
 7.2 Worst port arcs
 -------------------
 
-The table holds the worst arc of each port group in each model. Its values will be filled from the worst-arc report of
-the release run, which ``make handoff`` gathers.
+The table holds the worst arc of each port group in each model of run 06, as ``make handoff`` lists them in
+``reports/liberty_arcs.txt``. Arcs are read at 20 ps transition on clock and data pins and at the output loads of the
+functional constraints. Setup and hold give the largest requirement of the group, and clock to output the latest late
+arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by the design and have no arcs.
 
 .. list-table::
    :header-rows: 1
@@ -500,43 +503,56 @@ the release run, which ``make handoff`` gathers.
      - FF
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - setup to ``clk`` rising
-     - release run
-     - release run
+     - 288.3 ps (``smp_valid``)
+     - 155.8 ps (``smp_valid``)
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - hold to ``clk`` rising
-     - release run
-     - release run
+     - 232.9 ps (``smp_data[15]``)
+     - 145.3 ps (``smp_data[15]``)
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
-     - ``clk`` to output, longest and shortest
-     - release run
-     - release run
+     - ``clk`` to output, latest
+     - 680.5 ps (``dec_valid``)
+     - 414.8 ps (``dec_valid``)
+   * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
+     - ``clk`` to output, earliest
+     - 368.6 ps (``dec_data[1]``)
+     - 214.8 ps (``dec_data[1]``)
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - setup to ``pclk`` rising
-     - release run
-     - release run
+     - 391.5 ps (``paddr[4]``)
+     - 174.8 ps (``paddr[4]``)
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - hold to ``pclk`` rising
-     - release run
-     - release run
+     - 73.5 ps (``pwdata[5]``)
+     - 44.6 ps (``pwdata[14]``)
    * - ``prdata``, ``pready``, ``pslverr``
-     - ``pclk`` to output, longest and shortest
-     - release run
-     - release run
+     - ``pclk`` to output, latest
+     - 346.8 ps (``prdata[23]``)
+     - 184.8 ps (``pready``)
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk`` to output, earliest
+     - 226.4 ps (``prdata[7]``)
+     - 120.9 ps (``prdata[7]``)
    * - ``clk``, ``pclk``
      - pin capacitance
-     - release run
-     - release run
+     - 3.58 fF, 9.87 fF
+     - 4.03 fF, 10.33 fF
+
+The input hold requirements are large because the clock reaches the input registers through the block's tree, about
+290 ps at SS, while the data reach them through short paths.
 
 8. Abstract and layers
 ======================
 
 Signals use M2 to M7 inside the block, and M1 carries the cells' pins and rails. M8 and M9 are left to the chip's power
-grid, and the routed layout of run 05 has no shape on them. The abstract is written with each occupied layer
+grid, and the routed layout of run 06 has no shape on them. The abstract is written with each occupied layer
 obstructed over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of
 section 3 and the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from
-how the abstract is written, and the LEF of run 05 was not inspected for them.
+how the abstract is written, and ``make handoff`` checks them in the LEF (``reports/abstract.txt``). In run 06 the LEF
+obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103 signal pins
+on M4, 134 on M5, and 22 ``VDD`` and 23 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
 
-ASAP7 has no antenna rules, and sign-off judged no antennas (run 05).
+ASAP7 has no antenna rules, and sign-off judged no antennas (run 06).
 
 9. Power
 ========
@@ -546,7 +562,7 @@ ASAP7 has no antenna rules, and sign-off judged no antennas (run 05).
 
 The block has one supply, ``VDD`` and ``VSS``. Its pins are the M7 straps of its grid, 0.544 um wide, running north
 to south from y = 1.071 um to y = 172.809 um. The straps of each net are 10.8 um apart, and the two nets alternate
-every 5.4 um. The table gives the straps as read from the routed layout of run 05.
+every 5.4 um. The table gives the straps as read from the routed layout of run 06.
 
 .. list-table::
    :header-rows: 1
@@ -583,10 +599,10 @@ the M7 straps must judge the block's drop again.
 ------------------
 
 The block's share of the static drop is 3% per rail, measured from its M7 pins. The drops of the chip's grid and of the
-block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 05 read
+block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 06 read
 0.59% (4.1 mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs.
 
-The power of the workload run is given below (run 05). It comes from the typical cell libraries, the SRAM's
+The power of the workload run is given below (run 06). It comes from the typical cell libraries, the SRAM's
 typical-only view, the extracted parasitics and the activity of the testbench's workload run, so it is an estimate. No
 power figure was made at SS or FF.
 
@@ -596,9 +612,9 @@ power figure was made at SS or FF.
    * - figure
      - value at TT
    * - total
-     - 50.2 mW
+     - 55.8 mW
    * - SRAMs
-     - 32.0 mW
+     - 32.2 mW
    * - leakage
      - 0.81 mW
 
@@ -616,7 +632,7 @@ interface specification, section 5). No capture mode is constrained or simulated
 To enter scan shift, set ``test_mode`` and ``scan_en`` to 1 with ``rst_n`` and ``presetn`` held high, and drive both
 clock ports from one 100 MHz test clock. Apply ``scan_in`` after a rising edge and sample ``scan_out`` before the next
 one. Each chain ends in a ``clk`` flop, which drives its ``scan_out`` port through a dedicated buffer. The scan shift
-simulation of run 05 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
+simulation of run 06 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
 ``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the routed netlist.
 
 10.2 Chains
@@ -626,7 +642,7 @@ The chains hold 15,109 scan flops. The 12 synchronizer flops are on no chain. Ch
 passes through the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and
 continues with ``clk`` flops. The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops
 shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains as the scan stitch
-stage built them for the layout of run 05.
+stage built them for the layout of run 06.
 
 .. list-table::
    :header-rows: 1
@@ -670,24 +686,21 @@ states it.
      - the specification, section 13.2, and the layout stream
    * - Hold at FF has +6.5 ps of slack.
      - Little margin remains where the chip's flat timing reads the block's hold worse than the block alone.
-     - run 05
+     - run 06
    * - The deck reported 43,841 markers in rules that stock ASAP7 blocks also break, and sign-off does not judge
        them.
      - The chip's DRC will show them.
-     - run 05
+     - run 06
    * - The SRAM power for the static drop is the assumed 3 mW each, and the power figures rest on the typical views.
-     - The drop of 0.59% and the power of 50.2 mW are estimates. The Liberty models hold no power.
-     - run 05
-   * - The bank-to-stream report of run 05 read no parasitics.
-     - Its worst slack of +913.5 ps has no wire delay in it. The release run reports it on extracted parasitics.
-     - run 05
+     - The drop of 0.59% and the power of 55.8 mW are estimates. The Liberty models hold leakage only.
+     - run 06
    * - No capture mode is timed or simulated, and no test patterns are delivered.
      - The chip's test flow must add them.
      - section 10
    * - The cell count lies well over the estimate of 50,000 cells, and the second review's fixes raised utilization
        in the frozen core to 48.1%.
      - None at the boundary, since the outline did not change.
-     - run 05
+     - run 05, run 06
    * - A correction inside a burst of erasures counts in ``CORRECTED``, although its bits are guesses.
      - Those bits leave with reliability 0, so the sector decoder treats them as erasures.
      - the specification, section 10.4
@@ -698,7 +711,11 @@ states it.
        with the decision.
      - The review of the fixes met this 16 times in 27,432 noisy windows, and no correction came out worse.
      - the specification, section 10.4
-   * - The seven ranked error events are stored in each window store but never read back, and three control mutants
+   * - The seven ranked error events are stored in each window store but never read back, and two control mutants
        of the default draw survive.
-     - None at the ports.
-     - run 05
+     - None at the ports within the specified use.
+     - run 06
+   * - The port latency of a sector is specified and checked at three engines only, with both streams running without
+       a gap since the last core reset.
+     - After a gap in either stream the latency is not specified.
+     - the specification, section 9.6
