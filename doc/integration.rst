@@ -15,7 +15,8 @@ port, the two streams and the scan ports of the interface specification (section
 section 9. It needs nothing else.
 
 Figures in these notes come from run 06 of the run records (commit aad18d5), whose whole sign-off passed, unless
-another run is named. Its design and layout are those of run 05.
+another run is named. Its design and layout are those of run 05. Run 07, the release run of release 1.0 (commit
+ffd721c), rebuilt the same layout, repeated every figure and built the hand-off views and reports described here.
 
 2. Hand-off views
 =================

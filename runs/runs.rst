@@ -88,3 +88,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,383
      - 06_closure.rst
+   * - 07
+     - ffd721c
+     - routed, ECO, whole sign-off with ``--release`` (PASS), hand-off views
+     - +58.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 11,383
+     - 07_release.rst
