@@ -676,6 +676,11 @@ On equal sums S(s) the lowest state is the prior state even where its branch int
 decision b(0). The review of the fixes met this 16 times in 27,432 noisy windows with erasures at window edges, and no
 correction came out worse than with the other state.
 
+The seven ranked events are written to each window store with the window's result and never read back. The port
+latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
+core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
+``rst_n`` pulse is not checked by any run.
+
 11. Clocks, resets and test
 ===========================
 
