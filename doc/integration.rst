@@ -389,8 +389,9 @@ The chip's reset controller must meet the rules below.
 * At power-up ``smp_ready`` and ``dec_valid`` are unknown until ``clk`` has run three cycles with ``rst_n`` low. The
   front end and the sector decoder must stay in reset until then.
 * ``presetn`` clears the APB reset synchronizer asynchronously, so it takes effect without a clock, and the
-  specification sets no minimum width for it. ``pclk`` must run for the bridge to leave reset. The APB master is reset
-  together with the bridge.
+  specification sets no minimum width for it beyond that of the synchronizer flops' clear pin. The bridge's registers
+  are reset on ``pclk`` edges, and they see at least two edges in reset after ``presetn`` rises, so ``pclk`` must run
+  for the bridge to leave reset in a known state. The APB master is reset together with the bridge.
 * ``test_mode`` must be 0 in functional mode, because it bypasses both reset synchronizers.
 
 A power-up sequence that meets these rules is given below.
