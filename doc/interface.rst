@@ -211,7 +211,9 @@ An access is refused (``pready`` and ``pslverr`` high, a write has no effect and
      - refused, ``ENABLE`` and ``COMMIT`` keep their values
    * - an address not in the map
      - refused
-   * - a write to a read-only register (``ID``, ``CONFIG``, ``SECTORS``, ``CORRECTED``, ``UNCORRECTED``)
+   * - a write to a read-only register (``ID``, ``CONFIG``, ``SECTORS``, ``CORRECTED``, ``UNCORRECTED``,
+       ``ERASURE_CORRECTED``, ``CAPTURE_SECTOR``, ``CAPTURE_WINDOW``, ``CAPTURE_CORRECTION``, ``CAPTURE_RANKED1`` to
+       ``CAPTURE_RANKED7``)
      - refused
 
 A request already sent to the core when ``BSTATUS.CORE_READY`` falls completes with ``pslverr`` high as soon as the
@@ -236,8 +238,9 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - ``ID``
      - 31:0
      - RO
-     - 0x5444_0001
-     - block identifier
+     - 0x5444_0002
+     - block identifier: ``TD`` in bits 31 to 16 and the revision in bits 15 to 0, 1 for release 1.0 and 2 for
+       release 1.1
    * - 0x004
      - ``CONFIG``
      - 3:0 ``ENGINES``
@@ -278,7 +281,7 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - 31:0
      - RO
      - 0
-     - windows with a nonzero syndrome that were corrected, wrapping
+     - windows with a nonzero syndrome whose correction flips at least one known position, wrapping
    * - 0x01C
      - ``UNCORRECTED``
      - 31:0
@@ -303,6 +306,48 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - RW
      - 0x0B95_F731
      - error event masks of the shadow copy
+   * - 0x02C
+     - ``ERASURE_CORRECTED``
+     - 31:0
+     - RO
+     - 0
+     - windows with a nonzero syndrome whose correction flips only erased positions, wrapping
+   * - 0x030
+     - ``CAPTURE``
+     - 0 ``ARM``, 1 ``HELD``
+     - RW, RO
+     - 0
+     - error-event capture (section 3.4). Writing 1 to ``ARM`` arms the capture and clears ``HELD``; writing 0
+       disarms it and leaves ``HELD`` as it is. ``ARM`` reads 1 while the capture waits for a window. ``HELD`` is 1
+       while the capture registers hold a window
+   * - 0x034
+     - ``CAPTURE_SECTOR``
+     - 31:0
+     - RO
+     - 0
+     - sector count of the captured window: the number of sectors that ended on the decision stream before its
+       sector, counted from the last core reset as ``SECTORS`` counts them, wrapping
+   * - 0x038
+     - ``CAPTURE_WINDOW``
+     - 15:0 ``INDEX``, 18:16 ``SYNDROME``, 19 ``FOUND``
+     - RO
+     - 0
+     - window index within its sector from 0 (flush windows not counted, wrapping), its syndrome, and whether a
+       correction was chosen
+   * - 0x03C
+     - ``CAPTURE_CORRECTION``
+     - 5:0 ``POSITION``, 10:8 ``EVENT``, 19:16 ``MASK``, 29:24 ``MARGIN``
+     - RO
+     - 0
+     - the chosen correction: start position, event number, its mask in the window's copy and its margin; 0 when
+       ``FOUND`` is 0
+   * - 0x040 + 4(v - 1), v = 1 to 7
+     - ``CAPTURE_RANKED1`` to ``CAPTURE_RANKED7``
+     - 5:0 ``POSITION``, 10:8 ``EVENT``, 21:16 ``MARGIN``, 31 ``FOUND``
+     - RO
+     - 0
+     - the ranked event kept for syndrome value v: start position, event number and margin, with ``FOUND`` 1 if an
+       event with that syndrome was scored; all 0 when ``FOUND`` is 0
 
 Writes to ``TAPS``, ``SHAPE`` and ``EVENTS`` change the shadow copy. Reads return the shadow copy, or the active copy
 while ``STATUS.SHADOW_BUSY`` is 1, which is what the shadow copy will receive. A read therefore returns the value that
@@ -328,6 +373,33 @@ refresh.
 Firmware therefore writes only the registers that change, then sets ``COMMIT``. After the sector that takes the commit
 has started (``COMMIT`` reads 0), it waits for ``SHADOW_BUSY`` = 0, or retries on ``pslverr``, before its next write.
 
+3.4 Error-event capture
+-----------------------
+
+The capture takes one window of the decision stream with all that the correlator found in it, for the drive's
+error-recovery firmware. Firmware writes 1 to ``CAPTURE.ARM``. The next window that leaves the output unit with a
+nonzero syndrome, in sector order and not a flush window, is captured in the registers ``CAPTURE_SECTOR`` to
+``CAPTURE_RANKED7``: its sector count and window index, its syndrome, the chosen correction or none, and for each
+nonzero syndrome value the ranked event of section 6.4 of the plan (start position, event number and margin). A window
+leaves when its first beat enters the output unit, which in stream order is before its beats reach ``dec_data``. The
+capture takes place in the cycle after, ``ARM`` falls and ``HELD`` rises in that cycle.
+
+The capture registers hold until firmware writes 1 to ``ARM`` again, so reads of several of them, in any order and at
+any time while ``HELD`` is 1, return the same window. Re-arming clears ``HELD`` and leaves the old contents readable
+until the next capture replaces them all in one cycle. Firmware therefore reads ``CAPTURE`` first, reads the words it
+needs while ``HELD`` is 1, and re-arms when done.
+
+- A write to ``CAPTURE`` takes effect before a window that would be captured in the same cycle: with ``ARM`` = 1 the
+  window is not captured and the capture waits for the next one, with ``ARM`` = 0 it is not captured and the capture is
+  disarmed.
+- A write of 1 to ``ARM`` while the capture waits changes nothing.
+- A read of a capture register in the cycle of a capture returns the value before it.
+- A core reset clears ``ARM``, ``HELD`` and every capture register, like the counters.
+- ``presetn`` resets only the bridge: the capture keeps waiting or holding, and an access cut by it acts as in section
+  4.2.
+
+Windows with a zero syndrome, windows cut by a core reset before they leave, and flush windows are never captured.
+
 4. Resets
 =========
 
@@ -339,7 +411,8 @@ Both edges of ``rst_n`` pass through a two-stage synchronizer on ``clk``, so ``c
 after ``rst_n`` falls and leaves it on the second or third edge after ``rst_n`` rises. ``smp_ready`` and ``dec_valid``
 are 0 from right after the edge on which the core enters reset, and the input and output units take the reset on the
 next edge, so no port shows a transfer while the logic behind it is in reset. The reset clears the stream position,
-every window in the pipeline, ``CTRL``, ``STATUS``, the counters, a pending refresh and both configuration copies. The
+every window in the pipeline, ``CTRL``, ``STATUS``, the counters, the error-event capture, a pending refresh and both
+configuration copies. The
 contents of the SRAMs are not cleared and are never read before they are written again.
 
 At power-up ``smp_ready`` and ``dec_valid`` are unknown until ``clk`` has run three cycles with ``rst_n`` low.
@@ -425,5 +498,9 @@ Where two events meet on one register or resource in the same ``clk`` cycle, the
      - the sector takes the active copy, and the refresh takes place
    * - a core reset while the refresh of the shadow copy is pending
      - the refresh is dropped, and both copies take their reset values
+   * - a read of a capture register and a capture
+     - the read returns the value before the capture
+   * - a write to ``CAPTURE`` and a window that would be captured
+     - the write takes effect and the window is not captured
    * - a write clearing ``CTRL.ENABLE`` and a beat offered
      - the beat is accepted if ``smp_ready`` was high in that cycle

@@ -374,8 +374,18 @@ its event number and its margin. On equal ranks the higher start position wins, 
 window's syndrome S is nonzero and an event with syndrome S was kept, that event is the correction. Its flipped
 positions leave with the decision inverted, the corrected flag set, and its margin as reliability, except that an
 erased position keeps reliability 0. Every other position
-leaves as detected, with the corrected flag clear. A window whose syndrome is nonzero counts in ``CORRECTED`` if it was
-corrected, else in ``UNCORRECTED``. Flush windows count in neither.
+leaves as detected, with the corrected flag clear. A window whose syndrome is nonzero and that was corrected counts in
+``CORRECTED`` if the correction flips at least one known position, and in ``ERASURE_CORRECTED`` if every position that
+it flips is erased (padding positions of a short last window are erased). A window whose syndrome is nonzero and that
+was not corrected counts in ``UNCORRECTED``. Flush windows count in none of them. The read-out of section 9.3 learns
+whether a flipped position is erased only from the stored lanes, so ``CORRECTED`` and ``ERASURE_CORRECTED`` count when
+the window's last beat enters the output unit, and ``UNCORRECTED`` when its first beat does.
+
+The ranked events of a window (for each nonzero syndrome value, the kept event's start position, event number and
+margin, with a flag for whether one was kept) travel with its event word to the read-out, which holds them with the
+chosen correction while the window leaves. The output unit passes those of the engine in turn, with the window's index
+in its sector and the sector's count, to the register file, where the error-event capture of the interface
+specification (section 3.4) takes the first window with a nonzero syndrome after it is armed.
 
 7. Output
 =========
@@ -508,7 +518,9 @@ other knowledge of frames or banks.
 Each engine offers its finished windows, oldest first, as a stream of 64-bit beats of output lanes with corrections
 applied, each beat tagged with the window's flags and its beat number. The output unit takes windows from engines 0, 1,
 2 ... in turn, drops flush windows and padding beats, and forwards the rest. Reads from an engine's window store to the
-output unit are 64 bits a cycle.
+output unit are 64 bits a cycle. With each window the engine also offers its syndrome, its chosen correction and its
+ranked events from the event word, held from its first beat until its last beat has entered the output unit, and marks
+on the last beat whether the correction flipped a known position.
 
 9.4 Window store
 ----------------
@@ -669,14 +681,14 @@ is, would let an event inside a burst of erasures (rank 0) tie with an event tha
 start position would win. The signed rank costs about 110 flops an engine. With the default events every nonzero
 syndrome has a candidate, so ``UNCORRECTED`` counts only when events are disabled.
 
-A window whose syndrome is met by flipping bits inside a burst of erasures counts in ``CORRECTED``, although the flipped
-bits are guesses. They leave with reliability 0, so the sector decoder treats them as erasures.
-
 On equal sums S(s) the lowest state is the prior state even where its branch into position 0 disagrees with the
 decision b(0). The review of the fixes met this 16 times in 27,432 noisy windows with erasures at window edges, and no
 correction came out worse than with the other state.
 
-The seven ranked events are written to each window store with the window's result and never read back. The port
+Up to release 1.0 a window whose syndrome was met by flipping only erased bits counted in ``CORRECTED``, and the
+seven ranked events were written to each window store and never read back. Release 1.1 counts the first kind in
+``ERASURE_CORRECTED`` and lets firmware capture a window's ranked events (section 6.4). The capture holds one window
+at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. The port
 latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
 core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
 ``rst_n`` pulse is not checked by any run.

@@ -16,6 +16,8 @@ module output_unit #(
     input  logic [7*ENGINES-1:0]    out_flags,
     input  logic [ENGINES-1:0]      out_corrected,
     input  logic [ENGINES-1:0]      out_uncorrected,
+    input  logic [ENGINES-1:0]      out_erasure_corrected,
+    input  logic [135*ENGINES-1:0]  out_event,
 
     output logic                    dec_valid,
     output logic                    dec_last,
@@ -26,7 +28,13 @@ module output_unit #(
     output logic                    sector_end_copy,
     output logic                    window_corrected,
     output logic                    window_uncorrected,
-    output logic                    window_done
+    output logic                    window_erasure_corrected,
+    output logic                    window_done,
+
+    output logic                    window_leaves,
+    output logic [134:0]            window_event,
+    output logic [15:0]             window_index,
+    output logic [31:0]             sector_index
 );
 
     localparam int TURN_BITS = $clog2(ENGINES);
@@ -42,6 +50,8 @@ module output_unit #(
     logic [6:0]           flags;
     logic                 corrected;
     logic                 uncorrected;
+    logic                 erasure_corrected;
+    logic [134:0]         event_fields;
     logic [1:0]           count;
     logic                 room;
     logic                 taken;
@@ -55,6 +65,8 @@ module output_unit #(
         flags       = '0;
         corrected   = 1'b0;
         uncorrected = 1'b0;
+        erasure_corrected = 1'b0;
+        event_fields      = '0;
         for (int e = 0; e < ENGINES; e++) begin
             if (turn == TURN_BITS'(e)) begin
                 offered     = out_valid[e];
@@ -63,6 +75,8 @@ module output_unit #(
                 flags       = out_flags[7*e +: 7];
                 corrected   = out_corrected[e];
                 uncorrected = out_uncorrected[e];
+                erasure_corrected = out_erasure_corrected[e];
+                event_fields      = out_event[135*e +: 135];
             end
         end
     end
@@ -87,9 +101,46 @@ module output_unit #(
         end
     end
 
-    assign window_corrected   = taken && beat == 3'd0 && flags[0] && corrected;
-    assign window_uncorrected = taken && beat == 3'd0 && flags[0] && uncorrected;
-    assign window_done        = taken && beat == 3'd7 && flags[0];
+    // CORRECTED and ERASURE_CORRECTED are told on the last beat, once the
+    // read-out knows whether a flipped position was known
+    assign window_corrected         = taken && beat == 3'd7 && flags[0] && corrected;
+    assign window_erasure_corrected = taken && beat == 3'd7 && flags[0] && erasure_corrected;
+    assign window_uncorrected       = taken && beat == 3'd0 && flags[0] && uncorrected;
+    assign window_done              = taken && beat == 3'd7 && flags[0];
+
+    // ------------------------------------------------------------------------
+    // Windows for the error-event capture
+    // ------------------------------------------------------------------------
+    // A window leaves when its first beat is taken. Its event fields, index
+    // and sector count hold at least until its last beat is taken, so the
+    // register file may take them in the cycle after.
+    logic [15:0] index_q;
+    logic [31:0] sector_q;
+    logic        clk_index;
+
+    assign window_leaves = taken && beat == 3'd0 && flags[0];
+    assign window_event  = event_fields;
+    assign window_index  = index_q;
+    assign sector_index  = sector_q;
+
+    clock_gate u_gate_index (
+        .clk       (clk),
+        .enable    (window_done || !rst_n),
+        .test_mode (test_mode),
+        .gated_clk (clk_index)
+    );
+
+    always_ff @(posedge clk_index) begin
+        if (!rst_n) begin
+            index_q  <= '0;
+            sector_q <= '0;
+        end else if (flags[2]) begin
+            index_q  <= '0;
+            sector_q <= sector_q + 32'd1;
+        end else begin
+            index_q  <= index_q + 16'd1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Two-entry queue
@@ -151,5 +202,11 @@ module output_unit #(
 
     assert property (@(posedge clk) disable iff (!rst_n) (dec_valid && !dec_ready) |=> (dec_valid && $stable(head)));
     assert property (@(posedge clk) disable iff (!rst_n) count != 2'd3);
+
+    // The register file takes a leaving window's fields one cycle late
+    capture_fields_held : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        window_leaves |=> $stable(window_event) && $stable(window_index) && $stable(sector_index)
+    );
 
 endmodule

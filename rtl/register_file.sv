@@ -29,6 +29,11 @@ module register_file #(
     input  logic        sector_end_copy,
     input  logic        window_corrected,
     input  logic        window_uncorrected,
+    input  logic        window_erasure_corrected,
+    input  logic         window_leaves,
+    input  logic [134:0] window_event,
+    input  logic [15:0]  window_index,
+    input  logic [31:0]  sector_index,
     input  logic        busy,
     output logic        sector_open
 );
@@ -47,8 +52,16 @@ module register_file #(
     localparam logic [11:0] TAPS_ADDRESS        = 12'h020;
     localparam logic [11:0] SHAPE_ADDRESS       = 12'h024;
     localparam logic [11:0] EVENTS_ADDRESS      = 12'h028;
+    localparam logic [11:0] ERASURE_ADDRESS     = 12'h02C;
+    localparam logic [11:0] CAPTURE_ADDRESS     = 12'h030;
+    localparam logic [11:0] CAP_SECTOR_ADDRESS  = 12'h034;
+    localparam logic [11:0] CAP_WINDOW_ADDRESS  = 12'h038;
+    localparam logic [11:0] CAP_CORRECT_ADDRESS = 12'h03C;
+    localparam logic [11:0] CAP_RANKED1_ADDRESS = 12'h040;
+    localparam logic [11:0] CAP_RANKED7_ADDRESS = 12'h058;
 
-    localparam logic [31:0] ID_VALUE     = 32'h5444_0001;
+    // Revision 2 is release 1.1
+    localparam logic [31:0] ID_VALUE     = 32'h5444_0002;
     localparam logic [31:0] TAPS_RESET   = 32'h0810_1008;
     localparam logic [31:0] SHAPE_RESET  = 32'h0000_0002;
     localparam logic [31:0] EVENTS_RESET = 32'h0B95_F731;
@@ -124,6 +137,9 @@ module register_file #(
     logic       hit_taps;
     logic       hit_shape;
     logic       hit_events;
+    logic       hit_erasure;
+    logic       hit_capture;
+    logic       hit_captured;
     logic       hit_copy;
     logic       mapped;
     logic       read_only;
@@ -139,10 +155,14 @@ module register_file #(
     assign hit_taps        = word == TAPS_ADDRESS[11:2];
     assign hit_shape       = word == SHAPE_ADDRESS[11:2];
     assign hit_events      = word == EVENTS_ADDRESS[11:2];
+    assign hit_erasure     = word == ERASURE_ADDRESS[11:2];
+    assign hit_capture     = word == CAPTURE_ADDRESS[11:2];
+    assign hit_captured    = word >= CAP_SECTOR_ADDRESS[11:2] && word <= CAP_RANKED7_ADDRESS[11:2];
 
     assign hit_copy  = hit_taps || hit_shape || hit_events;
-    assign read_only = hit_id || hit_config || hit_sectors || hit_corrected || hit_uncorrected;
-    assign mapped    = read_only || hit_ctrl || hit_status || hit_copy;
+    assign read_only = hit_id || hit_config || hit_sectors || hit_corrected || hit_uncorrected || hit_erasure
+                    || hit_captured;
+    assign mapped    = read_only || hit_ctrl || hit_status || hit_copy || hit_capture;
 
     // ------------------------------------------------------------------------
     // Copy selection and sectors in flight
@@ -314,6 +334,8 @@ module register_file #(
     // before they reach the counters and their clock gates
     logic corrected_seen;
     logic uncorrected_seen;
+    logic erasure_seen;
+    logic leaves_seen;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -321,12 +343,16 @@ module register_file #(
             end_copy_seen    <= 1'b0;
             corrected_seen   <= 1'b0;
             uncorrected_seen <= 1'b0;
+            erasure_seen     <= 1'b0;
+            leaves_seen      <= 1'b0;
             busy_seen        <= 1'b0;
         end else begin
             end_seen         <= sector_end;
             end_copy_seen    <= sector_end_copy;
             corrected_seen   <= window_corrected;
             uncorrected_seen <= window_uncorrected;
+            erasure_seen     <= window_erasure_corrected;
+            leaves_seen      <= window_leaves;
             busy_seen        <= busy || sector_open;
         end
     end
@@ -337,12 +363,12 @@ module register_file #(
     // Each counter steps in two halves of 16 bits, with the carry into the
     // upper half looked up a step ahead, so that no 32-bit carry chain lies
     // in one core cycle.
-    logic [2:0]  counted;
-    logic [31:0] counts [3];
+    logic [3:0]  counted;
+    logic [31:0] counts [4];
 
-    assign counted = {uncorrected_seen, corrected_seen, end_seen};
+    assign counted = {erasure_seen, uncorrected_seen, corrected_seen, end_seen};
 
-    for (genvar k = 0; k < 3; k++) begin : g_counter
+    for (genvar k = 0; k < 4; k++) begin : g_counter
         logic        clk_count;
         logic [15:0] low;
         logic [15:0] high;
@@ -370,6 +396,74 @@ module register_file #(
         end
 
         assign counts[k] = {high, low};
+    end
+
+    // ------------------------------------------------------------------------
+    // Error-event capture
+    // ------------------------------------------------------------------------
+    // Armed by a write of 1 to CAPTURE.ARM, the capture takes the next window
+    // with a nonzero syndrome in the cycle after it leaves the output unit,
+    // whose fields still hold then, and keeps it until the next arm. A write
+    // to CAPTURE wins over a window in the same cycle.
+    logic         capture_write;
+    logic         armed_q;
+    logic         held_q;
+    logic         capture_now;
+    logic         clk_capture;
+    logic [31:0]  captured_sector_q;
+    logic [15:0]  captured_index_q;
+    logic [134:0] captured_event_q;
+
+    assign capture_write = write_access && hit_capture;
+    assign capture_now   = armed_q && leaves_seen && window_event[2:0] != 3'd0 && !capture_write;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            armed_q <= 1'b0;
+            held_q  <= 1'b0;
+        end else if (capture_write) begin
+            armed_q <= wdata_async[0];
+            held_q  <= held_q && !wdata_async[0];
+        end else if (capture_now) begin
+            armed_q <= 1'b0;
+            held_q  <= 1'b1;
+        end
+    end
+
+    clock_gate u_gate_capture (
+        .clk       (clk),
+        .enable    (capture_now || !rst_n),
+        .test_mode (test_mode),
+        .gated_clk (clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
+        if (!rst_n) begin
+            captured_sector_q <= '0;
+            captured_index_q  <= '0;
+            captured_event_q  <= '0;
+        end else begin
+            captured_sector_q <= sector_index;
+            captured_index_q  <= window_index;
+            captured_event_q  <= window_event;
+        end
+    end
+
+    // Fields of the captured event word: {ranked events 134:23, margin 22:17,
+    // mask 16:13, event 12:10, position 9:4, found 3, syndrome 2:0}; ranked
+    // event v (syndrome v) at 23 + 16(v-1) as {found, position, event, margin}
+    logic [31:0] captured_window;
+    logic [31:0] captured_correction;
+    logic [31:0] captured_ranked [7];
+
+    assign captured_window     = {12'd0, captured_event_q[3], captured_event_q[2:0], captured_index_q};
+    assign captured_correction = {2'd0, captured_event_q[22:17], 4'd0, captured_event_q[16:13],
+                                  5'd0, captured_event_q[12:10], 2'd0, captured_event_q[9:4]};
+
+    for (genvar v = 0; v < 7; v++) begin : g_ranked
+        logic [15:0] entry;
+        assign entry = captured_event_q[23 + 16*v +: 16];
+        assign captured_ranked[v] = {entry[15], 10'd0, entry[5:0], 5'd0, entry[8:6], 2'd0, entry[14:9]};
     end
 
     // ------------------------------------------------------------------------
@@ -447,7 +541,19 @@ module register_file #(
             TAPS_ADDRESS[11:2]:        register_value = unpack_taps(taps[read_copy]);
             SHAPE_ADDRESS[11:2]:       register_value = unpack_shape(shape[read_copy]);
             EVENTS_ADDRESS[11:2]:      register_value = events[read_copy];
-            default:                   register_value = '0;
+            ERASURE_ADDRESS[11:2]:     register_value = counts[3];
+            CAPTURE_ADDRESS[11:2]:     register_value = {30'b0, held_q, armed_q};
+            CAP_SECTOR_ADDRESS[11:2]:  register_value = captured_sector_q;
+            CAP_WINDOW_ADDRESS[11:2]:  register_value = captured_window;
+            CAP_CORRECT_ADDRESS[11:2]: register_value = captured_correction;
+            default: begin
+                register_value = '0;
+                for (int v = 0; v < 7; v++) begin
+                    if (word == CAP_RANKED1_ADDRESS[11:2] + 10'(v)) begin
+                        register_value = captured_ranked[v];
+                    end
+                end
+            end
         endcase
     end
 
@@ -492,6 +598,19 @@ module register_file #(
     no_bridge_register : assert property (
         @(posedge clk) disable iff (!rst_n)
         access |-> word != BSTATUS_ADDRESS[11:2]
+    );
+
+    // A held capture changes only when firmware arms it again or a core
+    // reset clears it, so reads of several words are coherent
+    capture_held_stable : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        held_q && !capture_write |=> $stable(captured_event_q) && $stable(captured_sector_q)
+                                     && $stable(captured_index_q)
+    );
+
+    capture_only_armed : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        capture_now |-> armed_q && !held_q
     );
 
     no_commit_while_refresh : assert property (

@@ -83,6 +83,11 @@ module trellis_detector #(
     logic        sector_end_copy;
     logic        window_corrected;
     logic        window_uncorrected;
+    logic        window_erasure_corrected;
+    logic        window_leaves;
+    logic [134:0] window_event;
+    logic [15:0] window_index;
+    logic [31:0] sector_index;
     logic        window_open;
     logic        window_done;
     logic        flush;
@@ -135,6 +140,11 @@ module trellis_detector #(
         .sector_end_copy    (sector_end_copy),
         .window_corrected   (window_corrected),
         .window_uncorrected (window_uncorrected),
+        .window_erasure_corrected (window_erasure_corrected),
+        .window_leaves      (window_leaves),
+        .window_event       (window_event),
+        .window_index       (window_index),
+        .sector_index       (sector_index),
         .busy               (busy),
         .sector_open        (sector_open)
     );
@@ -247,6 +257,8 @@ module trellis_detector #(
     logic [7*ENGINES-1:0]   out_flags;
     logic [ENGINES-1:0]     out_corrected;
     logic [ENGINES-1:0]     out_uncorrected;
+    logic [ENGINES-1:0]     out_erasure_corrected;
+    logic [135*ENGINES-1:0] out_event;
 
     for (genvar e = 0; e < ENGINES; e++) begin : g_engine
         window_engine u_engine (
@@ -274,7 +286,9 @@ module trellis_detector #(
             .out_beat        (out_beat[3*e +: 3]),
             .out_flags       (out_flags[7*e +: 7]),
             .out_corrected   (out_corrected[e]),
-            .out_uncorrected (out_uncorrected[e])
+            .out_uncorrected (out_uncorrected[e]),
+            .out_erasure_corrected (out_erasure_corrected[e]),
+            .out_event       (out_event[135*e +: 135])
         );
     end
 
@@ -297,6 +311,8 @@ module trellis_detector #(
         .out_flags          (out_flags),
         .out_corrected      (out_corrected),
         .out_uncorrected    (out_uncorrected),
+        .out_erasure_corrected (out_erasure_corrected),
+        .out_event          (out_event),
         .dec_valid          (decision_valid),
         .dec_last           (dec_last),
         .dec_data           (dec_data),
@@ -305,7 +321,12 @@ module trellis_detector #(
         .sector_end_copy    (sector_end_copy),
         .window_corrected   (window_corrected),
         .window_uncorrected (window_uncorrected),
-        .window_done        (window_done)
+        .window_erasure_corrected (window_erasure_corrected),
+        .window_done        (window_done),
+        .window_leaves      (window_leaves),
+        .window_event       (window_event),
+        .window_index       (window_index),
+        .sector_index       (sector_index)
     );
 
     // ------------------------------------------------------------------------

@@ -31,7 +31,9 @@ module window_engine (
     output logic [2:0]   out_beat,
     output logic [6:0]   out_flags,
     output logic         out_corrected,
-    output logic         out_uncorrected
+    output logic         out_uncorrected,
+    output logic         out_erasure_corrected,
+    output logic [134:0] out_event
 );
 
     // Window flags: valid 0, first 1, last 2, beats 5:3, copy 6
@@ -642,7 +644,9 @@ module window_engine (
         .out_beat        (out_beat),
         .out_flags       (out_flags),
         .out_corrected   (out_corrected),
-        .out_uncorrected (out_uncorrected)
+        .out_uncorrected (out_uncorrected),
+        .out_erasure_corrected (out_erasure_corrected),
+        .out_event       (out_event)
     );
 
     // ------------------------------------------------------------------------

@@ -21,7 +21,9 @@ module window_readout (
     output logic [2:0]   out_beat,
     output logic [6:0]   out_flags,
     output logic         out_corrected,
-    output logic         out_uncorrected
+    output logic         out_uncorrected,
+    output logic         out_erasure_corrected,
+    output logic [134:0] out_event
 );
 
     localparam logic [1:0] STEP_EVENT        = 2'd0;
@@ -143,6 +145,7 @@ module window_readout (
     logic [10:0] flip_q;
     logic [2:0]  flip_beat_q;
     logic [5:0]  margin_q;
+    logic [128:0] event_q;
     logic        syndrome_set;
 
     clock_gate u_gate_correction (
@@ -163,7 +166,14 @@ module window_readout (
         flip_q        <= {7'b0000000, read_data[23:20]} << read_data[13:11];
         flip_beat_q   <= read_data[16:14];
         margin_q      <= read_data[29:24];
+        event_q       <= {read_data[141:30], read_data[23:7]};
     end
+
+    // The window's syndrome, chosen correction and ranked events, held from
+    // its event word until the next window's event word arrives, which is
+    // after its last beat has been loaded: {ranked events 134:23, margin
+    // 22:17, mask 16:13, event 12:10, position 9:4, found 3, syndrome 2:0}
+    assign out_event = {event_q[128:17], margin_q, event_q[16:0]};
 
     // ------------------------------------------------------------------------
     // Beats
@@ -174,6 +184,7 @@ module window_readout (
     logic         on_flip_beat;
     logic         after_flip_beat;
     logic [63:0]  corrected_data;
+    logic [7:0]   known_flip;
 
     clock_gate u_gate_hold (
         .clk       (clk),
@@ -233,6 +244,26 @@ module window_readout (
         assign flip_reliability = erased ? 6'd0 : margin_q;
         assign corrected_data[8*lane +: 8] = flip ? {!decision, 1'b1, flip_reliability}
                                                   : {decision, 1'b0, beat_lanes[8*lane +: 6]};
+        assign known_flip[lane] = flip && !erased;
+    end
+
+    // A correction that flips a known position counts in CORRECTED, one
+    // that flips only erased positions in ERASURE_CORRECTED. Flips lie in
+    // the start beat and the one after it, so the class is known when the
+    // last beat loads.
+    logic known_flipped_q;
+    logic known_flipped;
+
+    assign known_flipped = known_flipped_q || (out_load && known_flip != 8'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            known_flipped_q <= 1'b0;
+        end else if (event_arrival_q) begin
+            known_flipped_q <= 1'b0;
+        end else if (known_flipped) begin
+            known_flipped_q <= 1'b1;
+        end
     end
 
     logic clk_beat;
@@ -246,15 +277,17 @@ module window_readout (
 
     always_ff @(posedge clk_beat) begin
         if (!rst_n) begin
-            out_beat        <= 3'd0;
-            out_flags       <= 7'd0;
-            out_corrected   <= 1'b0;
-            out_uncorrected <= 1'b0;
+            out_beat              <= 3'd0;
+            out_flags             <= 7'd0;
+            out_corrected         <= 1'b0;
+            out_uncorrected       <= 1'b0;
+            out_erasure_corrected <= 1'b0;
         end else begin
-            out_beat        <= beat_q;
-            out_flags       <= flags_q;
-            out_corrected   <= corrected_q && beat_q == 3'd0;
-            out_uncorrected <= uncorrected_q && beat_q == 3'd0;
+            out_beat              <= beat_q;
+            out_flags             <= flags_q;
+            out_corrected         <= corrected_q && beat_q == 3'd7 && known_flipped;
+            out_uncorrected       <= uncorrected_q && beat_q == 3'd0;
+            out_erasure_corrected <= corrected_q && beat_q == 3'd7 && !known_flipped;
         end
     end
 
