@@ -148,16 +148,18 @@ four-state:
 # check, the Vt mix of the final layout, clock skew and insertion delay, and
 # the bank-to-stream paths with the channel use. Each report is kept for the
 # hand-off, and those of an earlier run are removed first.
-signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(ROUTE_DIR)/8_route_global.odb
+signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(RELEASE_DEF) $(RELEASE_GRT_DB)
 	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
 	mkdir -p $(CHECKS_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_DIR) -D synth=$(NETLIST) \
-	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v | tee $(CHECKS_DIR)/scan_shift.txt
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(CHANGE_DIR) -D synth=$(NETLIST) \
+	    -D start=$(RELEASE_DEF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CHANGE_DIR)/final.v SCAN_CHAINS=$(HANDOFF_CHAINS) \
+	    | tee $(CHECKS_DIR)/scan_shift.txt
 	$(MAKE) --no-print-directory four-state | tee $(CHECKS_DIR)/four_state.txt
 	python3 scripts/vt_mix.py $(HANDOFF_DEF) | tee $(CHECKS_DIR)/vt_mix.txt
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt
 	$(MAKE) --no-print-directory route-channel-report CHANNEL_REPORT=$(CHECKS_DIR)/bank_to_stream.rpt
+	$(MAKE) --no-print-directory path-report PATH_REPORT=$(CHECKS_DIR)/paths.txt
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -165,9 +167,10 @@ signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(ROUTE_DIR)/8_route_global.od
 .PHONY: scan-shift
 
 SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS  ?= $(PNR_DIR)/scan_chains.tsv
 
 scan-shift: $(SCAN_NETLIST)
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(PNR_DIR)/scan_chains.tsv \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) \
 	    --simulator "$(call SIM_LIST_RUN,scan_shift_tb)" --work $(BUILD)/scan/run
 
 # ----------------------------------------------------------------------------

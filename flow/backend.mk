@@ -74,10 +74,78 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
 	$(call stream_gds,$(ECO_DIR))
 
-# The layout handed over is the repaired one
-HANDOFF_DB     := $(ECO_DIR)/final.odb
-HANDOFF_DEF    := $(ECO_DIR)/final.def
-HANDOFF_GDS    := $(ECO_DIR)/final.gds
+# ----------------------------------------------------------------------------
+# Release 1.0, rebuilt from its commit
+# ----------------------------------------------------------------------------
+# The release's own flow rebuilds its routed and repaired layout in a folder
+# of its own, at the thread count of its release run, which gives the same
+# layout byte for byte
+RELEASE_COMMIT  := ffd721c
+RELEASE_THREADS := 8
+RELEASE_DIR     := $(BUILD)/release_1.0
+RELEASE_SOURCE  := $(RELEASE_DIR)/source
+RELEASE_BUILD   := $(RELEASE_SOURCE)/build
+RELEASE_DB      := $(RELEASE_BUILD)/pnr_route/eco/final.odb
+RELEASE_DEF     := $(RELEASE_BUILD)/pnr_route/eco/final.def
+RELEASE_CHAINS  := $(RELEASE_BUILD)/pnr/scan_chains.tsv
+RELEASE_GRT_DB  := $(RELEASE_BUILD)/pnr_route/8_route_global.odb
+
+$(RELEASE_SOURCE)/Makefile:
+	rm -rf $(RELEASE_SOURCE)
+	mkdir -p $(RELEASE_SOURCE)
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SOURCE)
+
+$(RELEASE_DB) $(RELEASE_DEF) $(RELEASE_CHAINS) $(RELEASE_GRT_DB) &: $(RELEASE_SOURCE)/Makefile FORCE
+	$(MAKE) --no-print-directory -C $(RELEASE_SOURCE) eco THREADS=$(RELEASE_THREADS)
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_DB)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: functional change on the released layout
+# ----------------------------------------------------------------------------
+# The new netlist gets scan flops and the released chains, so that only the
+# change differs from the released layout. The change is then applied to the
+# released database: new cells beside their logic, new registers on the
+# clock tree and the chains, spare cells, repair and incremental routing.
+CHANGE_DIR     := $(BUILD)/pnr_change
+CHANGE_NETLIST := $(CHANGE_DIR)/scan_netlist.v
+CHANGE_SCRIPTS := flow/release_eco.tcl $(ROUTE_SCRIPTS) $(PNR_ECO_HOOKS)
+
+$(STAMP_DIR)/change_netlist: $(NETLIST) $(RELEASE_CHAINS) FORCE
+	$(call content_stamp,$(NETLIST) $(RELEASE_CHAINS) $(PNR_SCRIPTS) flow/eco_netlist.tcl,$(PNR_VERSION))
+
+$(CHANGE_NETLIST): $(STAMP_DIR)/change_netlist
+	@mkdir -p $(CHANGE_DIR)
+	RESULTS_DIR=$(CHANGE_DIR) NETLIST=$(NETLIST) CHAINS=$(RELEASE_CHAINS) OUTPUT=$@ \
+	    $(PNR_RUN) flow/eco_netlist.tcl > $(CHANGE_DIR)/scan_netlist.log 2>&1 \
+	    || { tail -20 $(CHANGE_DIR)/scan_netlist.log; rm -f $@; exit 1; }
+	@grep -E '^(scan flops|flops on|released flops|new flops)' $(CHANGE_DIR)/scan_netlist.log
+
+$(STAMP_DIR)/change: $(CHANGE_NETLIST) $(RELEASE_DB) FORCE
+	$(call content_stamp,$(CHANGE_NETLIST) $(RELEASE_DB) $(RELEASE_CHAINS) $(CHANGE_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) $(PNR_VERSION))
+
+$(CHANGE_DIR)/final.odb: $(STAMP_DIR)/change
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(CHANGE_DIR) SDC=$(FLOW_SDC) ECO_DIR=$(CHANGE_DIR) ECO_HOOKS=$(PNR_ECO_HOOKS) \
+	    START_DB=$(RELEASE_DB) START_CHAINS=$(RELEASE_CHAINS) ECO_NETLIST=$(CHANGE_NETLIST) \
+	    $(PNR_RUN) flow/release_eco.tcl > $(CHANGE_DIR)/change.log 2>&1 \
+	    || { tail -20 $(CHANGE_DIR)/change.log; exit 1; }; \
+	echo "change: $$(( $$(date +%s) - start )) s" | tee -a $(CHANGE_DIR)/runtimes.txt
+
+$(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.v $(CHANGE_DIR)/scan_chains.tsv: $(CHANGE_DIR)/final.odb
+
+$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.def flow/gds.py
+	$(call stream_gds,$(CHANGE_DIR))
+
+.PHONY: change
+change: $(CHANGE_DIR)/final.gds
+
+# The layout handed over is release 1.1's, the changed release layout
+HANDOFF_DB     := $(CHANGE_DIR)/final.odb
+HANDOFF_DEF    := $(CHANGE_DIR)/final.def
+HANDOFF_GDS    := $(CHANGE_DIR)/final.gds
+HANDOFF_CHAINS := $(CHANGE_DIR)/scan_chains.tsv
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -121,14 +189,28 @@ $(VIEWS_DIR)/$(DESIGN).def: $(HANDOFF_DEF)
 	cp $< $@
 
 # Scan chains in shift order, as stitched after placement
-$(VIEWS_DIR)/$(DESIGN)_chains.tsv: $(HANDOFF_DB)
+$(VIEWS_DIR)/$(DESIGN)_chains.tsv: $(HANDOFF_CHAINS)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(PNR_DIR)/scan_chains.tsv $@
+	cp $< $@
 
 # The abstract must leave M8 and M9 to the chip and offer the M7 straps as
 # its supply pins
 $(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 	python3 scripts/check_lef.py $< > $@.next || { cat $@.next; rm -f $@.next; exit 1; }
+	mv $@.next $@
+	@cat $@
+
+# The abstract of release 1.1 must equal release 1.0's, which the chip has
+# integrated, in size, pins and obstructions
+RELEASE_LEF := $(RELEASE_BUILD)/views/$(DESIGN).lef
+
+$(RELEASE_LEF): $(RELEASE_DB)
+	$(MAKE) --no-print-directory -C $(RELEASE_SOURCE) build/views/$(DESIGN).lef THREADS=$(RELEASE_THREADS)
+
+$(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
+	@mkdir -p $(VIEW_LOG_DIR)
+	python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEWS_DIR)/$(DESIGN).lef > $@.next \
+	    || { cat $@.next; rm -f $@.next; exit 1; }
 	mv $@.next $@
 	@cat $@
 
@@ -140,7 +222,7 @@ $(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 HANDOFF_REPORTS := $(VIEWS_DIR)/reports
 SIGNOFF_REPORTS := $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
                    $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/four_state.txt $(CHECKS_DIR)/vt_mix.txt \
-                   $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/bank_to_stream.rpt
+                   $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/bank_to_stream.rpt $(CHECKS_DIR)/paths.txt
 
 .PHONY: handoff
 handoff: views
@@ -155,6 +237,7 @@ handoff: views
 	grep -E '^(signoff |PASS|FAIL|OPEN|N/A|SIGNOFF|figures:| )' $(SIGNOFF_DIR)/full.log > $(HANDOFF_REPORTS)/signoff_summary.txt
 	cp $(filter $(CHECKS_DIR)/%,$(SIGNOFF_REPORTS)) $(HANDOFF_REPORTS)/
 	cp $(VIEW_LOG_DIR)/abstract.txt $(HANDOFF_REPORTS)/abstract.txt
+	cp $(VIEW_LOG_DIR)/abstract_change.txt $(HANDOFF_REPORTS)/abstract_change.txt
 	python3 scripts/liberty_arcs.py $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
 	    --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_REPORTS)/liberty_arcs.txt \
 	    || { cat $(HANDOFF_REPORTS)/liberty_arcs.txt; exit 1; }
@@ -186,7 +269,7 @@ gds: $(FINAL_GDS)
 
 eco: $(ECO_DIR)/final.gds
 
-views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt
+views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt $(VIEW_LOG_DIR)/abstract_change.txt
 
 # Layout picture of the routed design; the place-and-route tool draws none
 route-picture: $(ROUTE_DIR)/routed.png
@@ -207,20 +290,37 @@ clock-report: $(CLOCK_DB)
 	    || { tail -20 $(CLOCK_REPORT:.rpt=.log); exit 1; }
 	@cat $(CLOCK_REPORT)
 
+# Worst setup paths at SS and hold paths at FF of the handed-over layout in
+# the functional mode, on extracted wires
+PATH_REPORT ?= $(ROUTE_DIR)/paths.txt
+PATH_WORK   := $(BUILD)/paths
+
+.PHONY: path-report
+path-report: $(HANDOFF_DB)
+	@mkdir -p $(PATH_WORK) $(dir $(PATH_REPORT))
+	@rm -f $(PATH_WORK)/paths.rpt
+	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) SDC=constraints/func.sdc SPEF=$(PATH_WORK)/final.spef \
+	    REPORT=$(PATH_WORK)/paths.rpt $(PNR_RUN) scripts/report_paths.tcl > $(PATH_WORK)/paths.log 2>&1 \
+	    || { tail -20 $(PATH_WORK)/paths.log; exit 1; }
+	python3 scripts/path_table.py $(PATH_WORK)/paths.rpt > $(PATH_REPORT) || { cat $(PATH_REPORT); exit 1; }
+	@cat $(PATH_REPORT)
+
 # Bank-to-stream paths of the repaired layout at SS in the functional mode,
 # with parasitics extracted as for the hand-off SPEF, followed by the channel
 # use of the global-route stage
 CHANNEL_REPORT ?= $(ROUTE_DIR)/channel.rpt
 CHANNEL_WORK   := $(BUILD)/bank_to_stream
 
-route-channel-report: $(HANDOFF_DB) $(ROUTE_DIR)/8_route_global.odb
+CHANNEL_GRT_DB ?= $(RELEASE_GRT_DB)
+
+route-channel-report: $(HANDOFF_DB) $(CHANNEL_GRT_DB)
 	@mkdir -p $(CHANNEL_WORK) $(dir $(CHANNEL_REPORT))
 	@rm -f $(CHANNEL_REPORT) $(CHANNEL_WORK)/*.rpt
 	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) SDC=constraints/func.sdc PARASITICS=extracted CLOCK_TREE_BUILT=1 \
 	    SECTIONS=paths SPEF=$(CHANNEL_WORK)/final.spef REPORT=$(CHANNEL_WORK)/paths.rpt \
 	    $(PNR_RUN) scripts/report_channel.tcl > $(CHANNEL_WORK)/paths.log 2>&1 \
 	    || { tail -20 $(CHANNEL_WORK)/paths.log; exit 1; }
-	$(ROUTE_ENV) DATABASE=$(ROUTE_DIR)/8_route_global.odb SECTIONS=usage REPORT=$(CHANNEL_WORK)/usage.rpt \
+	$(ROUTE_ENV) DATABASE=$(CHANNEL_GRT_DB) SECTIONS=usage REPORT=$(CHANNEL_WORK)/usage.rpt \
 	    $(PNR_RUN) scripts/report_channel.tcl > $(CHANNEL_WORK)/usage.log 2>&1 \
 	    || { tail -20 $(CHANNEL_WORK)/usage.log; exit 1; }
 	{ cat $(CHANNEL_WORK)/paths.rpt; echo; cat $(CHANNEL_WORK)/usage.rpt; } > $(CHANNEL_REPORT)

@@ -76,6 +76,32 @@ foreach vt $library_vts {
 set extraction_rules   rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
+# Spare cells of the release ECO
+# ---------------------------------------------------------------------------
+# Two groups beside each unit, each on a tie cell of its own
+set spare_units {
+    input     u_input.*
+    store     u_store.*
+    engine0   g_engine?0?.*
+    engine1   g_engine?1?.*
+    engine2   g_engine?2?.*
+    output    u_output.*
+    registers u_regs.*
+}
+set spare_groups 2
+set spare_tie    TIELOx1_ASAP7_75t_R
+set spare_mix {
+    NAND2x1_ASAP7_75t_R  3
+    NOR2x1_ASAP7_75t_R   3
+    INVx1_ASAP7_75t_R    3
+    BUFx2_ASAP7_75t_R    2
+    AOI22x1_ASAP7_75t_R  2
+    OAI21x1_ASAP7_75t_R  2
+    XNOR2x1_ASAP7_75t_R  1
+    SDFHx1_ASAP7_75t_R   2
+}
+
+# ---------------------------------------------------------------------------
 # Shared procedures
 # ---------------------------------------------------------------------------
 # Standard cell libraries of one corner (SS, FF or TT)
@@ -132,10 +158,10 @@ proc port_to_port_cells {starts} {
 # at capture, so these paths read about 50 ps worse than at sign-off. Left
 # in, they stop the repair of every other path. Their cells are held as they
 # are meanwhile, so that the repair takes none of their slack for area.
-proc repair_setup {margin} {
+proc repair_setup {margin args} {
     set starts [port_to_port_starts]
     if {![llength $starts]} {
-        repair_timing -setup -setup_margin $margin
+        repair_timing -setup -setup_margin $margin {*}$args
         return
     }
     set held [port_to_port_cells $starts]
@@ -143,7 +169,7 @@ proc repair_setup {margin} {
 
     set_false_path -from $starts -to [all_outputs]
     set_dont_touch $held
-    repair_timing -setup -setup_margin $margin
+    repair_timing -setup -setup_margin $margin {*}$args
     unset_dont_touch $held
     unset_path_exceptions -from $starts -to [all_outputs]
 }

@@ -140,44 +140,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ---------------------------------------------------------------------------
 # Stitch
 # ---------------------------------------------------------------------------
-# Net that an output pin drives, made where the pin was open
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL"} {
-        set net [odb::dbNet_create $::block "scan_[string map {\\ {} [ _ ] _ . _ $ _} [$inst getName]]_$pin"]
-        $iterm connect $net
-    }
-    return [$iterm getNet]
-}
-
-# Drivers left without loads once a port leaves its tie net
-proc remove_dead_logic {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver "NULL"
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                incr loads
-            }
-        }
-        if {$loads > 0 || $driver eq "NULL"} {
-            return
-        }
-        set inst [$driver getInst]
-        set next "NULL"
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set next [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $next
-    }
-}
-
 set lockup_master [$db findMaster $lockup_cell]
 set buffer_master [$db findMaster $scan_out_buffer]
 set chain_file [open $results_dir/scan_chains.tsv w]

@@ -94,3 +94,100 @@ proc master_area {master} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
+
+# Registers other than synchronizer stages become their scan twins, made
+# anew under their own names since the twin has more pins. SE is joined to
+# scan_en, SI stays open until the chains are stitched.
+proc swap_to_scan_twins {block} {
+    set db [ord::get_db]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set registers {}
+    foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+        if {[$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+        if {![get_property $lib_cell is_clock_gate]} {
+            dict set registers [$master getName] 1
+        }
+    }
+
+    set swapped 0
+    set kept    {}
+    set no_twin {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $registers [$master getName]]} {
+            continue
+        }
+        if {[scan_excluded [$inst getName]]} {
+            lappend kept [$inst getName]
+            continue
+        }
+        set twin [scan_twin [$master getName]]
+        if {$twin eq ""} {
+            lappend no_twin "[$inst getName] ([$master getName])"
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+        dict for {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SE] connect $scan_enable
+        incr swapped
+    }
+
+    foreach name $no_twin {
+        puts "register without a scan twin: $name"
+    }
+    if {[llength $no_twin] > 0} {
+        error "[llength $no_twin] registers have no scan twin"
+    }
+    return [list $swapped $kept]
+}
+
+# Net that an output pin drives, made where the pin was open
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $::block "scan_[string map {\\ {} [ _ ] _ . _ $ _} [$inst getName]]_$pin"]
+        $iterm connect $net
+    }
+    return [$iterm getNet]
+}
+
+# Drivers left without loads once a port leaves its tie net
+proc remove_dead_logic {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver "NULL"
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        set next "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}

@@ -6,10 +6,12 @@ include  = ["signoff/trellis_detector.limits.toml", "signoff/power_sources.toml"
 design   = "design.json"
 patience = 3
 
-# The routed layout's folder and the synthesized netlist; -D judges copies
+# Release 1.1's layout, changed from release 1.0's, its synthesized netlist
+# and the release 1.0 layout it started from; -D judges copies
 [vars]
-layout = "build/pnr_route/eco"
+layout = "build/pnr_change"
 synth  = "build/syn/trellis_detector.v"
+start  = "build/release_1.0/source/build/pnr_route/eco/final.def"
 
 [files]
 synth = "$synth"
@@ -58,6 +60,17 @@ reason = "lockup latch between the pclk and clk flops of a scan chain, clocked b
 what   = "unread_input"
 names  = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32-bit words, so the byte-address bits are ignored as the interface specification states"
+
+# ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+# Release 1.1 is a functional change on release 1.0's routed layout, which
+# the chip has integrated. Pins, their order, the outline and the place of
+# every released cell stay.
+[frozen]
+start  = "$start"
+keep   = ["pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 changes the function on release 1.0's layout, whose abstract the chip keeps"
 
 # ---------------------------------------------------------------------------
 # Crossings
