@@ -6,8 +6,9 @@
 # Run with `python3 -m unittest discover tests/model` or `python3 tests/model/test_model.py`.
 # The last group breaks one model function at a time (saturation, the syndrome
 # table, the start penalty, the tie rule, the lags over erasures, the rank
-# below 0, the prior state, the error past position 63) and requires the
-# hand-worked checks above it to fail, so the checks are known to bite.
+# below 0, the prior state, the error past position 63, the counter of a
+# correction) and requires the hand-worked checks above it to fail, so the
+# checks are known to bite.
 
 import random
 import sys
@@ -313,6 +314,64 @@ class HandWorked:
             window = model.run_sector(gen_cases.to_beats(samples, erased)).windows[0]
         assert window.syndrome and window.lanes[30] & 0x7F == 0x40 and window.lanes[31] & 0x7F == 0x40 | 40
 
+    def check_counters(self):
+        # A dibit event fixed at 30 or 23, whose positions are erased, known,
+        # or padding past beat 3, in a window whose syndrome stays nonzero
+        # with each of these erasures and cuts
+        layouts = (((30, 31), None), ((30,), None), ((), None), ((), 3), ((23,), 3))
+
+        def sector(erased_positions, beats):
+            return gen_cases.to_beats(samples, [n in erased_positions for n in range(64)], beats)
+
+        for seed in range(200):
+            _, samples = written_sector(seed, 1, gen_cases.HIGH_SIGMA)
+            if all(model.run_sector(sector(*layout)).windows[0].syndrome for layout in layouts):
+                break
+        else:
+            raise AssertionError("no window with a nonzero syndrome in every layout")
+        dibit = DEFAULT_CONFIG.events.index(0x3)
+
+        def counted(position, erased_positions, beats=None, events=True):
+            fixed = {syndrome: model.Event(syndrome, position, dibit, 40) for syndrome in range(1, 8) if events}
+            with mock.patch.object(model, "score_events", lambda *args: fixed):
+                result = model.run_sector(sector(erased_positions, beats))
+            counts = {model.CORRECTED: result.corrected, model.ERASURE_CORRECTED: result.erasure_corrected,
+                      model.UNCORRECTED: result.uncorrected}
+            assert sum(counts.values()) == 1 and counts[result.windows[0].counted] == 1
+            return result.windows[0].counted
+
+        # both flipped positions erased, one erased and one known, none erased
+        assert counted(30, (30, 31)) == model.ERASURE_CORRECTED
+        assert counted(30, (30,)) == model.CORRECTED
+        assert counted(30, ()) == model.CORRECTED
+
+        # padding of a short last window counts as erased
+        assert counted(40, (), beats=3) == model.ERASURE_CORRECTED
+        assert counted(23, (), beats=3) == model.CORRECTED
+        assert counted(23, (23,), beats=3) == model.ERASURE_CORRECTED
+
+        # no event kept for the syndrome
+        assert counted(30, (30, 31), events=False) == model.UNCORRECTED
+
+    def check_capture_words(self):
+        # Syndrome 5 corrected by event 2 (mask 0111) at 33, rank 17. Syndrome
+        # 1 keeps event 0 at 10 with a rank below 0, syndrome 7 event 6 at 60
+        # with the saturated rank, and no other syndrome keeps an event.
+        kept = {1: model.Event(1, 10, 0, -3), 5: model.Event(5, 33, 2, 17), 7: model.Event(7, 60, 6, 63)}
+        window = model.WindowResult(8, 0, [], 5, kept, kept[5], mask=0x7)
+        assert model.capture_words(window, 3, 9) == [
+            0x00000009, 0x000D0003, 0x11070221, 0x8000000A, 0, 0, 0, 0x80110221, 0, 0x803F063C]
+
+        # without a correction, and with counts that wrap
+        window = model.WindowResult(8, 0, [], 6, kept)
+        assert model.capture_words(window, 0x10002, 1 << 32) == [
+            0, 0x00060002, 0, 0x8000000A, 0, 0, 0, 0x80110221, 0, 0x803F063C]
+
+        # a line of windows.hex holds the words after the sector count
+        assert model.window_entry(window, 2) == int("1" + "".join(
+            f"{word:08x}" for word in model.capture_words(window, 2, 0)[1:]), 16)
+        assert len(model.CAPTURE_NAMES) == 10
+
     def check_prior_state(self):
         # Window of bits 1, 1 after bits 0, the last sample before it -39
         # instead of -48, and a real error at bit 35
@@ -479,6 +538,12 @@ class ModelTest(unittest.TestCase, HandWorked):
     def test_erased_correction(self):
         self.check_erased_correction()
 
+    def test_counters(self):
+        self.check_counters()
+
+    def test_capture_words(self):
+        self.check_capture_words()
+
     def test_prior_state(self):
         self.check_prior_state()
 
@@ -539,6 +604,18 @@ class ModelTest(unittest.TestCase, HandWorked):
             self.assertEqual(sum(line[0] == "3" for line in lines["expect"]), len(sectors))
             self.assertLessEqual(len(lines["beats"]), gen_cases.BEATS_LIMIT)
 
+            # one line of capture registers a window, where the case has them
+            if (case / "windows.hex").exists():
+                windows = (case / "windows.hex").read_text().splitlines()[1:]
+                lengths, length = [], 0
+                for line in lines["beats"]:
+                    length += 1
+                    if line[0] == "3":
+                        lengths.append(length)
+                        length = 0
+                self.assertEqual(len(windows), sum((length + 7) // 8 for length in lengths))
+                self.assertTrue(all(len(line) == 73 and line[0] == "1" for line in windows))
+
     def test_vectors_regenerate(self):
         with tempfile.TemporaryDirectory() as scratch, mock.patch.object(gen_cases, "CASES", Path(scratch)):
             for builder in gen_cases.CASE_BUILDERS:
@@ -588,6 +665,9 @@ class BrokenModelTest(unittest.TestCase, HandWorked):
             return np.argmin(recursions.relative(*alpha), axis=1)
 
         self.assertFailsWith(self.check_prior_state, model.Recursions, "prior_state", forward_start)
+
+    def test_erased_flips_counted_as_corrected(self):
+        self.assertFailsWith(self.check_counters, model, "correction_counter", lambda flipped_erased: model.CORRECTED)
 
     def test_window_stops_at_63(self):
         inputs = model.window_inputs

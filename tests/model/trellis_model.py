@@ -24,6 +24,11 @@ METRIC_MAX = 15
 RELIABILITY_MAX = 63
 RANK_MIN = -1024
 
+# Counters that a window with a nonzero syndrome steps
+CORRECTED = "CORRECTED"
+ERASURE_CORRECTED = "ERASURE_CORRECTED"
+UNCORRECTED = "UNCORRECTED"
+
 FORBIDDEN = (5, 10)
 BRANCHES = tuple(v for v in range(16) if v not in FORBIDDEN)
 ONE_BRANCHES = np.array([v for v in BRANCHES if v >= 8])
@@ -391,6 +396,8 @@ class WindowResult:
     correction: Event = None
     bits: list = field(default_factory=list)
     lanes: list = field(default_factory=list)
+    mask: int = 0
+    counted: str = None
 
 
 @dataclass
@@ -402,6 +409,7 @@ class SectorResult:
     uncorrected: int
     largest_difference: int
     wrong_survivors: int
+    erasure_corrected: int = 0
 
 
 @dataclass
@@ -504,6 +512,11 @@ def window_inputs(bits, samples, erased, survivors, last):
     return here, [int(y) for y in samples[:count]], [bool(e) for e in erased[:count]]
 
 
+def correction_counter(flipped_erased):
+    """Counter of a correction from the erasure flags of the positions it flips, padding erased."""
+    return ERASURE_CORRECTED if all(flipped_erased) else CORRECTED
+
+
 def run_sector(beats, config=DEFAULT_CONFIG, width=8):
     """Model of one sector: sample beats in (smp_last on the final one), decision beats out."""
     assert beats, "a sector has at least one beat"
@@ -515,7 +528,7 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
     real_beats = len(beats)
 
     results, out_beats = [], []
-    corrected = uncorrected = 0
+    counts = {CORRECTED: 0, ERASURE_CORRECTED: 0, UNCORRECTED: 0}
     for k in range(windows):
         here = slice(WINDOW * k, WINDOW * (k + 1))
         bits = [int(b) for b in decisions[here]]
@@ -533,14 +546,20 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
         corrected_flags = [0] * WINDOW
         out_reliability = [int(r) for r in reliability(llr[here])]
         correction = events.get(syndrome) if syndrome else None
+        mask, counted = 0, None
         if correction is not None:
-            for n in correction.flipped(config.events[correction.number]):
+            mask = config.events[correction.number]
+            flipped = correction.flipped(mask)
+            for n in flipped:
                 out_bits[n] ^= 1
                 corrected_flags[n] = 1
                 out_reliability[n] = 0 if erased[WINDOW * k + n] else correction.margin
-            corrected += 1
+
+            counted = correction_counter([erased[WINDOW * k + n] for n in flipped])
         elif syndrome:
-            uncorrected += 1
+            counted = UNCORRECTED
+        if counted:
+            counts[counted] += 1
 
         # Output lanes
         lanes = [(out_bits[n] << 7) | (corrected_flags[n] << 6) | out_reliability[n] for n in range(WINDOW)]
@@ -550,22 +569,62 @@ def run_sector(beats, config=DEFAULT_CONFIG, width=8):
             last = k == windows - 1 and beat == window_beats - 1
             out_beats.append((data, last))
         results.append(WindowResult(window_beats, prior_state, inputs[0][WINDOW:], syndrome, events, correction,
-                                    bits, lanes))
+                                    bits, lanes, mask, counted))
 
     return SectorResult(
         beats=out_beats,
         windows=results,
         framing_error=real_beats % BEATS_PER_WINDOW != 0,
-        corrected=corrected,
-        uncorrected=uncorrected,
+        corrected=counts[CORRECTED],
+        uncorrected=counts[UNCORRECTED],
         largest_difference=recursions.largest_difference,
         wrong_survivors=recursions.wrong_survivors,
+        erasure_corrected=counts[ERASURE_CORRECTED],
     )
+
+
+# ------------------------------------------------------------------------------
+# Error-event capture
+# ------------------------------------------------------------------------------
+
+CAPTURE_NAMES = ("CAPTURE_SECTOR", "CAPTURE_WINDOW", "CAPTURE_CORRECTION") + tuple(
+    f"CAPTURE_RANKED{v}" for v in range(1, 8))
+
+
+def capture_words(window, index, sector_count):
+    """The capture registers of a window, in the order of CAPTURE_NAMES.
+
+    `index` is the window's place in its sector and `sector_count` the number
+    of sectors that ended before it since the last core reset.
+    """
+    fix = window.correction
+    words = [sector_count & 0xFFFFFFFF, (int(fix is not None) << 19) | (window.syndrome << 16) | (index & 0xFFFF)]
+    words.append((fix.margin << 24) | (window.mask << 16) | (fix.number << 8) | fix.position if fix else 0)
+    for syndrome in range(1, 8):
+        kept = window.events.get(syndrome)
+        words.append((1 << 31) | (kept.margin << 16) | (kept.number << 8) | kept.position if kept else 0)
+    return words
 
 
 # ------------------------------------------------------------------------------
 # Vector files
 # ------------------------------------------------------------------------------
+
+def sector_entry(config_index, result):
+    """Line of sectors.hex: configuration 31:24, CORRECTED 23:16, UNCORRECTED 15:8, ERASURE_CORRECTED 7:2,
+    a set bit 1 and the framing error 0."""
+    assert result.corrected < 256 and result.uncorrected < 256 and result.erasure_corrected < 64
+    entry = (config_index << 24) | (result.corrected << 16) | (result.uncorrected << 8)
+    return entry | (result.erasure_corrected << 2) | 2 | int(result.framing_error)
+
+
+def window_entry(window, index):
+    """Line of windows.hex: a set bit 288, then CAPTURE_WINDOW to CAPTURE_RANKED7 from bit 287 down."""
+    entry = 1
+    for word in capture_words(window, index, 0)[1:]:
+        entry = (entry << 32) | word
+    return entry
+
 
 def read_hex(path):
     entries = []
@@ -605,19 +664,26 @@ def read_case(directory):
 
 def check_case(directory, show=None):
     failures = 0
+    path = Path(directory) / "windows.hex"
+    captured = read_hex(path) if path.exists() else None
+    windows = []
     for index, (beats, config, expected, entry) in enumerate(read_case(directory)):
         result = run_sector(beats, config)
-        counts = (result.corrected << 16) | (result.uncorrected << 8) | 0x2 | int(result.framing_error)
-        if result.beats != expected or counts != entry & 0xFFFFFF:
+        if result.beats != expected or sector_entry(entry >> 24, result) != entry:
             print(f"sector {index}: model and vectors differ")
             failures += 1
+        windows += [window_entry(window, k) for k, window in enumerate(result.windows)]
         if show == index:
             for k, window in enumerate(result.windows):
                 fix = window.correction
                 text = f"event {fix.number} at {fix.position}, rank {fix.rank}" if fix else "none"
                 following = "".join(str(b) for b in window.following) or "-"
                 print(f"window {k}: beats {window.beats}, prior state {window.prior_state}, "
-                      f"bits 64 to 66 {following}, syndrome {window.syndrome}, correction {text}")
+                      f"bits 64 to 66 {following}, syndrome {window.syndrome}, correction {text}, "
+                      f"counted in {window.counted or 'none'}")
+    if captured is not None and captured != windows:
+        print("windows.hex and the model differ")
+        failures += 1
     return failures
 
 
