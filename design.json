@@ -71,7 +71,8 @@
       "+test=config_change",
       "+test=short_last",
       "+test=flush",
-      "+test=reset_values"
+      "+test=reset_values",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",
