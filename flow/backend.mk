@@ -135,7 +135,7 @@ $(CHANGE_DIR)/final.odb: $(STAMP_DIR)/change
 
 $(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.v $(CHANGE_DIR)/scan_chains.tsv: $(CHANGE_DIR)/final.odb
 
-$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.def flow/gds.py
+$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.def flow/gds.py
 	$(call stream_gds,$(CHANGE_DIR))
 
 .PHONY: change

@@ -142,6 +142,10 @@ foreach net [$block getNets] {
 }
 puts "released leaves: [llength [concat {*}[dict values $leaves]]], most registers on one: $leaf_limit"
 
+# New registers stand wherever the rows had room, often spread further than
+# a released leaf's, so a new leaf takes half as many to keep its slew
+set new_leaf_limit [expr {$leaf_limit / 2}]
+
 set new_registers {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
     if {[is_register $inst]} {
@@ -226,7 +230,7 @@ foreach inst $added {
     }
 }
 dict for {source members} $homeless {
-    set groups [expr {([llength $members] + $leaf_limit - 1) / $leaf_limit}]
+    set groups [expr {([llength $members] + $new_leaf_limit - 1) / $new_leaf_limit}]
     if {[string match port:* $source]} {
         # A full leaf of the port's tree gets a sibling
         set model  [[driver_of [lindex [dict get $leaves $source] 0]] getInst]
