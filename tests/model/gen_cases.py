@@ -955,8 +955,9 @@ def padding_flip(case, beats, known):
 
 
 # The capture run sends these sectors one at a time, each for one step of
-# the error-event capture. Its sector count is the sector's place in the
-# case up to the core reset before the last two, and counts from 0 after it.
+# the error-event capture. The sector count of a capture is the sector's
+# place in the case up to the core reset before the last two, and counts
+# from 0 after it.
 CAPTURE_SIGMA = 11.0
 
 
@@ -989,6 +990,11 @@ def capture():
 
     # Armed across a bridge reset
     drawn_sector(case, 2, HIGH_SIGMA, lambda result: nonzero(result)[0])
+
+    # Armed while the decision stream is held inside the first window, so
+    # that the rest of it leaves after the arm. Two windows of syndrome 0
+    # come between it and the one to be captured.
+    drawn_sector(case, 4, HIGH_SIGMA, lambda result: nonzero(result) == [True, False, False, True])
 
     # One window each: a lone erased bit, an erased and a known bit,
     # padding alone, padding and a known bit, and no event enabled
