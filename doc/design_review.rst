@@ -323,3 +323,21 @@ check of run 06, the last whole sign-off.
      - pass; 6, 16 and 2 cycles. Copies that expect 5 or 7, 15 or 17, or a read count of 1, and copies with one more
        register stage on each path, fail every run. A read count of 3 still passes, because the stream register holds its word for the rest of the
        frame, so that assertion bounds the read latency from above only
+   * - ``ERASURE_CORRECTED`` (release 1.1)
+     - model tests of the counter of a correction over erased, erased and known, padding, and padding and known
+       positions and of a window with no kept event; the counter totals of every bench run; ``test=capture``, which
+       reads the counters after a one-window sector of each kind
+     - pass in the sign-off command's bench check at commit c67292c; 19 windows of the erasures case and 6 of the
+       short_last case count in ``ERASURE_CORRECTED``. In the mutant check of the copy of the next row, a mutant that
+       inverts the erased flag in the read-out's test of a known flip is caught
+   * - error-event capture (release 1.1)
+     - ``test=capture`` (armed before, inside and after a sector and inside a window, re-armed, disarmed, read while a
+       capture lands, ``presetn`` while waiting and while held, a core reset while armed), ``test=reset_values`` (a held
+       capture cleared by a core reset), model test of the register words
+     - fail at commit c67292c: ``CAPTURE_RANKED1`` to ``CAPTURE_RANKED7`` read ``FOUND`` (bit 31) as 0 where the model
+       gives 1, and every other bit agrees. A copy with that bit restored passes all eleven runs, covers every new line
+       and branch of the register file, output unit and read-out, and catches all 30 mutants and 19 of 20 control
+       mutants of the default draw, the survivor lying in the error filter
+   * - ``ID`` revision 2 (release 1.1)
+     - every bench run, after power-up and after each core reset
+     - pass in the sign-off command's bench check at commit c67292c

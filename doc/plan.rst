@@ -644,6 +644,60 @@ sector back to back, and they fail unless every sector was checked at three engi
 that meet the conditions, such as those sent after each core reset in ``test=core_reset`` and the back-to-back part of
 ``test=short_last``.
 
+Every run reads ``SECTORS``, ``CORRECTED``, ``ERASURE_CORRECTED`` and ``UNCORRECTED`` once its traffic has drained
+and compares them with the model's totals over the sectors sent since the last core reset. In the erasures and
+short_last cases 19 and 6 windows have a correction that flips only erased or padding positions, and they count in
+``ERASURE_CORRECTED``. Every run also reads ``ID`` as 0x5444_0002 and the registers of release 1.1 at their reset
+values after power-up and after each core reset, and expects a write to each read-only one to be refused.
+
+The capture run (``test=capture``) checks the error-event capture of the interface specification, section 3.4, with
+the 15 sectors of its own case, sent one at a time. The model gives the capture registers of every window of that
+case, and the bench keeps the sector count. Which ``clk`` cycle a write to ``CAPTURE`` takes effect in is known only
+within the span of its APB access, so the run arms the capture only where no window can leave during that span: with
+the pipeline empty, inside a sector whose sample stream has stopped, or with ``dec_ready`` held low, in each case once
+both streams have been still for 400 cycles. With ``dec_ready`` high the windows that have left are then those whose
+first beat has transferred, and the bench checks that none left during the arm. The window to be captured is the first
+window with a nonzero syndrome that had not left. Every capture is read back word by word, ``CAPTURE_SECTOR`` to
+``CAPTURE_RANKED7``, against the model's words for that window. The table lists the steps of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - checked
+   * - armed before the first sector, then written 1 again with ``HELD`` set
+     - the second write changes nothing, and the first window with a nonzero syndrome is taken after a window with
+       syndrome 0
+   * - the next sector, then a ``presetn`` pulse
+     - the contents stay while windows with a nonzero syndrome pass and across the bridge reset
+   * - ``ARM`` = 0 and a write of ``HELD`` while held, a re-arm, then ``ARM`` = 0
+     - ``HELD`` stays and ignores the write, the re-arm clears it and keeps the contents, and after the disarm no
+       window is taken
+   * - a sector of 20 windows sent in two parts, armed between them
+     - the first window that had not left is taken, with its index in the sector
+   * - armed after a sector whose last window has a nonzero syndrome
+     - that window is not taken, and the first window of the next sector is, with its sector count
+   * - re-armed, then ``CAPTURE`` and every capture register read in rounds while the next capture lands
+     - every read returns the old or the new word whole, and only new words once ``HELD`` or a new word has been read
+   * - armed across a ``presetn`` pulse
+     - the capture still waits, and takes the next window
+   * - re-armed with ``dec_ready`` held low inside a window whose first beats have transferred
+     - the rest of that window leaves after the arm and is not taken, and the window after two windows with syndrome 0
+       is taken. The step takes the output unit to hold less than two windows of beats, which the specification does
+       not state
+   * - five sectors of one window, each armed before it
+     - the counters after each: a lone erased bit flipped counts in ``ERASURE_CORRECTED``, an erased and a known bit in
+       ``CORRECTED``, padding alone in ``ERASURE_CORRECTED``, padding and a known bit in ``CORRECTED``, and a window
+       with no event enabled in ``UNCORRECTED``
+   * - a core reset while armed
+     - ``CAPTURE``, every capture register and the counters read 0, the next sector is not taken, and after a new arm
+       the sector count starts again from 0
+
+The reset values run (``test=reset_values``) arms the capture before its first sector and requires ``HELD`` and a
+nonzero syndrome in ``CAPTURE_WINDOW`` before its core reset, so that the reset is seen to clear a held capture. No run
+places a write to ``CAPTURE`` or a read of a capture register in the cycle of a capture, arms the capture while
+windows are leaving, or lets ``INDEX`` or the sector count wrap.
+
 10.3 Warm-up accuracy
 ---------------------
 
