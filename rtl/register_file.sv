@@ -463,7 +463,7 @@ module register_file #(
     for (genvar v = 0; v < 7; v++) begin : g_ranked
         logic [15:0] entry;
         assign entry = captured_event_q[23 + 16*v +: 16];
-        assign captured_ranked[v] = {entry[15], 10'd0, entry[5:0], 5'd0, entry[8:6], 2'd0, entry[14:9]};
+        assign captured_ranked[v] = {entry[15], 9'd0, entry[5:0], 5'd0, entry[8:6], 2'd0, entry[14:9]};
     end
 
     // ------------------------------------------------------------------------
