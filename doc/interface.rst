@@ -325,8 +325,9 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - 31:0
      - RO
      - 0
-     - sector count of the captured window: the number of sectors that ended on the decision stream before its
-       sector, counted from the last core reset as ``SECTORS`` counts them, wrapping
+     - sector count of the captured window: the number of sectors whose last window entered the output unit before
+       it, counted from the last core reset and wrapping. It equals the value that ``SECTORS`` reaches once those
+       sectors have been sent
    * - 0x038
      - ``CAPTURE_WINDOW``
      - 15:0 ``INDEX``, 18:16 ``SYNDROME``, 19 ``FOUND``

@@ -187,9 +187,10 @@ positions, so the sector leaves with exactly as many beats as it entered, and th
 3.3 Flush windows
 -----------------
 
-The pipeline only advances when a row is staged. When no beat is waiting at a window boundary and windows of a sector
-are still inside the pipeline, the input unit inserts flush windows of 64 erased positions, marked invalid, one after
-another until every valid window has left the engines. A flush window that has started runs to its end, and a beat that
+The pipeline only advances when a row is staged. After the last beat of a sector (``smp_last``), when no beat is
+waiting at a window boundary and windows of that sector are still inside the pipeline, the input unit inserts flush
+windows of 64 erased positions, marked invalid, one after another until every valid window has left the engines. Inside
+a sector no flush window is inserted, and a window boundary without a beat waits like any other gap. A flush window that has started runs to its end, and a beat that
 arrives meanwhile waits for the next window boundary. The output unit drops flush windows. A gap in ``smp_valid``
 inside a window inserts nothing; the pipeline waits.
 
