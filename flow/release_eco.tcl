@@ -65,6 +65,17 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $released] + [llength $added] - [llength [$block getInsts]]}]
 puts "cells added by the new netlist: [llength $added], removed: $removed"
 
+# Released cells that the new netlist gave another master are placed again
+# like new cells
+set retyped {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name] && [lindex [dict get $released $name] 0] ne [[$inst getMaster] getName]} {
+        dict set retyped $name 1
+        puts "cell of another master in the new netlist: $name ([lindex [dict get $released $name] 0] to [[$inst getMaster] getName])"
+    }
+}
+
 # Nets whose pins the edits below change, routed again at the end
 set touched {}
 proc mark_touched {net} {
@@ -502,7 +513,8 @@ puts "spare cells: $spare_count"
 proc hold_released {} {
     set held {}
     foreach inst [$::block getInsts] {
-        if {[dict exists $::released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[dict exists $::released $name] && ![dict exists $::retyped $name] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -695,6 +707,19 @@ drt::check_drc -output_file $eco_dir/final.drc.rpt
 if {[file size $eco_dir/final.drc.rpt] > 0} {
     error "the router's check finds violations, listed in $eco_dir/final.drc.rpt"
 }
+
+# Released cells that the change removed or placed again, for the frozen
+# layout's exceptions
+set changes [open $eco_dir/released_changes.txt w]
+dict for {name record} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts $changes "removed\t[plain $name]"
+    } elseif {[dict exists $retyped $name]} {
+        puts $changes "placed again\t[plain $name]"
+    }
+}
+close $changes
 
 write_db      $eco_dir/final.odb
 write_def     $eco_dir/final.def
