@@ -721,3 +721,108 @@ states it.
        a gap since the last core reset.
      - After a gap in either stream the latency is not specified.
      - the specification, section 9.6
+
+12. Spare cells
+===============
+
+Release 1.1 carries spare cells, so that a later change can be made in metal alone. Each unit has two groups, one
+beside the west half of its registers and one beside the east half, placed in the free sites nearest to the centre of
+that half. Each group holds a tie cell (``TIELOx1_ASAP7_75t_R``) and 18 spares whose inputs, and the flops' clock,
+scan input and scan enable, are tied to it. Their outputs are open. The table gives the cells of one group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``
+     - 3 each
+   * - ``BUFx2_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 2 each
+   * - ``XNOR2x1_ASAP7_75t_R``
+     - 1
+   * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
+     - 2
+
+The seven units (input unit, metric store, engines 0 to 2, output unit, register file) hold 14 groups: 252 spares,
+of them 28 scan flops, and 14 tie cells. A spare is named ``spare_UNIT_GROUP_INDEX`` (for example
+``spare_engine1_0_16``), and its tie cell ``spare_UNIT_GROUP_tie``, so that a script finds them by name. The timing
+repair that follows gave most tied pins a tie cell of their own, named after the spare with a
+number appended, so the layout holds 406 tie cells in all whose names start with ``spare_``. The spare flops
+are on no chain and no clock tree: a change that uses one joins its clock pin to the nearest leaf of the tree and
+stitches it into a chain. Sign-off's structure check found nothing to list for them, so they stand under no exception
+of the sign-off configuration.
+
+13. Changes from release 1.0 to release 1.1
+===========================================
+
+Release 1.1 changes the function on release 1.0's routed layout. The outline, the pins and their order, the supply
+straps and the place of every cell of release 1.0 are kept, and the abstract is equal to release 1.0's in size, pins
+and obstructions (``reports/abstract_change.txt``). A chip that has integrated release 1.0 takes release 1.1 by
+replacing the GDS, the netlist, the SPEF, the Liberty models and the chain file. The table lists what changed for the
+chip team.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``ID`` (0x000)
+     - 0x5444_0001
+     - 0x5444_0002
+   * - ``CORRECTED`` (0x018)
+     - windows corrected, whatever the flipped positions
+     - windows whose correction flips at least one known position, counted when the window's last beat enters the
+       output unit
+   * - ``ERASURE_CORRECTED`` (0x02C)
+     - not present (refused)
+     - windows whose correction flips only erased positions
+   * - ``CAPTURE`` (0x030) and ``CAPTURE_SECTOR`` to ``CAPTURE_RANKED7`` (0x034 to 0x058)
+     - not present (refused)
+     - the error-event capture of the interface specification, section 3.4
+   * - scan chains
+     - 15,109 flops, chains of 1,888 and 1,889
+     - 15,742 flops, chains of 1,967 and 1,968; each chain gains one run of 79 or 80 new flops after one of its
+       flops, and the released order is kept around it
+   * - ``scan_out`` polarity
+     - complement on chains 0 to 4, true value on 5 to 7
+     - true value on chains 0 to 5, complement on 6 and 7
+   * - clock trees
+     - as built by the flow
+     - the released trees, with six more gated branches for the new registers: the three clock gates of the new
+       RTL and a copy of each engine's correction gate, each with a root buffer and 2 to 6 leaf buffers (31)
+   * - SRAMs, ports, supply, outline
+     - as in these notes
+     - unchanged
+
+The new flops are listed in the chain file of the hand-off, which replaces release 1.0's. A chip's test flow that
+shifted release 1.0's chains must be given the new file.
+
+The Liberty models were written for both releases in the same way. The worst port arcs that moved by more than 2 ps
+are given below (``reports/liberty_arcs.txt`` of each release). Every other worst arc moved by 1.3 ps or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - corner
+     - release 1.0
+     - release 1.1
+   * - setup of ``smp_valid`` to ``clk``
+     - SS
+     - 288.3 ps
+     - 345.4 ps
+   * - setup of ``smp_valid`` to ``clk``
+     - FF
+     - 155.8 ps
+     - 191.8 ps
+   * - cell leakage
+     - SS
+     - 1.060 mW
+     - 1.119 mW
+
+``smp_valid`` reaches the register file's read data through the sector start, which can refuse a write in the same
+cycle (the interface specification, section 3.1). The read multiplexer of release 1.1 is deeper by the twelve new
+registers, which lengthens that path by 57 ps at SS. With the specified input delay of 500 ps the path still meets
+the 1,250 ps period at SS, and sign-off times it.

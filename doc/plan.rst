@@ -743,7 +743,9 @@ correction came out worse than with the other state.
 Up to release 1.0 a window whose syndrome was met by flipping only erased bits counted in ``CORRECTED``, and the
 seven ranked events were written to each window store and never read back. Release 1.1 counts the first kind in
 ``ERASURE_CORRECTED`` and lets firmware capture a window's ranked events (section 6.4). The capture holds one window
-at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. The port
+at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. No run reaches the
+capture's rules for events in the same cycle (the interface specification, section 6) or the wrap of ``INDEX`` and
+the sector count (section 10.2). The port
 latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
 core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
 ``rst_n`` pulse is not checked by any run.
