@@ -237,6 +237,58 @@ vectors, the RTL's assertions and the specification's account of what they check
        and asserted in the RTL
      - the RTL assertions ``backward_to_lane``, ``window_to_result`` and ``read_to_stream`` in every bench run
 
+Release 1.1 was made as a functional change on release 1.0's routed layout. The faults below were found by its runs,
+in the RTL, the specification and the layout flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``CAPTURE_RANKED1`` to ``CAPTURE_RANKED7`` read ``FOUND`` as 0: the RTL packed each word in 33 bits, and the
+       bit fell off the top
+     - high
+     - each word packed in 32 bits as the interface specification gives it
+     - ``test=capture``, which checks every capture word against the model
+   * - E2
+     - the specification's section 3.3 let flush windows in at any window boundary without a waiting beat, while the
+       plan of the design and the input unit insert them only after a sector's last beat
+     - low
+     - section 3.3 states the design's rule
+     - ``test=stalls``, ``test=flush`` and the capture run's arm inside a sector
+   * - E3
+     - the router's netlist update, given the synthesized netlist, made every scan flop of the released layout a plain
+       flop again and dropped the chains: 20,407 cells went and 16,768 came
+     - high
+     - the change stage first gives the new netlist the released scan flops and chains, so that only the change
+       differs; 82 cells then go and 1,652 come
+     - sign-off's frozen and equivalence checks; the scan shift simulation of the changed netlist
+   * - E4
+     - new registers hung where the netlist update left them, on trunks and deep leaves, and new clock gates on a deep
+       leaf, reached their clock up to 200 ps after the released registers; hold repair then added 3,755 buffers
+     - high
+     - each new gate, and a copy of a released gate for new registers behind it, drives a root buffer beside its
+       registers and moves to the tree net whose arrival brings its registers to the released mean; new flops join the
+       chains in runs, so that only the first of a run shifts from a released flop
+     - the clock report and sign-off's timing checks on the changed layout
+   * - E5
+     - the timing repair of the change moved 201 released cells and resized 506, which the frozen placement forbids
+     - high
+     - released cells are held in place during the repair and the legalization after it; the repair sizes and buffers
+       only new cells, and makes no cell smaller
+     - sign-off's frozen check (placement)
+   * - E6
+     - new clock leaves of 44 registers spread over the crowded register file gave a clock slew of 74.8 ps at TT
+       against the limit of 60 ps
+     - medium
+     - new leaves take half the registers of the fullest released leaf
+     - sign-off's clock checks
+
 2. Status
 =========
 

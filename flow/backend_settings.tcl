@@ -37,6 +37,14 @@ set sram_advance_aim   45
 set sram_tap_buffer    BUFx6f_ASAP7_75t_L
 set sram_tap_reach     120
 
+# Sizes that a leaf buffer of the release change may take
+set clock_leaf_sizes   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L}
+
+# A new leaf further than this from the released mean arrival at FF gets a
+# gate of its own (ps)
+set clock_leaf_tolerance 10
+
 # A gated clock with this few registers or fewer may be left without a tree
 set small_gated_clock  10
 set gated_clock_buffer BUFx4f_ASAP7_75t_L

@@ -15,6 +15,10 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
+# Clock wires are estimated on the layer that the tree is routed on, as when
+# the released tree was built
+set_wire_rc -clock -layer $clock_wire_layer
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -91,7 +95,8 @@ proc mark_touched {net} {
 # trunk. It moves to the nearest leaf of the same gate or port that has room.
 # Where no leaf has room, a copy of the leaf driver on the same level takes
 # a group of them, so that their latency matches their neighbours'.
-set tree_buffers [concat $clock_buffers $clock_root_buffer $gated_clock_buffer $sram_tap_buffer]
+set tree_buffers [lsort -unique [concat $clock_buffers $clock_root_buffer $gated_clock_buffer $sram_tap_buffer \
+    $clock_leaf_sizes]]
 
 proc clock_gate_cell {master} {
     return [string match ICG* $master]
@@ -586,49 +591,145 @@ foreach pin [register_clock_pins clk] {
 set target [expr {$released_sum / $released_count}]
 puts [format "mean clock arrival of %d released registers at FF: %.1f ps" $released_count $target]
 
-set taps {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $tree_buffers || ![dict exists $released [$inst getName]]} {
-        continue
+
+# Leaves of one gate reach their registers at different times, the nearer
+# ones earlier. Between the rounds each new leaf takes the size that brings
+# its registers nearest to the released mean.
+proc leaf_registers {leaf} {
+    set pins {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+        }
     }
-    set net [[$inst findITerm Y] getNet]
-    if {[clock_source $net] ne "port:clk"} {
-        continue
-    }
-    set pin [get_pins "[$inst getName]/Y"]
-    lappend taps [list $net [slow_arrival $pin] {*}[center $inst]]
+    return $pins
 }
 
-foreach round {1 2} {
-foreach gate $new_gates {
-    set pins [gate_registers $gate]
+proc mean_of {pins} {
     set sum 0.0
     foreach pin $pins {
         set sum [expr {$sum + [slow_arrival $pin]}]
     }
-    set mean    [expr {$sum / [llength $pins]}]
-    set clock   [get_pins "[$gate getName]/CLK"]
-    set desired [expr {[slow_arrival $clock] - ($mean - $target)}]
-    lassign [center $gate] x y
-    set best ""
-    set best_cost 0
-    foreach tap $taps {
-        lassign $tap net arrival tx ty
-        set cost [expr {abs($arrival - $desired) + 0.2 * (abs($tx - $x) + abs($ty - $y)) / $dbu}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc size_leaves {} {
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_eco_\[0-9\]* [$inst getName]]} {
+            continue
+        }
+        set pins [leaf_registers $inst]
+        set best ""
+        set best_error 0
+        foreach cell $::clock_leaf_sizes {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set error [expr {abs([mean_of $pins] - $::target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        puts [format "clock leaf %s: %s, registers %.1f ps from the mean" [$inst getName] $best $best_error]
+        if {$best_error > $::clock_leaf_tolerance} {
+            lappend ::far_leaves $inst
         }
     }
-    lassign $best net arrival
-    if {$net ne [[$gate findITerm CLK] getNet]} {
-        move_clock_pin $gate $net
+    estimate_parasitics -placement
+}
+
+# A leaf that no size brings near the mean gets a copy of its gate beside
+# it, which the second round moves to a tap of its own
+proc split_far_leaves {} {
+    set count 0
+    foreach leaf $::far_leaves {
+        set input [[$leaf findITerm A] getNet]
+        set source [[driver_of $input] getInst]
+        while {[[$source getMaster] getName] in $::tree_buffers} {
+            set source [[driver_of [[$source findITerm A] getNet]] getInst]
+        }
+        set copy [odb::dbInst_create $::block [$source getMaster] "clkgate_eco_leaf_$count"]
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set output [odb::dbNet_create $::block "clknet_gate_eco_leaf_$count"]
+        [$copy findITerm GCLK] connect $output
+        $copy setLocation {*}[$leaf getLocation]
+        $copy setPlacementStatus PLACED
+        mark_touched $input
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $output
+        mark_touched $output
+        lappend ::new_gates $copy
+        puts "clock leaf [$leaf getName] gets gate [$copy getName], a copy of [$source getName]"
+        incr count
     }
-    puts [format "round %d, clock gate %s: registers at %.1f ps, on %s at %.1f ps for %.1f ps" \
-        $round [$gate getName] $mean [$net getName] $arrival $desired]
+    if {$count} {
+        legalize
+        estimate_parasitics -placement
+    }
 }
+
+set far_leaves {}
+
+# Taps and their arrivals, on the present parasitics
+proc clock_taps {} {
+    set taps {}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $::tree_buffers || $master eq $::sram_tap_buffer || ![dict exists $::released [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {[clock_source $net] ne "port:clk"} {
+            continue
+        }
+        lappend taps [list $net [slow_arrival [get_pins "[$inst getName]/Y"]] {*}[center $inst]]
+    }
+    return $taps
+}
+
+# Moves each new gate whose registers lie further than the tolerance from
+# the released mean
+proc match_gates {label taps tolerance} {
+    foreach gate $::new_gates {
+        set mean    [mean_of [gate_registers $gate]]
+        if {abs($mean - $::target) <= $tolerance} {
+            continue
+        }
+        set clock   [get_pins "[$gate getName]/CLK"]
+        set desired [expr {[slow_arrival $clock] - ($mean - $::target)}]
+        lassign [center $gate] x y
+        set best ""
+        set best_cost 0
+        foreach tap $taps {
+            lassign $tap net arrival tx ty
+            set cost [expr {abs($arrival - $desired) + 0.2 * (abs($tx - $x) + abs($ty - $y)) / $::dbu}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $tap
+                set best_cost $cost
+            }
+        }
+        lassign $best net arrival
+        if {$net ne [[$gate findITerm CLK] getNet]} {
+            move_clock_pin $gate $net
+        }
+        puts [format "%s, clock gate %s: registers at %.1f ps, on %s at %.1f ps for %.1f ps" \
+            $label [$gate getName] $mean [$net getName] $arrival $desired]
+    }
+}
+
+# The SRAM taps stay as they are, since they set the SRAMs' clock advance
+set taps [clock_taps]
+match_gates "placement, round 1" $taps 0
 estimate_parasitics -placement
-}
+size_leaves
+split_far_leaves
+match_gates "placement, round 2" $taps 0
+estimate_parasitics -placement
 
 # New nets get their global routes before the repair times them
 global_route -end_incremental
@@ -639,6 +740,12 @@ write_db $eco_dir/eco_placed.odb
 # ---------------------------------------------------------------------------
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# The global routes time the new branches closer to their routed wires than
+# the placement did, which a last round corrects
+match_gates "global route" [clock_taps] $clock_leaf_tolerance
+estimate_parasitics -global_routing
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end -digits 1
@@ -648,6 +755,20 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -format end -digit
 # a resized cell keeps its footprint. Cells are not made smaller.
 set keep_places {-skip_cell_moves -skip_buffer_removal -skip_remap -skip_placing_again -skip_size_down
     -match_cell_footprint}
+# The new branches keep the sizes that matched their depth
+set branch_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_eco_* [$inst getName]] || [string match clkgate_eco_* [$inst getName]]} {
+        lappend branch_cells $inst
+    }
+}
+foreach gate $new_gates {
+    lappend branch_cells $gate
+}
+foreach inst [lsort -unique $branch_cells] {
+    $inst setDoNotTouch 1
+}
+
 set held [hold_released]
 repair_design -match_cell_footprint
 repair_setup $setup_margin_eco {*}$keep_places
@@ -656,6 +777,9 @@ if {[sta::worst_slack -min] < $hold_margin_eco} {
     repair_timing -hold -hold_margin $hold_margin_eco -hold_missed_only {*}$keep_places
 }
 free_released $held
+foreach inst [lsort -unique $branch_cells] {
+    $inst setDoNotTouch 0
+}
 legalize
 
 # ---------------------------------------------------------------------------

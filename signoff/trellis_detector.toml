@@ -125,7 +125,8 @@ reason = "held stable while the acknowledge is high, and sampled by the bridge o
 # Committed files that the flow writes
 # ---------------------------------------------------------------------------
 
-# Supply sources where the chip's M8 straps land on the M7 straps
+# Supply sources where the chip's M8 straps land on the M7 straps. The grid
+# is release 1.0's, which its rebuild writes.
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built     = "build/pnr/power_sources.toml"
+built     = "build/release_1.0/source/build/pnr/power_sources.toml"
