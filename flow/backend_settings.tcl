@@ -45,6 +45,10 @@ set clock_leaf_sizes   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L 
 # gate of its own (ps)
 set clock_leaf_tolerance 10
 
+# A new gate's clock tap is chosen by the arrival it gives, less this much
+# for each um of wire that it adds to the released tree (ps/um)
+set clock_tap_distance_cost 0.5
+
 # A gated clock with this few registers or fewer may be left without a tree
 set small_gated_clock  10
 set gated_clock_buffer BUFx4f_ASAP7_75t_L

@@ -575,21 +575,26 @@ proc gate_registers {gate} {
     return $pins
 }
 
+proc mean_of {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [slow_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
 set released_plain {}
 dict for {name record} $released {
     dict set released_plain [plain $name] 1
 }
-set released_sum 0.0
-set released_count 0
+set released_pins {}
 foreach pin [register_clock_pins clk] {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $released_plain $cell]} {
-        set released_sum [expr {$released_sum + [slow_arrival $pin]}]
-        incr released_count
+    if {[dict exists $released_plain [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend released_pins $pin
     }
 }
-set target [expr {$released_sum / $released_count}]
-puts [format "mean clock arrival of %d released registers at FF: %.1f ps" $released_count $target]
+set target [mean_of $released_pins]
+puts [format "mean clock arrival of %d released registers at FF: %.1f ps" [llength $released_pins] $target]
 
 
 # Leaves of one gate reach their registers at different times, the nearer
@@ -605,13 +610,6 @@ proc leaf_registers {leaf} {
     return $pins
 }
 
-proc mean_of {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [slow_arrival $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
 
 proc size_leaves {} {
     foreach inst [$::block getInsts] {
@@ -643,8 +641,24 @@ proc size_leaves {} {
 # it, which the second round moves to a tap of its own
 proc split_far_leaves {} {
     set count 0
+    set siblings {}
+    foreach leaf $::far_leaves {
+        dict incr siblings [[[$leaf findITerm A] getNet] getName]
+    }
     foreach leaf $::far_leaves {
         set input [[$leaf findITerm A] getNet]
+
+        # The last leaf on a net stays with its gate, which the rounds move
+        set others 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr others
+            }
+        }
+        if {[dict get $siblings [$input getName]] >= $others} {
+            dict incr siblings [$input getName] -1
+            continue
+        }
         set source [[driver_of $input] getInst]
         while {[[$source getMaster] getName] in $::tree_buffers} {
             set source [[driver_of [[$source findITerm A] getNet]] getInst]
@@ -696,6 +710,14 @@ proc clock_taps {} {
 # the released mean
 proc match_gates {label taps tolerance} {
     foreach gate $::new_gates {
+        # A tap feeds one new gate at most, so that no released branch slows
+        # under the load of several
+        set taken {}
+        foreach other $::new_gates {
+            if {$other ne $gate} {
+                dict set taken [[[$other findITerm CLK] getNet] getName] 1
+            }
+        }
         set mean    [mean_of [gate_registers $gate]]
         if {abs($mean - $::target) <= $tolerance} {
             continue
@@ -707,7 +729,10 @@ proc match_gates {label taps tolerance} {
         set best_cost 0
         foreach tap $taps {
             lassign $tap net arrival tx ty
-            set cost [expr {abs($arrival - $desired) + 0.2 * (abs($tx - $x) + abs($ty - $y)) / $::dbu}]
+            if {[dict exists $taken [$net getName]]} {
+                continue
+            }
+            set cost [expr {abs($arrival - $desired) + $::clock_tap_distance_cost * (abs($tx - $x) + abs($ty - $y)) / $::dbu}]
             if {$best eq "" || $cost < $best_cost} {
                 set best $tap
                 set best_cost $cost
@@ -814,6 +839,34 @@ foreach name [dict keys $touched] {
 }
 puts "cells added, resized or moved: $changed, nets whose wires are routed again: $rerouted"
 
+global_route -end_incremental
+detailed_route \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $eco_dir/route.drc.rpt \
+    -verbose 1
+
+# ---------------------------------------------------------------------------
+# Routed correction of the new branches
+# ---------------------------------------------------------------------------
+# The estimates price the upper levels of the released tree differently from
+# the routed wires, so a gate hung high in it lands off the mean. On the
+# extracted wires each gate still off by more than the tolerance moves once
+# more, and the two nets whose pins change are routed again.
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
+set target [mean_of $released_pins]
+puts [format "routed mean clock arrival of the released registers at FF: %.1f ps" $target]
+
+set touched {}
+global_route -start_incremental
+match_gates "routed" [clock_taps] $clock_leaf_tolerance
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "nets routed again after the correction: [dict size $touched]"
 global_route -end_incremental
 detailed_route \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
