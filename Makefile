@@ -143,11 +143,12 @@ vt-mix: $(PLACED_DEF)
 four-state:
 	OUT=$(BUILD)/four_state bash scripts/four_state.sh "$(call SIM_LIST_RUN,four_state_tb)"
 
-# The whole sign-off on the handed-over layout, then the project's own checks:
-# scan shift through every chain of the final netlist, the four-state reset
-# check, the Vt mix of the final layout, clock skew and insertion delay, and
-# the bank-to-stream paths with the channel use. Each report is kept for the
-# hand-off, and those of an earlier run are removed first.
+# The whole sign-off on the handed-over layout, release 1.1's change of the
+# rebuilt release 1.0, then the project's own checks: scan shift through every
+# chain of the final netlist, the four-state reset check, the Vt mix of the
+# final layout, clock skew and insertion delay, the bank-to-stream paths with
+# the channel use, and the worst setup and hold paths. Each report is kept for
+# the hand-off, and those of an earlier run are removed first.
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(RELEASE_DEF) $(RELEASE_GRT_DB)
 	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
 	mkdir -p $(CHECKS_DIR)

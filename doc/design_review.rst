@@ -293,7 +293,7 @@ in the RTL, the specification and the layout flow.
 =========
 
 The table gives the result of each finding's test or run, as last run. Bench runs ran in the sign-off command's bench
-check of run 06, the last whole sign-off.
+check of run 06, and those of release 1.1 in run 08, the last whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -387,9 +387,29 @@ check of run 06, the last whole sign-off.
        capture lands, ``presetn`` while waiting and while held, a core reset while armed), ``test=reset_values`` (a held
        capture cleared by a core reset), model test of the register words
      - fail at commit c67292c: ``CAPTURE_RANKED1`` to ``CAPTURE_RANKED7`` read ``FOUND`` (bit 31) as 0 where the model
-       gives 1, and every other bit agrees. A copy with that bit restored passes all eleven runs, covers every new line
-       and branch of the register file, output unit and read-out, and catches all 30 mutants and 19 of 20 control
-       mutants of the default draw, the survivor lying in the error filter
+       gives 1, and every other bit agrees (finding E1). Pass in run 08 at commit 96218d8, after the fix: all eleven
+       runs pass, every new line and branch of the register file, output unit and read-out is covered, and all 30
+       mutants and 19 of 20 control mutants of the default draw are caught, the survivor lying in the error filter
    * - ``ID`` revision 2 (release 1.1)
      - every bench run, after power-up and after each core reset
      - pass in the sign-off command's bench check at commit c67292c
+   * - E1
+     - ``test=capture`` in run 08
+     - pass
+   * - E2
+     - ``test=stalls``, ``test=flush`` and ``test=capture`` in run 08
+     - pass
+   * - E3
+     - sign-off's frozen and equivalence checks and the scan shift simulation in run 08
+     - pass; 82 released gates removed and one placed again under the frozen exceptions, 8 of 8 chains shift
+   * - E4
+     - the clock report and sign-off's timing in run 08
+     - pass; setup +58.4 ps at SS, hold +7.9 ps at FF, least SRAM clock advance 45.8 ps. The new registers lie within
+       release 1.0's range of clock arrivals, but the skew grew from 31 to 41 ps (sign-off), because released registers
+       under the loaded branches came up to 10 ps later; open
+   * - E5
+     - sign-off's frozen check in run 08
+     - pass; no released cell moved or changed size but the one placed again
+   * - E6
+     - sign-off's clock checks in run 08
+     - pass; clock slew 57.8 ps at most

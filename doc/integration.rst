@@ -14,15 +14,18 @@ The drive's controller carries two copies, one per actuator. Each copy needs the
 port, the two streams and the scan ports of the interface specification (section 1), and its supply on the M7 pins of
 section 9. It needs nothing else.
 
-Figures in these notes come from run 06 of the run records (commit aad18d5), whose whole sign-off passed, unless
-another run is named. Its design and layout are those of run 05. Run 07, the release run of release 1.0 (commit
-ffd721c), rebuilt the same layout, repeated every figure and built the hand-off views and reports described here.
+These notes describe release 1.1, a functional change on the routed layout of release 1.0 (commit ffd721c), which
+the chip has integrated. Release 1.1 keeps release 1.0's outline, pins, pin order, supply straps and the place of
+every released cell, and its abstract is equal to release 1.0's. Section 13 lists what changed. Figures come from run
+08 of the run records (commit 96218d8), whose whole sign-off passed, unless another run is named. Run 09, the release
+run of release 1.1, repeated every figure and built the hand-off views and reports described here. Figures of
+release 1.0 come from runs 06 and 07.
 
 2. Hand-off views
 =================
 
-``make views`` writes the views into ``build/views`` from the repaired routed layout, which is the database of the ECO
-stage that sign-off judges. The table gives each view and what it was made from.
+``make views`` writes the views into ``build/views`` from the changed layout of release 1.1 (``build/pnr_change``),
+which sign-off judges. The table gives each view and what it was made from.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +91,11 @@ one build. The reports are listed below.
        over the crossbar channel
    * - worst port arcs
      - the worst arc of each port group in each Liberty model (section 7.2)
+   * - worst paths
+     - the ten worst setup paths at SS and the five worst hold paths at FF in the functional mode, on extracted
+       parasitics, with unit, logic depth, cell delay and wire delay
+   * - abstract against release 1.0
+     - size, pins and obstructions of the abstract compared with release 1.0's, which must be equal
 
 3. Pins
 =======
@@ -329,7 +337,7 @@ that the handshake holds stable are bounded to one ``clk`` period (the specifica
 therefore need not balance the two clocks in functional mode. In scan shift both ports are driven from one test clock
 (section 10).
 
-The table gives the trees as run 06 measured them on the routed layout.
+The table gives the trees as run 08 measured them on the changed layout, with release 1.0's figures of run 06.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +345,19 @@ The table gives the trees as run 06 measured them on the routed layout.
    * - figure
      - value
    * - mean insertion delay of ``clk`` to the registers at SS
-     - 290 ps
-   * - clock skew, port skew
-     - 31 ps, 19 ps
+     - 295 ps (release 1.0: 290 ps)
+   * - clock skew, port skew (sign-off)
+     - 41 ps, 23 ps (release 1.0: 31 ps, 19 ps)
+   * - register arrivals of ``clk`` at SS and FF, earliest to latest (clock report)
+     - 279.0 to 317.2 ps, 170.4 to 196.6 ps (release 1.0: 279.1 to 307.4 ps and 168.7 to 191.5 ps)
    * - SRAM clock advance at FF, least over the six SRAMs
-     - 44.4 ps (at least 40 ps required)
+     - 45.8 ps (at least 40 ps required; release 1.0: 44.4 ps)
+
+The new registers of release 1.1 hang on the released trees. Each new clock gate, and a copy of a released gate where
+the new registers sit behind one, drives a root buffer and leaves beside its registers, and takes its clock from the
+net of the released tree whose arrival brings its registers to the released registers' mean; a last round on the
+routed and extracted layout corrects the gates that still lie off. The skew grew all the same, because the new
+branches load the released nets that they hang on (run 08).
 
 The SRAM clock pins are tapped from the register tree ahead of the register leaves, about 75 ps at SS by plan, because
 the SRAM's typical-only view asks 50 ps of hold on each input at all corners (the specification, section 13.2). The
@@ -547,14 +563,14 @@ The input hold requirements are large because the clock reaches the input regist
 ======================
 
 Signals use M2 to M7 inside the block, and M1 carries the cells' pins and rails. M8 and M9 are left to the chip's power
-grid, and the routed layout of run 06 has no shape on them. The abstract is written with each occupied layer
-obstructed over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of
-section 3 and the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from
-how the abstract is written, and ``make handoff`` checks them in the LEF (``reports/abstract.txt``). In run 06 the LEF
+grid, and the routed layout of run 06 has no shape on them. The abstract is written with each occupied layer obstructed
+over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of section 3 and
+the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from how the
+abstract is written, and ``make handoff`` checks them in the LEF (``reports/abstract.txt``). In runs 06 and 08 the LEF
 obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103 signal pins
 on M4, 134 on M5, and 22 ``VDD`` and 23 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
 
-ASAP7 has no antenna rules, and sign-off judged no antennas (run 06).
+ASAP7 has no antenna rules, and sign-off judged no antennas (runs 06 and 08).
 
 9. Power
 ========
@@ -601,12 +617,13 @@ the M7 straps must judge the block's drop again.
 ------------------
 
 The block's share of the static drop is 3% per rail, measured from its M7 pins. The drops of the chip's grid and of the
-block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 06 read
-0.59% (4.1 mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs.
+block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 08 read 0.59% (4.2
+mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs. Release
+1.0 read 0.59% (4.1 mV) in run 06.
 
-The power of the workload run is given below (run 06). It comes from the typical cell libraries, the SRAM's
-typical-only view, the extracted parasitics and the activity of the testbench's workload run, so it is an estimate. No
-power figure was made at SS or FF.
+The power of the workload run is given below (run 08; release 1.0: 55.8 mW in run 06, on the same workload). It comes
+from the typical cell libraries, the SRAM's typical-only view, the extracted parasitics and the activity of the
+testbench's workload run, so it is an estimate. No power figure was made at SS or FF.
 
 .. list-table::
    :header-rows: 1
@@ -614,11 +631,11 @@ power figure was made at SS or FF.
    * - figure
      - value at TT
    * - total
-     - 55.8 mW
+     - 54.0 mW
    * - SRAMs
      - 32.2 mW
    * - leakage
-     - 0.81 mW
+     - 0.82 mW
 
 10. Test
 ========
@@ -634,17 +651,18 @@ interface specification, section 5). No capture mode is constrained or simulated
 To enter scan shift, set ``test_mode`` and ``scan_en`` to 1 with ``rst_n`` and ``presetn`` held high, and drive both
 clock ports from one 100 MHz test clock. Apply ``scan_in`` after a rising edge and sample ``scan_out`` before the next
 one. Each chain ends in a ``clk`` flop, which drives its ``scan_out`` port through a dedicated buffer. The scan shift
-simulation of run 06 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
-``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the routed netlist.
+simulation of run 08 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
+``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the changed netlist with the renewed chain file.
 
 10.2 Chains
 -----------
 
-The chains hold 15,109 scan flops. The 12 synchronizer flops are on no chain. Chain 0 starts with the 83 ``pclk`` flops,
+The chains hold 15,770 scan flops, 661 of them new in release 1.1. The 12 synchronizer flops and the 28 spare flops
+(section 12) are on no chain. Chain 0 starts with the 83 ``pclk`` flops,
 passes through the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and
 continues with ``clk`` flops. The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops
-shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains as the scan stitch
-stage built them for the layout of run 06.
+shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains of release 1.1: release
+1.0's chains, each with one run of new flops after one of its ``clk`` flops.
 
 .. list-table::
    :header-rows: 1
@@ -654,21 +672,21 @@ stage built them for the layout of run 06.
      - clocks
      - ``scan_out`` shows
    * - 0
-     - 1,889
-     - 83 on ``pclk``, lockup latch, 1,806 on ``clk``
-     - complement
-   * - 1 to 4
-     - 1,889 each
-     - ``clk``
-     - complement
-   * - 5 to 7
-     - 1,888 each
+     - 1,972
+     - 83 on ``pclk``, lockup latch, 1,889 on ``clk``
+     - true value
+   * - 1
+     - 1,972
      - ``clk``
      - true value
+   * - 2 to 7
+     - 1,971 each
+     - ``clk``
+     - complement
 
-The stage writes the chain file ``build/pnr/scan_chains.tsv``, which holds the cells of each chain in shift order with
-their chain, position, instance, cell, clock and inversion. Its instance names match the routed netlist. A later stage
-may resize a flop, which keeps its kind.
+The change stage writes the chain file ``build/pnr_change/scan_chains.tsv`` (``trellis_detector_chains.tsv`` of the
+hand-off), which holds the cells of each chain in shift order with their chain, position, instance, cell, clock and
+inversion. Its instance names match the routed netlist. It replaces release 1.0's file.
 
 11. Known weaknesses and estimates
 ==================================
@@ -686,26 +704,27 @@ states it.
      - Its arcs in both models are estimates, derated 10%. Its cells are empty in the GDS, so the chip's DRC and LVS
        see no SRAM layout.
      - the specification, section 13.2, and the layout stream
-   * - Hold at FF has +6.5 ps of slack.
+   * - Hold at FF has +7.9 ps of slack.
      - Little margin remains where the chip's flat timing reads the block's hold worse than the block alone.
-     - run 06
-   * - The deck reported 43,841 markers in rules that stock ASAP7 blocks also break, and sign-off does not judge
-       them.
+     - run 08
+   * - The deck reported 47,826 markers in rules that stock ASAP7 blocks also break, and sign-off does not
+       judge them.
      - The chip's DRC will show them.
-     - run 06
+     - run 08
    * - The SRAM power for the static drop is the assumed 3 mW each, and the power figures rest on the typical views.
-     - The drop of 0.59% and the power of 55.8 mW are estimates. The Liberty models hold leakage only.
-     - run 06
+     - The drop of 0.59% and the power of 54.0 mW are estimates. The Liberty models hold leakage only.
+     - run 08
    * - No capture mode is timed or simulated, and no test patterns are delivered.
      - The chip's test flow must add them.
      - section 10
-   * - The cell count lies well over the estimate of 50,000 cells, and the second review's fixes raised utilization
-       in the frozen core to 48.1%.
+   * - The cell count lies well over the estimate of 50,000 cells, and the second review's fixes and release 1.1
+       raised utilization in the frozen core to 51.5% of the core in placed cells and SRAMs (sign-off).
      - None at the boundary, since the outline did not change.
-     - run 05, run 06
-   * - A correction inside a burst of erasures counts in ``CORRECTED``, although its bits are guesses.
-     - Those bits leave with reliability 0, so the sector decoder treats them as erasures.
-     - the specification, section 10.4
+     - run 05, run 08
+   * - The clock skew of release 1.1 is 41 ps, against 31 ps in release 1.0, because the new branches load the
+       released nets that they hang on.
+     - The chip's flat timing sees the block's registers spread wider; sign-off timed the block with it.
+     - run 08
    * - With the default events every nonzero syndrome has a candidate.
      - ``UNCORRECTED`` counts only when events are disabled.
      - the specification, section 10.4
@@ -713,10 +732,10 @@ states it.
        with the decision.
      - The review of the fixes met this 16 times in 27,432 noisy windows, and no correction came out worse.
      - the specification, section 10.4
-   * - The seven ranked error events are stored in each window store but never read back, and two control mutants
-       of the default draw survive.
+   * - One control mutant of the default draw survives, and no run reaches the capture's rules for events in the
+       same cycle or the wrap of its window index and sector count.
      - None at the ports within the specified use.
-     - run 06
+     - run 08, the specification, section 10.4
    * - The port latency of a sector is specified and checked at three engines only, with both streams running without
        a gap since the last core reset.
      - After a gap in either stream the latency is not specified.
@@ -783,15 +802,17 @@ chip team.
      - the error-event capture of the interface specification, section 3.4
    * - scan chains
      - 15,109 flops, chains of 1,888 and 1,889
-     - 15,742 flops, chains of 1,967 and 1,968; each chain gains one run of 79 or 80 new flops after one of its
+     - 15,770 flops, chains of 1,971 and 1,972; each chain gains one run of 82 or 83 new flops after one of its
        flops, and the released order is kept around it
    * - ``scan_out`` polarity
      - complement on chains 0 to 4, true value on 5 to 7
-     - true value on chains 0 to 5, complement on 6 and 7
+     - true value on chains 0 and 1, complement on 2 to 7
    * - clock trees
      - as built by the flow
-     - the released trees, with six more gated branches for the new registers: the three clock gates of the new
-       RTL and a copy of each engine's correction gate, each with a root buffer and 2 to 6 leaf buffers (31)
+     - the released trees, with gated branches for the new registers: the three clock gates of the new RTL, a copy
+       of each engine's correction gate, and three more copies for leaves that sat too early, with 6 root buffers
+       and 32 leaf buffers, each gate hung at the depth that brings its registers to the released mean arrival
+       (section 4)
    * - SRAMs, ports, supply, outline
      - as in these notes
      - unchanged

@@ -272,12 +272,14 @@ eco: $(ECO_DIR)/final.gds
 views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt $(VIEW_LOG_DIR)/abstract_change.txt
 
 # Layout picture of the routed design; the place-and-route tool draws none
-route-picture: $(ROUTE_DIR)/routed.png
+ROUTE_PICTURE := $(dir $(HANDOFF_DEF))routed.png
 
-$(ROUTE_DIR)/routed.png: $(HANDOFF_DEF) flow/picture.tcl
+route-picture: $(ROUTE_PICTURE)
+
+$(ROUTE_PICTURE): $(HANDOFF_DEF) flow/picture.tcl
 	DEF=$(HANDOFF_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
-	    || { tail -5 $(ROUTE_DIR)/picture.log; exit 1; }
+	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -5 $(@D)/picture.log; exit 1; }
 
 # Skew, insertion delay and SRAM clock advance of a database with its tree
 CLOCK_DB     ?= $(HANDOFF_DB)

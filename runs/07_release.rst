@@ -2,7 +2,7 @@
 Run 07: release 1.0
 ===================
 
-Release 1.0 is commit ffd721c, tagged ``v1.0``. It holds the design of run 06 and the documents and recorded figures
+Release 1.0 is commit ffd721c. It holds the design of run 06 and the documents and recorded figures
 of that run. This run rebuilt it from a clean checkout beside the locked limits with the sign-off command's release
 bars, under which nothing may be open, and then built the hand-off views and reports on the same layout.
 

@@ -98,3 +98,23 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,383
      - 07_release.rst
+   * - 08
+     - 96218d8
+     - release 1.1: release 1.0 rebuilt and changed, whole sign-off with ``--record`` (PASS)
+     - +58.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 11,845
+     - 08_release_change.rst
+   * - 09
+     - the release commit of 1.1
+     - release 1.1: whole sign-off with ``--release`` (PASS), hand-off views
+     - +58.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 11,845
+     - 09_release.rst
