@@ -109,7 +109,7 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 11,845
      - 08_release_change.rst
    * - 09
-     - the release commit of 1.1
+     - 5df05ec
      - release 1.1: whole sign-off with ``--release`` (PASS), hand-off views
      - +58.4
      - 0

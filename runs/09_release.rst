@@ -1,0 +1,77 @@
+===================
+Run 09: release 1.1
+===================
+
+Release 1.1 is commit 5df05ec. It holds the design and the flow of run 08 and the documents and recorded figures of
+that run. This run rebuilt it from a clean checkout beside the locked limits with the sign-off command's release
+bars, under which nothing may be open, and then built the hand-off views and reports on the same layout.
+
+The commands were ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, then ``make handoff THREADS=8`` and ``make
+route-picture THREADS=8``. The three took 25 minutes together.
+
+1. Sign-off
+===========
+
+The release run passed every check, ``frozen`` and ``record`` included, against the figures that run 08 wrote to
+runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 200 s
+   PASS  slack        42 of 42 items passed, 247 s
+   PASS  equiv        6 of 6 items passed, 334 s
+   PASS  bench        15 of 15 items passed, 550 s
+   PASS  coverage     3 of 3 items passed, 599 s
+   PASS  clocks       16 of 16 items passed, 667 s
+   PASS  rtl          7 of 7 items passed, 679 s
+   PASS  gatesim      22 of 22 items passed, 811 s
+   PASS  drc          3 of 3 items passed, 1141 s
+   PASS  mutants      2 of 2 items passed, 1191 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_engines=3 bench_cycles=7069 bench_gbps=2.4 synth_cells=63118 die_area_um2=42263
+            core_area_um2=41366 cell_area_um2=11845 wire_length_um=6.2786e+05 power_mw=53.974 period_ns=1.25
+            setup_slack_ns=0.058368 hold_slack_ns=0.007902 timed_endpoints=66521 exceptions=16
+            excepted_endpoints=836 max_delays_ns=16.25 gbps_per_engine=0.8
+   SIGNOFF PASS trellis_detector: 31 passed; not applicable: antenna, levels, faults
+
+The report marks the run as a release run (``"release": true``) with no check left out. The changed layout's DEF is
+the same file as run 08's, byte for byte, and every figure equals run 08's. The rebuild of release 1.0 gave its DEF
+once more (SHA-256 3317c3ce...).
+
+2. Own checks and hand-off
+==========================
+
+The project's own checks passed on the same layout: the scan shift simulation of the changed netlist with the renewed
+chains (``8 passed, 0 failed``, 6,301 shift cycles), the four-state reset check, the Vt mix (3.3% SLVT of 73,811
+cells, no SLVT flop), the clock report (least SRAM clock advance 45.8 ps at FF), the bank-to-stream report (2,208
+ends, worst slack +868.4 ps) and the worst-path report, each the same as run 08's.
+
+``make handoff`` wrote the views below into ``build/views`` and the reports into ``build/views/reports``. Its abstract
+check, its comparison with release 1.0's abstract and its Liberty check passed.
+
+.. code-block:: text
+
+   trellis_detector.gds          trellis_detector_ss.lib       trellis_detector_func.sdc
+   trellis_detector.lef          trellis_detector_ff.lib       trellis_detector_shift.sdc
+   trellis_detector.v            trellis_detector.spef         trellis_detector_pins.csv
+   trellis_detector.def          trellis_detector_chains.tsv
+
+   reports: signoff_report.json  signoff_summary.txt  scan_shift.txt  four_state.txt  vt_mix.txt  clock.rpt
+            bank_to_stream.rpt   paths.txt            abstract.txt    abstract_change.txt  liberty_arcs.txt
+
+   PASS: V7, M8, V8, M9 hold no obstruction or pin, and the supply pins are M7 straps
+   PASS the abstracts are equal in size, pins and obstructions
+   PASS: 2 of 2 models complete
+
+3. Open and unchecked
+=====================
+
+Nothing is listed as pending. The clock skew of release 1.1 is 41 ps against release 1.0's 31 ps (run 08's record,
+section 6). The known weaknesses are those of the README and the specification's section 10.4: the cell count over the
+estimate, one control mutant that changes nothing at the ports within the specified use, the port latency given at
+three engines only, the unchecked ``rst_n`` pulse width, and the capture's rules for events in the same cycle and the
+wrap of its window index and sector count, which no run reaches. The SRAM views are typical only, so slacks through
+the SRAMs, power and the static drop are estimates.
