@@ -214,5 +214,8 @@ the new branches followed from it.
 
 The clock skew stays above release 1.0's, because the new branches load the released nets that they hang on: the
 latest released registers came 8 to 10 ps later at SS. A buffer at each tap, which would have kept that load off the
-released nets, was tried on the change stage alone and gave a skew of 82.7 ps at SS, so it was left out. The capture's
+released nets, was tried on the change stage alone and gave a skew of 82.7 ps at SS, so it was left out. After run 09,
+keeping the new gates off every net that clocks a released gate (the loaded branch is one of these) was tried the same
+way: with fewer taps to choose from, the gates landed further from the mean and the skew read 105.0 ps at SS, so that
+was left out too. The skew is the one requirement of the release that stays open. The capture's
 rules for events in the same cycle and the wrap of its window index and sector count are not reached by any run.
