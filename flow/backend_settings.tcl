@@ -41,13 +41,33 @@ set sram_tap_reach     120
 set clock_leaf_sizes   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L}
 
+# Sizes that a new clock gate of the release change may take
+set clock_gate_sizes   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+
 # A new leaf further than this from the released mean arrival at FF gets a
 # gate of its own (ps)
 set clock_leaf_tolerance 10
 
-# A new gate's clock tap is chosen by the arrival it gives, less this much
-# for each um of wire that it adds to the released tree (ps/um)
+# A new gate's clock tap is chosen by where it brings the gate's registers
+# in the released band, less this much for each um of wire that it adds to
+# the released net (ps/um), among the taps within reach (um)
 set clock_tap_distance_cost 0.5
+set clock_tap_reach         60
+
+# Registers of a new gate are kept this far inside the released band at SS
+# and FF, and each ps outside it costs as much as this many off its middle
+set clock_band_margin_ss 2
+set clock_band_margin_ff 1.5
+set clock_band_weight    4
+
+# Delay (ps at SS and FF) allowed for the load that a new gate, with each
+# um of its wire, or a new register on a released leaf, adds to the
+# released net. No register below may then pass the release's latest, nor an
+# SRAM its clock advance less the margin.
+set clock_gate_charge  {1.5 1}
+set clock_wire_charge  {0.2 0.13}
+set clock_flop_charge  {1 0.7}
+set clock_room_margin  2
 
 # A gated clock with this few registers or fewer may be left without a tree
 set small_gated_clock  10

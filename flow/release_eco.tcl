@@ -52,6 +52,162 @@ foreach inst [$block getInsts] {
 puts "released cells without fill: [dict size $released]"
 
 # ---------------------------------------------------------------------------
+# Room under each released clock net
+# ---------------------------------------------------------------------------
+# Load added to a released clock net delays every register below it, and the
+# latest of them set the tree's skew. On the routed wires of the release,
+# each net's room is how much later its latest register may come before it
+# passes the release's latest register, at SS and at FF. An SRAM may come
+# no later than its clock advance allows. New loads are charged against
+# this room, along the whole path from the root.
+set tree_buffers [lsort -unique [concat $clock_buffers $clock_root_buffer $gated_clock_buffer $sram_tap_buffer \
+    $clock_leaf_sizes]]
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
+
+set tree_children {}
+set tree_parent   {}
+set tree_sinks    {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        if {[$net getName] ne "clk"} {
+            continue
+        }
+    } else {
+        set master [[$driver getInst] getMaster]
+        if {[$master getName] ni $tree_buffers && ![string match ICG* [$master getName]]} {
+            continue
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set sink_master [$inst getMaster]
+        if {[$sink_master getName] in $tree_buffers} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* [$sink_master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            set output "NULL"
+        }
+        if {$output ne "NULL"} {
+            dict lappend tree_children [$net getName] [$output getName]
+            dict set tree_parent [$output getName] [$net getName]
+        } elseif {[$sink_master isBlock] || ([$sink_master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+            dict lappend tree_sinks [$net getName] [$iterm getInst]
+        }
+    }
+}
+
+# The tree of clk alone
+set clock_nets {}
+set pending {clk}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set clock_nets $net 1
+    if {[dict exists $tree_children $net]} {
+        lappend pending {*}[dict get $tree_children $net]
+    }
+}
+set tree_sinks [dict filter $tree_sinks script {net insts} {dict exists $clock_nets $net}]
+
+set released_arrivals {}
+foreach scene {ss ff} {
+    set latest($scene) -1e9
+    set sum($scene) 0.0
+}
+set register_count 0
+dict for {net insts} $tree_sinks {
+    foreach inst $insts {
+        set pin [get_pins "[$inst getName]/[expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]"]
+        set arrivals [list [clock_arrival $pin clk ss] [clock_arrival $pin clk ff]]
+        dict set released_arrivals [plain [$inst getName]] $arrivals
+        if {![[$inst getMaster] isBlock]} {
+            incr register_count
+            foreach scene {ss ff} arrival $arrivals {
+                set latest($scene) [expr {max($latest($scene), $arrival)}]
+                set sum($scene) [expr {$sum($scene) + $arrival}]
+            }
+        }
+    }
+}
+set sram_latest_ff [expr {$sum(ff) / $register_count - $sram_advance_ff - $clock_room_margin}]
+
+# Lateness of the registers on each net itself, against those limits
+set tree_late {}
+dict for {net insts} $tree_sinks {
+    set late {-1e9 -1e9}
+    foreach inst $insts {
+        lassign [dict get $released_arrivals [plain [$inst getName]]] arrival_ss arrival_ff
+        if {[[$inst getMaster] isBlock]} {
+            set here [list -1e9 [expr {$arrival_ff - $sram_latest_ff}]]
+        } else {
+            set here [list [expr {$arrival_ss - $latest(ss)}] [expr {$arrival_ff - $latest(ff)}]]
+        }
+        set late [lmap a $late b $here {expr {max($a, $b)}}]
+    }
+    dict set tree_late $net $late
+}
+
+puts [format "released clock tree: %d nets, latest register at SS %.1f ps, at FF %.1f ps" \
+    [llength [lsort -unique [concat [dict keys $tree_children] [dict keys $tree_sinks]]]] $latest(ss) $latest(ff)]
+
+# Charges (ps at SS and FF) of the new loads, by net
+set tree_charge {}
+
+proc charge_of {net} {
+    if {[dict exists $::tree_charge $net]} {
+        return [dict get $::tree_charge $net]
+    }
+    return {0 0}
+}
+
+proc add_charge {net amount {sign 1}} {
+    dict set ::tree_charge $net [lmap a [charge_of $net] b $amount {expr {$a + $sign * $b}}]
+}
+
+# Latest register below a net, with the charges below it
+proc lateness_below {net} {
+    set late {-1e9 -1e9}
+    if {[dict exists $::tree_late $net]} {
+        set late [dict get $::tree_late $net]
+    }
+    if {[dict exists $::tree_children $net]} {
+        foreach child [dict get $::tree_children $net] {
+            set below [lmap a [lateness_below $child] b [charge_of $child] {expr {$a + $b}}]
+            set late [lmap a $late b $below {expr {max($a, $b)}}]
+        }
+    }
+    return $late
+}
+
+# Lateness below a net once it takes one more load, with the charges above
+proc lateness_with {net amount} {
+    set late [lmap a [lateness_below $net] b $amount {expr {$a + $b}}]
+    set step $net
+    while {$step ne ""} {
+        set late [lmap a $late b [charge_of $step] {expr {$a + $b}}]
+        set step [expr {[dict exists $::tree_parent $step] ? [dict get $::tree_parent $step] : ""}]
+    }
+    return $late
+}
+
+proc has_room {net amount} {
+    if {![dict exists $::tree_parent $net] && ![dict exists $::tree_children $net]} {
+        return 0
+    }
+    foreach late [lateness_with $net $amount] {
+        if {$late > 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# ---------------------------------------------------------------------------
 # New netlist
 # ---------------------------------------------------------------------------
 remove_fillers
@@ -95,9 +251,6 @@ proc mark_touched {net} {
 # trunk. It moves to the nearest leaf of the same gate or port that has room.
 # Where no leaf has room, a copy of the leaf driver on the same level takes
 # a group of them, so that their latency matches their neighbours'.
-set tree_buffers [lsort -unique [concat $clock_buffers $clock_root_buffer $gated_clock_buffer $sram_tap_buffer \
-    $clock_leaf_sizes]]
-
 proc clock_gate_cell {master} {
     return [string match ICG* $master]
 }
@@ -179,7 +332,7 @@ foreach inst $new_registers {
     set best_distance 0
     if {[dict exists $leaves $source]} {
         foreach leaf [dict get $leaves $source] {
-            if {[sinks_of $leaf] >= $leaf_limit} {
+            if {[sinks_of $leaf] >= $leaf_limit || ![has_room [$leaf getName] $clock_flop_charge]} {
                 continue
             }
             lassign [center [[driver_of $leaf] getInst]] lx ly
@@ -200,6 +353,7 @@ foreach inst $new_registers {
         $pin connect $best
         mark_touched $best
     }
+    add_charge [$best getName] $clock_flop_charge
 }
 
 # Groups without a leaf get a gate of their own: a released gate is copied,
@@ -689,7 +843,7 @@ proc split_far_leaves {} {
 
 set far_leaves {}
 
-# Taps and their arrivals, on the present parasitics
+# Taps and their arrivals at SS and FF, on the present parasitics
 proc clock_taps {} {
     set taps {}
     foreach inst [$::block getInsts] {
@@ -701,49 +855,205 @@ proc clock_taps {} {
         if {[clock_source $net] ne "port:clk"} {
             continue
         }
-        lappend taps [list $net [slow_arrival [get_pins "[$inst getName]/Y"]] {*}[center $inst]]
+        set pin [get_pins "[$inst getName]/Y"]
+        lappend taps [list $net [clock_arrival $pin clk ss] [clock_arrival $pin clk ff] {*}[center $inst]]
     }
     return $taps
 }
 
-# Moves each new gate whose registers lie further than the tolerance from
-# the released mean
+# Earliest and latest released register at SS and at FF
+proc released_band {} {
+    set band {}
+    foreach scene {ss ff} {
+        set arrivals [lmap pin $::released_pins {clock_arrival $pin clk $scene}]
+        lappend band [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    }
+    return $band
+}
+
+# How far a gate's registers, shifted by the given amounts, lie outside the
+# released band, and how far their mean lies off its middle at SS and FF
+proc band_fit {spans shift_ss shift_ff} {
+    set outside 0.0
+    set middles {}
+    foreach {scene shift floor ceiling margin} [list \
+            ss $shift_ss [lindex $::band 0] [lindex $::band 1] $::clock_band_margin_ss \
+            ff $shift_ff [lindex $::band 2] [lindex $::band 3] $::clock_band_margin_ff] {
+        lassign [dict get $spans $scene] low mean high
+        set outside [expr {$outside + max(0.0, $floor + $margin - $low - $shift)
+            + max(0.0, $high + $shift - $ceiling + $margin)}]
+        lappend middles [expr {abs($mean + $shift - ($floor + $ceiling) / 2.0)}]
+    }
+    return [list $outside {*}$middles]
+}
+
+# Earliest, mean and latest arrival of some registers at SS and FF
+proc spans_of {pins} {
+    set spans {}
+    foreach scene {ss ff} {
+        set arrivals [lmap pin $pins {clock_arrival $pin clk $scene}]
+        dict set spans $scene [list [tcl::mathfunc::min {*}$arrivals] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    return $spans
+}
+
+proc band_cost {fit} {
+    lassign $fit outside middle_ss middle_ff
+    return [expr {$::clock_band_weight * $outside + $middle_ss + $middle_ff}]
+}
+
+# Moves each new gate whose registers lie outside the released band, or
+# further than the tolerance from its middle at FF, to the tap with room
+# that brings them nearest to the middle
 proc match_gates {label taps tolerance} {
+    set ::band [released_band]
+    puts [format "%s, released registers at SS %.1f to %.1f ps, at FF %.1f to %.1f ps" $label {*}$::band]
     foreach gate $::new_gates {
-        # A tap feeds one new gate at most, so that no released branch slows
-        # under the load of several
+        # A tap feeds one new gate at most
         set taken {}
         foreach other $::new_gates {
             if {$other ne $gate} {
                 dict set taken [[[$other findITerm CLK] getNet] getName] 1
             }
         }
-        set mean    [mean_of [gate_registers $gate]]
-        if {abs($mean - $::target) <= $tolerance} {
+        set pins  [gate_registers $gate]
+        set clock [get_pins "[$gate getName]/CLK"]
+        set spans [spans_of $pins]
+        foreach scene {ss ff} {
+            set at($scene) [clock_arrival $clock clk $scene]
+        }
+        set current [[$gate findITerm CLK] getNet]
+        set charged [dict exists $::gate_taps [$gate getName]]
+        lassign [band_fit $spans 0 0] outside middle_ss middle_ff
+        if {$charged && $outside == 0 && $middle_ff <= $tolerance} {
             continue
         }
-        set clock   [get_pins "[$gate getName]/CLK"]
-        set desired [expr {[slow_arrival $clock] - ($mean - $::target)}]
+        if {$charged} {
+            add_charge {*}[dict get $::gate_taps [$gate getName]] -1
+        }
+
+        # The wire to the gate loads the tap's net along with its pin
         lassign [center $gate] x y
         set best ""
         set best_cost 0
         foreach tap $taps {
-            lassign $tap net arrival tx ty
-            if {[dict exists $taken [$net getName]]} {
+            lassign $tap net arrival_ss arrival_ff tx ty
+            set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($::dbu)}]
+            if {[dict exists $taken [$net getName]] || $distance > $::clock_tap_reach} {
                 continue
             }
-            set cost [expr {abs($arrival - $desired) + $::clock_tap_distance_cost * (abs($tx - $x) + abs($ty - $y)) / $::dbu}]
+            set charge [lmap base $::clock_gate_charge wire $::clock_wire_charge {expr {$base + $wire * $distance}}]
+            if {![has_room [$net getName] $charge]} {
+                continue
+            }
+            set fit  [band_fit $spans [expr {$arrival_ss - $at(ss)}] [expr {$arrival_ff - $at(ff)}]]
+            set cost [expr {[band_cost $fit] + $::clock_tap_distance_cost * $distance}]
             if {$best eq "" || $cost < $best_cost} {
-                set best $tap
+                set best [list $net $arrival_ss $arrival_ff $charge]
                 set best_cost $cost
             }
         }
-        lassign $best net arrival
-        if {$net ne [[$gate findITerm CLK] getNet]} {
+        if {$best eq ""} {
+            error "no clock tap within $::clock_tap_reach um has room for [$gate getName]"
+        }
+        lassign $best net arrival_ss arrival_ff charge
+        if {$net ne $current} {
             move_clock_pin $gate $net
         }
-        puts [format "%s, clock gate %s: registers at %.1f ps, on %s at %.1f ps for %.1f ps" \
-            $label [$gate getName] $mean [$net getName] $arrival $desired]
+        add_charge [$net getName] $charge
+        dict set ::gate_taps [$gate getName] [list [$net getName] $charge]
+        puts [format "%s, clock gate %s: registers at SS %.1f to %.1f ps, at FF %.1f to %.1f ps, on %s (SS %.1f, FF %.1f ps), cost %.1f" \
+            $label [$gate getName] [lindex [dict get $spans ss] 0] [lindex [dict get $spans ss] 2] \
+            [lindex [dict get $spans ff] 0] [lindex [dict get $spans ff] 2] [$net getName] $arrival_ss $arrival_ff $best_cost]
+    }
+}
+
+set gate_taps {}
+
+# Registers below a clock net, through tree buffers
+proc branch_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::tree_buffers} {
+            lappend pins {*}[branch_registers [[$inst findITerm Y] getNet]]
+        } elseif {[is_register $inst]} {
+            lappend pins [get_pins "[$inst getName]/CLK"]
+        }
+    }
+    return $pins
+}
+
+# On routed wires each new gate and buffer of the new branches, from the top
+# down, takes the size that brings its registers nearest the released band.
+# Only the resized cells move, and their nets are routed again.
+proc size_branches_routed {} {
+    set ::band [released_band]
+    set roots  {}
+    set leaves {}
+    foreach inst [$::block getInsts] {
+        if {[string match clkbuf_eco_root_* [$inst getName]]} {
+            lappend roots $inst
+        } elseif {[string match clkbuf_eco_\[0-9\]* [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    set resized {}
+    foreach {insts sizes output} [list $::new_gates $::clock_gate_sizes GCLK $roots $::clock_leaf_sizes Y \
+            $leaves $::clock_leaf_sizes Y $leaves $::clock_leaf_sizes Y] {
+        foreach inst $insts {
+            set pins [branch_registers [[$inst findITerm $output] getNet]]
+            if {![llength $pins]} {
+                continue
+            }
+            set original [[$inst getMaster] getName]
+            set best ""
+            set best_cost 0
+            foreach cell $sizes {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+                set cost [band_cost [band_fit [spans_of $pins] 0 0]]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $cell
+                    set best_cost $cost
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            if {$best ne $original} {
+                lappend resized $inst
+                puts [format "routed, clock cell %s: %s to %s, cost %.1f" [$inst getName] $original $best $best_cost]
+            }
+        }
+    }
+    set resized [lsort -unique $resized]
+    if {![llength $resized]} {
+        return
+    }
+    set free {}
+    foreach inst $resized {
+        dict set free [$inst getName] 1
+    }
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                mark_touched $net
+            }
+        }
     }
 }
 
@@ -860,6 +1170,7 @@ puts [format "routed mean clock arrival of the released registers at FF: %.1f ps
 set touched {}
 global_route -start_incremental
 match_gates "routed" [clock_taps] $clock_leaf_tolerance
+size_branches_routed
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -916,3 +1227,18 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap f
     > $eco_dir/final.hold.rpt
 report_design_area
 report_cells
+
+# Released registers against their arrivals in the release
+set latest_now {-1e9 -1e9}
+set rise_most  {-1e9 -1e9}
+foreach pin $released_pins {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $released_arrivals $name]} {
+        continue
+    }
+    set now [list [clock_arrival $pin clk ss] [clock_arrival $pin clk ff]]
+    set latest_now [lmap a $latest_now b $now {expr {max($a, $b)}}]
+    set rise_most  [lmap a $rise_most b $now c [dict get $released_arrivals $name] {expr {max($a, $b - $c)}}]
+}
+puts [format "released registers: latest at SS %.1f ps (release %.1f), at FF %.1f ps (release %.1f); most delayed by %.1f ps at SS, %.1f ps at FF" \
+    [lindex $latest_now 0] $latest(ss) [lindex $latest_now 1] $latest(ff) {*}$rise_most]
