@@ -1012,7 +1012,54 @@ def capture():
     return case
 
 
-CASE_BUILDERS = [workload, resets, stalls, erasures, syndromes, config_change, short_last, flush, capture]
+# The capture run's cycle sweep resets the core before each trial and sends
+# these two sectors back to back. The first window has syndrome 0, and the
+# first window of the second sector differs in every capture word from the
+# reset contents, so that a read shows which side of the capture it fell on.
+def capture_cycle():
+    case = Case("capture_cycle", 1010, windows=True)
+    drawn_sector(case, 1, HIGH_SIGMA, lambda result: nonzero(result) == [False])
+
+    def wanted(result):
+        return nonzero(result) == [True, True, False, True, True] and all(capture_words(result.windows[0], 0, 1))
+
+    drawn_sector(case, 5, HIGH_SIGMA, wanted, draws=2000)
+    return case
+
+
+# The wrap run repeats one window of samples. Windows depend only on their
+# own samples and on those of their neighbours (specification, sections 4.4
+# and 6.1), so a sector of three repeats gives the first, every inner and the
+# last window of a sector of any length. A lone repeat is a sector of its
+# own. Every window has a correction of known positions.
+WRAP_CHECK_REPEATS = 6
+
+
+def wrap():
+    case = Case("wrap", 1011, windows=True)
+    for _ in range(400):
+        bits, samples = case.noisy(1, HIGH_SIGMA)
+        window = to_beats(samples)
+        long, single = run_sector(window * 3), run_sector(window)
+        if all(w.counted == CORRECTED for w in long.windows + single.windows):
+            break
+    else:
+        raise AssertionError("no window that every place in a sector corrects")
+    case.add(window * 3)
+    case.add(window)
+
+    # inner windows of a longer sector are the same
+    def same(a, b):
+        return a.lanes == b.lanes and capture_words(a, 0, 0) == capture_words(b, 0, 0)
+
+    longer = run_sector(window * WRAP_CHECK_REPEATS).windows
+    assert same(longer[0], long.windows[0]) and same(longer[-1], long.windows[-1])
+    assert all(same(w, long.windows[1]) for w in longer[1:-1])
+    return case
+
+
+CASE_BUILDERS = [workload, resets, stalls, erasures, syndromes, config_change, short_last, flush, capture,
+                 capture_cycle, wrap]
 
 
 def main():

@@ -479,6 +479,26 @@ class HandWorked:
             alone = model.score_events(window.bits, samples[:64], erased[:64], window.prior_state, END_CONFIG)
             assert window.events == alone
 
+    def check_repeated_window(self):
+        # A window's result depends on its own samples and its neighbours', so
+        # every inner window of a sector of repeats is the same, which lets
+        # three repeats stand for a sector of any length
+        bits, samples = written_sector(23, 1, gen_cases.HIGH_SIGMA)
+        window = gen_cases.to_beats(samples)
+        three = model.run_sector(window * 3).windows
+        seven = model.run_sector(window * 7).windows
+        for k, result in enumerate(seven):
+            like = three[min(k, 1) if k < 6 else 2]
+            assert result.lanes == like.lanes and result.syndrome == like.syndrome
+            assert model.capture_words(result, k, 0)[1:] == model.capture_words(like, k, 0)[1:]
+        assert seven[0].lanes != seven[1].lanes or seven[1].lanes != seven[-1].lanes
+
+        # INDEX and the sector count wrap in the capture words
+        words = model.capture_words(seven[1], 0xFFFF, 0xFFFF)
+        assert words[0] == 0xFFFF and words[1] & 0xFFFF == 0xFFFF
+        words = model.capture_words(seven[1], 0x10000, 0x10000)
+        assert words[0] == 0x10000 and words[1] & 0xFFFF == 0
+
     def check_tie_rule(self):
         # Noiseless window: every margin saturates at 63
         bits, samples = written_sector(5, 1, 0.0)
@@ -561,6 +581,9 @@ class ModelTest(unittest.TestCase, HandWorked):
 
     def test_erased_next_start(self):
         self.check_erased_next_start()
+
+    def test_repeated_window(self):
+        self.check_repeated_window()
 
     def test_margin_matches_squared_error(self):
         # The lag form of dM against the change of the squared error over the
