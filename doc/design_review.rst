@@ -413,3 +413,16 @@ check of run 06, and those of release 1.1 in run 08, the last whole sign-off.
    * - E6
      - sign-off's clock checks in run 08
      - pass; clock slew 57.8 ps at most
+   * - access in the cycle of a capture, wrap of ``INDEX`` (release 1.1)
+     - ``test=capture`` (a sweep of 16 stream delays with a read of ``CAPTURE_WINDOW``, a re-arm and a disarm, then
+       reads of every capture register in the capture cycle and after it, and arms while windows leave, 80 trials each
+       after a core reset), ``test=wrap`` run by hand, model test of a sector of repeats
+     - pass in the sign-off command's bench, coverage and mutant checks with the testbench of commit f5e1fa4 (lines
+       99.6%, branches 99.3%, 30 of 30 and 19 of 20 control mutants caught): one offset explains all 48 trials of the
+       sweep, and the 32 placed trials give the specified outcome. Copies of the register file in which a capture wins
+       over a write, or a read of ``CAPTURE_SECTOR`` returns the new value in the capture cycle, fail ``test=capture``.
+       ``test=wrap`` passes in 62 s with 1,049,096 beats compared, and fails on a copy with ``INDEX`` held at 0xFFFF, a
+       16-bit sector count and an early carry, each seen in its own error. It alone reaches the carry into the counters'
+       upper halves, the one line of the register file that the sign-off bench leaves uncovered. Open: the wrap of the
+       32-bit sector count, and the RTL's assertions are off in ``test=wrap``, because the metric store's word-age
+       assertions fail after 65,536 frames

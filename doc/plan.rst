@@ -694,10 +694,72 @@ window with a nonzero syndrome that had not left. Every capture is read back wor
      - ``CAPTURE``, every capture register and the counters read 0, the next sector is not taken, and after a new arm
        the sector count starts again from 0
 
+After these steps the capture run checks the rules of the interface specification, section 3.4, for an access in the
+cycle of a capture. Its second case, ``capture_cycle``, holds a sector of one window with syndrome 0 and a sector of
+five windows, W0 to W4, of which only W2 has syndrome 0. Every capture word of W0 differs from its reset value. Each
+trial resets the core, arms the capture or leaves it disarmed, and sends both sectors back to back while one access
+reaches the register file. The ports do not show the cycle in which an access acts, so every trial starts the sample
+stream a set number of ``clk`` cycles after a ``clk`` edge that follows a ``pclk`` edge, and the access at a fixed
+time after the same edge. The sweep moves the stream over 16 consecutive cycles with three trials at each, all while
+armed: a read of ``CAPTURE_WINDOW``, a write of 1 to ``ARM`` and a write of 0 to ``ARM``. The run then searches for the
+offset between the access and the capture cycle of W0 under which every outcome is the specified one. It fails
+unless exactly one offset qualifies and the sweep reaches two cycles on either side of that capture cycle. The
+method assumes that a read and a write started at the same time act in the same cycle, because both pass one request
+to the register file. The capture cycles of W1 to W4 follow from their first decision beats, whose spacing must be
+the same in every trial. The trials placed after the sweep use the offset found. The table lists what the trials
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - cycle of the access
+     - checked
+   * - write of 1 to ``ARM`` while armed
+     - before the capture cycle of W0
+     - nothing changes, and W0 is taken
+   * - write of 1 to ``ARM`` while armed
+     - the capture cycle of W0
+     - W0 is not taken, and W1 is
+   * - write of 1 to ``ARM`` while armed
+     - after the capture cycle of W0
+     - W0 is taken, and after the re-arm W1 replaces it
+   * - write of 0 to ``ARM`` while armed
+     - up to the capture cycle of W0
+     - no window is taken, and ``CAPTURE`` reads 0
+   * - write of 0 to ``ARM`` while armed
+     - after the capture cycle of W0
+     - W0 is held
+   * - read of ``CAPTURE_WINDOW`` while armed
+     - up to the capture cycle of W0, then after it
+     - the reset value, then the word of W0
+   * - read of ``CAPTURE`` and of every other capture register while armed
+     - the capture cycle of W0, then the cycle after it
+     - the value before the capture, then the captured one (``ARM``, then ``HELD`` for ``CAPTURE``)
+   * - write of 1 to ``ARM`` while disarmed, as windows leave
+     - two cycles before the capture cycle of W0, and the capture cycle of each of W0 to W4 and the cycle before it
+     - the first window with a nonzero syndrome whose capture cycle follows the access is taken, W2 never, and after
+       the capture cycle of W4 the capture still waits
+
 The reset values run (``test=reset_values``) arms the capture before its first sector and requires ``HELD`` and a
-nonzero syndrome in ``CAPTURE_WINDOW`` before its core reset, so that the reset is seen to clear a held capture. No run
-places a write to ``CAPTURE`` or a read of a capture register in the cycle of a capture, arms the capture while
-windows are leaving, or lets ``INDEX`` or the sector count wrap.
+nonzero syndrome in ``CAPTURE_WINDOW`` before its core reset, so that the reset is seen to clear a held capture.
+
+The wrap run (``test=wrap``) sends one sector of 65,600 windows, each a repeat of the window of the case ``wrap``,
+then 65,537 sectors of that window alone, and every window is corrected. A window depends only on its own samples and
+on those of its neighbours (sections 4.4 and 6.1), so the model's sector of three repeats gives the first, every inner
+and the last window of the long sector, which the model's self-test confirms on seven repeats. The run stops the
+sample stream and arms the capture when 65,533 to 65,535 windows of the long sector have left, when 65,536 to 65,540
+have, and after 65,534 and after 65,535 of the short sectors, and it reads the four counters at each stop. It thus
+checks ``INDEX`` across its wrap, the capture's sector count at 0xFFFF and 0x1_0000, and ``CORRECTED`` and
+``SECTORS`` across the carry into their upper halves, while every decision beat is compared. It simulates 3.5 ms, or
+2.8 million ``clk`` cycles, in about a minute. The mutant check would repeat it for every mutant, so it is not among
+the sign-off command's bench runs, and it is run by hand. The RTL's assertions are turned off for it, because the
+metric store's word-age assertions count frames in 16 bits and fail once that count wraps, after 65,536 frames.
+
+No run lets the 32-bit sector count or a counter wrap, which takes 2^32 sectors or windows. No run places a core reset
+or a ``presetn`` pulse in the cycle of a capture, and the accesses in that cycle are tried at the phase of ``pclk``
+against ``clk`` of one seed only. The same-cycle trials rest on the assumption stated above, and the wrap run lies
+outside the sign-off command's bench and the continuous integration.
 
 10.3 Warm-up accuracy
 ---------------------
@@ -743,9 +805,10 @@ correction came out worse than with the other state.
 Up to release 1.0 a window whose syndrome was met by flipping only erased bits counted in ``CORRECTED``, and the
 seven ranked events were written to each window store and never read back. Release 1.1 counts the first kind in
 ``ERASURE_CORRECTED`` and lets firmware capture a window's ranked events (section 6.4). The capture holds one window
-at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. No run reaches the
-capture's rules for events in the same cycle (the interface specification, section 6) or the wrap of ``INDEX`` and
-the sector count (section 10.2). The port
+at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. The capture's rules for an
+access in the cycle of a capture are checked only under the assumption that a read and a write started together act
+in the same cycle, the wrap of ``INDEX`` only by a run outside the sign-off bench, and the wrap of the 32-bit sector
+count by no run (section 10.2). The port
 latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
 core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
 ``rst_n`` pulse is not checked by any run.
