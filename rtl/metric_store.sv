@@ -495,24 +495,26 @@ module metric_store #(
     assert property (@(posedge clk) disable iff (!rst_n) (window_done && !window_open) |-> windows != 7'd0);
 
     // Word ages, from the plain formulas and a record of the frame that
-    // last wrote each row
-    logic [15:0] frame_count;
-    logic [15:0] row_frame [64];
+    // last wrote each row. The frame count and word number hold runs of up
+    // to 2^31 frames. A 16-bit count wrapped after 65,536 frames and failed
+    // the stream checks.
+    logic [31:0] frame_count;
+    logic [31:0] row_frame [64];
     logic [15:0] asked_by  [ENGINES];
     logic [15:0] read_by   [ENGINES];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            frame_count <= 16'd0;
+            frame_count <= 32'd0;
         end else if (frame_step) begin
-            frame_count <= frame_count + 16'd1;
+            frame_count <= frame_count + 32'd1;
         end
     end
 
     // The frame count has already stepped in the write cycle
     always_ff @(posedge clk) begin
         if (bank_enable[0] && bank_write[0]) begin
-            row_frame[bank_address[0]] <= frame_count - 16'd1;
+            row_frame[bank_address[0]] <= frame_count - 32'd1;
         end
     end
 
@@ -525,7 +527,7 @@ module metric_store #(
         int slot;
         int step;
         int window;
-        int word;
+        longint word;
 
         always_comb begin
             relative = int'(frame_count) - first_slot(ENGINES) - slot_offset(ENGINES, ENGINE);
@@ -533,16 +535,16 @@ module metric_store #(
             step     = relative - 16 * slot;
             if (KIND == FORWARD) begin
                 window = ENGINES * slot + ENGINE;
-                word   = 16 * window + step;
+                word   = 16 * longint'(window) + step;
             end else if (KIND == BACKWARD) begin
                 window = ENGINES * (slot - 1) + ENGINE;
-                word   = 16 * window + 15 - step;
+                word   = 16 * longint'(window) + 15 - step;
             end else if (step < 8) begin
                 window = ENGINES * (slot + 1) + ENGINE - 1;
-                word   = 16 * window + 8 + step;
+                word   = 16 * longint'(window) + 8 + step;
             end else begin
                 window = ENGINES * slot + ENGINE + 1;
-                word   = 16 * window + 15 - step;
+                word   = 16 * longint'(window) + 15 - step;
             end
         end
 
