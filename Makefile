@@ -175,11 +175,30 @@ scan-shift: $(SCAN_NETLIST)
 	    --simulator "$(call SIM_LIST_RUN,scan_shift_tb)" --work $(BUILD)/scan/run
 
 # ----------------------------------------------------------------------------
+# Wrap run of the testbench
+# ----------------------------------------------------------------------------
+# It stays out of the bench list of design.json, because the mutant check
+# would repeat its minute of simulation for every mutant.
+.PHONY: wrap
+
+WRAP_DIR   := $(BUILD)/wrap
+WRAP_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+wrap:
+	@mkdir -p $(WRAP_DIR)
+	{ echo "-v $(WRAP_CELLS)"; echo models/fakeram7_64x256.sv; $(DESIGN_FIELDS); \
+	  echo tb/trellis_detector_tb.sv; } > $(WRAP_DIR)/files.f
+	$(call SIM_LIST_RUN,trellis_detector_tb) $(WRAP_DIR)/files.f +test=wrap > $(WRAP_DIR)/wrap.log 2>&1 \
+	    || { tail -20 $(WRAP_DIR)/wrap.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(WRAP_DIR)/wrap.log || { tail -20 $(WRAP_DIR)/wrap.log; exit 1; }
+	@grep -E '^\[wrap\] [0-9.]+ ns: (INDEX|sector count|wrap:)' $(WRAP_DIR)/wrap.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs once. Once synthesis or placement fails, the steps that
 # need their results are counted as failed without being run.
-CI_STEPS    := tool-check signoff-quick synth place equiv early check-floorplan scan-shift vt-mix
+CI_STEPS    := tool-check signoff-quick wrap synth place equiv early check-floorplan scan-shift vt-mix
 CI_BLOCKING := tool-check synth place
 
 .PHONY: ci
