@@ -82,6 +82,11 @@ set setup_margin_grt   5
 set setup_margin_eco   0
 set hold_margin_eco    5
 
+# The change's new logic is repaired up to release 1.0's worst setup slack
+# (+58.4 ps at sign-off), so that the change takes none of the block's
+# margin
+set setup_margin_change 60
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------

@@ -1106,7 +1106,7 @@ foreach inst [lsort -unique $branch_cells] {
 
 set held [hold_released]
 repair_design -match_cell_footprint
-repair_setup $setup_margin_eco {*}$keep_places
+repair_setup $setup_margin_change {*}$keep_places
 report_checks -path_delay min -scenes ff -group_path_count 30 -format end -digits 1
 if {[sta::worst_slack -min] < $hold_margin_eco} {
     repair_timing -hold -hold_margin $hold_margin_eco -hold_missed_only {*}$keep_places
