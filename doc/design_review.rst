@@ -416,13 +416,22 @@ check of run 06, and those of release 1.1 in run 08, the last whole sign-off.
    * - access in the cycle of a capture, wrap of ``INDEX`` (release 1.1)
      - ``test=capture`` (a sweep of 16 stream delays with a read of ``CAPTURE_WINDOW``, a re-arm and a disarm, then
        reads of every capture register in the capture cycle and after it, and arms while windows leave, 80 trials each
-       after a core reset), ``test=wrap`` run by hand, model test of a sector of repeats
+       after a core reset), ``test=wrap`` in the continuous integration, model test of a sector of repeats
      - pass in the sign-off command's bench, coverage and mutant checks with the testbench of commit f5e1fa4 (lines
        99.6%, branches 99.3%, 30 of 30 and 19 of 20 control mutants caught): one offset explains all 48 trials of the
        sweep, and the 32 placed trials give the specified outcome. Copies of the register file in which a capture wins
        over a write, or a read of ``CAPTURE_SECTOR`` returns the new value in the capture cycle, fail ``test=capture``.
-       ``test=wrap`` passes in 62 s with 1,049,096 beats compared, and fails on a copy with ``INDEX`` held at 0xFFFF, a
-       16-bit sector count and an early carry, each seen in its own error. It alone reaches the carry into the counters'
-       upper halves, the one line of the register file that the sign-off bench leaves uncovered. Open: the wrap of the
-       32-bit sector count, and the RTL's assertions are off in ``test=wrap``, because the metric store's word-age
-       assertions fail after 65,536 frames
+       ``test=wrap`` passes with 1,049,096 beats compared, and fails on a copy with ``INDEX`` held at 0xFFFF, a 16-bit
+       sector count and an early carry, each seen in its own error. It alone reaches the carry into the counters' upper
+       halves, the one line of the register file that the sign-off bench leaves uncovered. Open: the wrap of the 32-bit
+       sector count
+   * - word-age assertions of the metric store past 65,536 frames (release 1.1)
+     - ``make wrap`` (``test=wrap`` in the simulator with the RTL's assertions on), synthesis before and after the fix
+     - pass: ``make wrap`` passes in 82 s, and it fails (the simulator exits 1) with the metric store of commit bbfc074,
+       whose 16-bit frame count wraps. The word-age assertion of ``g_check_stream[0]`` then fails first at 330,053 ns.
+       The fix keeps a 32-bit frame count and 64-bit word numbers, which hold for runs of fewer than 2^31 frames, and
+       the synthesized netlist is the same byte for byte before and after it. The bench holds the design's assertions
+       off for the first four ``clk`` cycles of power-on, because two of them failed at the first edge in the simulator
+       while the core reset was still unknown. With the fix and that testbench the sign-off command's bench, coverage
+       and mutant checks pass (15 of 15 runs, the same 4 uncovered points, 30 of 30 and 19 of 20 control mutants
+       caught)

@@ -751,15 +751,21 @@ and the last window of the long sector, which the model's self-test confirms on 
 sample stream and arms the capture when 65,533 to 65,535 windows of the long sector have left, when 65,536 to 65,540
 have, and after 65,534 and after 65,535 of the short sectors, and it reads the four counters at each stop. It thus
 checks ``INDEX`` across its wrap, the capture's sector count at 0xFFFF and 0x1_0000, and ``CORRECTED`` and
-``SECTORS`` across the carry into their upper halves, while every decision beat is compared. It simulates 3.5 ms, or
-2.8 million ``clk`` cycles, in about a minute. The mutant check would repeat it for every mutant, so it is not among
-the sign-off command's bench runs, and it is run by hand. The RTL's assertions are turned off for it, because the
-metric store's word-age assertions count frames in 16 bits and fail once that count wraps, after 65,536 frames.
+``SECTORS`` across the carry into their upper halves, while every decision beat is compared and the RTL's assertions
+are on. It simulates 3.5 ms, or 2.8 million ``clk`` cycles, in under a minute and a half. The mutant check would repeat
+it for every mutant, so it is not among the sign-off command's bench runs. The continuous integration runs it instead
+(``make wrap``), and it fails on the simulator's exit status as well as on the bench's verdict. The metric store's
+word-age assertions keep a 32-bit frame count and 64-bit word numbers, so they hold in any run of fewer than 2^31
+frames. With the former 16-bit count they fail in this run once 65,536 frames have passed.
+
+In every run the bench holds the design's assertions off for the first four ``clk`` cycles of power-on. The core reset
+enters on a ``clk`` edge, so in a four-state simulator it is unknown at the first two edges, and no disable clause
+holds there.
 
 No run lets the 32-bit sector count or a counter wrap, which takes 2^32 sectors or windows. No run places a core reset
 or a ``presetn`` pulse in the cycle of a capture, and the accesses in that cycle are tried at the phase of ``pclk``
 against ``clk`` of one seed only. The same-cycle trials rest on the assumption stated above, and the wrap run lies
-outside the sign-off command's bench and the continuous integration.
+outside the sign-off command's bench.
 
 10.3 Warm-up accuracy
 ---------------------
@@ -807,8 +813,8 @@ seven ranked events were written to each window store and never read back. Relea
 ``ERASURE_CORRECTED`` and lets firmware capture a window's ranked events (section 6.4). The capture holds one window
 at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. The capture's rules for an
 access in the cycle of a capture are checked only under the assumption that a read and a write started together act
-in the same cycle, the wrap of ``INDEX`` only by a run outside the sign-off bench, and the wrap of the 32-bit sector
-count by no run (section 10.2). The port
+in the same cycle, the wrap of ``INDEX`` only by a run of the continuous integration outside the sign-off bench, and
+the wrap of the 32-bit sector count by no run (section 10.2). The port
 latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
 core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
 ``rst_n`` pulse is not checked by any run.
