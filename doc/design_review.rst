@@ -288,12 +288,30 @@ in the RTL, the specification and the layout flow.
      - medium
      - new leaves take half the registers of the fullest released leaf
      - sign-off's clock checks
+   * - E7
+     - the clock skew rose from 31 to 41 ps, against the release's requirement that it not rise. New gates loaded
+       released nets whose registers were already the latest of the tree, one of them through 60 um of wire, and
+       several loads stacked on one path from the root
+     - high
+     - each released clock net's room below the release's latest register is measured on the release's routed wires,
+       and every new load is charged against it along its path; a gate's registers are kept inside the released
+       band at SS and FF, and the new gates and buffers are sized on the routed wires
+     - sign-off's clock checks; the clock report; the change stage's comparison of every released register with its
+       arrival in the release
+   * - E8
+     - with the skew mended, the register file's read data became the worst setup path at SS (+45.5 ps against
+       release 1.0's +58.4 ps), through the read multiplexer that the capture registers lengthen. The change's repair
+       stopped at zero slack
+     - medium
+     - the change's new logic is repaired up to 60 ps, release 1.0's worst slack with a little over, with every
+       released cell held
+     - sign-off's timing checks
 
 2. Status
 =========
 
 The table gives the result of each finding's test or run, as last run. Bench runs ran in the sign-off command's bench
-check of run 06, and those of release 1.1 in run 08, the last whole sign-off.
+check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -403,16 +421,27 @@ check of run 06, and those of release 1.1 in run 08, the last whole sign-off.
      - sign-off's frozen and equivalence checks and the scan shift simulation in run 08
      - pass; 82 released gates removed and one placed again under the frozen exceptions, 8 of 8 chains shift
    * - E4
-     - the clock report and sign-off's timing in run 08
-     - pass; setup +58.4 ps at SS, hold +7.9 ps at FF, least SRAM clock advance 45.8 ps. The new registers lie within
-       release 1.0's range of clock arrivals, but the skew grew from 31 to 41 ps (sign-off), because released registers
-       under the loaded branches came up to 10 ps later; open
+     - the clock report and sign-off's timing in run 11
+     - pass; the new registers lie within the released registers' range of clock arrivals at SS and FF (finding E7
+       gives the skew)
    * - E5
-     - sign-off's frozen check in run 08
+     - sign-off's frozen check in run 11
      - pass; no released cell moved or changed size but the one placed again
    * - E6
-     - sign-off's clock checks in run 08
-     - pass; clock slew 57.8 ps at most
+     - sign-off's clock checks in run 11
+     - pass; clock slew at TT 58.1 ps at most, against the limit of 60 ps. The capture registers stand up to
+       48 um from where they were grouped, because legalizing spreads them over the crowded register file; this
+       margin is listed as a weakness
+   * - E7
+     - sign-off's clock checks and the clock report in run 11
+     - pass; clock skew 29.5 ps and port skew 16.7 ps, against release 1.0's 31.1 ps and 19.2 ps and run
+       08's 41 ps and 23 ps. At SS the report's spread is 29.5 ps against release 1.0's 28.3 ps, because the
+       wires routed beside the tree's top nets delay every register by about 2 ps, the latest by up to 1 ps more
+       (run 10's record)
+   * - E8
+     - sign-off's timing checks in run 11
+     - pass; setup +78.6 ps at SS, on the input unit's branch metric in position 2; the read data's paths from the
+       sample stream lie above +85 ps in the worst-path report
    * - access in the cycle of a capture, wrap of ``INDEX`` (release 1.1)
      - ``test=capture`` (a sweep of 16 stream delays with a read of ``CAPTURE_WINDOW``, a re-arm and a disarm, then
        reads of every capture register in the capture cycle and after it, and arms while windows leave, 80 trials each

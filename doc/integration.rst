@@ -17,7 +17,7 @@ section 9. It needs nothing else.
 These notes describe release 1.1, a functional change on the routed layout of release 1.0 (commit ffd721c), which
 the chip has integrated. Release 1.1 keeps release 1.0's outline, pins, pin order, supply straps and the place of
 every released cell, and its abstract is equal to release 1.0's. Section 13 lists what changed. Figures come from run
-08 of the run records (commit 96218d8), whose whole sign-off passed, unless another run is named. Run 09, the release
+11 of the run records (commit 673c7e3), whose whole sign-off passed, unless another run is named. Run 12, the release
 run of release 1.1, repeated every figure and built the hand-off views and reports described here. Figures of
 release 1.0 come from runs 06 and 07.
 
@@ -337,27 +337,37 @@ that the handshake holds stable are bounded to one ``clk`` period (the specifica
 therefore need not balance the two clocks in functional mode. In scan shift both ports are driven from one test clock
 (section 10).
 
-The table gives the trees as run 08 measured them on the changed layout, with release 1.0's figures of run 06.
+The table gives the trees as run 11 measured them on the changed layout, with release 1.0's figures from sign-off's
+clock check and the clock report on its rebuilt layout.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - mean insertion delay of ``clk`` to the registers at SS
-     - 295 ps (release 1.0: 290 ps)
+   * - clock latency of ``clk`` (sign-off)
+     - 296.6 ps (release 1.0: 292.5 ps)
    * - clock skew, port skew (sign-off)
-     - 41 ps, 23 ps (release 1.0: 31 ps, 19 ps)
+     - 29.5 ps, 16.7 ps (release 1.0: 31.1 ps, 19.2 ps)
+   * - clock slew at TT, worst (sign-off)
+     - 58.1 ps, against the limit of 60 ps (release 1.0: 28.1 ps)
    * - register arrivals of ``clk`` at SS and FF, earliest to latest (clock report)
-     - 279.0 to 317.2 ps, 170.4 to 196.6 ps (release 1.0: 279.1 to 307.4 ps and 168.7 to 191.5 ps)
+     - 281.5 to 311.0 ps, 170.4 to 193.2 ps (release 1.0: 279.1 to 307.4 ps and 168.7 to 191.5 ps)
    * - SRAM clock advance at FF, least over the six SRAMs
-     - 45.8 ps (at least 40 ps required; release 1.0: 44.4 ps)
+     - 45.5 ps (at least 40 ps required; release 1.0: 44.4 ps)
 
-The new registers of release 1.1 hang on the released trees. Each new clock gate, and a copy of a released gate where
-the new registers sit behind one, drives a root buffer and leaves beside its registers, and takes its clock from the
-net of the released tree whose arrival brings its registers to the released registers' mean; a last round on the
-routed and extracted layout corrects the gates that still lie off. The skew grew all the same, because the new
-branches load the released nets that they hang on (run 08).
+The new registers of release 1.1 hang on the released trees without raising the skew. Each new clock gate, and a copy
+of a released gate where the new registers sit behind one, drives a root buffer and leaves beside its registers. It
+takes its clock from a net of the released tree that has room: a load on a released net delays every register below
+it, so a net is taken only where its registers stay no later than the release's latest register, with every new load
+on the path from the root counted. Among those nets the gate takes the one that brings its registers inside the
+released registers' range at SS and FF, and on the routed wires the new gates (``ICGx1`` to ``ICGx3``) and buffers
+take the size that brings them nearest to its middle. The wires that the change routes beside the tree's top nets
+delay every register by about 2 ps, which shifts the range but not the skew.
+
+The clock slew at the capture registers, 58.1 ps at TT, lies close to the limit. Legalizing the new registers in the
+crowded register file spread them up to 48 um from where their leaves were placed, and those leaves drive up to 170 um
+of wire. A later change in the register file should leave those leaves as they are or regroup them.
 
 The SRAM clock pins are tapped from the register tree ahead of the register leaves, about 75 ps at SS by plan, because
 the SRAM's typical-only view asks 50 ps of hold on each input at all corners (the specification, section 13.2). The
@@ -494,8 +504,8 @@ on the SRAMs). A model holds the items below.
 * The capacitance and slew limit of each input, and the load limit of each output.
 * The cell area, which is the sum of the block's cells.
 
-Each model holds the leakage of the whole block at its corner as the cell's leakage (1.111 mW at SS, 0.799 mW at FF in
-run 09; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the workload run is
+Each model holds the leakage of the whole block at its corner as the cell's leakage (1.122 mW at SS, 0.800 mW at FF in
+run 11; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the workload run is
 given in section 9.3. In functional mode no path runs from an input to an output without a register (the specification,
 section 13.1). Liberty cannot carry the maximum-delay bounds of ``rst_n``, ``presetn`` and the clock crossings (section
 6). A chip that times the block flat from its netlist and SPEF takes them from the hand-off constraints.
@@ -507,7 +517,7 @@ estimate.
 7.2 Worst port arcs
 -------------------
 
-The table holds the worst arc of each port group in each model of run 09, as ``make handoff`` lists them in
+The table holds the worst arc of each port group in each model of run 11, as ``make handoff`` lists them in
 ``reports/liberty_arcs.txt``. Arcs are read at 20 ps transition on clock and data pins and at the output loads of the
 functional constraints. Setup and hold give the largest requirement of the group, and clock to output the latest late
 arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by the design and have no arcs.
@@ -521,31 +531,31 @@ arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by th
      - FF
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - setup to ``clk`` rising
-     - 291.0 ps (``smp_valid``)
-     - 156.6 ps (``smp_valid``)
+     - 289.6 ps (``smp_valid``)
+     - 154.1 ps (``smp_valid``)
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - hold to ``clk`` rising
-     - 234.6 ps (``smp_data[15]``)
-     - 146.6 ps (``smp_data[15]``)
+     - 234.8 ps (``smp_data[15]``)
+     - 146.7 ps (``smp_data[15]``)
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, latest
-     - 706.4 ps (``dec_valid``)
-     - 428.7 ps (``dec_valid``)
+     - 686.3 ps (``dec_valid``)
+     - 417.6 ps (``dec_valid``)
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, earliest
-     - 370.3 ps (``dec_data[1]``)
-     - 216.0 ps (``dec_data[1]``)
+     - 370.4 ps (``dec_data[1]``)
+     - 216.1 ps (``dec_data[1]``)
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - setup to ``pclk`` rising
-     - 391.5 ps (``paddr[4]``)
-     - 174.8 ps (``paddr[4]``)
+     - 391.3 ps (``paddr[4]``)
+     - 174.7 ps (``paddr[4]``)
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - hold to ``pclk`` rising
-     - 73.7 ps (``pwdata[5]``)
-     - 44.8 ps (``pwdata[14]``)
+     - 73.0 ps (``pwdata[14]``)
+     - 44.6 ps (``pwdata[14]``)
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, latest
-     - 351.0 ps (``prdata[23]``)
+     - 349.8 ps (``prdata[23]``)
      - 184.9 ps (``pready``)
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, earliest
@@ -617,11 +627,11 @@ the M7 straps must judge the block's drop again.
 ------------------
 
 The block's share of the static drop is 3% per rail, measured from its M7 pins. The drops of the chip's grid and of the
-block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 08 read 0.59% (4.2
+block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 11 read 0.59% (4.2
 mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs. Release
 1.0 read 0.59% (4.1 mV) in run 06.
 
-The power of the workload run is given below (run 08; release 1.0: 55.8 mW in run 06, on the same workload). It comes
+The power of the workload run is given below (run 11; release 1.0: 55.8 mW in run 06, on the same workload). It comes
 from the typical cell libraries, the SRAM's typical-only view, the extracted parasitics and the activity of the
 testbench's workload run, so it is an estimate. No power figure was made at SS or FF.
 
@@ -651,7 +661,7 @@ interface specification, section 5). No capture mode is constrained or simulated
 To enter scan shift, set ``test_mode`` and ``scan_en`` to 1 with ``rst_n`` and ``presetn`` held high, and drive both
 clock ports from one 100 MHz test clock. Apply ``scan_in`` after a rising edge and sample ``scan_out`` before the next
 one. Each chain ends in a ``clk`` flop, which drives its ``scan_out`` port through a dedicated buffer. The scan shift
-simulation of run 08 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
+simulation of run 11 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
 ``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the changed netlist with the renewed chain file.
 
 10.2 Chains
@@ -704,27 +714,27 @@ states it.
      - Its arcs in both models are estimates, derated 10%. Its cells are empty in the GDS, so the chip's DRC and LVS
        see no SRAM layout.
      - the specification, section 13.2, and the layout stream
-   * - Hold at FF has +7.9 ps of slack.
+   * - Hold at FF has +8.1 ps of slack.
      - Little margin remains where the chip's flat timing reads the block's hold worse than the block alone.
-     - run 08
-   * - The deck reported 47,826 markers in rules that stock ASAP7 blocks also break, and sign-off does not
+     - run 11
+   * - The deck reported 47,781 markers in rules that stock ASAP7 blocks also break, and sign-off does not
        judge them.
      - The chip's DRC will show them.
-     - run 08
+     - run 11
    * - The SRAM power for the static drop is the assumed 3 mW each, and the power figures rest on the typical views.
      - The drop of 0.59% and the power of 54.0 mW are estimates. The Liberty models hold leakage only.
-     - run 08
+     - run 11
    * - No capture mode is timed or simulated, and no test patterns are delivered.
      - The chip's test flow must add them.
      - section 10
    * - The cell count lies well over the estimate of 50,000 cells, and the second review's fixes and release 1.1
-       raised utilization in the frozen core to 51.5% of the core in placed cells and SRAMs (sign-off).
+       raised utilization in the frozen core to 51.6% of the core in placed cells and SRAMs (sign-off).
      - None at the boundary, since the outline did not change.
-     - run 05, run 08
-   * - The clock skew of release 1.1 is 41 ps, against 31 ps in release 1.0, because the new branches load the
-       released nets that they hang on.
-     - The chip's flat timing sees the block's registers spread wider; sign-off timed the block with it.
-     - run 08
+     - run 05, run 11
+   * - The clock slew at the capture registers is 58.1 ps at TT, against the limit of 60 ps, because legalizing spread
+       them over the crowded register file.
+     - None at the boundary. A later change in the register file has little slew to spare on those leaves.
+     - run 10, run 11
    * - With the default events every nonzero syndrome has a candidate.
      - ``UNCORRECTED`` counts only when events are disabled.
      - the specification, section 10.4
@@ -732,10 +742,11 @@ states it.
        with the decision.
      - The review of the fixes met this 16 times in 27,432 noisy windows, and no correction came out worse.
      - the specification, section 10.4
-   * - One control mutant of the default draw survives, and no run reaches the capture's rules for events in the
-       same cycle or the wrap of its window index and sector count.
+   * - One control mutant of the default draw survives. No run wraps the 32-bit sector count or counters, and the
+       wrap run, which takes ``INDEX``, the capture's sector count and the counters' carries across their wraps, runs
+       in the continuous integration but not in the sign-off command's mutant check.
      - None at the ports within the specified use.
-     - run 08, the specification, section 10.4
+     - run 11, the specification, section 10.4
    * - The port latency of a sector is specified and checked at three engines only, with both streams running without
        a gap since the last core reset.
      - After a gap in either stream the latency is not specified.
@@ -811,8 +822,8 @@ chip team.
      - as built by the flow
      - the released trees, with gated branches for the new registers: the three clock gates of the new RTL, a copy
        of each engine's correction gate, and three more copies for leaves that sat too early, with 6 root buffers
-       and 32 leaf buffers, each gate hung at the depth that brings its registers to the released mean arrival
-       (section 4)
+       and 32 leaf buffers. Each gate hangs on a released net that has room for it, at the depth that brings its
+       registers inside the released registers' range, and is sized from ``ICGx1`` to ``ICGx3`` (section 4)
    * - SRAMs, ports, supply, outline
      - as in these notes
      - unchanged
@@ -821,7 +832,7 @@ The new flops are listed in the chain file of the hand-off, which replaces relea
 shifted release 1.0's chains must be given the new file.
 
 The Liberty models were written for both releases in the same way. The worst port arcs that moved by more than 2 ps
-are given below (``reports/liberty_arcs.txt`` of runs 07 and 09). Every other worst arc moved by 1 ps or less.
+are given below (``reports/liberty_arcs.txt`` of run 07 and run 11). Every other worst arc moved by 2 ps or less.
 
 .. list-table::
    :header-rows: 1
@@ -833,26 +844,22 @@ are given below (``reports/liberty_arcs.txt`` of runs 07 and 09). Every other wo
    * - ``clk`` to ``dec_valid``, latest
      - SS
      - 680.5 ps
-     - 706.4 ps
+     - 686.3 ps
    * - ``clk`` to ``dec_valid``, latest
      - FF
      - 414.8 ps
-     - 428.7 ps
+     - 417.6 ps
    * - ``pclk`` to ``prdata[23]``, latest
      - SS
      - 346.8 ps
-     - 351.0 ps
-   * - setup of ``smp_valid`` to ``clk``
-     - SS
-     - 288.3 ps
-     - 291.0 ps
+     - 349.8 ps
    * - cell leakage
      - SS
      - 1.060 mW
-     - 1.111 mW
+     - 1.122 mW
 
 ``dec_valid`` is gated at the port by the last stage of the core reset synchronizer (the interface specification,
-section 2.2). That stage's clock arrives 7 ps later at SS, under a branch of the tree that a new clock gate loads, and
-its output also drives the reset of the new registers, which adds 20 ps to its path. The arc includes the clock's
-insertion delay, so the chip sees the output 26 ps later at SS and 14 ps later at FF against the same clock port. The
+section 2.2). That stage's clock arrives 5 ps later at SS, with the delay that the change adds to the whole tree, and
+its output also drives the reset of the new registers, which adds 1 ps to its path. The arc includes the clock's
+insertion delay, so the chip sees the output 6 ps later at SS and 3 ps later at FF against the same clock port. The
 output budget of the interface is met in both releases.

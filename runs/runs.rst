@@ -118,3 +118,23 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,845
      - 09_release.rst
+   * - 10
+     - 1e2b936
+     - release 1.1: change with clock taps that have room, whole sign-off with ``--record`` (PASS)
+     - +45.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 11,829
+     - 10_clock_room.rst
+   * - 11
+     - 673c7e3
+     - release 1.1: whole sign-off with ``--record`` (PASS), hand-off views
+     - +78.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,859
+     - 11_release_change.rst
