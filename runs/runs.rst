@@ -138,3 +138,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,859
      - 11_release_change.rst
+   * - 12
+     - fff06aa
+     - release 1.1: whole sign-off with ``--release`` (PASS), hand-off views
+     - +78.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,859
+     - 12_release.rst
