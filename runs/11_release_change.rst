@@ -173,7 +173,7 @@ README comes from this run.
 5. Open and unchecked
 =====================
 
-Nothing is listed as pending. The clock slew at the capture registers (58.1 ps at TT against the limit of 60 ps) and
-the other known weaknesses stand in the README. The wrap run is not part of the sign-off: the continuous integration
-script, run on a clean clone of the same commit, passed it with its other nine steps in 12.6 minutes. The SRAM views are typical only, so slacks through the SRAMs, power and the static drop are
-estimates.
+Nothing is listed as pending. The clock slew at the capture registers (58.1 ps at TT against the limit of 60 ps) and the
+other known weaknesses stand in the README. The wrap run is not part of the sign-off: the continuous integration script,
+run on a clean clone of the same commit, passed it with its other nine steps in 12.6 minutes. The SRAM views are typical
+only, so slacks through the SRAMs, power and the static drop are estimates.
