@@ -60,8 +60,8 @@ module register_file #(
     localparam logic [11:0] CAP_RANKED1_ADDRESS = 12'h040;
     localparam logic [11:0] CAP_RANKED7_ADDRESS = 12'h058;
 
-    // Revision 2 is release 1.1
-    localparam logic [31:0] ID_VALUE     = 32'h5444_0002;
+    // Revision 3 is release 1.2
+    localparam logic [31:0] ID_VALUE     = 32'h5444_0003;
     localparam logic [31:0] TAPS_RESET   = 32'h0810_1008;
     localparam logic [31:0] SHAPE_RESET  = 32'h0000_0002;
     localparam logic [31:0] EVENTS_RESET = 32'h0B95_F731;
@@ -403,11 +403,13 @@ module register_file #(
     // ------------------------------------------------------------------------
     // Armed by a write of 1 to CAPTURE.ARM, the capture takes the next window
     // with a nonzero syndrome in the cycle after it leaves the output unit,
-    // whose fields still hold then, and keeps it until the next arm. A write
-    // to CAPTURE wins over a window in the same cycle.
+    // whose fields still hold then, and keeps it until the next arm. With
+    // CAPTURE.MODE set it passes over windows that found a correction. A
+    // write to CAPTURE wins over a window in the same cycle.
     logic         capture_write;
     logic         armed_q;
     logic         held_q;
+    logic         mode_q;
     logic         capture_now;
     logic         clk_capture;
     logic [31:0]  captured_sector_q;
@@ -415,7 +417,8 @@ module register_file #(
     logic [134:0] captured_event_q;
 
     assign capture_write = write_access && hit_capture;
-    assign capture_now   = armed_q && leaves_seen && window_event[2:0] != 3'd0 && !capture_write;
+    assign capture_now   = armed_q && leaves_seen && window_event[2:0] != 3'd0 && !(mode_q && window_event[3])
+                        && !capture_write;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -427,6 +430,14 @@ module register_file #(
         end else if (capture_now) begin
             armed_q <= 1'b0;
             held_q  <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mode_q <= 1'b0;
+        end else if (capture_write) begin
+            mode_q <= wdata_async[2];
         end
     end
 
@@ -542,7 +553,7 @@ module register_file #(
             SHAPE_ADDRESS[11:2]:       register_value = unpack_shape(shape[read_copy]);
             EVENTS_ADDRESS[11:2]:      register_value = events[read_copy];
             ERASURE_ADDRESS[11:2]:     register_value = counts[3];
-            CAPTURE_ADDRESS[11:2]:     register_value = {30'b0, held_q, armed_q};
+            CAPTURE_ADDRESS[11:2]:     register_value = {29'b0, mode_q, held_q, armed_q};
             CAP_SECTOR_ADDRESS[11:2]:  register_value = captured_sector_q;
             CAP_WINDOW_ADDRESS[11:2]:  register_value = captured_window;
             CAP_CORRECT_ADDRESS[11:2]: register_value = captured_correction;
