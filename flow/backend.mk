@@ -102,6 +102,64 @@ $(RELEASE_DB) $(RELEASE_DEF) $(RELEASE_CHAINS) $(RELEASE_GRT_DB) &: $(RELEASE_SO
 release-1.0: $(RELEASE_DB)
 
 # ----------------------------------------------------------------------------
+# Release 1.1, rebuilt from its commit
+# ----------------------------------------------------------------------------
+# Its own flow changes the rebuilt release 1.0, which it finds through a link
+# to this build's copy, so that release 1.0 is built once
+RELEASE11_COMMIT := fff06aa
+RELEASE11_DIR    := $(BUILD)/release_1.1
+RELEASE11_SOURCE := $(RELEASE11_DIR)/source
+RELEASE11_BUILD  := $(RELEASE11_SOURCE)/build
+RELEASE11_LAYOUT := $(RELEASE11_BUILD)/pnr_change
+RELEASE11_DB     := $(RELEASE11_LAYOUT)/final.odb
+RELEASE11_DEF    := $(RELEASE11_LAYOUT)/final.def
+RELEASE11_GDS    := $(RELEASE11_LAYOUT)/final.gds
+RELEASE11_CHAINS := $(RELEASE11_LAYOUT)/scan_chains.tsv
+
+$(RELEASE11_SOURCE)/Makefile:
+	rm -rf $(RELEASE11_SOURCE)
+	mkdir -p $(RELEASE11_BUILD)
+	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_SOURCE)
+	ln -s $(abspath $(RELEASE_DIR)) $(RELEASE11_BUILD)/release_1.0
+
+$(RELEASE11_DB) $(RELEASE11_DEF) $(RELEASE11_GDS) $(RELEASE11_CHAINS) &: $(RELEASE11_SOURCE)/Makefile $(RELEASE_DB) FORCE
+	$(MAKE) --no-print-directory -C $(RELEASE11_SOURCE) change THREADS=$(RELEASE_THREADS)
+
+.PHONY: release-1.1
+release-1.1: $(RELEASE11_GDS)
+
+# ----------------------------------------------------------------------------
+# Release 1.2: metal-only change on release 1.1's layout
+# ----------------------------------------------------------------------------
+# The patch rewires release 1.1's spare cells. Every cell stays as it is, and
+# only the changed nets are routed again. Nothing is repaired, so the stage
+# times the result in the functional mode, and sign-off in both.
+METAL_DIR     := $(BUILD)/pnr_metal
+METAL_PATCH   := flow/metal_patch.txt
+METAL_SCRIPTS := flow/metal_change.tcl $(METAL_PATCH) $(ROUTE_SCRIPTS)
+METAL_LAYERS  ?=
+
+$(STAMP_DIR)/metal: $(RELEASE11_DB) $(RELEASE11_CHAINS) FORCE
+	$(call content_stamp,$(RELEASE11_DB) $(RELEASE11_CHAINS) $(METAL_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) METAL_LAYERS=$(METAL_LAYERS) $(PNR_VERSION))
+
+$(METAL_DIR)/final.odb: $(STAMP_DIR)/metal
+	@mkdir -p $(METAL_DIR)
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(METAL_DIR) SDC=constraints/func.sdc ECO_DIR=$(METAL_DIR) START_DB=$(RELEASE11_DB) \
+	    START_CHAINS=$(RELEASE11_CHAINS) METAL_PATCH=$(METAL_PATCH) $(if $(METAL_LAYERS),METAL_LAYERS=$(METAL_LAYERS)) \
+	    $(PNR_RUN) flow/metal_change.tcl > $(METAL_DIR)/metal.log 2>&1 \
+	    || { tail -20 $(METAL_DIR)/metal.log; exit 1; }; \
+	echo "metal change: $$(( $$(date +%s) - start )) s" | tee -a $(METAL_DIR)/runtimes.txt
+
+$(METAL_DIR)/final.def $(METAL_DIR)/final.v $(METAL_DIR)/scan_chains.tsv: $(METAL_DIR)/final.odb
+
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb $(METAL_DIR)/final.def flow/gds.py
+	$(call stream_gds,$(METAL_DIR))
+
+.PHONY: metal-change
+metal-change: $(METAL_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
 # Release 1.1: functional change on the released layout
 # ----------------------------------------------------------------------------
 # The new netlist gets scan flops and the released chains, so that only the

@@ -113,6 +113,12 @@ foreach vt $library_vts {
 set extraction_rules   rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
+# Metal change
+# ---------------------------------------------------------------------------
+# Layers that the changed nets of a metal-only change are routed on
+set metal_change_layers M2-M7
+
+# ---------------------------------------------------------------------------
 # Spare cells of the release ECO
 # ---------------------------------------------------------------------------
 # Two groups beside each unit, each on a tie cell of its own

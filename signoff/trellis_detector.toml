@@ -6,12 +6,13 @@ include  = ["signoff/trellis_detector.limits.toml", "signoff/power_sources.toml"
 design   = "design.json"
 patience = 3
 
-# Release 1.1's layout, changed from release 1.0's, its synthesized netlist
-# and the release 1.0 layout it started from; -D judges copies
+# Release 1.2's layout, release 1.1's changed in metal only, its
+# synthesized netlist and the release 1.1 layout it started from; -D judges
+# copies
 [vars]
-layout = "build/pnr_change"
+layout = "build/pnr_metal"
 synth  = "build/syn/trellis_detector.v"
-start  = "build/release_1.0/source/build/pnr_route/eco/final.def"
+start  = "build/release_1.1/source/build/pnr_change/final.def"
 
 [files]
 synth = "$synth"
@@ -64,30 +65,14 @@ reason = "registers are 32-bit words, so the byte-address bits are ignored as th
 # ---------------------------------------------------------------------------
 # Frozen layout
 # ---------------------------------------------------------------------------
-# Release 1.1 is a functional change on release 1.0's routed layout, which
-# the chip has integrated. Pins, their order, the outline and the place of
-# every released cell stay.
+# Release 1.2 is made on release 1.1's layout in metal alone. Every cell,
+# fill and tie cells included, stays where it is, as do the pins and the
+# wires and vias of the layers listed here, which the change leaves alone.
 [frozen]
 start  = "$start"
-keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 changes the function on release 1.0's layout, whose abstract the chip keeps; the cells under except are the released gates that the changed logic no longer needs, which the router's netlist update removes, and one whose name the new netlist gives to another gate, which is placed again (the change stage lists them in released_changes.txt); no other released cell moves"
-except = [
-    "g_engine[0].u_engine.u_readout._0850_", "g_engine[1].u_engine.u_readout._0941_",
-    "g_engine[2].u_engine.u_readout._0952_", "u_regs._1255_", "u_regs._1263_", "u_regs._1268_", "u_regs._1269_",
-    "u_regs._1270_", "u_regs._1478_", "u_regs._1554_", "u_regs._1557_", "u_regs._1558_", "u_regs._1559_",
-    "u_regs._1562_", "u_regs._1563_", "u_regs._1568_", "u_regs._1569_", "u_regs._1570_", "u_regs._1571_",
-    "u_regs._1572_", "u_regs._1573_", "u_regs._1574_", "u_regs._1575_", "u_regs._1576_", "u_regs._1577_",
-    "u_regs._1578_", "u_regs._1579_", "u_regs._1584_", "u_regs._1585_", "u_regs._1587_", "u_regs._1589_",
-    "u_regs._1591_", "u_regs._1594_", "u_regs._1597_", "u_regs._1598_", "u_regs._1599_", "u_regs._1600_",
-    "u_regs._1601_", "u_regs._1602_", "u_regs._1603_", "u_regs._1604_", "u_regs._1606_", "u_regs._1608_",
-    "u_regs._1610_", "u_regs._1612_", "u_regs._1839_", "u_regs._1840_", "u_regs._1843_", "u_regs._1845_",
-    "u_regs._1847_", "u_regs._1849_", "u_regs._1851_", "u_regs._1853_", "u_regs._1855_", "u_regs._1857_",
-    "u_regs._1858_", "u_regs._1860_", "u_regs._1864_", "u_regs._1865_", "u_regs._1869_", "u_regs._1873_",
-    "u_regs._1874_", "u_regs._1879_", "u_regs._1881_", "u_regs._1882_", "u_regs._1883_", "u_regs._1886_",
-    "u_regs._1887_", "u_regs._1888_", "u_regs._1889_", "u_regs._1890_", "u_regs._1891_", "u_regs._1892_",
-    "u_regs._1895_", "u_regs._1898_", "u_regs._1899_", "u_regs._1902_", "u_regs._1903_", "u_regs._1904_",
-    "u_regs._1905_", "u_regs._1906_", "u_regs._1908_", "u_regs._2093_"
-]
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.2 rewires release 1.1's spare cells in metal alone; the layers listed are those whose masks it leaves as they are"
 
 # ---------------------------------------------------------------------------
 # Crossings
