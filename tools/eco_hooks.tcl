@@ -1,11 +1,15 @@
 # ---------------------------------------------------------------------------
-# eco_hooks.tcl : router commands for a functional change
+# eco_hooks.tcl : router commands for a metal-only change
 # ---------------------------------------------------------------------------
 
-# The router's own netlist update keeps every cell and wire that still
-# serves and pairs registers, macros and ports by name. New cells get a
-# place near their logic, not yet a legal one.
-proc take_netlist {path} {
-    set nets [update_netlist $path]
-    puts "nets with other pins after the new netlist: $nets"
+# Layers that the router keeps a net to. A net whose wires reach above the
+# range is routed anew, so a net that keeps its wires gets at least their
+# own range.
+proc hold_net_layers {net_name range} {
+    set_net_routing -layers $range [get_nets $net_name]
+}
+
+# Opens, dead ends and rings, by metal alone
+proc wiring_faults {} {
+    return [check_wiring -verbose]
 }
