@@ -143,24 +143,26 @@ vt-mix: $(PLACED_DEF)
 four-state:
 	OUT=$(BUILD)/four_state bash scripts/four_state.sh "$(call SIM_LIST_RUN,four_state_tb)"
 
-# The whole sign-off on the handed-over layout, release 1.1's change of the
-# rebuilt release 1.0, then the project's own checks: scan shift through every
-# chain of the final netlist, the four-state reset check, the Vt mix of the
-# final layout, clock skew and insertion delay, the bank-to-stream paths with
-# the channel use, and the worst setup and hold paths. Each report is kept for
-# the hand-off, and those of an earlier run are removed first.
-signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(RELEASE_DEF) $(RELEASE_GRT_DB)
+# The whole sign-off on the handed-over layout, release 1.2's metal change of
+# the rebuilt release 1.1, then the project's own checks: scan shift through
+# every chain of the final netlist, the four-state reset check, the Vt mix of
+# the final layout, clock skew and insertion delay, the bank-to-stream paths
+# with the channel use, the worst setup and hold paths, and the masks that
+# differ from release 1.1. Each report is kept for the hand-off, and those of
+# an earlier run are removed first.
+signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(RELEASE11_DEF) $(RELEASE_GRT_DB)
 	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
 	mkdir -p $(CHECKS_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(CHANGE_DIR) -D synth=$(NETLIST) \
-	    -D start=$(RELEASE_DEF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CHANGE_DIR)/final.v SCAN_CHAINS=$(HANDOFF_CHAINS) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(METAL_DIR) -D synth=$(NETLIST) \
+	    -D start=$(RELEASE11_DEF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_V) SCAN_CHAINS=$(HANDOFF_CHAINS) \
 	    | tee $(CHECKS_DIR)/scan_shift.txt
 	$(MAKE) --no-print-directory four-state | tee $(CHECKS_DIR)/four_state.txt
 	python3 scripts/vt_mix.py $(HANDOFF_DEF) | tee $(CHECKS_DIR)/vt_mix.txt
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt
 	$(MAKE) --no-print-directory route-channel-report CHANNEL_REPORT=$(CHECKS_DIR)/bank_to_stream.rpt
 	$(MAKE) --no-print-directory path-report PATH_REPORT=$(CHECKS_DIR)/paths.txt
+	$(MAKE) --no-print-directory mask-report MASK_REPORT=$(CHECKS_DIR)/masks.txt
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

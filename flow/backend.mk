@@ -136,19 +136,25 @@ release-1.1: $(RELEASE11_GDS)
 # times the result in the functional mode, and sign-off in both.
 METAL_DIR     := $(BUILD)/pnr_metal
 METAL_PATCH   := flow/metal_patch.txt
-METAL_SCRIPTS := flow/metal_change.tcl $(METAL_PATCH) $(ROUTE_SCRIPTS)
-METAL_LAYERS  ?=
+METAL_SCRIPTS := flow/metal_change.tcl flow/metal_finish.tcl scripts/restore_nets.py $(METAL_PATCH) \
+                 $(ROUTE_SCRIPTS) $(PNR_ECO_HOOKS)
+METAL_ROUTING ?= held
 
 $(STAMP_DIR)/metal: $(RELEASE11_DB) $(RELEASE11_CHAINS) FORCE
-	$(call content_stamp,$(RELEASE11_DB) $(RELEASE11_CHAINS) $(METAL_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) METAL_LAYERS=$(METAL_LAYERS) $(PNR_VERSION))
+	$(call content_stamp,$(RELEASE11_DB) $(RELEASE11_CHAINS) $(METAL_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) METAL_ROUTING=$(METAL_ROUTING) $(PNR_VERSION))
+
+METAL_ENV = RESULTS_DIR=$(METAL_DIR) SDC=constraints/func.sdc ECO_DIR=$(METAL_DIR) ECO_HOOKS=$(PNR_ECO_HOOKS)
 
 $(METAL_DIR)/final.odb: $(STAMP_DIR)/metal
 	@mkdir -p $(METAL_DIR)
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(METAL_DIR) SDC=constraints/func.sdc ECO_DIR=$(METAL_DIR) START_DB=$(RELEASE11_DB) \
-	    START_CHAINS=$(RELEASE11_CHAINS) METAL_PATCH=$(METAL_PATCH) $(if $(METAL_LAYERS),METAL_LAYERS=$(METAL_LAYERS)) \
-	    $(PNR_RUN) flow/metal_change.tcl > $(METAL_DIR)/metal.log 2>&1 \
+	$(METAL_ENV) START_DB=$(RELEASE11_DB) START_CHAINS=$(RELEASE11_CHAINS) METAL_PATCH=$(METAL_PATCH) \
+	    METAL_ROUTING=$(METAL_ROUTING) $(PNR_RUN) flow/metal_change.tcl > $(METAL_DIR)/metal.log 2>&1 \
 	    || { tail -20 $(METAL_DIR)/metal.log; exit 1; }; \
+	python3 scripts/restore_nets.py $(RELEASE11_DEF) $(METAL_DIR)/routed.def $(METAL_DIR)/changed_nets.txt \
+	    $(METAL_DIR)/final.def | tee $(METAL_DIR)/restore.log; \
+	$(METAL_ENV) $(PNR_RUN) flow/metal_finish.tcl > $(METAL_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(METAL_DIR)/finish.log; exit 1; }; \
 	echo "metal change: $$(( $$(date +%s) - start )) s" | tee -a $(METAL_DIR)/runtimes.txt
 
 $(METAL_DIR)/final.def $(METAL_DIR)/final.v $(METAL_DIR)/scan_chains.tsv: $(METAL_DIR)/final.odb
@@ -156,54 +162,26 @@ $(METAL_DIR)/final.def $(METAL_DIR)/final.v $(METAL_DIR)/scan_chains.tsv: $(META
 $(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb $(METAL_DIR)/final.def flow/gds.py
 	$(call stream_gds,$(METAL_DIR))
 
-.PHONY: metal-change
+.PHONY: metal-change mask-report
 metal-change: $(METAL_DIR)/final.gds
 
-# ----------------------------------------------------------------------------
-# Release 1.1: functional change on the released layout
-# ----------------------------------------------------------------------------
-# The new netlist gets scan flops and the released chains, so that only the
-# change differs from the released layout. The change is then applied to the
-# released database: new cells beside their logic, new registers on the
-# clock tree and the chains, spare cells, repair and incremental routing.
-CHANGE_DIR     := $(BUILD)/pnr_change
-CHANGE_NETLIST := $(CHANGE_DIR)/scan_netlist.v
-CHANGE_SCRIPTS := flow/release_eco.tcl $(ROUTE_SCRIPTS) $(PNR_ECO_HOOKS)
+# Masks that differ from release 1.1's, read from both streams by KLayout's
+# Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_REPORT    ?= $(METAL_DIR)/masks.txt
 
-$(STAMP_DIR)/change_netlist: $(NETLIST) $(RELEASE_CHAINS) FORCE
-	$(call content_stamp,$(NETLIST) $(RELEASE_CHAINS) $(PNR_SCRIPTS) flow/eco_netlist.tcl,$(PNR_VERSION))
+mask-report: $(METAL_DIR)/final.gds $(RELEASE11_GDS)
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(KLAYOUT_PYTHON) scripts/mask_change.py $(RELEASE11_GDS) $(METAL_DIR)/final.gds \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt > $(MASK_REPORT) || { cat $(MASK_REPORT); exit 1; }
+	@grep -E '^(library|changed)' $(MASK_REPORT)
 
-$(CHANGE_NETLIST): $(STAMP_DIR)/change_netlist
-	@mkdir -p $(CHANGE_DIR)
-	RESULTS_DIR=$(CHANGE_DIR) NETLIST=$(NETLIST) CHAINS=$(RELEASE_CHAINS) OUTPUT=$@ \
-	    $(PNR_RUN) flow/eco_netlist.tcl > $(CHANGE_DIR)/scan_netlist.log 2>&1 \
-	    || { tail -20 $(CHANGE_DIR)/scan_netlist.log; rm -f $@; exit 1; }
-	@grep -E '^(scan flops|flops on|released flops|new flops)' $(CHANGE_DIR)/scan_netlist.log
-
-$(STAMP_DIR)/change: $(CHANGE_NETLIST) $(RELEASE_DB) FORCE
-	$(call content_stamp,$(CHANGE_NETLIST) $(RELEASE_DB) $(RELEASE_CHAINS) $(CHANGE_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) $(PNR_VERSION))
-
-$(CHANGE_DIR)/final.odb: $(STAMP_DIR)/change
-	@start=$$(date +%s); \
-	RESULTS_DIR=$(CHANGE_DIR) SDC=$(FLOW_SDC) ECO_DIR=$(CHANGE_DIR) ECO_HOOKS=$(PNR_ECO_HOOKS) \
-	    START_DB=$(RELEASE_DB) START_CHAINS=$(RELEASE_CHAINS) ECO_NETLIST=$(CHANGE_NETLIST) \
-	    $(PNR_RUN) flow/release_eco.tcl > $(CHANGE_DIR)/change.log 2>&1 \
-	    || { tail -20 $(CHANGE_DIR)/change.log; exit 1; }; \
-	echo "change: $$(( $$(date +%s) - start )) s" | tee -a $(CHANGE_DIR)/runtimes.txt
-
-$(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.v $(CHANGE_DIR)/scan_chains.tsv: $(CHANGE_DIR)/final.odb
-
-$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.def flow/gds.py
-	$(call stream_gds,$(CHANGE_DIR))
-
-.PHONY: change
-change: $(CHANGE_DIR)/final.gds
-
-# The layout handed over is release 1.1's, the changed release layout
-HANDOFF_DB     := $(CHANGE_DIR)/final.odb
-HANDOFF_DEF    := $(CHANGE_DIR)/final.def
-HANDOFF_GDS    := $(CHANGE_DIR)/final.gds
-HANDOFF_CHAINS := $(CHANGE_DIR)/scan_chains.tsv
+# The layout handed over is release 1.2's
+HANDOFF_DB     := $(METAL_DIR)/final.odb
+HANDOFF_DEF    := $(METAL_DIR)/final.def
+HANDOFF_GDS    := $(METAL_DIR)/final.gds
+HANDOFF_CHAINS := $(METAL_DIR)/scan_chains.tsv
+HANDOFF_V      := $(METAL_DIR)/final.v
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -258,16 +236,16 @@ $(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 	mv $@.next $@
 	@cat $@
 
-# The abstract of release 1.1 must equal release 1.0's, which the chip has
-# integrated, in size, pins and obstructions
-RELEASE_LEF := $(RELEASE_BUILD)/views/$(DESIGN).lef
+# The abstract of release 1.2 must equal release 1.1's in size, pins and
+# obstructions, so that a chip built with release 1.1 takes it unchanged
+RELEASE11_LEF := $(RELEASE11_BUILD)/views/$(DESIGN).lef
 
-$(RELEASE_LEF): $(RELEASE_DB)
-	$(MAKE) --no-print-directory -C $(RELEASE_SOURCE) build/views/$(DESIGN).lef THREADS=$(RELEASE_THREADS)
+$(RELEASE11_LEF): $(RELEASE11_DB)
+	$(MAKE) --no-print-directory -C $(RELEASE11_SOURCE) build/views/$(DESIGN).lef THREADS=$(RELEASE_THREADS)
 
-$(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
+$(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
 	@mkdir -p $(VIEW_LOG_DIR)
-	python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEWS_DIR)/$(DESIGN).lef > $@.next \
+	python3 scripts/compare_lef.py $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef > $@.next \
 	    || { cat $@.next; rm -f $@.next; exit 1; }
 	mv $@.next $@
 	@cat $@
@@ -280,7 +258,8 @@ $(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE_LEF) $(VIEWS_DIR)/$(DESIGN).lef s
 HANDOFF_REPORTS := $(VIEWS_DIR)/reports
 SIGNOFF_REPORTS := $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
                    $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/four_state.txt $(CHECKS_DIR)/vt_mix.txt \
-                   $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/bank_to_stream.rpt $(CHECKS_DIR)/paths.txt
+                   $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/bank_to_stream.rpt $(CHECKS_DIR)/paths.txt \
+                   $(CHECKS_DIR)/masks.txt
 
 .PHONY: handoff
 handoff: views

@@ -115,8 +115,10 @@ set extraction_rules   rcx_patterns.rules
 # ---------------------------------------------------------------------------
 # Metal change
 # ---------------------------------------------------------------------------
-# Layers that the changed nets of a metal-only change are routed on
-set metal_change_layers M2-M7
+# Layers of the nets that a metal-only change adds, and those that guide
+# the upper way of routing it
+set metal_change_layers M2-M3
+set upper_signal_layers M4-M7
 
 # ---------------------------------------------------------------------------
 # Spare cells of the release ECO

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir backend_settings.tcl]
+source $::env(ECO_HOOKS)
 
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
@@ -194,7 +195,6 @@ foreach name [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    dict unset touched $name
     incr emptied
 }
 puts "nets left with their driver alone: $emptied"
@@ -202,29 +202,70 @@ puts "nets left with their driver alone: $emptied"
 # ---------------------------------------------------------------------------
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
-# Only wires change. The global router guides the changed nets onto the
-# layers of the stage's settings, so that the change can be kept off some
-# masks. The detailed router keeps every layer, because a narrower range
-# makes it judge the released wires outside it again.
-set layers [expr {[info exists ::env(METAL_LAYERS)] ? $::env(METAL_LAYERS) : $metal_change_layers}]
-puts "changed nets guided onto $layers"
-set_routing_layers -signal $layers -clock $clock_layers
-global_route -start_incremental
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# The held way, the default, keeps every wire of the release and adds the
+# new branches: a net that the patch adds stays on the change's layers, and
+# a released net that gains a pin stays within the layers that its wires
+# use already. The router then moves no other net. The free and upper ways
+# route every changed net anew, guided onto all signal layers or onto the
+# upper ones; they are kept for comparison.
+proc top_level {wire} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    set top 0
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set level [[[$shape getTechVia] getTopLayer] getRoutingLevel]
+        } else {
+            set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        set top [expr {max($top, $level)}]
     }
-    incr rerouted
+    return $top
 }
-puts "nets whose wires are routed again: $rerouted"
+
+set routing [expr {[info exists ::env(METAL_ROUTING)] ? $::env(METAL_ROUTING) : "held"}]
+set bottom_level [[[ord::get_db_tech] findLayer [lindex [split $metal_change_layers -] 0]] getRoutingLevel]
+set change_level [[[ord::get_db_tech] findLayer [lindex [split $metal_change_layers -] 1]] getRoutingLevel]
+puts "changed nets routed the $routing way"
+switch -- $routing {
+    held {
+        global_route -start_incremental
+        foreach name [dict keys $touched] {
+            set net [$block findNet $name]
+            set top $change_level
+            if {[$net getWire] ne "NULL"} {
+                set top [expr {max($top, [top_level [$net getWire]])}]
+            }
+            hold_net_layers [plain $name] M$bottom_level-M$top
+        }
+    }
+    free - upper {
+        set_routing_layers -signal [expr {$routing eq "free" ? $signal_layers : $upper_signal_layers}] \
+            -clock $clock_layers
+        global_route -start_incremental
+        foreach name [dict keys $touched] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    default {
+        error "unknown way of routing: $routing"
+    }
+}
+puts "nets whose wires change: [dict size $touched]"
 global_route -end_incremental
 detailed_route \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -output_drc $eco_dir/route.drc.rpt \
     -verbose 1
+set faults [wiring_faults]
+if {$faults > 0} {
+    error "the changed wiring has $faults faults"
+}
 
 # ---------------------------------------------------------------------------
 # Base layers
@@ -249,12 +290,6 @@ if {$base_changes} {
     error "the change altered $base_changes cells"
 }
 puts "cells added, removed, moved or resized: 0"
-
-global_connect
-drt::check_drc -output_file $eco_dir/final.drc.rpt
-if {[file size $eco_dir/final.drc.rpt] > 0} {
-    error "the router's check finds violations, listed in $eco_dir/final.drc.rpt"
-}
 
 # ---------------------------------------------------------------------------
 # Scan chains
@@ -310,40 +345,13 @@ foreach row $rows {
 }
 close $chain_file
 
-write_db      $eco_dir/final.odb
-write_def     $eco_dir/final.def
-write_verilog $eco_dir/final.v
-
-# ---------------------------------------------------------------------------
-# Routed timing
-# ---------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $eco_dir/final.setup.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $eco_dir/final.hold.rpt
-
-# Paths through each used spare. Paths from the APB side have no hold check.
-set spare_paths [open $eco_dir/spare_paths.rpt w]
-foreach name [lsort [dict keys $spares_used]] {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set pin [get_pins [plain $name]/[[$iterm getMTerm] getName]]
-        set slacks {}
-        foreach {delay scene} {max ss min ff} {
-            set path [lindex [find_timing_paths -through $pin -path_delay $delay -scenes $scene] 0]
-            lappend slacks [expr {$path eq "" ? "none" : [format "%.1f ps" [get_property $path slack]]}]
-        }
-        puts $spare_paths [format "%-24s %-4s setup at SS %10s   hold at FF %10s" $name \
-            [[$iterm getMTerm] getName] {*}$slacks]
-    }
+# Routed layout and the nets whose wires may differ from the release's. The
+# wires of every other net are put back from the release afterwards, since
+# the router may step a neighbour aside where nothing needs it.
+global_connect
+write_def $eco_dir/routed.def
+set changed_file [open $eco_dir/changed_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $changed_file [plain $name]
 }
-close $spare_paths
-puts [exec cat $eco_dir/spare_paths.rpt]
+close $changed_file

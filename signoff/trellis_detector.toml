@@ -71,7 +71,7 @@ reason = "registers are 32-bit words, so the byte-address bits are ignored as th
 [frozen]
 start  = "$start"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.2 rewires release 1.1's spare cells in metal alone; the layers listed are those whose masks it leaves as they are"
 
 # ---------------------------------------------------------------------------
