@@ -37,38 +37,6 @@ set sram_advance_aim   45
 set sram_tap_buffer    BUFx6f_ASAP7_75t_L
 set sram_tap_reach     120
 
-# Sizes that a leaf buffer of the release change may take
-set clock_leaf_sizes   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L}
-
-# Sizes that a new clock gate of the release change may take
-set clock_gate_sizes   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
-
-# A new leaf further than this from the released mean arrival at FF gets a
-# gate of its own (ps)
-set clock_leaf_tolerance 10
-
-# A new gate's clock tap is chosen by where it brings the gate's registers
-# in the released band, less this much for each um of wire that it adds to
-# the released net (ps/um), among the taps within reach (um)
-set clock_tap_distance_cost 0.5
-set clock_tap_reach         60
-
-# Registers of a new gate are kept this far inside the released band at SS
-# and FF, and each ps outside it costs as much as this many off its middle
-set clock_band_margin_ss 2
-set clock_band_margin_ff 1.5
-set clock_band_weight    4
-
-# Delay (ps at SS and FF) allowed for the load that a new gate, with each
-# um of its wire, or a new register on a released leaf, adds to the
-# released net. No register below may then pass the release's latest, nor an
-# SRAM its clock advance less the margin.
-set clock_gate_charge  {1.5 1}
-set clock_wire_charge  {0.2 0.13}
-set clock_flop_charge  {1 0.7}
-set clock_room_margin  2
-
 # A gated clock with this few registers or fewer may be left without a tree
 set small_gated_clock  10
 set gated_clock_buffer BUFx4f_ASAP7_75t_L
@@ -81,11 +49,6 @@ set hold_margin        10
 set setup_margin_grt   5
 set setup_margin_eco   0
 set hold_margin_eco    5
-
-# The change's new logic is repaired up to release 1.0's worst setup slack
-# (+58.4 ps at sign-off), so that the change takes none of the block's
-# margin
-set setup_margin_change 60
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -119,32 +82,6 @@ set extraction_rules   rcx_patterns.rules
 # the upper way of routing it
 set metal_change_layers M2-M3
 set upper_signal_layers M4-M7
-
-# ---------------------------------------------------------------------------
-# Spare cells of the release ECO
-# ---------------------------------------------------------------------------
-# Two groups beside each unit, each on a tie cell of its own
-set spare_units {
-    input     u_input.*
-    store     u_store.*
-    engine0   g_engine?0?.*
-    engine1   g_engine?1?.*
-    engine2   g_engine?2?.*
-    output    u_output.*
-    registers u_regs.*
-}
-set spare_groups 2
-set spare_tie    TIELOx1_ASAP7_75t_R
-set spare_mix {
-    NAND2x1_ASAP7_75t_R  3
-    NOR2x1_ASAP7_75t_R   3
-    INVx1_ASAP7_75t_R    3
-    BUFx2_ASAP7_75t_R    2
-    AOI22x1_ASAP7_75t_R  2
-    OAI21x1_ASAP7_75t_R  2
-    XNOR2x1_ASAP7_75t_R  1
-    SDFHx1_ASAP7_75t_R   2
-}
 
 # ---------------------------------------------------------------------------
 # Shared procedures
