@@ -238,10 +238,13 @@ $(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 
 # The abstract of release 1.2 must equal release 1.1's in size, pins and
 # obstructions, so that a chip built with release 1.1 takes it unchanged
-RELEASE11_LEF := $(RELEASE11_BUILD)/views/$(DESIGN).lef
+RELEASE11_VIEWS  := build/views/$(DESIGN).lef build/views/$(DESIGN)_ss.lib build/views/$(DESIGN)_ff.lib \
+                    build/views/$(DESIGN)_func.sdc
+RELEASE11_LEF    := $(RELEASE11_SOURCE)/build/views/$(DESIGN).lef
+RELEASE11_MODELS := $(addprefix $(RELEASE11_SOURCE)/,$(filter %.lib %.sdc,$(RELEASE11_VIEWS)))
 
-$(RELEASE11_LEF): $(RELEASE11_DB)
-	$(MAKE) --no-print-directory -C $(RELEASE11_SOURCE) build/views/$(DESIGN).lef THREADS=$(RELEASE_THREADS)
+$(RELEASE11_LEF) $(RELEASE11_MODELS) &: $(RELEASE11_DB)
+	$(MAKE) --no-print-directory -C $(RELEASE11_SOURCE) $(RELEASE11_VIEWS) THREADS=$(RELEASE_THREADS)
 
 $(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
 	@mkdir -p $(VIEW_LOG_DIR)
@@ -254,7 +257,7 @@ $(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef
 # Reports for the hand-off
 # ----------------------------------------------------------------------------
 # Gathered from the last make signoff, which must have run on the layout
-# that the views come from
+# that the views come from, with release 1.1's port arcs beside release 1.2's
 HANDOFF_REPORTS := $(VIEWS_DIR)/reports
 SIGNOFF_REPORTS := $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
                    $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/four_state.txt $(CHECKS_DIR)/vt_mix.txt \
@@ -262,7 +265,7 @@ SIGNOFF_REPORTS := $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
                    $(CHECKS_DIR)/masks.txt
 
 .PHONY: handoff
-handoff: views
+handoff: views $(RELEASE11_MODELS)
 	@rm -rf $(HANDOFF_REPORTS)
 	@mkdir -p $(HANDOFF_REPORTS)
 	@for report in $(SIGNOFF_REPORTS); do \
@@ -278,6 +281,8 @@ handoff: views
 	python3 scripts/liberty_arcs.py $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
 	    --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_REPORTS)/liberty_arcs.txt \
 	    || { cat $(HANDOFF_REPORTS)/liberty_arcs.txt; exit 1; }
+	python3 scripts/liberty_arcs.py $(filter %.lib,$(RELEASE11_MODELS)) --sdc $(filter %.sdc,$(RELEASE11_MODELS)) \
+	    > $(HANDOFF_REPORTS)/liberty_arcs_release_1.1.txt || { cat $(HANDOFF_REPORTS)/liberty_arcs_release_1.1.txt; exit 1; }
 	@tail -1 $(HANDOFF_REPORTS)/signoff_summary.txt
 	@ls $(HANDOFF_REPORTS)
 
