@@ -307,6 +307,40 @@ in the RTL, the specification and the layout flow.
        released cell held
      - sign-off's timing checks
 
+Release 1.2 was made on release 1.1's routed layout in metal alone. The faults below were found by its runs, in the
+layout flow and the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - routing every changed net anew, on all signal layers or guided onto M4 to M7, changed 13 masks (M1 to M7, V1 to
+       V6) and moved 7 or 12 nets that the patch does not touch
+     - medium
+     - released wires are kept and new branches added; new nets keep to M2 and M3 and released nets to the layers
+       their wires use, and the released wires of an untouched net that the router stepped aside are put back, after
+       which the router's check judges the result: 11 masks change, and no untouched net
+     - the mask report against release 1.1's stream; sign-off's frozen check on the held layers; the stage's router
+       check, which stopped a wrong patch whose restored neighbours shorted
+   * - F2
+     - the configuration first listed the changed layers under ``[frozen] layers``, which sign-off holds unchanged: a
+       run with M2 and M3 listed failed on exactly those two
+     - low
+     - the configuration lists the held masks (V6 to M9), whose complement is the changed set, and the run record says so
+     - sign-off's frozen check
+   * - F3
+     - the first patch took the scan enable of ``commit``'s net, whose wires reach M7, so that the new branch could
+       touch M7
+     - low
+     - the spare flop takes a branch of ``scan_en`` 3 um away whose wires stay below M5
+     - the mask report; the scan shift simulation
+
 2. Status
 =========
 

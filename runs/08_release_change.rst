@@ -4,9 +4,10 @@ Run 08: release 1.1, a functional change on release 1.0
 
 Release 1.1 adds ``ERASURE_CORRECTED`` and the error-event capture to the register file, the output unit and the
 engines' read-out, and moves the count of erasure-only corrections out of ``CORRECTED``. It was made on release 1.0's
-routed and repaired layout, which the chip has integrated, so that pins, pin order, outline, macros and the place of
-every released cell stay. This run is the whole sign-off of that change from a clean checkout of commit 96218d8, with
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. The flow and the sign-off took about 35 minutes.
+routed and repaired layout, so that a chip that integrated release 1.0 takes release 1.1 without changing its floorplan:
+pins, pin order, outline, macros and the place of every released cell stay. This run is the whole sign-off of that
+change from a clean checkout of commit 96218d8, with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. The flow and the
+sign-off took about 35 minutes.
 
 1. Flow
 =======
