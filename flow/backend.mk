@@ -132,7 +132,8 @@ release-1.1: $(RELEASE11_GDS)
 # Release 1.2: metal-only change on release 1.1's layout
 # ----------------------------------------------------------------------------
 # The patch rewires release 1.1's spare cells. Every cell stays as it is, and
-# only the changed nets are routed again. Nothing is repaired, so the stage
+# only the changed nets are routed again. Routed the held way, every other
+# net gets its released wires back. Nothing is repaired, so the stage
 # times the result in the functional mode, and sign-off in both.
 METAL_DIR     := $(BUILD)/pnr_metal
 METAL_PATCH   := flow/metal_patch.txt
@@ -151,8 +152,9 @@ $(METAL_DIR)/final.odb: $(STAMP_DIR)/metal
 	$(METAL_ENV) START_DB=$(RELEASE11_DB) START_CHAINS=$(RELEASE11_CHAINS) METAL_PATCH=$(METAL_PATCH) \
 	    METAL_ROUTING=$(METAL_ROUTING) $(PNR_RUN) flow/metal_change.tcl > $(METAL_DIR)/metal.log 2>&1 \
 	    || { tail -20 $(METAL_DIR)/metal.log; exit 1; }; \
-	python3 scripts/restore_nets.py $(RELEASE11_DEF) $(METAL_DIR)/routed.def $(METAL_DIR)/changed_nets.txt \
-	    $(METAL_DIR)/final.def | tee $(METAL_DIR)/restore.log; \
+	$(if $(filter held,$(METAL_ROUTING)),python3 scripts/restore_nets.py $(RELEASE11_DEF) $(METAL_DIR)/routed.def \
+	    $(METAL_DIR)/changed_nets.txt $(METAL_DIR)/final.def | tee $(METAL_DIR)/restore.log, \
+	    cp $(METAL_DIR)/routed.def $(METAL_DIR)/final.def); \
 	$(METAL_ENV) $(PNR_RUN) flow/metal_finish.tcl > $(METAL_DIR)/finish.log 2>&1 \
 	    || { tail -20 $(METAL_DIR)/finish.log; exit 1; }; \
 	echo "metal change: $$(( $$(date +%s) - start )) s" | tee -a $(METAL_DIR)/runtimes.txt
