@@ -7,7 +7,8 @@
 # The last group breaks one model function at a time (saturation, the syndrome
 # table, the start penalty, the tie rule, the lags over erasures, the rank
 # below 0, the prior state, the error past position 63, the counter of a
-# correction) and requires the hand-worked checks above it to fail, so the
+# correction, the capture's MODE, its reset and its write in the cycle of a
+# window) and requires the hand-worked checks above it to fail, so the
 # checks are known to bite.
 
 import random
@@ -372,6 +373,53 @@ class HandWorked:
             f"{word:08x}" for word in model.capture_words(window, 2, 0)[1:]), 16)
         assert len(model.CAPTURE_NAMES) == 10
 
+    def check_capture_mode(self):
+        kept = {3: model.Event(3, 12, 1, 20)}
+        corrected = model.WindowResult(8, 0, [], 3, kept, kept[3], mask=0x3)
+        uncorrected = model.WindowResult(8, 0, [], 6, kept)
+        clean = model.WindowResult(8, 0, [], 0, kept)
+        assert model.ID_VALUE == 0x54440003
+
+        # MODE 0 takes the next window with a nonzero syndrome
+        capture = model.Capture()
+        capture.write(0x1)
+        assert capture.read() == 0x1
+        assert not capture.leave(clean, 0, 0)
+        assert capture.leave(corrected, 1, 0)
+        assert capture.read() == 0x2 and capture.words[1] == 0x000B0001
+
+        # MODE 1 passes corrected windows and takes the next uncorrected one
+        capture.write(0x5)
+        assert capture.read() == 0x5
+        assert not capture.leave(corrected, 2, 0)
+        assert not capture.leave(clean, 3, 0)
+        assert capture.read() == 0x5 and capture.words[1] == 0x000B0001
+        assert capture.leave(uncorrected, 4, 0)
+        assert capture.read() == 0x6 and capture.words[1:3] == [0x00060004, 0]
+
+        # every write takes MODE with ARM, and HELD stays on ARM = 0
+        capture.write(0x0)
+        assert capture.read() == 0x2
+        capture.write(0xFFFFFFFB)
+        assert capture.read() == 0x1
+
+        # a write in the cycle of a window wins, the read gives the old value
+        assert capture.cycle(corrected, 5, 1, write=0x5) == 0x1
+        assert capture.read() == 0x5 and capture.words[1] == 0x00060004
+        assert capture.cycle(corrected, 6, 1) == 0x5 and capture.read() == 0x5
+        assert capture.cycle(corrected, 7, 1, write=0x1) == 0x5
+        assert capture.read() == 0x1
+        assert capture.cycle(corrected, 8, 1) == 0x1 and capture.read() == 0x2
+        assert capture.words[1] == 0x000B0008
+
+        # presetn leaves MODE, a core reset clears it and the capture words
+        capture.write(0x5)
+        capture.bridge_reset()
+        assert capture.read() == 0x5
+        assert not capture.leave(corrected, 9, 1)
+        capture.core_reset()
+        assert capture.read() == 0x0 and capture.words == [0] * 10
+
     def check_prior_state(self):
         # Window of bits 1, 1 after bits 0, the last sample before it -39
         # instead of -48, and a real error at bit 35
@@ -564,6 +612,9 @@ class ModelTest(unittest.TestCase, HandWorked):
     def test_capture_words(self):
         self.check_capture_words()
 
+    def test_capture_mode(self):
+        self.check_capture_mode()
+
     def test_prior_state(self):
         self.check_prior_state()
 
@@ -699,6 +750,26 @@ class BrokenModelTest(unittest.TestCase, HandWorked):
             return inputs(bits, samples, erased, survivors, True)
 
         self.assertFailsWith(self.check_error_before_end, model, "window_inputs", stop)
+
+    def test_capture_mode_ignored(self):
+        def any_nonzero(capture, window):
+            return window.syndrome != 0
+
+        self.assertFailsWith(self.check_capture_mode, model.Capture, "takes", any_nonzero)
+
+    def test_capture_mode_cleared_by_bridge_reset(self):
+        self.assertFailsWith(self.check_capture_mode, model.Capture, "bridge_reset", model.Capture.core_reset)
+
+    def test_capture_write_loses(self):
+        def window_first(capture, window=None, index=0, sector_count=0, write=None):
+            before = capture.read()
+            if window is not None:
+                capture.leave(window, index, sector_count)
+            if write is not None:
+                capture.write(write)
+            return before
+
+        self.assertFailsWith(self.check_capture_mode, model.Capture, "cycle", window_first)
 
 
 if __name__ == "__main__":

@@ -606,6 +606,63 @@ def capture_words(window, index, sector_count):
     return words
 
 
+ID_VALUE = 0x5444_0003
+
+CAPTURE_ARM = 0x1
+CAPTURE_HELD = 0x2
+CAPTURE_MODE = 0x4
+
+
+class Capture:
+    """CAPTURE and the capture registers, one window or access at a time.
+
+    Windows are offered in the order in which they leave the output unit.
+    `cycle` takes a window and an access to CAPTURE that meet in one clk
+    cycle, and returns what a read in that cycle gives.
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.armed = False
+        self.held = False
+        self.mode = False
+        self.words = [0] * len(CAPTURE_NAMES)
+
+    def bridge_reset(self):
+        pass
+
+    def read(self):
+        return (int(self.mode) << 2) | (int(self.held) << 1) | int(self.armed)
+
+    def write(self, value):
+        arm = bool(value & CAPTURE_ARM)
+        self.held = self.held and not arm
+        self.armed = arm
+        self.mode = bool(value & CAPTURE_MODE)
+
+    def takes(self, window):
+        return window.syndrome != 0 and not (self.mode and window.correction is not None)
+
+    def leave(self, window, index, sector_count):
+        if self.armed and self.takes(window):
+            self.armed = False
+            self.held = True
+            self.words = capture_words(window, index, sector_count)
+            return True
+        return False
+
+    def cycle(self, window=None, index=0, sector_count=0, write=None):
+        # A write wins over the window, whose MODE is then the old one
+        before = self.read()
+        if write is not None:
+            self.write(write)
+        elif window is not None:
+            self.leave(window, index, sector_count)
+        return before
+
+
 # ------------------------------------------------------------------------------
 # Vector files
 # ------------------------------------------------------------------------------
