@@ -14,9 +14,10 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trellis_model import (  # noqa: E402
-    BACKWARD_A, BACKWARD_B, BEATS_PER_WINDOW, CORRECTED, DEFAULT_CONFIG, ERASURE_CORRECTED, FORBIDDEN, LANES,
-    RELIABILITY_MAX, RHO, UNCORRECTED, WINDOW, Config, Recursions, capture_words, detect_sector, join_lanes,
-    pad_beats, run_sector, score_events, sector_entry, split_lanes, window_entry, window_inputs, window_syndrome)
+    BACKWARD_A, BACKWARD_B, BEATS_PER_WINDOW, CAPTURE_ARM, CAPTURE_MODE, CORRECTED, DEFAULT_CONFIG, ERASURE_CORRECTED,
+    FORBIDDEN, LANES, RELIABILITY_MAX, RHO, UNCORRECTED, WINDOW, Capture, Config, Recursions, capture_words,
+    detect_sector, join_lanes, pad_beats, run_sector, score_events, sector_entry, split_lanes, window_entry,
+    window_inputs, window_syndrome)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -1027,6 +1028,47 @@ def capture_cycle():
     return case
 
 
+# The capture run's steps for CAPTURE.MODE. One configuration either has a
+# candidate for every nonzero syndrome or for none, so corrected and
+# uncorrected windows come from sectors of the default events and of no
+# events. The last two sectors repeat the shape of capture_cycle with no
+# events, for a read in the cycle of a capture that MODE = 1 takes.
+def capture_mode():
+    case = Case("capture_mode", 1012, windows=True)
+
+    def corrected(result):
+        return all(nonzero(result)) and all(w.correction is not None for w in result.windows)
+
+    def uncorrected(pattern):
+        def wanted(result):
+            return nonzero(result) == pattern and all(w.correction is None for w in result.windows)
+        return wanted
+
+    # MODE = 1 passes a sector of corrected windows, then takes the only
+    # window of the next sector that UNCORRECTED counts
+    passed = drawn_sector(case, 3, HIGH_SIGMA, corrected)
+    taken = drawn_sector(case, 3, HIGH_SIGMA, uncorrected([False, True, False]), NO_EVENTS)
+    assert counted(taken) == [None, UNCORRECTED, None]
+
+    # The same across a bridge reset, then MODE = 0 takes a corrected window,
+    # and a disarm with MODE = 1 lets an uncorrected one pass
+    drawn_sector(case, 2, HIGH_SIGMA, corrected)
+    drawn_sector(case, 2, HIGH_SIGMA, uncorrected([True, True]), NO_EVENTS)
+    drawn_sector(case, 2, HIGH_SIGMA, corrected)
+    drawn_sector(case, 1, HIGH_SIGMA, uncorrected([True]), NO_EVENTS)
+
+    # Same-cycle sectors
+    drawn_sector(case, 1, HIGH_SIGMA, uncorrected([False]), NO_EVENTS)
+    drawn_sector(case, 5, HIGH_SIGMA, uncorrected([True, True, False, True, True]), NO_EVENTS, draws=2000)
+
+    # The model's capture takes what the steps expect
+    capture = Capture()
+    capture.write(CAPTURE_ARM | CAPTURE_MODE)
+    assert not any(capture.leave(w, k, 0) for k, w in enumerate(passed.windows))
+    assert [capture.leave(w, k, 1) for k, w in enumerate(taken.windows)] == [False, True, False]
+    return case
+
+
 # The wrap run repeats one window of samples. Windows depend only on their
 # own samples and on those of their neighbours (specification, sections 4.4
 # and 6.1), so a sector of three repeats gives the first, every inner and the
@@ -1059,7 +1101,7 @@ def wrap():
 
 
 CASE_BUILDERS = [workload, resets, stalls, erasures, syndromes, config_change, short_last, flush, capture,
-                 capture_cycle, wrap]
+                 capture_cycle, capture_mode, wrap]
 
 
 def main():
