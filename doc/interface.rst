@@ -238,9 +238,9 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - ``ID``
      - 31:0
      - RO
-     - 0x5444_0002
-     - block identifier: ``TD`` in bits 31 to 16 and the revision in bits 15 to 0, 1 for release 1.0 and 2 for
-       release 1.1
+     - 0x5444_0003
+     - block identifier: ``TD`` in bits 31 to 16 and the revision in bits 15 to 0, 1 for release 1.0, 2 for
+       release 1.1 and 3 for release 1.2
    * - 0x004
      - ``CONFIG``
      - 3:0 ``ENGINES``
@@ -314,12 +314,14 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - windows with a nonzero syndrome whose correction flips only erased positions, wrapping
    * - 0x030
      - ``CAPTURE``
-     - 0 ``ARM``, 1 ``HELD``
-     - RW, RO
+     - 0 ``ARM``, 1 ``HELD``, 2 ``MODE``
+     - RW, RO, RW
      - 0
      - error-event capture (section 3.4). Writing 1 to ``ARM`` arms the capture and clears ``HELD``; writing 0
        disarms it and leaves ``HELD`` as it is. ``ARM`` reads 1 while the capture waits for a window. ``HELD`` is 1
-       while the capture registers hold a window
+       while the capture registers hold a window. ``MODE`` selects the windows that the capture takes, 0 for any
+       window with a nonzero syndrome and 1 for an uncorrected one only. Every write sets ``MODE`` and ``ARM``
+       together
    * - 0x034
      - ``CAPTURE_SECTOR``
      - 31:0
@@ -379,25 +381,47 @@ has started (``COMMIT`` reads 0), it waits for ``SHADOW_BUSY`` = 0, or retries o
 
 The capture takes one window of the decision stream with all that the correlator found in it, for the drive's
 error-recovery firmware. Firmware writes 1 to ``CAPTURE.ARM``. The next window that leaves the output unit with a
-nonzero syndrome, in sector order and not a flush window, is captured in the registers ``CAPTURE_SECTOR`` to
-``CAPTURE_RANKED7``: its sector count and window index, its syndrome, the chosen correction or none, and for each
-nonzero syndrome value the ranked event of section 6.4 of the plan (start position, event number and margin). A window
-leaves when its first beat enters the output unit, which in stream order is before its beats reach ``dec_data``. The
-capture takes place in the cycle after, ``ARM`` falls and ``HELD`` rises in that cycle.
+nonzero syndrome, in sector order and not a flush window, and that ``CAPTURE.MODE`` admits, is captured in the
+registers ``CAPTURE_SECTOR`` to ``CAPTURE_RANKED7``: its sector count and window index, its syndrome, the chosen
+correction or none, and for each nonzero syndrome value the ranked event of section 6.4 of the plan (start position,
+event number and margin). A window leaves when its first beat enters the output unit, which in stream order is before
+its beats reach ``dec_data``. The capture takes place in the cycle after, ``ARM`` falls and ``HELD`` rises in that
+cycle.
 
 The capture registers hold until firmware writes 1 to ``ARM`` again, so reads of several of them, in any order and at
 any time while ``HELD`` is 1, return the same window. Re-arming clears ``HELD`` and leaves the old contents readable
 until the next capture replaces them all in one cycle. Firmware therefore reads ``CAPTURE`` first, reads the words it
 needs while ``HELD`` is 1, and re-arms when done.
 
+The table gives the windows that each value of ``MODE`` admits. An uncorrected window is one with a nonzero syndrome
+and no correction chosen (``CAPTURE_WINDOW.FOUND`` = 0), which is a window that ``UNCORRECTED`` counts. With
+``MODE`` = 1 the capture lets corrected windows pass and keeps waiting, also across sectors, until an uncorrected
+window leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MODE``
+     - windows taken
+   * - 0
+     - every window with a nonzero syndrome, corrected or not (the capture of release 1.1)
+   * - 1
+     - uncorrected windows only
+
+Every write to ``CAPTURE`` writes ``MODE`` together with ``ARM``, so firmware that arms the capture states the mode
+in the same write. ``MODE`` reads back as written, whether the capture is armed or not.
+
 - A write to ``CAPTURE`` takes effect before a window that would be captured in the same cycle: with ``ARM`` = 1 the
   window is not captured and the capture waits for the next one, with ``ARM`` = 0 it is not captured and the capture is
-  disarmed.
-- A write of 1 to ``ARM`` while the capture waits changes nothing.
-- A read of a capture register in the cycle of a capture returns the value before it.
-- A core reset clears ``ARM``, ``HELD`` and every capture register, like the counters.
-- ``presetn`` resets only the bridge: the capture keeps waiting or holding, and an access cut by it acts as in section
-  4.2.
+  disarmed. Whether the window would have been captured is judged with the ``MODE`` before the write, and the written
+  ``MODE`` holds from the next window on.
+- A write of 1 to ``ARM`` while the capture waits changes nothing but ``MODE``.
+- A read of a capture register in the cycle of a capture returns the value before it. A read of ``CAPTURE`` in the
+  cycle of a window that would be captured returns the value before that window, ``MODE`` included. The register file
+  performs one access at a time, so a read never meets a write in one cycle.
+- A core reset clears ``ARM``, ``HELD``, ``MODE`` and every capture register, like the counters.
+- ``presetn`` resets only the bridge: the capture keeps waiting or holding, ``MODE`` keeps its value, and an access cut
+  by it acts as in section 4.2.
 
 Windows with a zero syndrome, windows cut by a core reset before they leave, and flush windows are never captured.
 
@@ -502,6 +526,38 @@ Where two events meet on one register or resource in the same ``clk`` cycle, the
    * - a read of a capture register and a capture
      - the read returns the value before the capture
    * - a write to ``CAPTURE`` and a window that would be captured
-     - the write takes effect and the window is not captured
+     - the write takes effect and the window is not captured. The window is judged with the ``MODE`` before the write,
+       and the written ``MODE`` holds from the next window on
+   * - a read of ``CAPTURE`` and a window that would be captured
+     - the read returns the value before the capture, ``MODE`` included
    * - a write clearing ``CTRL.ENABLE`` and a beat offered
      - the beat is accepted if ``smp_ready`` was high in that cycle
+
+7. Changes from release 1.1
+===========================
+
+Release 1.2 adds ``CAPTURE.MODE`` and sets ``ID`` to 0x5444_0003. Everything else at the ports and registers is as in
+release 1.1: the port list, the register map and its other fields, the latencies, the throughput and the counters. The
+table lists the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or rule
+     - release 1.1
+     - release 1.2
+   * - ``ID``
+     - 0x5444_0002
+     - 0x5444_0003
+   * - ``CAPTURE`` bit 2
+     - reads 0, ignores writes
+     - ``MODE``, read and write, reset 0 by a core reset only (section 3.4)
+   * - windows that the capture takes
+     - the next with a nonzero syndrome
+     - the same with ``MODE`` = 0, the next uncorrected one with ``MODE`` = 1
+   * - a write to ``CAPTURE`` in the cycle of a window that would be captured
+     - wins, the window is not captured
+     - the same, judged with the ``MODE`` before the write, and the written ``MODE`` holds from the next window on
+
+Firmware of release 1.1 that writes 0 to bit 2 of ``CAPTURE`` sees the capture of release 1.1. That release ignored
+the bit, so firmware that writes all ones to ``CAPTURE`` now sets ``MODE``.

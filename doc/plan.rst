@@ -386,7 +386,8 @@ The ranked events of a window (for each nonzero syndrome value, the kept event's
 margin, with a flag for whether one was kept) travel with its event word to the read-out, which holds them with the
 chosen correction while the window leaves. The output unit passes those of the engine in turn, with the window's index
 in its sector and the sector's count, to the register file, where the error-event capture of the interface
-specification (section 3.4) takes the first window with a nonzero syndrome after it is armed.
+specification (section 3.4) takes the first window with a nonzero syndrome after it is armed, or with ``CAPTURE.MODE``
+set the first such window that was not corrected.
 
 7. Output
 =========
@@ -648,8 +649,10 @@ that meet the conditions, such as those sent after each core reset in ``test=cor
 Every run reads ``SECTORS``, ``CORRECTED``, ``ERASURE_CORRECTED`` and ``UNCORRECTED`` once its traffic has drained
 and compares them with the model's totals over the sectors sent since the last core reset. In the erasures and
 short_last cases 19 and 6 windows have a correction that flips only erased or padding positions, and they count in
-``ERASURE_CORRECTED``. Every run also reads ``ID`` as 0x5444_0002 and the registers of release 1.1 at their reset
-values after power-up and after each core reset, and expects a write to each read-only one to be refused.
+``ERASURE_CORRECTED``. Every run also reads ``ID`` as 0x5444_0003 and the registers added by releases 1.1 and 1.2 at
+their reset values after power-up and after each core reset, and expects a write to each read-only one to be refused.
+Every run writes ``CAPTURE.MODE`` once and reads it back, then clears it, so that the checks of release 1.1 arm the
+capture with ``MODE`` = 0 and find its behaviour unchanged.
 
 The capture run (``test=capture``) checks the error-event capture of the interface specification, section 3.4, with
 the 15 sectors of its own case, sent one at a time. The model gives the capture registers of every window of that
@@ -666,7 +669,7 @@ window with a nonzero syndrome that had not left. Every capture is read back wor
 
    * - step
      - checked
-   * - armed before the first sector, then written 1 again with ``HELD`` set
+   * - armed before the first sector, then written again with every bit set but ``MODE``
      - the second write changes nothing, and the first window with a nonzero syndrome is taken after a window with
        syndrome 0
    * - the next sector, then a ``presetn`` pulse
@@ -741,6 +744,65 @@ check.
      - the first window with a nonzero syndrome whose capture cycle follows the access is taken, W2 never, and after
        the capture cycle of W4 the capture still waits
 
+The capture run ends with ``CAPTURE.MODE`` and its third case, ``capture_mode``. One configuration either has a
+candidate event for every nonzero syndrome or for none (sections 6.3 and 6.4), so corrected and uncorrected windows come
+from sectors decoded with the default events and with no event enabled, and the run commits a configuration between
+them. Sectors 0, 2 and 4 hold corrected windows alone, sectors 1, 3 and 5 uncorrected ones alone, and sector 1 has one
+window with a nonzero syndrome among windows with syndrome 0. With ``MODE`` = 1 the window to be captured is the first
+window that had not left whose model words give a nonzero syndrome and ``FOUND`` = 0. The sectors are sent one at a
+time, and every capture is read back word by word against the model as above. The table lists the steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - checked
+   * - armed with ``MODE`` = 1, then a core reset
+     - ``CAPTURE`` and every capture register read 0 afterwards
+   * - ``MODE`` written with ``ARM`` = 0
+     - ``CAPTURE`` reads ``MODE`` alone, and nothing is armed
+   * - armed with ``MODE`` = 1 before sector 0
+     - its corrected windows pass, and ``CAPTURE`` still reads ``ARM`` and ``MODE`` with the capture registers at 0
+   * - sector 1
+     - its one uncorrected window is taken, ``FOUND`` reads 0, and ``UNCORRECTED`` steps by one over the sector
+   * - re-armed with ``MODE`` = 1 across a ``presetn`` pulse, then sectors 2 and 3
+     - ``MODE`` reads 1 after the bridge reset, the corrected windows of sector 2 pass, and the first of the two
+       uncorrected windows of sector 3 is taken
+   * - armed with ``MODE`` = 1, written ``ARM`` = 1 with ``MODE`` = 0 while waiting, then sector 4
+     - the first corrected window is taken, as in release 1.1
+   * - ``MODE`` written with ``ARM`` = 0 while held, then sector 5
+     - ``HELD`` stays, and the uncorrected window passes
+
+The same-cycle trials of ``MODE`` use the alignment that the sweep found, in the sectors of ``capture_cycle``, whose
+W0, W1, W3 and W4 are corrected, and in the last two sectors of ``capture_mode``, which have the shape of
+``capture_cycle`` but no event enabled, so that their W0 is uncorrected. The trials with no event enabled write
+``EVENTS`` and commit after each core reset, before the stream starts. Every placed trial requires W0 to leave the
+number of cycles after its stream started that the sweep measured. Each expected outcome follows from the rules of the
+interface specification applied window by window in order. The table lists the trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - cycle of the access
+     - checked
+   * - write of ``ARM`` = 1 and ``MODE`` = 1 while armed with ``MODE`` = 0
+     - the capture cycle of the corrected W0, and the cycles before and after it
+     - before and in the capture cycle W0 is not taken, and no corrected window after it is either; after it W0 is
+       held and the re-arm lets the rest pass. ``CAPTURE`` reads ``ARM`` and ``MODE``
+   * - write of ``ARM`` = 1 and ``MODE`` = 0 while armed with ``MODE`` = 1
+     - the capture cycle of the corrected W0, and the cycles before and after it
+     - before it W0 is taken; in the capture cycle and after it W0 is not taken, and W1 is
+   * - read of ``CAPTURE`` while armed with ``MODE`` = 1
+     - the capture cycle of the corrected W0, then the cycle after it
+     - ``ARM`` and ``MODE`` both times, and no window is taken
+   * - read of ``CAPTURE`` while armed with ``MODE`` = 1, no event enabled
+     - the capture cycle of the uncorrected W0, then the cycle after it
+     - ``ARM`` and ``MODE``, then ``HELD`` and ``MODE``, and W0 is held
+   * - write of ``ARM`` = 1 and ``MODE`` = 0 while armed with ``MODE`` = 1, no event enabled
+     - the capture cycle of the uncorrected W0
+     - W0 is not taken, and W1 is
+
 The reset values run (``test=reset_values``) arms the capture before its first sector and requires ``HELD`` and a
 nonzero syndrome in ``CAPTURE_WINDOW`` before its core reset, so that the reset is seen to clear a held capture.
 
@@ -765,7 +827,8 @@ holds there.
 No run lets the 32-bit sector count or a counter wrap, which takes 2^32 sectors or windows. No run places a core reset
 or a ``presetn`` pulse in the cycle of a capture, and the accesses in that cycle are tried at the phase of ``pclk``
 against ``clk`` of one seed only. The same-cycle trials rest on the assumption stated above, and the wrap run lies
-outside the sign-off command's bench.
+outside the sign-off command's bench. No run writes ``ARM`` = 0 together with a change of ``MODE`` in the cycle of a
+capture.
 
 10.3 Warm-up accuracy
 ---------------------
@@ -814,7 +877,13 @@ seven ranked events were written to each window store and never read back. Relea
 at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. The capture's rules for an
 access in the cycle of a capture are checked only under the assumption that a read and a write started together act
 in the same cycle, the wrap of ``INDEX`` only by a run of the continuous integration outside the sign-off bench, and
-the wrap of the 32-bit sector count by no run (section 10.2). The port
+the wrap of the 32-bit sector count by no run (section 10.2). Release 1.2 adds ``CAPTURE.MODE``, which limits the
+capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
+generator has a candidate for every nonzero syndrome (section 6.3), so ``MODE`` = 1 differs from ``MODE`` = 0 only
+under configurations whose every enabled mask is such a multiple, and a sector holds either corrected or uncorrected
+windows, never both. The runs therefore reach the passing of corrected windows only across sectors of two
+configurations. That a capture under ``MODE`` = 1 is a window that ``UNCORRECTED`` counts is checked from the model's
+words and from the counter's step over a sector, not in the cycle in which both happen. The port
 latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
 core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
 ``rst_n`` pulse is not checked by any run.
