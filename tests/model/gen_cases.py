@@ -1031,8 +1031,9 @@ def capture_cycle():
 # The capture run's steps for CAPTURE.MODE. One configuration either has a
 # candidate for every nonzero syndrome or for none, so corrected and
 # uncorrected windows come from sectors of the default events and of no
-# events. The last two sectors repeat the shape of capture_cycle with no
-# events, for a read in the cycle of a capture that MODE = 1 takes.
+# events. A correction of erased positions alone counts as corrected. The
+# last two sectors repeat the shape of capture_cycle with no events, for a
+# read in the cycle of a capture that MODE = 1 takes.
 def capture_mode():
     case = Case("capture_mode", 1012, windows=True)
 
@@ -1057,6 +1058,11 @@ def capture_mode():
     drawn_sector(case, 2, HIGH_SIGMA, corrected)
     drawn_sector(case, 1, HIGH_SIGMA, uncorrected([True]), NO_EVENTS)
 
+    # A correction of erased positions alone, which MODE = 1 also passes
+    erased_correction(case, START_CONFIGS[0], 1, 0, 1, (0,), draws=2000)
+    erased = case.sectors[-1][2]
+    assert counted(erased) == [ERASURE_CORRECTED]
+
     # Same-cycle sectors
     drawn_sector(case, 1, HIGH_SIGMA, uncorrected([False]), NO_EVENTS)
     drawn_sector(case, 5, HIGH_SIGMA, uncorrected([True, True, False, True, True]), NO_EVENTS, draws=2000)
@@ -1066,6 +1072,8 @@ def capture_mode():
     capture.write(CAPTURE_ARM | CAPTURE_MODE)
     assert not any(capture.leave(w, k, 0) for k, w in enumerate(passed.windows))
     assert [capture.leave(w, k, 1) for k, w in enumerate(taken.windows)] == [False, True, False]
+    capture.write(CAPTURE_ARM | CAPTURE_MODE)
+    assert not capture.leave(erased.windows[0], 0, 6)
     return case
 
 
