@@ -502,11 +502,11 @@ check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
      - ``test=capture`` with the ``capture_mode`` case (corrected sectors passed with ``MODE`` = 1 while the capture
        waits, the next uncorrected window taken and ``UNCORRECTED`` stepping by the sector's uncorrected windows,
        ``MODE`` kept by a ``presetn`` pulse and cleared by a core reset, ``MODE`` = 0 written while waiting, a disarm
-       with ``MODE`` set) and 11 same-cycle trials at the sweep's alignment (``MODE`` written in both directions
-       before, in and after the capture cycle of a corrected W0, ``CAPTURE`` read in the capture cycle of a corrected
-       and an uncorrected W0 and after it, ``MODE`` cleared in the capture cycle of an uncorrected W0); model test of
-       the capture rule
-     - pass in the sign-off command's bench, coverage and mutant checks with the testbench of commit 60a947c (11 of
+       with ``MODE`` set, an erasure-corrected window passed with ``MODE`` = 1) and 11 same-cycle trials at the sweep's
+       alignment (``MODE`` written in both directions before, in and after the capture cycle of a corrected W0,
+       ``CAPTURE`` read in the capture cycle of a corrected and an uncorrected W0 and after it, ``MODE`` cleared in the
+       capture cycle of an uncorrected W0); model test of the capture rule
+     - pass in the sign-off command's bench, coverage and mutant checks with the testbench of commit 1f2241c (11 of
        11 runs, lines 99.6% and branches 99.3% with the same 4 uncovered points, 30 of 30 and 18 of 20 control mutants
        caught). No mutant of the default draw lies in the new logic. The draw moved by one control mutant with the new
        register, and the added survivor, the event scorer's ``sum_valid`` stuck at 1, lies outside the change. Copies

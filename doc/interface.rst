@@ -396,7 +396,8 @@ needs while ``HELD`` is 1, and re-arms when done.
 The table gives the windows that each value of ``MODE`` admits. An uncorrected window is one with a nonzero syndrome
 and no correction chosen (``CAPTURE_WINDOW.FOUND`` = 0), which is a window that ``UNCORRECTED`` counts. With
 ``MODE`` = 1 the capture lets corrected windows pass and keeps waiting, also across sectors, until an uncorrected
-window leaves.
+window leaves. A window whose correction flips only erased positions, which ``ERASURE_CORRECTED`` counts, is a
+corrected window.
 
 .. list-table::
    :header-rows: 1

@@ -748,9 +748,10 @@ The capture run ends with ``CAPTURE.MODE`` and its third case, ``capture_mode``.
 candidate event for every nonzero syndrome or for none (sections 6.3 and 6.4), so corrected and uncorrected windows come
 from sectors decoded with the default events and with no event enabled, and the run commits a configuration between
 them. Sectors 0, 2 and 4 hold corrected windows alone, sectors 1, 3 and 5 uncorrected ones alone, and sector 1 has one
-window with a nonzero syndrome among windows with syndrome 0. With ``MODE`` = 1 the window to be captured is the first
-window that had not left whose model words give a nonzero syndrome and ``FOUND`` = 0. The sectors are sent one at a
-time, and every capture is read back word by word against the model as above. The table lists the steps.
+window with a nonzero syndrome among windows with syndrome 0. Sector 6 is one window whose correction flips an erased
+position alone. With ``MODE`` = 1 the window to be captured is the first window that had not left whose model words give
+a nonzero syndrome and ``FOUND`` = 0. The sectors are sent one at a time, and every capture is read back word by word
+against the model as above. The table lists the steps.
 
 .. list-table::
    :header-rows: 1
@@ -772,6 +773,8 @@ time, and every capture is read back word by word against the model as above. Th
      - the first corrected window is taken, as in release 1.1
    * - ``MODE`` written with ``ARM`` = 0 while held, then sector 5
      - ``HELD`` stays, and the uncorrected window passes
+   * - armed with ``MODE`` = 1, then sector 6
+     - the erasure-corrected window passes, and ``ERASURE_CORRECTED`` steps by one
 
 The same-cycle trials of ``MODE`` use the alignment that the sweep found, in the sectors of ``capture_cycle``, whose
 W0, W1, W3 and W4 are corrected, and in the last two sectors of ``capture_mode``, which have the shape of
