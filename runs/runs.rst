@@ -148,3 +148,23 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,859
      - 12_release.rst
+   * - 13
+     - 2af1b1f to 367aeeb
+     - release 1.2: metal change from spares, routed three ways, with frozen and equivalence checks
+     - +78.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,859
+     - 13_metal_change.rst
+   * - 14
+     - 6a97e81
+     - release 1.2: whole sign-off with ``--record`` (PASS; the four-state check failed after it)
+     - +78.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,859
+     - 14_metal_change_signoff.rst
