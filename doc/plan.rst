@@ -889,7 +889,11 @@ configurations. That a capture under ``MODE`` = 1 is a window that ``UNCORRECTED
 words and from the counter's step over a sector, not in the cycle in which both happen. The port
 latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
 core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
-``rst_n`` pulse is not checked by any run.
+``rst_n`` pulse is not checked by any run. Control mutant 109 of the default draw, engine 1's ``sum_valid`` stuck at 1,
+survives because its extra valid beats come only between windows, where ``out_done`` stays low without
+``score_last`` and the next window's first position empties every bin. It could show at the ports only after an
+``rst_n`` pulse shorter than specified, since a ``score_last`` left in flight by a core reset is gone after eight
+``clk`` edges of reset and the shortest specified pulse holds the core in reset for fifteen or more.
 
 11. Clocks, resets and test
 ===========================
