@@ -518,3 +518,15 @@ check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
    * - ``ID`` revision 3 (release 1.2)
      - every bench run, after power-up and after each core reset
      - pass in the same checks
+   * - control mutant 109, engine 1's ``sum_valid`` stuck at 1 (release 1.2)
+     - the eleven bench runs of the sign-off command and ``test=wrap`` in the simulator on a copy of the RTL with that
+       register tied to 1, every output port traced at each ``clk`` and ``pclk`` edge against the RTL's; the same copy
+       in ``test=workload`` with one ``rst_n`` pulse of 4 to 16 ``clk`` cycles (16 is the specified minimum), whose
+       first reset edge meets a window's last position in engine 1's error filter
+     - equivalent in the specified use, listed in the specification's section 10.4, bench unchanged. All twelve runs
+       pass on the copy with every output equal to the RTL's in every cycle. The copy's ``margin_valid`` is high in 54
+       more cycles of ``test=workload`` (4,890 of ``test=capture``) and the bins change with it, but ``out_done`` and
+       the captured event word never do. After pulses of 4, 6 and 7 cycles the copy raises ``out_done`` once without a
+       window and ``dec_data`` turns unknown, and after 8, 9 and 16 it matches the RTL. The sign-off command's bench and
+       mutant checks on commit 4319578 pass (15 of 15 bench items, 30 of 30 and 18 of 20 control mutants caught, the
+       survivors 92 and 109)
