@@ -530,3 +530,14 @@ check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
        window and ``dec_data`` turns unknown, and after 8, 9 and 16 it matches the RTL. The sign-off command's bench and
        mutant checks on commit 4319578 pass (15 of 15 bench items, 30 of 30 and 18 of 20 control mutants caught, the
        survivors 92 and 109)
+   * - F1
+     - the mask report of each way of routing on both streams (run 13), sign-off's frozen check with V6 to M9 held
+       (run 14), the stage's router check on a wrong patch
+     - pass; the held way changes 11 masks (M1 to M6, V1 to V5) against 13 for the free and upper ways, and no
+       untouched net. The wrong patch's restored neighbours shorted, and the stage stopped at the router's check
+   * - F2
+     - sign-off's frozen check in run 14
+     - pass; 10 of 10 items, with the held layers V6, M7, V7, M8, V8 and M9 unchanged
+   * - F3
+     - the mask report and the scan shift simulation in run 14
+     - pass; the spare flop's scan enable branch stays below M5, and 8 of 8 chains shift

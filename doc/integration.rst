@@ -14,18 +14,19 @@ The drive's controller carries two copies, one per actuator. Each copy needs the
 port, the two streams and the scan ports of the interface specification (section 1), and its supply on the M7 pins of
 section 9. It needs nothing else.
 
-These notes describe release 1.1, a functional change on the routed layout of release 1.0 (commit ffd721c), which
-the chip has integrated. Release 1.1 keeps release 1.0's outline, pins, pin order, supply straps and the place of
-every released cell, and its abstract is equal to release 1.0's. Section 13 lists what changed. Figures come from run
-11 of the run records (commit 673c7e3), whose whole sign-off passed, unless another run is named. Run 12, the release
-run of release 1.1, repeated every figure and built the hand-off views and reports described here. Figures of
-release 1.0 come from runs 06 and 07.
+These notes describe release 1.2, made on the routed layout of release 1.1 (commit fff06aa) in metal alone, so that a
+chip built with release 1.1 takes it without changing its floorplan or its base layers. Release 1.1 was itself a
+functional change on release 1.0's layout (commit ffd721c), made so that a chip that integrated release 1.0 takes it
+without changing its floorplan. Release 1.2 keeps every cell of release 1.1, fill and tie cells included, in the same
+place, and its abstract is equal to release 1.1's. Sections 13 and 14 list what each release changed. Figures come from
+run 14 of the run records (commit 6a97e81), whose whole sign-off passed, unless another run is named. Figures of
+release 1.1 come from runs 11 and 12, and those of release 1.0 from runs 06 and 07.
 
 2. Hand-off views
 =================
 
-``make views`` writes the views into ``build/views`` from the changed layout of release 1.1 (``build/pnr_change``),
-which sign-off judges. The table gives each view and what it was made from.
+``make views`` writes the views into ``build/views`` from the layout of release 1.2 (``build/pnr_metal``), which
+sign-off judges. The table gives each view and what it was made from.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +95,12 @@ one build. The reports are listed below.
    * - worst paths
      - the ten worst setup paths at SS and the five worst hold paths at FF in the functional mode, on extracted
        parasitics, with unit, logic depth, cell delay and wire delay
-   * - abstract against release 1.0
-     - size, pins and obstructions of the abstract compared with release 1.0's, which must be equal
+   * - abstract against release 1.1
+     - size, pins and obstructions of the abstract compared with release 1.1's, which must be equal
+   * - worst port arcs of release 1.1
+     - the same table for release 1.1's Liberty models, rebuilt from its commit, beside release 1.2's
+   * - masks
+     - the layers whose shapes differ from release 1.1's stream, with the area that changed on each
 
 3. Pins
 =======
@@ -337,8 +342,8 @@ that the handshake holds stable are bounded to one ``clk`` period (the specifica
 therefore need not balance the two clocks in functional mode. In scan shift both ports are driven from one test clock
 (section 10).
 
-The table gives the trees as run 11 measured them on the changed layout, with release 1.0's figures from sign-off's
-clock check and the clock report on its rebuilt layout.
+The table gives the trees as run 14 measured them on release 1.2's layout, with release 1.0's figures from sign-off's
+clock check and the clock report on its rebuilt layout. Release 1.1's figures are the same (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +369,9 @@ on the path from the root counted. Among those nets the gate takes the one that 
 released registers' range at SS and FF, and on the routed wires the new gates (``ICGx1`` to ``ICGx3``) and buffers
 take the size that brings them nearest to its middle. The wires that the change routes beside the tree's top nets
 delay every register by about 2 ps, which shifts the range but not the skew.
+
+Release 1.2 adds one register, the spare flop that holds ``CAPTURE.MODE``, on ``clknet_leaf_48_clk`` beside
+``active_copy`` and ``commit``, which goes from 14 to 15 sinks. The arrivals and the skew stay as in release 1.1.
 
 The clock slew at the capture registers, 58.1 ps at TT, lies close to the limit. Legalizing the new registers in the
 crowded register file spread them up to 48 um from where their leaves were placed, and those leaves drive up to 170 um
@@ -505,7 +513,7 @@ on the SRAMs). A model holds the items below.
 * The cell area, which is the sum of the block's cells.
 
 Each model holds the leakage of the whole block at its corner as the cell's leakage (1.122 mW at SS, 0.800 mW at FF in
-run 11; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the workload run is
+run 15, as in release 1.1; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the workload run is
 given in section 9.3. In functional mode no path runs from an input to an output without a register (the specification,
 section 13.1). Liberty cannot carry the maximum-delay bounds of ``rst_n``, ``presetn`` and the clock crossings (section
 6). A chip that times the block flat from its netlist and SPEF takes them from the hand-off constraints.
@@ -517,7 +525,7 @@ estimate.
 7.2 Worst port arcs
 -------------------
 
-The table holds the worst arc of each port group in each model of run 11, as ``make handoff`` lists them in
+The table holds the worst arc of each port group in each model of run 15, as ``make handoff`` lists them in
 ``reports/liberty_arcs.txt``. Arcs are read at 20 ps transition on clock and data pins and at the output loads of the
 functional constraints. Setup and hold give the largest requirement of the group, and clock to output the latest late
 arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by the design and have no arcs.
@@ -531,8 +539,8 @@ arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by th
      - FF
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - setup to ``clk`` rising
-     - 289.6 ps (``smp_valid``)
-     - 154.1 ps (``smp_valid``)
+     - 289.9 ps (``smp_valid``)
+     - 154.2 ps (``smp_valid``)
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - hold to ``clk`` rising
      - 234.8 ps (``smp_data[15]``)
@@ -628,10 +636,11 @@ the M7 straps must judge the block's drop again.
 
 The block's share of the static drop is 3% per rail, measured from its M7 pins. The drops of the chip's grid and of the
 block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 11 read 0.59% (4.2
-mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs. Release
-1.0 read 0.59% (4.1 mV) in run 06.
+mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs. Run 14
+read the same for release 1.2, and release 1.0 read 0.59% (4.1 mV) in run 06.
 
-The power of the workload run is given below (run 11; release 1.0: 55.8 mW in run 06, on the same workload). It comes
+The power of the workload run is given below (run 14, 53.95 mW against run 11's 54.05 mW; release 1.0: 55.8 mW in
+run 06, on the same workload). It comes
 from the typical cell libraries, the SRAM's typical-only view, the extracted parasitics and the activity of the
 testbench's workload run, so it is an estimate. No power figure was made at SS or FF.
 
@@ -661,18 +670,20 @@ interface specification, section 5). No capture mode is constrained or simulated
 To enter scan shift, set ``test_mode`` and ``scan_en`` to 1 with ``rst_n`` and ``presetn`` held high, and drive both
 clock ports from one 100 MHz test clock. Apply ``scan_in`` after a rising edge and sample ``scan_out`` before the next
 one. Each chain ends in a ``clk`` flop, which drives its ``scan_out`` port through a dedicated buffer. The scan shift
-simulation of run 11 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
+simulation of run 14 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
 ``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the changed netlist with the renewed chain file.
 
 10.2 Chains
 -----------
 
-The chains hold 15,770 scan flops, 661 of them new in release 1.1. The 12 synchronizer flops and the 28 spare flops
-(section 12) are on no chain. Chain 0 starts with the 83 ``pclk`` flops,
+The chains hold 15,771 scan flops: 661 of them came with release 1.1 and one, the spare flop that holds
+``CAPTURE.MODE``, with release 1.2. The 12 synchronizer flops and the 27 unused spare flops (section 12) are on no
+chain. Chain 0 starts with the 83 ``pclk`` flops,
 passes through the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and
 continues with ``clk`` flops. The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops
-shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains of release 1.1: release
-1.0's chains, each with one run of new flops after one of its ``clk`` flops.
+shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains of release 1.2: release
+1.0's chains, each with one run of release 1.1's new flops after one of its ``clk`` flops, and chain 1 with release
+1.2's spare flop between ``u_regs.active_copy`` and ``u_regs.commit``.
 
 .. list-table::
    :header-rows: 1
@@ -686,17 +697,17 @@ shows at ``scan_out`` the complement of what entered at ``scan_in``. The table g
      - 83 on ``pclk``, lockup latch, 1,889 on ``clk``
      - true value
    * - 1
-     - 1,972
+     - 1,973
      - ``clk``
-     - true value
+     - complement
    * - 2 to 7
      - 1,971 each
      - ``clk``
      - complement
 
-The change stage writes the chain file ``build/pnr_change/scan_chains.tsv`` (``trellis_detector_chains.tsv`` of the
-hand-off), which holds the cells of each chain in shift order with their chain, position, instance, cell, clock and
-inversion. Its instance names match the routed netlist. It replaces release 1.0's file.
+The metal change stage writes the chain file ``build/pnr_metal/scan_chains.tsv`` (``trellis_detector_chains.tsv`` of
+the hand-off), which holds the cells of each chain in shift order with their chain, position, instance, cell, clock
+and inversion. Its instance names match the routed netlist. It replaces release 1.1's file.
 
 11. Known weaknesses and estimates
 ==================================
@@ -723,7 +734,7 @@ states it.
      - run 11
    * - The SRAM power for the static drop is the assumed 3 mW each, and the power figures rest on the typical views.
      - The drop of 0.59% and the power of 54.0 mW are estimates. The Liberty models hold leakage only.
-     - run 11
+     - run 14
    * - No capture mode is timed or simulated, and no test patterns are delivered.
      - The chip's test flow must add them.
      - section 10
@@ -742,11 +753,16 @@ states it.
        with the decision.
      - The review of the fixes met this 16 times in 27,432 noisy windows, and no correction came out worse.
      - the specification, section 10.4
-   * - One control mutant of the default draw survives. No run wraps the 32-bit sector count or counters, and the
-       wrap run, which takes ``INDEX``, the capture's sector count and the counters' carries across their wraps, runs
-       in the continuous integration but not in the sign-off command's mutant check.
-     - None at the ports within the specified use.
-     - run 11, the specification, section 10.4
+   * - Two control mutants of the default draw survive (run 14). No run wraps the 32-bit sector count or counters,
+       and the wrap run, which takes ``INDEX``, the capture's sector count and the counters' carries across their
+       wraps, runs in the continuous integration but not in the sign-off command's mutant check.
+     - None at the ports within the specified use. The event scorer's survivor shows only after an ``rst_n`` pulse
+       shorter than specified.
+     - run 14, the specification, section 10.4
+   * - Release 1.2's metal change alters the masks M1 to M6 and V1 to V5, since released nets with wires up to M6
+       gain or lose a pin.
+     - A mask set built for release 1.1 needs those eleven masks renewed.
+     - run 13
    * - The port latency of a sector is specified and checked at three engines only, with both streams running without
        a gap since the last core reset.
      - After a gap in either stream the latency is not specified.
@@ -783,12 +799,37 @@ are on no chain and no clock tree: a change that uses one joins its clock pin to
 stitches it into a chain. Sign-off's structure check found nothing to list for them, so they stand under no exception
 of the sign-off configuration.
 
+Release 1.2 used ten spares of the register file's two groups (section 14), which the table counts against what
+is left. The other twelve groups are untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - used in release 1.2
+     - left
+   * - ``registers_0``
+     - ``SDFHx1`` 1, ``AOI22x1`` 1, ``OAI21x1`` 1, ``NAND2x1`` 1, ``NOR2x1`` 1, ``INVx1`` 3
+     - 10: ``SDFHx1`` 1, ``AOI22x1`` 1, ``OAI21x1`` 1, ``NAND2x1`` 2, ``NOR2x1`` 2, ``BUFx2`` 2, ``XNOR2x1`` 1
+   * - ``registers_1``
+     - ``OAI21x1`` 1, ``INVx1`` 1
+     - 16: ``SDFHx1`` 2, ``AOI22x1`` 2, ``OAI21x1`` 1, ``NAND2x1`` 3, ``NOR2x1`` 3, ``INVx1`` 2, ``BUFx2`` 2,
+       ``XNOR2x1`` 1
+   * - the other twelve groups
+     - none
+     - 18 each, 216 in all
+   * - all
+     - 10, of them one scan flop
+     - 242, of them 27 scan flops
+
+The tie cells of the used spares stay in place with their outputs on nets of their own, which now have no load.
+
 13. Changes from release 1.0 to release 1.1
 ===========================================
 
 Release 1.1 changes the function on release 1.0's routed layout. The outline, the pins and their order, the supply
 straps and the place of every cell of release 1.0 are kept, and the abstract is equal to release 1.0's in size, pins
-and obstructions (``reports/abstract_change.txt``). A chip that has integrated release 1.0 takes release 1.1 by
+and obstructions (``reports/abstract_change.txt`` of run 12). A chip that has integrated release 1.0 takes release 1.1 by
 replacing the GDS, the netlist, the SPEF, the Liberty models and the chain file. The table lists what changed for the
 chip team.
 
@@ -863,3 +904,56 @@ section 2.2). That stage's clock arrives 5 ps later at SS, with the delay that t
 its output also drives the reset of the new registers, which adds 1 ps to its path. The arc includes the clock's
 insertion delay, so the chip sees the output 6 ps later at SS and 3 ps later at FF against the same clock port. The
 output budget of the interface is met in both releases.
+
+14. Changes from release 1.1 to release 1.2
+===========================================
+
+Release 1.2 changes the function on release 1.1's routed layout in metal alone. Every cell of release 1.1, fill and
+tie cells included, stays the same cell in the same place, the outline, the pins and their order and the supply straps
+are kept, and the abstract is equal to release 1.1's in size, pins and obstructions
+(``reports/abstract_change.txt``). A chip built with release 1.1 takes release 1.2 by replacing the GDS, the netlist,
+the SPEF, the Liberty models and the chain file. Of the mask set, the base layers and V6 to M9 stay as in release 1.1.
+The table lists what changed for the chip team.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``ID`` (0x000)
+     - 0x5444_0002
+     - 0x5444_0003
+   * - ``CAPTURE`` (0x030)
+     - ``ARM`` (bit 0) and ``HELD`` (bit 1)
+     - ``MODE`` added at bit 2, which limits the capture to windows left uncorrected (the interface specification,
+       section 3.4)
+   * - masks
+     - as built
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 change (``reports/masks.txt``); every base layer and V6, M7, V7,
+       M8, V8 and M9 are kept
+   * - cells
+     - 73,991 routed, of them 252 spares and 406 spare tie cells
+     - the same cells in the same places; ten spares of the register file now carry logic (section 12)
+   * - scan chains
+     - 15,770 flops, chains of 1,971 and 1,972
+     - 15,771 flops: the spare flop that holds ``MODE`` enters chain 1 between ``u_regs.active_copy`` and
+       ``u_regs.commit``, and chain 1 is 1,973 flops long
+   * - ``scan_out`` polarity
+     - true value on chains 0 and 1, complement on 2 to 7
+     - true value on chain 0, complement on 1 to 7
+   * - clock trees
+     - as built in release 1.1
+     - unchanged but for the spare flop's clock pin on ``clknet_leaf_48_clk``, beside ``active_copy`` and ``commit``
+   * - SRAMs, ports, supply, outline
+     - as in these notes
+     - unchanged
+
+The spare flop is listed in the chain file of the hand-off, which replaces release 1.1's. A chip's test flow that
+shifted release 1.1's chains must be given the new file, and it must expect the complement on chain 1's output, as on
+chains 2 to 7.
+
+The Liberty models of both releases were written in the same way (``reports/liberty_arcs.txt`` and
+``reports/liberty_arcs_release_1.1.txt`` of run 15). One worst port arc moved: the setup of ``smp_valid`` to ``clk``
+went from 289.6 to 289.9 ps at SS and from 154.1 to 154.2 ps at FF. Every other worst arc, the clock pin capacitances
+and the cell leakage (1.122 mW at SS, 0.800 mW at FF) are release 1.1's.
