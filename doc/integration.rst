@@ -513,10 +513,11 @@ on the SRAMs). A model holds the items below.
 * The cell area, which is the sum of the block's cells.
 
 Each model holds the leakage of the whole block at its corner as the cell's leakage (1.122 mW at SS, 0.800 mW at FF in
-run 15, as in release 1.1; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the workload run is
-given in section 9.3. In functional mode no path runs from an input to an output without a register (the specification,
-section 13.1). Liberty cannot carry the maximum-delay bounds of ``rst_n``, ``presetn`` and the clock crossings (section
-6). A chip that times the block flat from its netlist and SPEF takes them from the hand-off constraints.
+run 15, as in release 1.1; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the
+workload run is given in section 9.3. In functional mode no path runs from an input to an output without a register (the
+specification, section 13.1). Liberty cannot carry the maximum-delay bounds of ``rst_n``, ``presetn`` and the clock
+crossings (section 6). A chip that times the block flat from its netlist and SPEF takes them from the hand-off
+constraints.
 
 The SS model uses the SS cell libraries and the FF model the FF ones. The SRAM has a typical view only (0.7 V, 25 C),
 which both models use. An arc whose worst path ends at an SRAM pin therefore rests on that view, and its figure is an
@@ -828,8 +829,8 @@ The tie cells of the used spares stay in place with their outputs on nets of the
 ===========================================
 
 Release 1.1 changes the function on release 1.0's routed layout. The outline, the pins and their order, the supply
-straps and the place of every cell of release 1.0 are kept, and the abstract is equal to release 1.0's in size, pins
-and obstructions (``reports/abstract_change.txt`` of run 12). A chip that has integrated release 1.0 takes release 1.1 by
+straps and the place of every cell of release 1.0 are kept, and the abstract is equal to release 1.0's in size, pins and
+obstructions (``reports/abstract_change.txt`` of run 12). A chip that has integrated release 1.0 takes release 1.1 by
 replacing the GDS, the netlist, the SPEF, the Liberty models and the chain file. The table lists what changed for the
 chip team.
 

@@ -168,3 +168,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,859
      - 14_metal_change_signoff.rst
+   * - 15
+     - df936a9
+     - release 1.2: whole sign-off with ``--release`` (PASS), hand-off views
+     - +78.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,859
+     - 15_release.rst
