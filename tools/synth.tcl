@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # gatesyn tools/synth.tcl engines=4 files=build/syn/rtl.f sdc=constraints/flow.sdc out=build/syn threads=4
+# gatesyn --no-guess tools/synth.tcl top=trellis_detector_e4 engines=4 ...
 #
 # The file list holds one source a line, or '+incdir+DIR' and '+define+NAME=VALUE'.
 
@@ -19,9 +20,16 @@ foreach key {engines files sdc out threads} {
         exit 2
     }
 }
-set top     trellis_detector
 set engines $option(engines)
-set out     $option(out)
+
+# A derivative's top fixes ENGINES itself and holds the detector as u_detector
+set top   trellis_detector
+set scope ""
+if {[info exists option(top)]} {
+    set top   $option(top)
+    set scope u_detector
+}
+set out $option(out)
 file mkdir $out/reports
 
 # ----------------------------------------------------------------------------
@@ -77,7 +85,10 @@ foreach line [split [read $list] "\n"] {
     }
 }
 close $list
-read_rtl -top $top -parameter ENGINES=$engines -ignore_assertions {*}$sources
+if {$scope eq ""} {
+    read_rtl -parameter ENGINES=$engines
+}
+read_rtl -top $top -ignore_assertions {*}$sources
 link_design
 
 # An always-enabled gate would otherwise be dropped
@@ -91,7 +102,15 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The detector's constraints name its cells from its own top, so a
+# derivative reads them inside the detector's instance
+if {$scope ne ""} {
+    current_instance $scope
+}
 read_sdc -read_dir /opt/signoff $option(sdc)
+if {$scope ne ""} {
+    current_instance
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -108,8 +127,17 @@ write_register_record -flat $out/reports/registers.tsv
 # ----------------------------------------------------------------------------
 # Cells by unit and by Vt
 # ----------------------------------------------------------------------------
-proc unit_of {name} {
+# Name below the detector, with dots between levels
+proc local_name {name} {
     regsub -all {/} $name . name
+    if {$::scope ne ""} {
+        regsub "^$::scope\\." $name {} name
+    }
+    return $name
+}
+
+proc unit_of {name} {
+    set name [local_name $name]
     if {[regexp {^g_engine\[([0-9]+)\]\.} $name -> engine]} {
         return "engine $engine"
     }
@@ -130,6 +158,7 @@ for {set e 0} {$e < $engines} {incr e} {
 lappend units output control top
 
 set tally [dict create]
+set worst [dict create]
 set vt_total [dict create RVT 0 LVT 0 SLVT 0]
 set faults {}
 set macros 0
@@ -154,7 +183,11 @@ foreach cell [get_cells *] {
     dict set tally "$unit|area" [expr {$area + [get_property $cell area]}]
     if {[regexp {^(DFF|SDF)} $master]} {
         dict incr tally "$unit|flops"
-        set reset_stage [regexp {^u_(core|port|apb)_reset[./]} $name]
+        set slack [get_property [get_pins -of_objects $cell -filter {name == D}] slack_max]
+        if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+            dict set worst $unit $slack
+        }
+        set reset_stage [regexp {^u_(core|port|apb)_reset\.} [local_name $name]]
         if {![regexp {^DFF[HL]QNx[123]_} $master] && !($reset_stage && [string match DFFASRHQNx1_* $master])} {
             lappend faults "$name is $master, which has no scan twin"
         }
@@ -183,6 +216,24 @@ set cells [dict get $sum cells]
 set slvt_share [expr {$cells ? 100.0 * [dict get $vt_total SLVT] / $cells : 0.0}]
 puts $report ""
 puts $report [format "SLVT share %.1f%% of %d standard cells (budget 35%%)" $slvt_share $cells]
+close $report
+
+# Ideal clocks and wires by fan-out, as report_checks
+set report [open $out/reports/unit_slack.txt w]
+puts $report "Worst setup slack at the flops of each unit of $top, SS 0.63 V 100 C, before repair"
+puts $report ""
+puts $report [format "%-10s %10s" unit "slack ps"]
+foreach unit $units {
+    if {![dict exists $worst $unit]} {
+        continue
+    }
+    set slack [dict get $worst $unit]
+    if {$slack > 1e29} {
+        puts $report [format "%-10s %10s" $unit untimed]
+    } else {
+        puts $report [format "%-10s %10.1f" $unit $slack]
+    }
+}
 close $report
 
 # ----------------------------------------------------------------------------

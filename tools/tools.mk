@@ -11,6 +11,13 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
 # $(call SYNTH_RUN,file list,sdc,output folder)
 SYNTH_RUN      = $(SYNTH) tools/synth.tcl engines=$(ENGINES) files=$(1) sdc=$(2) out=$(3) threads=$(THREADS)
 
+# $(call SYNTH_TOP_RUN,top,file list,sdc,output folder) : a derivative's top
+# around the detector. Its constraints are read inside the detector, so a
+# constraint that fails stops the run (--no-guess). OUT-012 only names the
+# clock gates that the RTL instantiates, which stay under dont_use.
+SYNTH_TOP_RUN  = $(SYNTH) --no-guess --allow OUT-012 tools/synth.tcl top=$(1) engines=$(ENGINES) files=$(2) \
+                 sdc=$(3) out=$(4) threads=$(THREADS)
+
 # ----------------------------------------------------------------------------
 # Place and route (OpenROAD commands and scripts)
 # ----------------------------------------------------------------------------
