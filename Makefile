@@ -98,6 +98,44 @@ $(SYN_DIR)/trial_%/$(DESIGN).v: $(STAMP_DIR)/trial_%
 $(STAMP_DIR)/trial_%: FORCE
 	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENGINES=$* $(SYNTH_VERSION))
 
+# Trial synthesis of the four-engine derivative at the flow's settings, and
+# its outline by the floorplan's rule. No layout is made of it.
+.PHONY: trial-e4
+
+TRIAL_E4_TOP := trellis_detector_e4
+TRIAL_E4_RTL := rtl/$(TRIAL_E4_TOP).sv
+TRIAL_E4_DIR := $(SYN_DIR)/trial_e4
+TRIAL_E4_V   := $(TRIAL_E4_DIR)/$(TRIAL_E4_TOP).v
+
+# Release 1.0's stream pins stand this far apart on the south edge
+TRIAL_E4_PIN_PITCH := 1.68
+
+trial-e4: $(TRIAL_E4_DIR)/outline.txt
+	@cat $(TRIAL_E4_DIR)/reports/units.txt $(TRIAL_E4_DIR)/reports/unit_slack.txt $<
+
+$(STAMP_DIR)/trial-e4: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(TRIAL_E4_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,\
+	    TOP=$(TRIAL_E4_TOP) ENGINES=4 $(SYNTH_VERSION))
+
+$(TRIAL_E4_V): ENGINES = 4
+$(TRIAL_E4_V): $(STAMP_DIR)/trial-e4
+	@mkdir -p $(@D)
+	{ $(DESIGN_FIELDS); echo $(TRIAL_E4_RTL); } > $(@D)/rtl.f
+	$(call SYNTH_TOP_RUN,$(TRIAL_E4_TOP),$(@D)/rtl.f,$(FLOW_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
+	    || { grep -E 'ERROR|FAIL' $(@D)/synth.log | head -20; rm -f $@; exit 1; }
+	@grep -E '^SYNTH ' $(@D)/synth.log
+
+$(STAMP_DIR)/trial-e4-outline: $(TRIAL_E4_V) FORCE
+	$(call content_stamp,$(TRIAL_E4_V) scripts/outline.tcl flow/setup.tcl flow/settings.tcl,\
+	    PIN_PITCH=$(TRIAL_E4_PIN_PITCH) $(PNR_VERSION))
+
+$(TRIAL_E4_DIR)/outline.txt: $(STAMP_DIR)/trial-e4-outline
+	RESULTS_DIR=$(TRIAL_E4_DIR) NETLIST=$(TRIAL_E4_V) TOP=$(TRIAL_E4_TOP) ENGINES=4 \
+	    PIN_PITCH=$(TRIAL_E4_PIN_PITCH) $(PNR_RUN) scripts/outline.tcl > $(TRIAL_E4_DIR)/outline.log 2>&1 \
+	    || { tail -20 $(TRIAL_E4_DIR)/outline.log; exit 1; }
+	sed -n '/^outline derivation/,$$p' $(TRIAL_E4_DIR)/outline.log > $@
+	@grep -q '^stream pins' $@ || { echo "outline report incomplete"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Layout: floorplan, grid, scan, placement and later stages
 # ----------------------------------------------------------------------------
