@@ -1106,3 +1106,201 @@ records).
      - 240.894 x 171.720 um
    * - die
      - 243.058 x 173.880 um
+
+15. Four-engine derivative
+==========================
+
+The derivative ``trellis_detector_e4`` is the released RTL at ``ENGINES`` = 4, wrapped in a top of its own with
+release 1.2's ports, pin order, registers and function. It delivers 3.2 Gb/s with eight 64x256 SRAMs, four metric
+banks and four window stores, at 800 MHz. Its ``ID`` reads 0x5444_0003 and ``CONFIG`` reads four engines. The
+released design is not changed by it. The figures of this section come from ``make trial-e4`` at commit b5c8193
+(run 16), a synthesis at the flow's settings with no layout.
+
+15.1 Size
+---------
+
+The table sets the derivative's synthesized cells and flops by unit against the architecture plan's estimate for four
+engines (its section 7, before scan, clock tree and repair) and against release 1.2's synthesis at three engines. The
+row of the top holds the reset synchronizers and the port gating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate, 4 engines (cells, flops)
+     - release 1.2, 3 engines (cells, flops)
+     - derivative, 4 engines (cells, flops)
+   * - input unit
+     - 5,800, 1,300
+     - 11,556, 2,379
+     - 15,024, 3,021
+   * - metric store, crossbar and stream registers
+     - 15,000, 3,900
+     - 6,617, 2,594
+     - 11,719, 3,463
+   * - window engines, all
+     - 33,200, 4,400
+     - 41,112, 10,023
+     - 55,189, 13,364
+   * - window engine, each
+     - 8,300, 1,100
+     - 13,674 to 13,736, 3,341
+     - 13,775 to 13,823, 3,341
+   * - output unit
+     - 1,000, 300
+     - 623, 184
+     - 702, 184
+   * - bridge and register file
+     - 1,500, 400
+     - 2,273, 599
+     - 2,431, 599
+   * - top
+     - \-
+     - 436, 4
+     - 450, 4
+   * - total
+     - 56,500, 10,300
+     - 62,617, 15,783
+     - 85,515, 20,635
+   * - SRAMs
+     - 8
+     - 6
+     - 8
+
+The derivative is 51% over the estimate and 37% over the release. Every engine is the release's engine, and the
+engines alone are about 22,000 cells over their estimate. The metric store grows by 77%, since it holds twelve stream
+registers of 256 bits in place of nine and each of them selects among four banks. The input unit computes four
+positions a cycle in place of three. SLVT is 2.5% of the cells, and the synthesized cell area is 12,914 um2.
+
+15.2 Outline
+------------
+
+The outline follows release 1.0's rule of section 12.1: the standard cells at the size of their scan twins, the
+lockup latch and the SRAMs, with the taps and end caps as a share of the core, fill the core to 46% at 1.4:1. The table
+gives the derivation for the derivative's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells as synthesized
+     - 12,914.0 um2
+   * - standard cells with scan twins (20,623 scan flops)
+     - 14,417.4 um2
+   * - lockup latch
+     - 1.7 um2
+   * - SRAMs (8 of 33.25 x 46.80 um, from the macro's LEF)
+     - 12,448.8 um2
+   * - taps and end caps
+     - 0.32% of the core
+   * - core at 46% utilization
+     - 58,819 um2
+   * - core
+     - 287.388 x 204.660 um
+   * - die (core plus a margin of 1.08 um)
+     - 289.548 x 206.820 um, aspect 1.400
+
+The rule counts what the synthesized netlist holds, with scan by cell size alone. The scan-enable tree, the
+``scan_out`` buffers, the clock trees, the port buffers and the timing and hold repair are not in that netlist, so the
+starting utilization is an estimate that layout will raise. At release 1.0 they took the cells from 61,217 synthesized
+to 70,838 routed (run 05), and release 1.2 fills 51.6% of its core with placed cells and SRAMs (run 14). The same rule on the
+release 1.2 netlist gives a core of 248.724 x 177.120 um, larger than the frozen 240.894 x 171.720 um, because the
+outline of the release was fixed from the smaller netlist of the RTL freeze. The estimate of the architecture plan was
+254 x 181 um.
+
+15.3 Floorplan sketch
+---------------------
+
+The regions keep release 1.0's arrangement, with two SRAMs in every column. The bank columns stand at the middle of the
+die with the crossbar channel between them, and the window stores stand flush with the west and east edges. The
+channel width comes from the rule of section 12.2 for 3,072 stream register bits, and the flanks take the rest. The
+table gives each region from the west edge (x) and the south edge (y).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - content
+     - cell area (um2, synthesized)
+   * - west edge
+     - 0 to 33.25
+     - 54.45 to 152.37
+     - window stores 0 and 1 (south, north), mirrored with pins facing east
+     - \-
+   * - west flank
+     - 33.25 to 84.17
+     - 0 to 206.8
+     - engines 0 and 1, 46.6 um between the SRAM halos
+     - 4,138
+   * - west bank column
+     - 84.17 to 117.42
+     - 54.45 to 152.37
+     - banks 0 and 1, mirrored with pins facing the channel
+     - \-
+   * - channel
+     - 117.42 to 172.13
+     - 0 to 206.8
+     - stream registers, selects, bank addressing, hold buffers, row staging at the south mouth
+     - 1,947
+   * - east bank column
+     - 172.13 to 205.38
+     - 54.45 to 152.37
+     - banks 2 and 3, pins facing the channel
+     - \-
+   * - east flank
+     - 205.38 to 256.30
+     - 0 to 206.8
+     - engines 2 and 3
+     - 4,143
+   * - east edge
+     - 256.30 to 289.55
+     - 54.45 to 152.37
+     - window stores 2 and 3, pins facing west
+     - \-
+   * - south-west, below the SRAMs
+     - 0 to 117.42
+     - 0 to 54.45
+     - input unit, between the sample pins and the channel's mouth
+     - 2,188
+   * - south-east, below the SRAMs
+     - 172.13 to 289.55
+     - 0 to 54.45
+     - output unit, next to the decision pins
+     - 105
+   * - north-west, above the SRAMs
+     - 0 to 84.17
+     - 152.37 to 206.8
+     - APB bridge and register file, next to the APB pins
+     - 364
+
+The sketch below shows the same regions, not to scale.
+
+.. code-block:: text
+
+                                  north edge, 289.5 um
+          +------------------+---------+---------+---------+------------------+
+    APB   | bridge, register |         |         |         |                  |
+    pins  | file             |         |         |         |                  |
+          +-----+------------+---------+         +---------+------------+-----+
+          | WS1 |            | bank 1  |         | bank 3  |            | WS3 |
+          |     | engines    |         | channel |         | engines    |     |
+          +-----+ 0 and 1    +---------+         +---------+ 2 and 3    +-----+
+          | WS0 |            | bank 0  |         | bank 2  |            | WS2 |
+          +-----+------------+---------+         +---------+------------+-----+
+    clk,  | input unit                 |  mouth  |               output unit  |
+    scan, |                            |         |                            |
+    reset +----------------------------+---------+----------------------------+
+           smp_valid, smp_last, smp_ready,   |   dec_data lanes 0 to 7,
+           smp_data lanes 0 to 7             |   dec_valid, dec_last, dec_ready
+                           south edge, 289.5 um, stream pins
+
+The south edge is the long edge. It carries the 134 stream pins in the neighbors' order: ``smp_valid``, ``smp_last``
+and ``smp_ready``, sample lanes 0 to 7 from the least significant bit, then decision lanes 0 to 7 and ``dec_valid``,
+``dec_last`` and ``dec_ready``. At release 1.0's pitch of 1.68 um they span 223.4 um, and the edge has 269.5 um
+between the 10 um corners, so they fit. Spread evenly over that room, as the floorplan stage places them, they stand
+2.03 um apart, and the boundary between sample and decision pins falls at the middle of the die, on the channel's
+center line. The west edge is a short edge and keeps the APB pins north of the west window stores (42.3 um of room
+for 83 pins) and the clocks, scan and reset south of them (42.3 um for 20 pins).

@@ -178,3 +178,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,859
      - 15_release.rst
+   * - 16
+     - b5c8193
+     - synthesis of the derivative ``trellis_detector_e4`` at four engines, outline by release 1.0's rule
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,914 (4 engines)
+     - 16_trial_e4.rst
