@@ -188,3 +188,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - \-
      - 12,914 (4 engines)
      - 16_trial_e4.rst
+   * - 17
+     - 0806c13
+     - release 1.1's layout timed again with release 1.2's sign-off configuration (timing only)
+     - +78.6
+     - 0
+     - +8.1
+     - \-
+     - \-
+     - 11,859
+     - 17_hold_reference.rst
