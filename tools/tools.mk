@@ -33,6 +33,10 @@ SIM_RUN        = $(SIM) sim --threads 1
 # $(call SIM_LIST_RUN,top) files.f : a bench top and a file list given last
 SIM_LIST_RUN   = $(SIM_RUN) --top $(1) -f
 
+# $(call SIM_BENCH_RUN,top) files.f +plusargs : one of several runs side by
+# side, each held to one thread while it builds as well
+SIM_BENCH_RUN  = $(SIM_RUN) --build-threads 1 --top $(1) -f
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
