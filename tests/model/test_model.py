@@ -23,6 +23,8 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
+import port_latency  # noqa: E402
+import schedule  # noqa: E402
 import trellis_model as model  # noqa: E402
 from trellis_model import DEFAULT_CONFIG, Config  # noqa: E402
 
@@ -32,6 +34,15 @@ REVIEW_SAMPLES = [-48, -48, -32, -16, -16, -16, 0, 32]
 
 # Margins below saturation, so that the tie rule does not hide the ranking
 END_CONFIG = Config(shift=5)
+
+# Port latency by engine of the first window, and the windows after a core
+# reset that differ from it
+PORT_LATENCY = {
+    3: (264, 253, 244),
+    4: (232, 227, 233, 228),
+    5: (277, 274, 273, 270, 268),
+}
+PORT_LATENCY_AFTER_RESET = {3: {}, 4: {}, 5: {0: 276, 1: 275}}
 
 
 def metrics_of(samples, config=DEFAULT_CONFIG, erased=None):
@@ -140,6 +151,14 @@ def squared_error_events(bits, samples, erased, prior_state, config):
 
 class HandWorked:
     """Checks shared by the direct tests and the broken-model tests."""
+
+    def check_port_latency(self):
+        for engines, expected in PORT_LATENCY.items():
+            table, exceptions = port_latency.latency_table(engines)
+            self.assertEqual(tuple(sum(part) for part in table), expected)
+            self.assertEqual({k: sum(part) for k, part in exceptions.items()}, PORT_LATENCY_AFTER_RESET[engines])
+        table, _ = port_latency.latency_table(3)
+        self.assertEqual(table, [(256, 8), (235, 18), (214, 30)])
 
     def check_registers(self):
         config = Config.from_registers(0x08101008, 0x00000002, 0x0B95F731)
@@ -573,6 +592,9 @@ class HandWorked:
 # ------------------------------------------------------------------------------
 
 class ModelTest(unittest.TestCase, HandWorked):
+    def test_port_latency(self):
+        self.check_port_latency()
+
     def test_registers(self):
         self.check_registers()
 
@@ -709,6 +731,14 @@ class BrokenModelTest(unittest.TestCase, HandWorked):
         with mock.patch.object(target, name, value):
             with self.assertRaises(AssertionError):
                 check()
+
+    def test_schedule_offsets_dropped(self):
+        table = dict(schedule.TABLE)
+        table[4] = schedule.Schedule(4, 17, (0, 0, 0, 0), (1, 1, 2, 2), (1, 1, 2, 2))
+        self.assertFailsWith(self.check_port_latency, port_latency, "TABLE", table)
+
+    def test_input_ring_of_two_beats(self):
+        self.assertFailsWith(self.check_port_latency, port_latency, "ring_positions", lambda engines: 16)
 
     def test_saturation_removed(self):
         self.assertFailsWith(self.check_branch_metrics, model, "METRIC_MAX", 255)
