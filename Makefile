@@ -34,6 +34,16 @@ RTL_LIST       := $(SYN_DIR)/rtl.f
 FLOW_SDC       := constraints/flow.sdc
 SDC_FILES      := $(wildcard constraints/*.sdc)
 
+# Tops of the benches at each engine count. Neither derivative's top is in
+# the released design, and the five-engine one is made from the four-engine
+# one in the build folder.
+TOP_3          := trellis_detector
+TOP_4          := trellis_detector_e4
+TOP_5          := trellis_detector_e5
+TOP_FILE_4     := rtl/trellis_detector_e4.sv
+TOP_FILE_5     := $(BUILD)/derivative/trellis_detector_e5.sv
+DERIVED_TOP_5  := $(TOP_FILE_5)
+
 # Placed layout, read by the equivalence check and the early sign-off
 PLACED_DEF     := $(PNR_DIR)/placed.def
 PLACED_NETLIST := $(PNR_DIR)/placed.v
@@ -138,10 +148,16 @@ early: $(PLACED_DEF)
 vt-mix: $(PLACED_DEF)
 	python3 scripts/vt_mix.py $(PLACED_DEF)
 
-# Four-state reset check in the simulator
-.PHONY: four-state
-four-state:
-	OUT=$(BUILD)/four_state bash scripts/four_state.sh "$(call SIM_LIST_RUN,four_state_tb)"
+# Four-state reset check in the simulator, at ENGINES engines
+.PHONY: four-state four-state-e4 four-state-e5
+four-state: $(DERIVED_TOP_$(ENGINES))
+	@case "$(ENGINES)" in 3|4|5) ;; *) echo "four-state: no top at $(ENGINES) engines"; exit 1 ;; esac
+	OUT=$(BUILD)/four_state$(if $(filter-out 3,$(ENGINES)),_e$(ENGINES)) ENGINES=$(ENGINES) \
+	    TOP=$(TOP_$(ENGINES)) TOP_FILE=$(TOP_FILE_$(ENGINES)) \
+	    bash scripts/four_state.sh "$(call SIM_LIST_RUN,four_state_tb)"
+
+four-state-e4 four-state-e5: four-state-e%:
+	$(MAKE) --no-print-directory four-state ENGINES=$*
 
 # The whole sign-off on the handed-over layout, release 1.2's metal change of
 # the rebuilt release 1.1, then the project's own checks: scan shift through
@@ -177,6 +193,35 @@ scan-shift: $(SCAN_NETLIST)
 	    --simulator "$(call SIM_LIST_RUN,scan_shift_tb)" --work $(BUILD)/scan/run
 
 # ----------------------------------------------------------------------------
+# Testbench at an engine count
+# ----------------------------------------------------------------------------
+# Every run of the bench list of design.json at ENGINES engines, THREADS runs
+# side by side
+.PHONY: bench bench-e4 bench-e5
+
+BENCH_DIR = $(BUILD)/bench_e$(ENGINES)
+
+$(TOP_FILE_5): $(TOP_FILE_4)
+	@mkdir -p $(@D)
+	sed -e 's/trellis_detector_e4/trellis_detector_e5/g' -e 's/four-engine/five-engine/' \
+	    -e 's/\.ENGINES (4)/.ENGINES (5)/' $< > $@.next
+	@grep -q '^module trellis_detector_e5 ' $@.next && grep -q '\.ENGINES (5)' $@.next \
+	    || { echo "$@: the four-engine top no longer has the expected module name and count"; rm -f $@.next; exit 1; }
+	mv $@.next $@
+
+bench: $(DERIVED_TOP_$(ENGINES))
+	@case "$(ENGINES)" in 3|4|5) ;; *) echo "bench: no top at $(ENGINES) engines"; exit 1 ;; esac
+	@mkdir -p $(BENCH_DIR)
+	{ echo "-v $(WRAP_CELLS)"; echo models/fakeram7_64x256.sv; $(DESIGN_FIELDS); \
+	  $(if $(TOP_FILE_$(ENGINES)),echo $(TOP_FILE_$(ENGINES));) echo "+define+DUT_MODULE=$(TOP_$(ENGINES))"; \
+	  echo tb/trellis_detector_tb.sv; } > $(BENCH_DIR)/files.f
+	bash scripts/bench_runs.sh "$(call SIM_BENCH_RUN,trellis_detector_tb)" $(BENCH_DIR)/files.f $(BENCH_DIR)/runs \
+	    $(ENGINES) $(THREADS)
+
+bench-e4 bench-e5: bench-e%:
+	$(MAKE) --no-print-directory bench ENGINES=$*
+
+# ----------------------------------------------------------------------------
 # Wrap run of the testbench
 # ----------------------------------------------------------------------------
 # It stays out of the bench list of design.json, because the mutant check
@@ -200,7 +245,8 @@ wrap:
 # ----------------------------------------------------------------------------
 # Each step runs once. Once synthesis or placement fails, the steps that
 # need their results are counted as failed without being run.
-CI_STEPS    := tool-check signoff-quick wrap synth place equiv early check-floorplan scan-shift vt-mix
+CI_STEPS    := tool-check signoff-quick wrap bench-e4 bench-e5 four-state-e4 four-state-e5 synth place equiv early \
+               check-floorplan scan-shift vt-mix
 CI_BLOCKING := tool-check synth place
 
 .PHONY: ci
