@@ -764,8 +764,8 @@ states it.
        gain or lose a pin.
      - A mask set built for release 1.1 needs those eleven masks renewed.
      - run 13
-   * - The port latency of a sector is specified and checked at three engines only, with both streams running without
-       a gap since the last core reset.
+   * - The port latency of a sector is specified with both streams running without a gap since the last core
+       reset.
      - After a gap in either stream the latency is not specified.
      - the specification, section 9.6
 

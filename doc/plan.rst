@@ -574,42 +574,110 @@ The stream register then holds the word for the rest of the frame. The RTL asser
 
 The port latency of a sector is counted from the rising ``clk`` edge on which its first sample beat transfers
 (``smp_valid`` and ``smp_ready`` high) to the edge on which its first decision beat transfers (``dec_valid`` and
-``dec_ready`` high). At three engines it depends on the engine of the sector's first window, which is engine k mod 3 for
-stream window k (section 8.2). The table below gives it in cycles, with its two parts.
+``dec_ready`` high). It depends on the engine count and on the engine of the sector's first window, which is engine
+k mod ``ENGINES`` for stream window k (section 8.2). The table below gives it in cycles, with its two parts.
 
 .. list-table::
    :header-rows: 1
 
-   * - engine of the first window
-     - first beat to the event words
-     - event words to the first decision beat
+   * - ENGINES
+     - engine of the first window
+     - first beat to the event word
+     - event word to the first decision beat
      - port latency
-   * - 0
+   * - 3
+     - 0
      - 256
      - 8
      - 264
-   * - 1
+   * - 3
+     - 1
      - 235
      - 18
      - 253
-   * - 2
+   * - 3
+     - 2
      - 214
      - 30
      - 244
+   * - 4
+     - 0
+     - 224
+     - 8
+     - 232
+   * - 4
+     - 1
+     - 216
+     - 11
+     - 227
+   * - 4
+     - 2
+     - 225
+     - 8
+     - 233
+   * - 4
+     - 3
+     - 217
+     - 11
+     - 228
+   * - 5
+     - 0
+     - 269
+     - 8
+     - 277
+   * - 5
+     - 1
+     - 256
+     - 18
+     - 274
+   * - 5
+     - 2
+     - 243
+     - 30
+     - 273
+   * - 5
+     - 3
+     - 230
+     - 40
+     - 270
+   * - 5
+     - 4
+     - 218
+     - 50
+     - 268
 
-Windows 3t, 3t + 1 and 3t + 2 share slot t, because the slot offsets are all 0 at three engines (section 8.3). Their
-recursions run in the same frames, and their event words are written to the three window stores in the same cycle. The
-sample stream takes three positions a cycle, so the first beat of window 3t + e is taken 64e / 3 cycles after that of
-window 3t, rounded down to 21 and 42 cycles. A window that starts on a later engine therefore waits less for its event
-word. The output unit then takes the three windows in engine order. Each window passes in 10 to 12 cycles, because the
-read of its second lane word waits until the first has left the hold register and for a free cycle of the window store.
-The first decision beat of the window on engine 1 therefore leaves 10 cycles after that of engine 0, and that of
-engine 2 another 12 cycles later.
+The first part follows from the schedule of section 8.3. The backward recursion over window k = ``ENGINES`` t + e runs
+in slot t + 1 of engine e, whose last frame is 16 (t + 2) + o_e + L - 1 (section 8.2). That frame's backward read
+delivers position 0 in active cycle B_e + 5 of the frame (section 8.4), the correlator's result follows 16 active
+cycles later, and the event word is written in the next cycle, in which the window store is free. The first beat of
+window ``ENGINES`` t is taken 9 cycles before frame 16t starts, or 10 at five engines, whose input ring holds three
+beats in place of two. On engine 0, which reads B in cycle 1, this gives 9 + 4 x (16 + 25 + 15) + 6 + 16 + 1 = 256
+cycles at three engines, 9 + 4 x (16 + 17 + 15) + 23 = 224 at four and 10 + 4 x (16 + 28 + 15) + 23 = 269 at five.
 
-These values hold for every sector while the sample stream has offered a beat in every cycle since the first beat after
-a core reset, so that no flush window has run and every frame follows the one before, and while ``dec_ready`` has been
-high whenever a decision beat was due. Short last windows in earlier sectors do not change them. After a gap in either
-stream the port latency is not specified, and at four and five engines it is not given.
+On the other engines the first beat of the window is taken later, because the input takes ``ENGINES`` positions a
+cycle. The delay is 64e / ``ENGINES`` cycles, moved to the cycle in which the input ring has room: 21 and 42 cycles at
+three engines, 16, 32 and 48 at four, and 13, 26, 39 and 51 at five. At three and five engines the offsets are all 0,
+so the windows of a slot have their event words written in the same cycle, and a window on a later engine waits less
+for its own. At four engines the event word of engine e comes 4 o_e cycles after engine 0's, one more on engines 2
+and 3, which read B in cycle 2. That is 0, 8, 33 and 41 cycles against first beats 0, 16, 32 and 48 cycles apart.
+
+The second part is 8 cycles when the output unit is free. The read-out reads the event word and the first lane word in
+the next free cycles of the window store, and the first beat passes the output unit's queue. The output unit takes the
+engines in turn, so a window whose event word comes while the window before it is still leaving waits for it. A
+window passes in 10 to 12 cycles, because the read of its second lane word waits until the first has left the hold
+register and for a free cycle of the window store, which the engine's lane writes for its next window also use. At
+three and five engines the windows of a slot leave one after another, 10, 12, 10 and 10 cycles apart. At four engines
+the event words of engines 1 and 3 come 8 cycles after those of engines 0 and 2, whose windows take 11 cycles to
+pass, so they wait 3 cycles. The window of engine 2 finds the output unit free.
+
+These values hold for every sector while the sample stream has offered a beat in every cycle since the first beat
+after a core reset, so that no flush window has run and every frame follows the one before, and while ``dec_ready``
+has been high whenever a decision beat was due. Short last windows in earlier sectors do not change them. At five
+engines the input ring starts empty after a core reset and reaches the phase of the table during stream window 2. A
+sector whose first window is stream window 0 then takes 276 cycles (268 and 8), and one whose first window is stream
+window 1 takes 275 (257 and 18). At three and four engines window 0 already has the phase of the table. After a gap in
+either stream the port latency is not specified. The reference model's latency study follows the sample side, the
+schedule and the read-out cycle by cycle and gives every value above (section 10.1).
 
 The flush runs frames for 68 frames after the last row of sector data at three engines (60 at four, 71 at five). That is
 the oldest word age of section 8.3, four frames for the correlator, and eight frames of margin.
@@ -623,6 +691,11 @@ the oldest word age of section 8.3, four frames for the correlator, and eight fr
 A bit-exact reference model in Python implements sections 2 to 7 and writes the test vectors in tests/cases/. It checks
 on every window that no compare operand pair of the recursions differs by 128 or more.
 
+The model's latency study (tests/model/port_latency.py) steps the sample side, the frames of the schedule table and
+each engine's read-out and the output unit cycle by cycle, and gives the port latencies of section 9.6 at three, four
+and five engines. The model's self-test holds it to that table. The self-test was seen to fail with the four-engine
+slot offsets set to 0 and with an input ring of two beats at five engines.
+
 10.2 Testbench
 --------------
 
@@ -630,21 +703,59 @@ The self-checking testbench drives the block from the model's vectors and compar
 listed in the design review record against the findings that they cover.
 
 The workload run (``test=workload``) streams five sectors of 64 windows back to back, with a sample beat offered in
-every cycle and ``dec_ready`` held high. It measures the throughput over whole sectors after the fill and before the
-drain, from the first decision beat of sector 1 to that of sector 1 + m. Here m is the least number of sectors whose
-window count is a multiple of ``ENGINES``, so that both ends of the span fall on the same engine's turn. At three
-engines m is 3, and the span holds 192 windows, which must take 4,096 cycles. The run prints ``FIGURE gbps``, the
-decision bits of the span per nanosecond of its length to three decimals, with ``FIGURE engines`` (read from
-``CONFIG``) and ``FIGURE cycles`` (first sample beat to last decision beat). It fails when the case has too few sectors
-for a span, when either stream paused before the span ended, or when the span does not hold exactly ``ENGINES``
-decision bits a cycle. A count above that can only come from a fault of the measurement. The sign-off power check takes
-its switching activity from the same run.
+every cycle and ``dec_ready`` held high. It measures the throughput after the fill and before the drain, from the first
+decision beat of sector 1 over n windows to the first decision beat of the window that follows them. Here n is the
+largest multiple of ``ENGINES`` for which the span ends by the first window of the last sector, so that both ends of
+the span fall on the same engine's turn. The table gives the span at each engine count.
 
-Every run checks the port latency of section 9.6 on each sector that meets its stream conditions, and prints how many
-sectors it checked on each engine. The runs ``test=workload``, ``test=apb_reset`` and ``test=flush`` stream every
-sector back to back, and they fail unless every sector was checked at three engines. The other runs check the sectors
-that meet the conditions, such as those sent after each core reset in ``test=core_reset`` and the back-to-back part of
-``test=short_last``.
+.. list-table::
+   :header-rows: 1
+
+   * - ENGINES
+     - windows in the span (n)
+     - cycles of the span
+     - ``FIGURE gbps``
+   * - 3
+     - 192 (sectors 1 to 3)
+     - 4,096
+     - 2.400
+   * - 4
+     - 192 (sectors 1 to 3)
+     - 3,072
+     - 3.200
+   * - 5
+     - 190
+     - 2,432
+     - 4.000
+
+The run prints ``FIGURE gbps``, the decision bits of the span per nanosecond of its length to three decimals, with
+``FIGURE engines`` (read from ``CONFIG``) and ``FIGURE cycles`` (first sample beat to last decision beat). It fails
+when the case has too few sectors for a span, when either stream paused before the span ended, or when the span does
+not hold exactly ``ENGINES`` decision bits a cycle. A count above that can only come from a fault of the measurement.
+A copy of the bench whose span was one window short of whole turns failed at five engines (12,096 bits in 2,422
+cycles). The sign-off power check takes its switching activity from the same run.
+
+Every run checks the port latency of section 9.6 on each sector that meets its stream conditions, at the engine count
+that ``CONFIG`` reads, and prints how many sectors it checked on each engine. The runs ``test=workload``,
+``test=apb_reset`` and ``test=flush`` stream every sector back to back, and they fail unless every sector was checked,
+at every engine count. The other runs check the sectors that meet the conditions, such as those sent after each core
+reset in ``test=core_reset`` and the back-to-back part of ``test=short_last``. At four engines every sector of 64
+windows starts on engine 0, and ``test=syndromes`` checks sectors on all four engines. A copy of the bench with 234
+cycles for engine 2 at four engines failed ``test=syndromes`` and ``test=short_last``.
+
+The configuration change run (``test=config_change``) holds the decision stream from the write of ``CTRL.COMMIT``
+until the sector that takes the commit has started and writes to the shadow copy, still in use by the sector before,
+have been refused with ``STATUS.SHADOW_BUSY`` set. The run fails if no such write was tried. Held only from the first beat of the sector that takes the commit,
+the sector before had already left at four engines, and the run failed.
+
+The bench and its cases serve three, four and five engines unchanged. ``make bench ENGINES=4`` (or 5, or 3 for the
+released top) runs every entry of the bench list of design.json in the simulator on the RTL at that count, up to
+``THREADS`` runs side by side, prints each run's verdict and time, and fails unless every run exits without error with
+``BENCH PASS`` as its last line. Four engines use the top ``trellis_detector_e4``. The five-engine top is made in the
+build folder from it, with the count and the module name changed, and is not part of the released design. Each run is
+given ``+engines=N``, and the bench then fails unless ``CONFIG`` reads N. ``make four-state ENGINES=N`` runs the
+four-state reset check at a count in the same way. The continuous integration runs both at four and five engines. A
+five-engine top built with ``ENGINES`` = 4 failed every bench run and the four-state check.
 
 Every run reads ``SECTORS``, ``CORRECTED``, ``ERASURE_CORRECTED`` and ``UNCORRECTED`` once its traffic has drained
 and compares them with the model's totals over the sectors sent since the last core reset. In the erasures and
@@ -886,14 +997,20 @@ generator has a candidate for every nonzero syndrome (section 6.3), so ``MODE`` 
 under configurations whose every enabled mask is such a multiple, and a sector holds either corrected or uncorrected
 windows, never both. The runs therefore reach the passing of corrected windows only across sectors of two
 configurations. That a capture under ``MODE`` = 1 is a window that ``UNCORRECTED`` counts is checked from the model's
-words and from the counter's step over a sector, not in the cycle in which both happen. The port
-latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
-core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
+words and from the counter's step over a sector, not in the cycle in which both happen. The RTL's assertions assume a
+run that starts with a core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
 ``rst_n`` pulse is not checked by any run. Control mutant 109 of the default draw, engine 1's ``sum_valid`` stuck at 1,
 survives because its extra valid beats come only between windows, where ``out_done`` stays low without
 ``score_last`` and the next window's first position empties every bin. It could show at the ports only after an
 ``rst_n`` pulse shorter than specified, since a ``score_last`` left in flight by a core reset is gone after eight
 ``clk`` edges of reset and the shortest specified pulse holds the core in reset for fifteen or more.
+
+The port latencies at four and five engines were derived by the model's latency study, which follows the RTL's
+read-out and output unit cycle by cycle, and agree with the simulated RTL. They are not an independent prediction of
+the design's timing. At four engines the runs that must check every sector start every sector on engine 0, so the
+latency on engines 1 to 3 is checked only by ``test=syndromes`` and ``test=short_last``. The sign-off command's bench,
+coverage and mutant checks run the released top at three engines alone. The runs at four and five engines are made by
+``make bench`` in the simulator and are seen only by the continuous integration.
 
 11. Clocks, resets and test
 ===========================
