@@ -420,9 +420,11 @@ in the same write. ``MODE`` reads back as written, whether the capture is armed 
 - A read of a capture register in the cycle of a capture returns the value before it. A read of ``CAPTURE`` in the
   cycle of a window that would be captured returns the value before that window, ``MODE`` included. The register file
   performs one access at a time, so a read never meets a write in one cycle.
-- A core reset clears ``ARM``, ``HELD``, ``MODE`` and every capture register, like the counters.
+- A core reset clears ``ARM``, ``HELD``, ``MODE`` and every capture register, like the counters. This holds also where
+  the core enters reset in the cycle of a capture.
 - ``presetn`` resets only the bridge: the capture keeps waiting or holding, ``MODE`` keeps its value, and an access cut
-  by it acts as in section 4.2.
+  by it acts as in section 4.2. A window that leaves while the bridge is in reset is captured or passed as at any
+  other time.
 
 Windows with a zero syndrome, windows cut by a core reset before they leave, and flush windows are never captured.
 
@@ -531,6 +533,12 @@ Where two events meet on one register or resource in the same ``clk`` cycle, the
        and the written ``MODE`` holds from the next window on
    * - a read of ``CAPTURE`` and a window that would be captured
      - the read returns the value before the capture, ``MODE`` included
+   * - a write of 0 to ``CAPTURE.ARM`` that changes ``MODE``, and a window that would be captured
+     - the window is not captured, the capture is disarmed, and ``CAPTURE`` reads the written ``MODE``
+   * - the core entering reset and a capture
+     - the reset wins, and ``CAPTURE`` and every capture register read 0 after it
+   * - ``presetn`` asserted and a capture
+     - the window is captured as without the bridge reset
    * - a write clearing ``CTRL.ENABLE`` and a beat offered
      - the beat is accepted if ``smp_ready`` was high in that cycle
 
