@@ -662,7 +662,9 @@ the pipeline empty, inside a sector whose sample stream has stopped, or with ``d
 both streams have been still for 400 cycles. With ``dec_ready`` high the windows that have left are then those whose
 first beat has transferred, and the bench checks that none left during the arm. The window to be captured is the first
 window with a nonzero syndrome that had not left. Every capture is read back word by word, ``CAPTURE_SECTOR`` to
-``CAPTURE_RANKED7``, against the model's words for that window. The table lists the steps of the run.
+``CAPTURE_RANKED7``, against the model's words for that window. The run passes unchanged at three, four and five
+engines, because every expected window follows from the model's words and from the departures that the run measures,
+never from the engine count. The table lists the steps of the run.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +679,8 @@ window with a nonzero syndrome that had not left. Every capture is read back wor
    * - ``ARM`` = 0 and a write of ``HELD`` while held, a re-arm, then ``ARM`` = 0
      - ``HELD`` stays and ignores the write, the re-arm clears it and keeps the contents, and after the disarm no
        window is taken
-   * - a sector of 20 windows sent in two parts, armed between them
+   * - a sector of 20 windows sent in two parts, armed between them. The first part starts at eight windows and grows
+       by one window until a window has left, since the pipeline holds more windows at more engines
      - the first window that had not left is taken, with its index in the sector
    * - armed after a sector whose last window has a nonzero syndrome
      - that window is not taken, and the first window of the next sector is, with its sector count
@@ -775,6 +778,9 @@ against the model as above. The table lists the steps.
      - ``HELD`` stays, and the uncorrected window passes
    * - armed with ``MODE`` = 1, then sector 6
      - the erasure-corrected window passes, and ``ERASURE_CORRECTED`` steps by one
+   * - armed with ``MODE`` = 1, then sectors 0 and 3 back to back, with a commit of no event enabled between them
+     - sector 3 starts before the last window of sector 0 has left, the corrected windows pass, and the first window of
+       sector 3 is taken
 
 The same-cycle trials of ``MODE`` use the alignment that the sweep found, in the sectors of ``capture_cycle``, whose
 W0, W1, W3 and W4 are corrected, and in the last two sectors of ``capture_mode``, which have the shape of
@@ -805,6 +811,50 @@ interface specification applied window by window in order. The table lists the t
    * - write of ``ARM`` = 1 and ``MODE`` = 0 while armed with ``MODE`` = 1, no event enabled
      - the capture cycle of the uncorrected W0
      - W0 is not taken, and W1 is
+   * - write of ``ARM`` = 0 and ``MODE`` = 1 while armed with ``MODE`` = 0
+     - the capture cycle of the corrected W0, and the cycles before and after it
+     - before and in the capture cycle nothing is taken and ``CAPTURE`` reads ``MODE``; after it W0 is held and
+       ``CAPTURE`` reads ``HELD`` and ``MODE``
+   * - write of ``ARM`` = 0 and ``MODE`` = 0 while armed with ``MODE`` = 1, no event enabled
+     - the capture cycle of the uncorrected W0, and the cycles before and after it
+     - before and in the capture cycle nothing is taken and ``CAPTURE`` reads 0; after it W0 is held
+   * - write of ``ARM`` = 0 with the other ``MODE``, in the sectors of both kinds
+     - the capture cycle of W0
+     - nothing is taken, and ``CAPTURE`` reads the written ``MODE`` alone
+
+A copy of the register file in which a write of ``ARM`` = 0 wins over the capture only if it keeps ``MODE`` fails the
+three trials of ``ARM`` = 0 in the capture cycle, and a copy that judges ``MODE`` by the previous window's ``FOUND``
+takes window 1 of sector 3 in the back-to-back step.
+
+The capture run then places resets over the capture cycle of W0 of the ``capture_cycle`` sectors, with the capture
+armed. ``rst_n`` falls in the cycle in which the trials' accesses start, and the sample stream is moved so that the
+edge on which the core enters reset comes from eight cycles before to three cycles after the edge on which the first
+decision beat of W0 is due, one trial a cycle. That beat and ``smp_ready`` are the only signs of the entry edge at the
+ports. The stream has ended by then, so the entry edge is measured once with the core idle and ``rst_n`` falling at the
+same point of a cycle, and each trial checks that W0's first beat transfers exactly when the entry edge does not come
+before it. The capture cycle follows the window's first beat into the output unit and ends no later than that beat's
+transfer, so it falls inside the swept span as long as the output unit passes a first beat on within eight cycles,
+which the specification does not state. ``presetn`` pulses of three to six ``pclk`` cycles fall eight cycles
+before W0's first beat is due, which leaves at least four cycles of bridge reset on either side of it. The table lists
+the trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - checked
+   * - ``rst_n`` in each of the twelve cycles
+     - ``CAPTURE``, every capture register and the counters read 0, and a new arm takes W0 of the two sectors sent
+       again, with sector count 1
+   * - ``presetn`` with ``MODE`` = 0, and with ``MODE`` = 1 over the corrected windows of ``capture_cycle``
+     - W0 is held, or nothing is taken and ``CAPTURE`` reads ``ARM`` and ``MODE``, as without the pulse
+   * - ``presetn`` with ``MODE`` = 1 over the uncorrected W0 of ``capture_mode``
+     - W0 is held, and ``CAPTURE`` reads ``HELD`` and ``MODE``
+
+A copy of the register file that clears the capture on the first cycle of a core reset alone, with a capture in that
+cycle taking precedence, fails the trial whose entry edge comes one cycle before W0's first beat is due and no other,
+at every engine count. A copy that holds captures back while the bridge is in reset fails the ``presetn`` trials with
+``MODE`` = 0 and with the uncorrected W0.
 
 The reset values run (``test=reset_values``) arms the capture before its first sector and requires ``HELD`` and a
 nonzero syndrome in ``CAPTURE_WINDOW`` before its core reset, so that the reset is seen to clear a held capture.
@@ -817,9 +867,12 @@ sample stream and arms the capture when 65,533 to 65,535 windows of the long sec
 have, and after 65,534 and after 65,535 of the short sectors, and it reads the four counters at each stop. It thus
 checks ``INDEX`` across its wrap, the capture's sector count at 0xFFFF and 0x1_0000, and ``CORRECTED`` and
 ``SECTORS`` across the carry into their upper halves, while every decision beat is compared and the RTL's assertions
-are on. It simulates 3.5 ms, or 2.8 million ``clk`` cycles, in under a minute and a half. The mutant check would repeat
-it for every mutant, so it is not among the sign-off command's bench runs. The continuous integration runs it instead
-(``make wrap``), and it fails on the simulator's exit status as well as on the bench's verdict. The metric store's
+are on. It simulates 3.5 ms, or 2.8 million ``clk`` cycles, in under a minute and a half, and passes unchanged at four
+and five engines. It stays out of the sign-off command's bench, whose runs may take 40 s together: in that command's
+simulator the run alone takes 54 s, at the 66 us of simulated time a second that the bench logs show, and gates and
+mutants would repeat it. It cannot be made shorter, because ``INDEX`` wraps only after 65,536 windows of one sector,
+or 1.4 million ``clk`` cycles at three engines. The continuous integration runs it instead (``make wrap``), and it
+fails on the simulator's exit status as well as on the bench's verdict. The metric store's
 word-age assertions keep a 32-bit frame count and 64-bit word numbers, so they hold in any run of fewer than 2^31
 frames. With the former 16-bit count they fail in this run once 65,536 frames have passed.
 
@@ -827,11 +880,9 @@ In every run the bench holds the design's assertions off for the first four ``cl
 enters on a ``clk`` edge, so in a four-state simulator it is unknown at the first two edges, and no disable clause
 holds there.
 
-No run lets the 32-bit sector count or a counter wrap, which takes 2^32 sectors or windows. No run places a core reset
-or a ``presetn`` pulse in the cycle of a capture, and the accesses in that cycle are tried at the phase of ``pclk``
-against ``clk`` of one seed only. The same-cycle trials rest on the assumption stated above, and the wrap run lies
-outside the sign-off command's bench. No run writes ``ARM`` = 0 together with a change of ``MODE`` in the cycle of a
-capture.
+No run lets the 32-bit sector count or a counter wrap, which takes 2^32 sectors or windows. The accesses in the cycle
+of a capture are tried at the phase of ``pclk`` against ``clk`` of one seed only. The same-cycle trials rest on the
+assumption stated above, and the wrap run lies outside the sign-off command's bench.
 
 10.3 Warm-up accuracy
 ---------------------
@@ -878,14 +929,22 @@ Up to release 1.0 a window whose syndrome was met by flipping only erased bits c
 seven ranked events were written to each window store and never read back. Release 1.1 counts the first kind in
 ``ERASURE_CORRECTED`` and lets firmware capture a window's ranked events (section 6.4). The capture holds one window
 at a time: windows that leave while it holds, or before firmware re-arms it, are not seen. The capture's rules for an
-access in the cycle of a capture are checked only under the assumption that a read and a write started together act
-in the same cycle, the wrap of ``INDEX`` only by a run of the continuous integration outside the sign-off bench, and
-the wrap of the 32-bit sector count by no run (section 10.2). Release 1.2 adds ``CAPTURE.MODE``, which limits the
-capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
-generator has a candidate for every nonzero syndrome (section 6.3), so ``MODE`` = 1 differs from ``MODE`` = 0 only
-under configurations whose every enabled mask is such a multiple, and a sector holds either corrected or uncorrected
-windows, never both. The runs therefore reach the passing of corrected windows only across sectors of two
-configurations. That a capture under ``MODE`` = 1 is a window that ``UNCORRECTED`` counts is checked from the model's
+access in the cycle of a capture are checked only under the assumption that a read and a write started together act in
+the same cycle, the wrap of ``INDEX`` only by a run of the continuous integration outside the sign-off bench, which
+alone would take longer than the 40 s that the bench's runs may take together, and the wrap of the 32-bit sector count
+by no run (section 10.2). The core reset trials find the entry edge on an idle core and take it to be the same in every
+trial, which W0's first beat confirms only at the two trials on either side of the beat, and they cover the capture
+cycle only if the output unit passes a first beat on within eight cycles. A capture that outlives a core reset in its
+cycle shows only in a design that clears the capture on fewer cycles than the reset lasts, since a reset held for
+fifteen or more cycles clears whatever its first cycle leaves. The ``presetn`` trials have no access in flight, so a
+request that ``presetn`` cuts in the cycle of a capture is not tried. Release 1.2 adds ``CAPTURE.MODE``, which limits
+the capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
+generator has a candidate for every nonzero syndrome (section 6.3), so ``MODE`` = 1 differs from ``MODE`` = 0 only under
+configurations whose every enabled mask is such a multiple. Events are scored over erased positions too (section 6.2),
+so no pattern of erasures leaves a window without a candidate, and a sector holds either corrected or uncorrected
+windows, never both. The capture run therefore meets the two kinds in one stream only across a configuration change,
+with the uncorrected sector started while the corrected one is still in the pipeline. That a capture under ``MODE`` = 1
+is a window that ``UNCORRECTED`` counts is checked from the model's
 words and from the counter's step over a sector, not in the cycle in which both happen. The port
 latency of section 9.6 is given and checked at three engines only. The RTL's assertions assume a run that starts with a
 core reset: from an all-ones state, an assertion of the input unit fails before the reset has acted. The width of the
