@@ -870,9 +870,10 @@ checks ``INDEX`` across its wrap, the capture's sector count at 0xFFFF and 0x1_0
 are on. It simulates 3.5 ms, or 2.8 million ``clk`` cycles, in under a minute and a half, and passes unchanged at four
 and five engines. It stays out of the sign-off command's bench, whose runs may take 40 s together: in that command's
 simulator the run alone takes 54 s, at the 66 us of simulated time a second that the bench logs show, and gates and
-mutants would repeat it. It cannot be made shorter, because ``INDEX`` wraps only after 65,536 windows of one sector,
-or 1.4 million ``clk`` cycles at three engines. The continuous integration runs it instead (``make wrap``), and it
-fails on the simulator's exit status as well as on the bench's verdict. The metric store's
+mutants would repeat it. ``INDEX`` wraps only after 65,536 windows of one sector, or 1.4 million ``clk`` cycles at three
+engines, so a run that wraps it alone would still take about 27 s (an estimate at the same rate), two thirds of the
+budget, where the eleven runs together take 3.9 s in the same check. The continuous integration runs it instead
+(``make wrap``), and it fails on the simulator's exit status as well as on the bench's verdict. The metric store's
 word-age assertions keep a 32-bit frame count and 64-bit word numbers, so they hold in any run of fewer than 2^31
 frames. With the former 16-bit count they fail in this run once 65,536 frames have passed.
 
