@@ -1291,7 +1291,10 @@ The derivative ``trellis_detector_e4`` is the released RTL at ``ENGINES`` = 4, w
 release 1.2's ports, pin order, registers and function. It delivers 3.2 Gb/s with eight 64x256 SRAMs, four metric
 banks and four window stores, at 800 MHz. Its ``ID`` reads 0x5444_0003 and ``CONFIG`` reads four engines. The
 released design is not changed by it. The figures of this section come from ``make trial-e4`` at commit b5c8193
-(run 16), a synthesis at the flow's settings with no layout.
+(run 16), a synthesis at the flow's settings with no layout. The figures that only a layout gives (timing after the
+clock tree, skew, power, static drop and the routed cell count) are given for the release at three engines alone,
+since neither derivative has been laid out. The port latency and throughput of both derivatives are given in sections
+9.6 and 10.2.
 
 15.1 Size
 ---------
