@@ -198,3 +198,14 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - \-
      - 11,859
      - 17_hold_reference.rst
+   * - 18
+     - ba4c3cd
+     - whole sign-off of release 1.2's layout with the bench for three to five engines (PASS), and a rehearsal of the
+       continuous integration
+     - +78.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,859
+     - 18_bench_signoff.rst
