@@ -68,7 +68,8 @@ in run 15). The worst-path report gave, at FF, +7.9 ps on engine 1's error filte
 =========================
 
 The rehearsal passed all 14 steps in 1,231 s, against the 30 minutes allowed (the last landing took 1,148 s with four
-steps fewer).
+steps fewer). A second rehearsal on commit 6166ae5, which adds this record and the README's text to ba4c3cd and
+nothing else, passed all 14 steps in 1,184 s (bench 297 s, coverage 300 s, mutants 745 s in the sign-off command).
 
 .. code-block:: text
 
