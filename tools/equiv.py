@@ -10,7 +10,6 @@ import shutil
 import subprocess
 import sys
 
-TOP = "trellis_detector"
 REMOVED_PORTS = ["scan_out"]
 HELD_INPUTS = {"scan_en": 0, "test_mode": 0}
 CLOCKS = ["clk", "pclk"]
@@ -52,11 +51,11 @@ def read_file_list(path):
     return sources, includes, defines
 
 
-def strip_ports(text, ports):
+def strip_ports(text, top, ports):
     """Turn the named output ports of the top into plain wires."""
-    header = re.search(r"\bmodule\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
+    header = re.search(r"\bmodule\s+" + top + r"\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit(f"equiv: no module {TOP} in the netlist")
+        sys.exit(f"equiv: no module {top} in the netlist")
     names = [name.strip() for name in header.group(1).split(",")]
     for port in ports:
         if port not in names:
@@ -75,6 +74,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--files", required=True, help="file list of the RTL")
     parser.add_argument("--engines", required=True)
+    parser.add_argument("--top", default="trellis_detector", help="a derivative's top fixes ENGINES itself")
     parser.add_argument("--hints", help="stage folder of the synthesis run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", default="4")
@@ -90,8 +90,11 @@ def main():
     sources, includes, defines = read_file_list(options.files)
 
     # Reference without the scan outputs
-    reference = ["gatesyn", "ref", "--top", TOP, "-G", f"ENGINES={options.engines}",
-                 "--threads", options.threads, "--ignore-assertions",
+    top = options.top
+    reference = ["gatesyn", "ref", "--top", top]
+    if top == "trellis_detector":
+        reference += ["-G", f"ENGINES={options.engines}"]
+    reference += ["--threads", options.threads, "--ignore-assertions",
                  "-o", "in/ref.v", "--findings", "in/ref.findings"]
     for library in libraries:
         reference += ["--lib", library]
@@ -124,7 +127,7 @@ def main():
     with open(options.netlist) as netlist:
         text = netlist.read()
     with open(os.path.join(inputs, "netlist.v"), "w") as copy:
-        copy.write(strip_ports(text, REMOVED_PORTS))
+        copy.write(strip_ports(text, top, REMOVED_PORTS))
 
     hints = []
     if options.hints:
@@ -138,8 +141,8 @@ def main():
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/netlist.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{TOP}'",
-        f"verilog_design2_top: '{TOP}'",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
         f"liberty_files: {listing(libraries)}",
         "mode: replace",
         f"golden_x: {golden_x}",

@@ -18,6 +18,11 @@ SYNTH_RUN      = $(SYNTH) tools/synth.tcl engines=$(ENGINES) files=$(1) sdc=$(2)
 SYNTH_TOP_RUN  = $(SYNTH) --no-guess --allow OUT-012 tools/synth.tcl top=$(1) engines=$(ENGINES) files=$(2) \
                  sdc=$(3) out=$(4) threads=$(THREADS)
 
+# $(call SYNTH_DESIGN_RUN,file list,sdc,output folder) : the released top or
+# the derivative that DESIGN names
+SYNTH_DESIGN_RUN = $(if $(filter trellis_detector,$(DESIGN)),$(call SYNTH_RUN,$(1),$(2),$(3)),\
+                   $(call SYNTH_TOP_RUN,$(DESIGN),$(1),$(2),$(3)))
+
 # ----------------------------------------------------------------------------
 # Place and route (OpenROAD commands and scripts)
 # ----------------------------------------------------------------------------
@@ -55,7 +60,7 @@ EQUIV_VERSION    = $(EQCHECK_VERSION) $(SYNTH_VERSION)
 
 # $(call EQUIV_RUN,netlist,file list,synthesis stages,work folder)
 EQUIV_RUN        = python3 tools/equiv.py --netlist $(1) --files $(2) --hints $(3) --work $(4) \
-                   --engines $(ENGINES) --threads $(THREADS) --wall 1800
+                   --top $(DESIGN) --engines $(ENGINES) --threads $(THREADS) --wall 1800
 
 TOOL_VERSIONS  = $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQCHECK_VERSION)
 
