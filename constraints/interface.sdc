@@ -6,17 +6,20 @@
 # Cell lookup
 # ----------------------------------------------------------------------------
 # The layout's netlist is flat, with dotted names. Synthesis keeps the units
-# as modules and shows the same cells with '/' between the levels. A pattern
-# that finds no cell is an error, so that no exception loses its ends.
+# as modules and shows the same cells with '/' between the levels. The
+# four-engine derivative holds the detector as u_detector, whose flat names
+# carry that prefix. A pattern that finds no cell is an error, so that no
+# exception loses its ends.
 proc cells_named {pattern} {
-    set found [get_cells -quiet $pattern]
-    if {![llength $found]} {
-        set found [get_cells -quiet [string map {. /} $pattern]]
+    foreach scope {{} u_detector.} {
+        foreach name [list $scope$pattern [string map {. /} $scope$pattern]] {
+            set found [get_cells -quiet $name]
+            if {[llength $found]} {
+                return $found
+            }
+        }
     }
-    if {![llength $found]} {
-        error "no cell matches $pattern"
-    }
-    return $found
+    error "no cell matches $pattern"
 }
 
 # ----------------------------------------------------------------------------
