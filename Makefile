@@ -7,7 +7,23 @@ SHELL         := bash
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-ENGINES ?= 3
+# The released detector, or its four-engine derivative (DESIGN=trellis_detector_e4,
+# or an e4- target), each in a build folder of its own
+DESIGN  ?= trellis_detector
+DERIVATIVE := trellis_detector_e4
+
+ifeq ($(DESIGN),trellis_detector)
+ENGINES     ?= 3
+BUILD       := build
+DESIGN_FILE := design.json
+else ifeq ($(DESIGN),$(DERIVATIVE))
+override ENGINES := 4
+BUILD       := build/e4
+DESIGN_FILE := designs/$(DERIVATIVE).json
+else
+$(error DESIGN must be trellis_detector or $(DERIVATIVE))
+endif
+
 THREADS ?= 4
 
 export THREADS
@@ -17,7 +33,6 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # ----------------------------------------------------------------------------
 # Folders and files
 # ----------------------------------------------------------------------------
-BUILD          := build
 SYN_DIR        := $(BUILD)/syn
 PNR_DIR        := $(BUILD)/pnr
 EQ_DIR         := $(BUILD)/eq
@@ -25,7 +40,6 @@ SIGNOFF_DIR    := $(BUILD)/signoff
 CHECKS_DIR     := $(SIGNOFF_DIR)/checks
 STAMP_DIR      := $(BUILD)/stamps
 
-DESIGN         := trellis_detector
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
@@ -48,11 +62,11 @@ DERIVED_TOP_5  := $(TOP_FILE_5)
 PLACED_DEF     := $(PNR_DIR)/placed.def
 PLACED_NETLIST := $(PNR_DIR)/placed.v
 
-# Sources, include folders and defines of design.json
-DESIGN_FIELDS   = python3 -c 'import json; d = json.load(open("design.json")); \
+# Sources, include folders and defines of the design file
+DESIGN_FIELDS   = python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); \
                   [print(x) for x in d["files"]]; [print("+incdir+" + x) for x in d.get("inc") or []]; \
                   [print("+define+" + x) for x in d.get("defines") or []]'
-RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 
 include tools/tools.mk
 
@@ -80,12 +94,12 @@ FORCE:
 synth: $(NETLIST)
 
 $(STAMP_DIR)/synth: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENGINES=$(ENGINES) $(SYNTH_VERSION))
+	$(call content_stamp,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENGINES=$(ENGINES) $(SYNTH_VERSION))
 
 $(NETLIST): $(STAMP_DIR)/synth
 	@mkdir -p $(SYN_DIR)
 	$(DESIGN_FIELDS) > $(RTL_LIST)
-	$(call SYNTH_RUN,$(RTL_LIST),$(FLOW_SDC),$(SYN_DIR)) > $(SYN_DIR)/synth.log 2>&1 \
+	$(call SYNTH_DESIGN_RUN,$(RTL_LIST),$(FLOW_SDC),$(SYN_DIR)) > $(SYN_DIR)/synth.log 2>&1 \
 	    || { grep -E 'ERROR|FAIL' $(SYN_DIR)/synth.log | head -20; rm -f $@; exit 1; }
 	@grep -E '^SYNTH |FLOW-040' $(SYN_DIR)/synth.log
 
@@ -160,7 +174,7 @@ $(TRIAL_E4_DIR)/outline.txt: $(STAMP_DIR)/trial-e4-outline
 equiv: $(EQ_DIR)/equiv.pass
 
 $(STAMP_DIR)/equiv: $(PLACED_NETLIST) $(NETLIST) FORCE
-	$(call content_stamp,$(PLACED_NETLIST) design.json $(RTL_FILES) tools/equiv.py,ENGINES=$(ENGINES) $(EQUIV_VERSION))
+	$(call content_stamp,$(PLACED_NETLIST) $(DESIGN_FILE) $(RTL_FILES) tools/equiv.py,ENGINES=$(ENGINES) $(EQUIV_VERSION))
 
 $(EQ_DIR)/equiv.pass: $(STAMP_DIR)/equiv
 	@mkdir -p $(EQ_DIR)
@@ -197,13 +211,17 @@ four-state: $(DERIVED_TOP_$(ENGINES))
 four-state-e4 four-state-e5: four-state-e%:
 	$(MAKE) --no-print-directory four-state ENGINES=$*
 
-# The whole sign-off on the handed-over layout, release 1.2's metal change of
-# the rebuilt release 1.1, then the project's own checks: scan shift through
-# every chain of the final netlist, the four-state reset check, the Vt mix of
-# the final layout, clock skew and insertion delay, the bank-to-stream paths
-# with the channel use, the worst setup and hold paths, and the masks that
-# differ from release 1.1. Each report is kept for the hand-off, and those of
-# an earlier run are removed first.
+# The whole sign-off on the handed-over layout, then the project's own
+# checks: scan shift through every chain of the final netlist, the
+# four-state reset check, the Vt mix of the final layout, clock skew and
+# insertion delay, the bank-to-stream paths with the channel use and the
+# worst setup and hold paths. Release 1.2 is the metal change of the rebuilt
+# release 1.1 and adds the masks that differ from it. The derivative adds
+# the add-compare-select loops and the utilization by stage. Each report is
+# kept for the hand-off, and those of an earlier run are removed first.
+ifeq ($(DESIGN),trellis_detector)
+CHECK_REPORTS := scan_shift.txt four_state.txt vt_mix.txt clock.rpt bank_to_stream.rpt paths.txt masks.txt
+
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(RELEASE11_DEF) $(RELEASE_GRT_DB)
 	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
 	mkdir -p $(CHECKS_DIR)
@@ -217,6 +235,29 @@ signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(RELEASE11_DEF) $(RELEASE_GRT
 	$(MAKE) --no-print-directory route-channel-report CHANNEL_REPORT=$(CHECKS_DIR)/bank_to_stream.rpt
 	$(MAKE) --no-print-directory path-report PATH_REPORT=$(CHECKS_DIR)/paths.txt
 	$(MAKE) --no-print-directory mask-report MASK_REPORT=$(CHECKS_DIR)/masks.txt
+else
+CHECK_REPORTS := scan_shift.txt four_state.txt vt_mix.txt clock.rpt bank_to_stream.rpt paths.txt acs_loop.rpt \
+                 utilization.txt
+
+signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST)
+	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
+	mkdir -p $(CHECKS_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(HANDOFF_DIR) -D synth=$(NETLIST) \
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_V) SCAN_CHAINS=$(HANDOFF_CHAINS) \
+	    | tee $(CHECKS_DIR)/scan_shift.txt
+	$(MAKE) --no-print-directory four-state | tee $(CHECKS_DIR)/four_state.txt
+	python3 scripts/vt_mix.py $(HANDOFF_DEF) | tee $(CHECKS_DIR)/vt_mix.txt
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt
+	$(MAKE) --no-print-directory route-channel-report CHANNEL_REPORT=$(CHECKS_DIR)/bank_to_stream.rpt
+	$(MAKE) --no-print-directory path-report PATH_REPORT=$(CHECKS_DIR)/paths.txt
+	$(MAKE) --no-print-directory acs-report ACS_REPORT=$(CHECKS_DIR)/acs_loop.rpt
+	$(MAKE) --no-print-directory utilization-report UTILIZATION_REPORT=$(CHECKS_DIR)/utilization.txt
+endif
+
+# Any target for the four-engine derivative, in its own build folder
+e4-%:
+	$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) $*
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -8,7 +8,7 @@ PLACED_DB      ?= $(PNR_DIR)/6_place_detail.odb
 KLAYOUT        ?= klayout
 
 ROUTE_SCRIPTS  := flow/setup.tcl flow/settings.tcl flow/backend_settings.tcl
-ROUTE_ENV       = RESULTS_DIR=$(ROUTE_DIR) PLACED_DB=$(PLACED_DB) SDC=$(FLOW_SDC)
+ROUTE_ENV       = DESIGN=$(DESIGN) RESULTS_DIR=$(ROUTE_DIR) PLACED_DB=$(PLACED_DB) SDC=$(FLOW_SDC)
 
 FINAL_DB       := $(ROUTE_DIR)/final.odb
 FINAL_DEF      := $(ROUTE_DIR)/final.def
@@ -46,7 +46,7 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 # The stream is written beside the DEF, whose folder the LEF paths count from
 # $(call stream_gds,folder)
 define stream_gds
-	cd $(1) && DEF=final.def GDS=final.gds PLATFORM_DIR=$(PLATFORM_DIR) \
+	cd $(1) && DESIGN=$(DESIGN) DEF=final.def GDS=final.gds PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(KLAYOUT) -zz -r $(CURDIR)/flow/gds.py > gds.log 2>&1 \
 	    || { tail -20 gds.log; rm -f final.gds; exit 1; }
 	@grep -E '^gds:' $(1)/gds.log
@@ -178,12 +178,22 @@ mask-report: $(METAL_DIR)/final.gds $(RELEASE11_GDS)
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt > $(MASK_REPORT) || { cat $(MASK_REPORT); exit 1; }
 	@grep -E '^(library|changed)' $(MASK_REPORT)
 
-# The layout handed over is release 1.2's
-HANDOFF_DB     := $(METAL_DIR)/final.odb
-HANDOFF_DEF    := $(METAL_DIR)/final.def
-HANDOFF_GDS    := $(METAL_DIR)/final.gds
+.PHONY: release-1.2
+release-1.2: metal-change
+
+# The layout handed over is release 1.2's, or the derivative's repaired
+# layout, whose chains are those stitched after placement
+ifeq ($(DESIGN),trellis_detector)
+HANDOFF_DIR    := $(METAL_DIR)
 HANDOFF_CHAINS := $(METAL_DIR)/scan_chains.tsv
-HANDOFF_V      := $(METAL_DIR)/final.v
+else
+HANDOFF_DIR    := $(ECO_DIR)
+HANDOFF_CHAINS := $(PNR_DIR)/scan_chains.tsv
+endif
+HANDOFF_DB     := $(HANDOFF_DIR)/final.odb
+HANDOFF_DEF    := $(HANDOFF_DIR)/final.def
+HANDOFF_GDS    := $(HANDOFF_DIR)/final.gds
+HANDOFF_V      := $(HANDOFF_DIR)/final.v
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -262,12 +272,17 @@ $(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef
 # that the views come from, with release 1.1's port arcs beside release 1.2's
 HANDOFF_REPORTS := $(VIEWS_DIR)/reports
 SIGNOFF_REPORTS := $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
-                   $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/four_state.txt $(CHECKS_DIR)/vt_mix.txt \
-                   $(CHECKS_DIR)/clock.rpt $(CHECKS_DIR)/bank_to_stream.rpt $(CHECKS_DIR)/paths.txt \
-                   $(CHECKS_DIR)/masks.txt
+                   $(addprefix $(CHECKS_DIR)/,$(CHECK_REPORTS))
+
+# Release 1.2 is also set against release 1.1, its predecessor
+ifeq ($(DESIGN),trellis_detector)
+HANDOFF_BEFORE := $(RELEASE11_MODELS)
+else
+HANDOFF_BEFORE :=
+endif
 
 .PHONY: handoff
-handoff: views $(RELEASE11_MODELS)
+handoff: views $(HANDOFF_BEFORE)
 	@rm -rf $(HANDOFF_REPORTS)
 	@mkdir -p $(HANDOFF_REPORTS)
 	@for report in $(SIGNOFF_REPORTS); do \
@@ -279,12 +294,14 @@ handoff: views $(RELEASE11_MODELS)
 	grep -E '^(signoff |PASS|FAIL|OPEN|N/A|SIGNOFF|figures:| )' $(SIGNOFF_DIR)/full.log > $(HANDOFF_REPORTS)/signoff_summary.txt
 	cp $(filter $(CHECKS_DIR)/%,$(SIGNOFF_REPORTS)) $(HANDOFF_REPORTS)/
 	cp $(VIEW_LOG_DIR)/abstract.txt $(HANDOFF_REPORTS)/abstract.txt
-	cp $(VIEW_LOG_DIR)/abstract_change.txt $(HANDOFF_REPORTS)/abstract_change.txt
 	python3 scripts/liberty_arcs.py $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
-	    --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_REPORTS)/liberty_arcs.txt \
+	    --config $(SIGNOFF_CONFIG) --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_REPORTS)/liberty_arcs.txt \
 	    || { cat $(HANDOFF_REPORTS)/liberty_arcs.txt; exit 1; }
+ifeq ($(DESIGN),trellis_detector)
+	cp $(VIEW_LOG_DIR)/abstract_change.txt $(HANDOFF_REPORTS)/abstract_change.txt
 	python3 scripts/liberty_arcs.py $(filter %.lib,$(RELEASE11_MODELS)) --sdc $(filter %.sdc,$(RELEASE11_MODELS)) \
 	    > $(HANDOFF_REPORTS)/liberty_arcs_release_1.1.txt || { cat $(HANDOFF_REPORTS)/liberty_arcs_release_1.1.txt; exit 1; }
+endif
 	@tail -1 $(HANDOFF_REPORTS)/signoff_summary.txt
 	@ls $(HANDOFF_REPORTS)
 
@@ -313,7 +330,13 @@ gds: $(FINAL_GDS)
 
 eco: $(ECO_DIR)/final.gds
 
+# Release 1.2's abstract is also held to release 1.1's; the derivative has
+# no earlier abstract
+ifeq ($(DESIGN),trellis_detector)
 views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt $(VIEW_LOG_DIR)/abstract_change.txt
+else
+views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt
+endif
 
 # Layout picture of the routed design; the place-and-route tool draws none
 ROUTE_PICTURE := $(dir $(HANDOFF_DEF))routed.png
@@ -357,7 +380,11 @@ path-report: $(HANDOFF_DB)
 CHANNEL_REPORT ?= $(ROUTE_DIR)/channel.rpt
 CHANNEL_WORK   := $(BUILD)/bank_to_stream
 
+ifeq ($(DESIGN),trellis_detector)
 CHANNEL_GRT_DB ?= $(RELEASE_GRT_DB)
+else
+CHANNEL_GRT_DB ?= $(ROUTE_DIR)/8_route_global.odb
+endif
 
 route-channel-report: $(HANDOFF_DB) $(CHANNEL_GRT_DB)
 	@mkdir -p $(CHANNEL_WORK) $(dir $(CHANNEL_REPORT))

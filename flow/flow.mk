@@ -4,7 +4,7 @@
 
 OPENROAD     ?= openroad
 PNR_SCRIPTS  := flow/setup.tcl flow/settings.tcl
-PNR_ENV       = RESULTS_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC)
+PNR_ENV       = DESIGN=$(DESIGN) RESULTS_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -2,7 +2,7 @@
 # gds.py : final DEF merged with the cell layouts into GDS
 # ---------------------------------------------------------------------------
 # Run by KLayout (klayout -zz -r gds.py) from the DEF's folder, with DEF, GDS
-# and PLATFORM_DIR in the environment.
+# and PLATFORM_DIR in the environment, and DESIGN for the derivative.
 
 import os
 import re
@@ -13,7 +13,7 @@ import pya
 platform = os.environ["PLATFORM_DIR"]
 def_path = os.environ["DEF"]
 gds_path = os.environ["GDS"]
-top_name = "trellis_detector"
+top_name = os.environ.get("DESIGN", "trellis_detector")
 
 # The kit has no layout of the SRAM, which stays an empty cell
 black_boxes = re.compile(r"fakeram7_64x256$")

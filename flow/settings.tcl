@@ -2,7 +2,11 @@
 # settings.tcl : floorplan, grid, scan and placement settings
 # ---------------------------------------------------------------------------
 
+# The released detector, or the four-engine derivative that DESIGN names
 set design_name       trellis_detector
+if {[info exists ::env(DESIGN)]} {
+    set design_name   $::env(DESIGN)
+}
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -10,9 +14,14 @@ set design_name       trellis_detector
 set core_utilization  0.46
 set aspect_ratio      1.4
 set core_margin       1.08
-# Core outline fixed at RTL freeze (commit 324ba63) from the derivation of
-# its netlist at 46% utilization and 1.4:1
-set frozen_core       {240.894 171.720}
+# Core outlines fixed from the derivation of each netlist at 46% utilization
+# and 1.4:1: the release's at RTL freeze (commit 324ba63), the derivative's
+# at its trial synthesis (commit b5c8193)
+set frozen_cores {
+    trellis_detector    {240.894 171.720}
+    trellis_detector_e4 {287.388 204.660}
+}
+set frozen_core       [dict get $frozen_cores $design_name]
 set corner_room       10.0
 set macro_master      fakeram7_64x256
 set metric_bank_name  *u_store*g_bank*u_bank*
@@ -54,6 +63,10 @@ set sram_m6_straps    {-width 0.288 -spacing 2.412 -pitch 5.4  -offset 1.000}
 # pitch and VSS three quarters above each multiple of it. IR drop is judged
 # with sources on every crossing of a strap with one of its own net.
 set chip_m8_pitch     21.6
+set power_sources_file [dict get {
+    trellis_detector    power_sources.toml
+    trellis_detector_e4 power_sources_e4.toml
+} $design_name]
 
 # V6 cuts at the default pitch stand 34 nm apart where the deck wants 45
 set v6_cut_pitch      0.078

@@ -179,8 +179,8 @@ def output_loads(sdc_path):
     return loads
 
 
-def unread_inputs():
-    config = tomllib.loads(SIGNOFF_CONFIG.read_text())
+def unread_inputs(config_path):
+    config = tomllib.loads(Path(config_path).read_text())
     names = set()
     for allowed in config.get("allow", []):
         if allowed.get("what") == "unread_input":
@@ -260,11 +260,12 @@ def main():
     parser = argparse.ArgumentParser(description="worst port arcs of the block's Liberty models")
     parser.add_argument("models", nargs="+", help="Liberty files written for the block")
     parser.add_argument("--sdc", required=True, help="functional SDC of the views, for the output loads")
+    parser.add_argument("--config", default=str(SIGNOFF_CONFIG), help="sign-off configuration, for unread inputs")
     options = parser.parse_args()
 
     try:
         loads = output_loads(options.sdc)
-        unread = unread_inputs()
+        unread = unread_inputs(options.config)
     except (OSError, tomllib.TOMLDecodeError) as fault:
         print(f"liberty_arcs: {fault}")
         return 2
