@@ -268,7 +268,7 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS  ?= $(PNR_DIR)/scan_chains.tsv
 
 scan-shift: $(SCAN_NETLIST)
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) --top $(DESIGN) \
 	    --simulator "$(call SIM_LIST_RUN,scan_shift_tb)" --work $(BUILD)/scan/run
 
 # ----------------------------------------------------------------------------

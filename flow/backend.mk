@@ -371,7 +371,8 @@ path-report: $(HANDOFF_DB)
 	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) SDC=constraints/func.sdc SPEF=$(PATH_WORK)/final.spef \
 	    REPORT=$(PATH_WORK)/paths.rpt $(PNR_RUN) scripts/report_paths.tcl > $(PATH_WORK)/paths.log 2>&1 \
 	    || { tail -20 $(PATH_WORK)/paths.log; exit 1; }
-	python3 scripts/path_table.py $(PATH_WORK)/paths.rpt > $(PATH_REPORT) || { cat $(PATH_REPORT); exit 1; }
+	python3 scripts/path_table.py $(PATH_WORK)/paths.rpt $(if $(filter $(DERIVATIVE),$(DESIGN)),--prefix u_detector.) \
+	    > $(PATH_REPORT) || { cat $(PATH_REPORT); exit 1; }
 	@cat $(PATH_REPORT)
 
 # Bank-to-stream paths of the repaired layout at SS in the functional mode,
@@ -398,3 +399,34 @@ route-channel-report: $(HANDOFF_DB) $(CHANNEL_GRT_DB)
 	    || { tail -20 $(CHANNEL_WORK)/usage.log; exit 1; }
 	{ cat $(CHANNEL_WORK)/paths.rpt; echo; cat $(CHANNEL_WORK)/usage.rpt; } > $(CHANNEL_REPORT)
 	@cat $(CHANNEL_REPORT)
+
+# Add-compare-select loops of every engine at SS in the functional mode, on
+# extracted wires
+ACS_REPORT ?= $(ROUTE_DIR)/acs_loop.rpt
+ACS_WORK   := $(BUILD)/acs_loop
+
+.PHONY: acs-report
+acs-report: $(HANDOFF_DB)
+	@mkdir -p $(ACS_WORK) $(dir $(ACS_REPORT))
+	@rm -f $(ACS_REPORT)
+	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) SDC=constraints/func.sdc SPEF=$(ACS_WORK)/final.spef \
+	    REPORT=$(ACS_REPORT) $(PNR_RUN) scripts/report_acs.tcl > $(ACS_WORK)/acs.log 2>&1 \
+	    || { tail -20 $(ACS_WORK)/acs.log; exit 1; }
+	@cat $(ACS_REPORT)
+
+# Core utilization at the floorplan and on the handed-over layout
+UTILIZATION_REPORT ?= $(ROUTE_DIR)/utilization.txt
+UTILIZATION_WORK   := $(BUILD)/utilization
+
+.PHONY: utilization-report
+utilization-report: $(PNR_DIR)/3_pdn.odb $(HANDOFF_DB)
+	@mkdir -p $(UTILIZATION_WORK) $(dir $(UTILIZATION_REPORT))
+	@rm -f $(UTILIZATION_REPORT) $(UTILIZATION_WORK)/*.txt
+	$(ROUTE_ENV) DATABASE=$(PNR_DIR)/3_pdn.odb STAGE=floorplan REPORT=$(UTILIZATION_WORK)/floorplan.txt \
+	    $(PNR_RUN) scripts/report_utilization.tcl > $(UTILIZATION_WORK)/floorplan.log 2>&1 \
+	    || { tail -20 $(UTILIZATION_WORK)/floorplan.log; exit 1; }
+	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) STAGE=routed REPORT=$(UTILIZATION_WORK)/routed.txt \
+	    $(PNR_RUN) scripts/report_utilization.tcl > $(UTILIZATION_WORK)/routed.log 2>&1 \
+	    || { tail -20 $(UTILIZATION_WORK)/routed.log; exit 1; }
+	{ cat $(UTILIZATION_WORK)/floorplan.txt; echo; cat $(UTILIZATION_WORK)/routed.txt; } > $(UTILIZATION_REPORT)
+	@cat $(UTILIZATION_REPORT)

@@ -48,8 +48,9 @@ swapped = (text[:first.start(2)] + second.group(2) + text[first.end(2):second.st
            + first.group(2) + text[second.end(2):])
 open(f'{work}/pins_swapped.def', 'w').write(swapped)
 
-# Turn the first metric bank from mirrored (FN) back to north
-bank = re.search(r'(- u_store\\?\.g_bank\\\[0\\\]\S* fakeram7_64x256 \+ \w+ \( -?\d+ -?\d+ \) )FN', text)
+# Turn the first metric bank from mirrored (FN) back to north. A derivative
+# holds the detector one level down, as u_detector.
+bank = re.search(r'(- (?:\w+\\?\.)?u_store\\?\.g_bank\\\[0\\\]\S* fakeram7_64x256 \+ \w+ \( -?\d+ -?\d+ \) )FN', text)
 if not bank:
     sys.exit('metric bank 0 is not mirrored in the DEF')
 open(f'{work}/bank_turned.def', 'w').write(text[:bank.end(1)] + 'N' + text[bank.end():])

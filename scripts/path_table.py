@@ -14,16 +14,19 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 LINE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\(([^)]+)\)")
 
 
-def unit_of(name):
+def unit_of(name, prefix):
     if "/" not in name:
         return "port"
-    parts = name.split("/")[0].split(".")
+    instance = name.split("/")[0]
+    if prefix and instance.startswith(prefix):
+        instance = instance[len(prefix):]
+    parts = instance.split(".")
     if parts[0].startswith("g_engine") and len(parts) > 2:
         return f"{parts[0]}.{parts[1]}.{parts[2]}" if parts[2].startswith("u_") else f"{parts[0]}.{parts[1]}"
     return parts[0]
 
 
-def parse(section):
+def parse(section, prefix):
     paths = []
     for block in re.split(r"\n(?=Startpoint: )", section):
         if not block.startswith("Startpoint: "):
@@ -66,7 +69,7 @@ def parse(section):
             else:
                 wire += delay
         paths.append({"slack": float(slack.group(1)), "start": start, "end": end,
-                      "group": group.group(1), "unit": unit_of(end if "/" in end else end + "/"),
+                      "group": group.group(1), "unit": unit_of(end if "/" in end else end + "/", prefix),
                       "depth": depth, "cell": cell, "wire": wire})
     if not paths:
         raise ValueError("no path in the section")
@@ -87,6 +90,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--setup", type=int, default=10)
     parser.add_argument("--hold", type=int, default=5)
+    parser.add_argument("--prefix", default="", help="hierarchy above the units, u_detector. in a derivative")
     args = parser.parse_args()
     try:
         text = open(args.report).read()
@@ -99,8 +103,8 @@ def main():
             print(f"FAIL no {name} section in {args.report}")
             return 1
     try:
-        setup = parse(sections["setup"])
-        hold = parse(sections["hold"])
+        setup = parse(sections["setup"], args.prefix)
+        hold = parse(sections["hold"], args.prefix)
     except ValueError as error:
         print(f"FAIL {error}")
         return 1

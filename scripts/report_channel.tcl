@@ -157,16 +157,8 @@ proc bank_clock_arrival {bank} {
     return [expr {$late * 1e-12}]
 }
 
-if {"paths" in $sections} {
-    set names [lmap inst $banks {string map {\\ {}} [$inst getName]}]
-    set clock_arrival {}
-    foreach name $names {
-        dict set clock_arrival $name [bank_clock_arrival $name]
-    }
-
-    set paths [find_timing_paths -from [get_cells $names] -path_delay max \
-        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-
+# Path ends as rows of slack, cell, wire, wire share, start and end
+proc path_rows {paths clock_arrival} {
     # The timer's own unit is the second
     set ps 1e12
     set rows {}
@@ -189,6 +181,19 @@ if {"paths" in $sections} {
             [expr {100.0 * $wire / ($cell + $wire)}] \
             [get_full_name [$first pin]] [get_full_name [$path_end pin]]]
     }
+    return $rows
+}
+
+if {"paths" in $sections} {
+    set names [lmap inst $banks {string map {\\ {}} [$inst getName]}]
+    set clock_arrival {}
+    foreach name $names {
+        dict set clock_arrival $name [bank_clock_arrival $name]
+    }
+
+    set paths [find_timing_paths -from [get_cells $names] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set rows [path_rows $paths $clock_arrival]
     if {[llength $rows] == 0} {
         error "no path leaves a metric bank"
     }
@@ -242,6 +247,57 @@ if {"paths" in $sections} {
     foreach row [lrange $rows 0 19] {
         lassign $row slack cell wire share from to
         say [format "  %8.1f %8.1f %8.1f %6.1f%%  %-40s %s" $slack $cell $wire $share $from $to]
+    }
+
+    # By bank
+    # Each bank is timed on its own here, since the summary keeps only the
+    # worst bank of every endpoint and a bank that is never the worst would
+    # show no path at all
+    say ""
+    say "By bank, the worst path from the bank to each endpoint that it reaches"
+    say ""
+    say [format "  %-20s %8s %8s %8s" bank ends worst wire]
+    foreach name $names {
+        set bank_paths [find_timing_paths -from [get_cells $name] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+        set bank_rows [path_rows $bank_paths $clock_arrival]
+        if {[llength $bank_rows] == 0} {
+            error "no path leaves $name"
+        }
+        set cells 0.0
+        set wires 0.0
+        foreach row $bank_rows {
+            lassign $row slack cell wire
+            set cells [expr {$cells + $cell}]
+            set wires [expr {$wires + $wire}]
+        }
+        set label $name
+        regexp {u_store\.g_bank\[\d+\]} $name label
+        say [format "  %-20s %8d %8.1f %7.1f%%" $label [llength $bank_rows] [lindex $bank_rows 0 0] \
+            [expr {100 * $wires / ($cells + $wires)}]]
+    }
+
+    # By stream register
+    # Endpoints outside the stream registers are gathered in one last line
+    set streams {}
+    foreach row $rows {
+        set stream other
+        regexp {u_store\.g_stream\[(\d+)\]} [lindex $row 5] -> stream
+        dict lappend streams $stream $row
+    }
+    set order [lsort -integer [lsearch -all -inline -not -exact [dict keys $streams] other]]
+    if {[dict exists $streams other]} {
+        lappend order other
+    }
+    say ""
+    say "By stream register, from the rows of the summary"
+    say ""
+    say [format "  %-20s %8s %8s %8s %8s %8s" register ends worst cell wire share]
+    foreach stream $order {
+        set group [dict get $streams $stream]
+        lassign [lindex $group 0] slack cell wire share
+        set label [expr {$stream eq "other" ? "other" : "u_store.g_stream\[$stream\]"}]
+        say [format "  %-20s %8d %8.1f %8.1f %8.1f %7.1f%%" $label [llength $group] $slack $cell $wire $share]
     }
 }
 

@@ -5,7 +5,17 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 source [file join $flow_dir backend_settings.tcl]
 
+# Typical libraries go in first, for the skew, insertion delay and slew at
+# TT. The kit has no typical SLVT flop, and the design uses none.
+set typical_libraries {}
+foreach path [corner_libraries TT] {
+    if {[file exists $path]} {
+        lappend typical_libraries $path
+        read_liberty $path
+    }
+}
 define_corners_ss_ff
+define_scene tt -liberty [concat $typical_libraries $macro_master]
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_flow_constraints
@@ -57,7 +67,7 @@ say ""
 say [format "  %-6s %-6s %10s %10s %10s %10s %10s" clock corner registers earliest mean latest skew]
 foreach clock $clocks {
     set pins [register_clock_pins $clock]
-    foreach scene {ss ff} {
+    foreach scene {ss tt ff} {
         set arrivals [lmap pin $pins {clock_arrival $pin $clock $scene}]
         set earliest [tcl::mathfunc::min {*}$arrivals]
         set latest   [tcl::mathfunc::max {*}$arrivals]
@@ -69,18 +79,79 @@ foreach clock $clocks {
 }
 
 # ---------------------------------------------------------------------------
+# Clock slew at TT
+# ---------------------------------------------------------------------------
+# Late rising or falling slew at a pin in one scene
+proc late_slew {pin scene} {
+    with_output_to_variable text {report_slews -scene $scene $pin}
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "no slew at [get_full_name $pin] in $scene"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+say ""
+say "Worst clock slew at TT by kind of clock pin (ps)"
+say ""
+say [format "  %-6s %-14s %10s %10s  %s" clock kind pins slew pin]
+set worst_slew 0.0
+foreach clock $clocks {
+    set kinds [dict create registers [register_clock_pins $clock] "clock gates" {} SRAMs {}]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set lib_cell [get_lib_cells -quiet */$master]
+        if {$master eq $macro_master} {
+            set pin [get_pins [$inst getName]/clk]
+            set kind SRAMs
+        } elseif {[llength $lib_cell] && [get_property [lindex $lib_cell 0] is_clock_gate]} {
+            set pin [get_pins [$inst getName]/CLK]
+            set kind "clock gates"
+        } else {
+            continue
+        }
+        if {![catch {clock_arrival $pin $clock tt}]} {
+            dict lappend kinds $kind $pin
+        }
+    }
+    dict for {kind pins} $kinds {
+        if {![llength $pins]} {
+            continue
+        }
+        set slew 0.0
+        set where ""
+        foreach pin $pins {
+            set value [late_slew $pin tt]
+            if {$value > $slew} {
+                set slew  $value
+                set where [get_full_name $pin]
+            }
+        }
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        say [format "  %-6s %-14s %10d %10.1f  %s" $clock $kind [llength $pins] $slew $where]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # SRAM clock advance
 # ---------------------------------------------------------------------------
 say ""
 say "SRAM clock pins against the mean register arrival of clk (ps)"
 say ""
-say [format "  %-48s %10s %10s %10s %10s" SRAM "arrival ss" "advance ss" "arrival ff" "advance ff"]
-set least inf
-set srams 0
+set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} {
-        continue
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        lappend srams $inst
     }
+}
+if {[llength $srams] == 0} {
+    error "no $macro_master found"
+}
+
+# The name column widens for a derivative's longer names
+set width [tcl::mathfunc::max 48 {*}[lmap inst $srams {string length [string map {\\ {}} [$inst getName]]}]]
+say [format "  %-*s %10s %10s %10s %10s" $width SRAM "arrival ss" "advance ss" "arrival ff" "advance ff"]
+set least inf
+foreach inst $srams {
     set pin [get_pins [$inst getName]/clk]
     set row {}
     foreach scene {ss ff} {
@@ -88,11 +159,7 @@ foreach inst [$block getInsts] {
         lappend row $arrival [expr {$register_mean(clk,$scene) - $arrival}]
     }
     set least [expr {min($least, [lindex $row 3])}]
-    incr srams
-    say [format "  %-48s %10.1f %10.1f %10.1f %10.1f" [string map {\\ {}} [$inst getName]] {*}$row]
-}
-if {$srams == 0} {
-    error "no $macro_master found"
+    say [format "  %-*s %10.1f %10.1f %10.1f %10.1f" $width [string map {\\ {}} [$inst getName]] {*}$row]
 }
 
 set verdict [expr {$least >= $sram_advance_ff ? "PASS" : "FAIL"}]

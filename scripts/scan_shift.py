@@ -77,11 +77,11 @@ def read_chains(path):
     return chains
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     text = Path(path).read_text()
     module = re.search(r"^module\s+(\w+)", text, re.M)
-    if not module or module.group(1) != DESIGN:
-        raise CheckError(f"{path}: the first module is not {DESIGN}")
+    if not module or module.group(1) != top:
+        raise CheckError(f"{path}: the first module is not {top}")
     ports = {}
     for name in ("scan_in", "scan_out"):
         declaration = re.search(rf"^\s*(input|output)\s+(\[(\d+):0\]\s+)?{name}\s*;", text, re.M)
@@ -230,9 +230,9 @@ def cell_libraries(netlist_cells, kit_files, work):
     return libraries
 
 
-def simulate(simulator, files, plusargs, work, timeout):
+def simulate(simulator, top, files, plusargs, work, timeout):
     listing = work / "files.f"
-    listing.write_text("".join(f"{path}\n" for path in files))
+    listing.write_text(f"+define+DUT_MODULE={top}\n" + "".join(f"{path}\n" for path in files))
     command = shlex.split(simulator) + [str(listing)] + plusargs
     (work / "command.txt").write_text(shlex.join(command) + "\n")
     log = work / "simulation.log"
@@ -276,6 +276,7 @@ def main():
     parser.add_argument("chains", nargs="?", default=str(ROOT / "build/pnr/scan_chains.tsv"))
     parser.add_argument("--simulator", help="simulator command line that takes the bench's file list last, "
                         "by default SIM_LIST_RUN of tools/tools.mk")
+    parser.add_argument("--top", default=DESIGN, help="module of the netlist that the bench instantiates")
     parser.add_argument("--work", default=str(ROOT / "build/scan/run"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
@@ -292,7 +293,7 @@ def main():
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
         chains = read_chains(options.chains)
-        text, ports, instances = read_netlist(options.netlist)
+        text, ports, instances = read_netlist(options.netlist, options.top)
         count = ports["scan_in"]
         if ports["scan_out"] != count or count != BENCH_CHAINS:
             raise CheckError(f"{ports['scan_in']} scan inputs and {ports['scan_out']} outputs, "
@@ -323,7 +324,7 @@ def main():
         plusargs += [f"+length{entry['chain']}={max(entry['flops'], 1)}", f"+invert{entry['chain']}={entry['invert']}"]
 
     files = libraries + [SRAM_MODEL, netlist, BENCH]
-    status, output = simulate(simulator, files, plusargs, work, options.timeout)
+    status, output = simulate(simulator, options.top, files, plusargs, work, options.timeout)
     results, cycles, bench_failed = parse_results(output)
     elapsed = time.monotonic() - started
 
