@@ -147,12 +147,17 @@ proc pin_owner {pin} {
     return [expr {$cut < 0 ? "" : [string range $name 0 [expr {$cut - 1}]]}]
 }
 
-# Late rising arrival of clk at a bank's clock pin, in seconds. The path
-# starts at the bank's output, so its arrival there still holds this.
-proc bank_clock_arrival {bank} {
-    with_output_to_variable text {report_arrival -digits 6 $bank/clk}
+# Late rising arrival of clk at a start cell's clock pin, in seconds. The
+# path starts at the cell's output, so its arrival there still holds this.
+proc clock_arrival_at {cell} {
+    set pins [get_pins -quiet -of_objects [get_cells $cell] -filter is_register_clock]
+    if {[llength $pins] != 1} {
+        error "$cell has [llength $pins] register clock pins"
+    }
+    set pin [get_full_name [lindex $pins 0]]
+    with_output_to_variable text {report_arrival -digits 6 $pin}
     if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        error "no rising arrival of clk at $bank/clk"
+        error "no rising arrival of clk at $pin"
     }
     return [expr {$late * 1e-12}]
 }
@@ -188,7 +193,7 @@ if {"paths" in $sections} {
     set names [lmap inst $banks {string map {\\ {}} [$inst getName]}]
     set clock_arrival {}
     foreach name $names {
-        dict set clock_arrival $name [bank_clock_arrival $name]
+        dict set clock_arrival $name [clock_arrival_at $name]
     }
 
     set paths [find_timing_paths -from [get_cells $names] -path_delay max \
@@ -298,6 +303,106 @@ if {"paths" in $sections} {
         lassign [lindex $group 0] slack cell wire share
         set label [expr {$stream eq "other" ? "other" : "u_store.g_stream\[$stream\]"}]
         say [format "  %-20s %8d %8.1f %8.1f %8.1f %7.1f%%" $label [llength $group] $slack $cell $wire $share]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Window-store and read-out paths by engine
+# ---------------------------------------------------------------------------
+# Engines on the far flank read their window stores and send read-out beats
+# to the output unit across the channel. The span is the x of the start and
+# end cell centers, against the channel's edges.
+proc cell_x {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name in the database"
+    }
+    set box [$inst getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+
+# First path of a search sorted by slack, as a path row with the span
+# appended, or an empty list where the search found none
+proc worst_engine_row {paths} {
+    if {[llength $paths] == 0} {
+        return {}
+    }
+    set path_end [lindex $paths 0]
+    set start [pin_owner [[lindex [$path_end points] 0] pin]]
+    set row [lindex [path_rows [list $path_end] [dict create $start [clock_arrival_at $start]]] 0]
+    set x_from [cell_x $start]
+    set x_to   [cell_x [pin_owner [$path_end pin]]]
+    set west [expr {min($x_from, $x_to)}]
+    set east [expr {max($x_from, $x_to)}]
+    if {$west < $::channel_x0 && $east > $::channel_x1} {
+        set channel crossed
+    } elseif {$east > $::channel_x0 && $west < $::channel_x1} {
+        set channel entered
+    } else {
+        set channel clear
+    }
+    return [concat $row [expr {$x_from / $::dbu}] [expr {$x_to / $::dbu}] $channel]
+}
+
+if {"paths" in $sections} {
+    set stores {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] getName] eq $macro_master && [string match $window_store_name $name]
+                && [regexp {g_engine\[(\d+)\]} $name -> engine]} {
+            dict set stores $engine $name
+        }
+    }
+    set engines [lsort -integer [dict keys $stores]]
+    if {[llength $engines] == 0} {
+        error "no window store found"
+    }
+    if {[lindex $engines end] != [llength $engines] - 1} {
+        error "window stores found for engines $engines only"
+    }
+
+    # Clock gates of the output unit count as ends, since their enables
+    # take the read-out handshake
+    set output_cells [get_cells -quiet *u_output.* -filter is_sequential]
+    if {[llength $output_cells] == 0} {
+        error "no register in the output unit"
+    }
+
+    set register_pins [all_registers -data_pins]
+    set engine_rows {}
+    foreach engine $engines {
+        set store [dict get $stores $engine]
+        set row [worst_engine_row [find_timing_paths -from [get_cells $store] -to $register_pins \
+            -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]]
+        if {[llength $row] == 0} {
+            error "no path leaves the window store of engine $engine"
+        }
+        lappend engine_rows [concat $engine store $row]
+
+        # The read-out's out_ registers hold the beat that the output unit takes
+        set beat_cells [get_cells -quiet "*g_engine\[$engine\].u_engine.u_readout.out_*" -filter is_sequential]
+        if {[llength $beat_cells] == 0} {
+            error "no read-out register found in engine $engine"
+        }
+        set row [worst_engine_row [find_timing_paths -from $beat_cells -to $output_cells -path_delay max \
+            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]]
+        if {[llength $row] == 0} {
+            error "no path from the read-out of engine $engine reaches the output unit"
+        }
+        lappend engine_rows [concat $engine read-out $row]
+    }
+
+    say ""
+    say [format "By engine, the worst window-store read and read-out beat, channel at x %.1f to %.1f um" \
+        [expr {double($channel_x0) / $dbu}] [expr {double($channel_x1) / $dbu}]]
+    say ""
+    set width [tcl::mathfunc::max {*}[lmap row $engine_rows {string length [lindex $row 6]}]]
+    say [format "  %-6s %-8s %8s %8s %8s %7s %8s %8s %-8s  %-*s  %s" \
+        engine path slack cell wire share "x from" "x to" channel $width from to]
+    foreach row $engine_rows {
+        lassign $row engine kind slack cell wire share from to x_from x_to channel
+        say [format "  %-6s %-8s %8.1f %8.1f %8.1f %6.1f%% %8.1f %8.1f %-8s  %-*s  %s" \
+            $engine $kind $slack $cell $wire $share $x_from $x_to $channel $width $from $to]
     }
 }
 
