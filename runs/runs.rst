@@ -209,3 +209,14 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,859
      - 18_bench_signoff.rst
+   * - 19
+     - ba9d195 (+ 4c95d13)
+     - first layout of the derivative ``trellis_detector_e4``: routed, ECO, partial sign-off (timing, clocks,
+       electrical, constraints, crossings: PASS), early sign-off and equivalence on the placed layout (PASS)
+     - +69.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,726 (4 engines)
+     - 19_first_layout_e4.rst
