@@ -24,10 +24,21 @@ set port_buffer        BUFx4f_ASAP7_75t_L
 # ---------------------------------------------------------------------------
 # Clock tree (ps, um)
 # ---------------------------------------------------------------------------
-set clock_buffers      {BUFx12f_ASAP7_75t_L}
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
+# SLVT clock buffers hold the larger derivative's insertion delay to the
+# release's. A skew limit of 0 builds the tree for no skew on purpose, and
+# timing repair then keeps the tree as built.
+set clock_buffers      {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
-set clock_max_skew     30
+set clock_max_skew     0
+set clock_cluster_size 32
+set clock_cluster_diameter 25
+
+# A clock gate whose clock pin sees a slower edge than this at SS gets a
+# buffer of its own, this share of the way from the net's driver
+set gate_feed_slew     40
+set gate_feed_share    0.9
+set gate_feed_buffer   BUFx12f_ASAP7_75t_SL
 
 # SRAM clock pins are tapped from the register tree ahead of the mean
 # register arrival at FF, which holds the macro's 50 ps hold time. The aim
@@ -170,6 +181,15 @@ proc report_cells {} {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     }
     puts [format "standard cells %d, area %.1f um2" $count $area]
+}
+
+# Late rising or falling slew at a pin in one scene
+proc late_slew {pin scene} {
+    with_output_to_variable text {report_slews -scene $scene $pin}
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "no slew at [get_full_name $pin] in $scene"
+    }
+    return [expr {max($rise, $fall)}]
 }
 
 # Rising clock arrival at a pin in one scene, midway between early and late

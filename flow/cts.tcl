@@ -89,7 +89,9 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts
 
 # ---------------------------------------------------------------------------
@@ -120,6 +122,44 @@ foreach inst [$block getInsts] {
     incr mended
 }
 puts "gated clocks given a buffer: $mended"
+
+# ---------------------------------------------------------------------------
+# Clock gate feeds
+# ---------------------------------------------------------------------------
+# The tree builder hangs clock gates on its upper nets, some far from the
+# buffer that drives them. Such a gate sees a slow edge and its registers
+# come late, so it gets a buffer of its own near it.
+estimate_parasitics -placement
+
+set gate_feeds 0
+foreach inst [$block getInsts] {
+    if {[kind_of $inst] ne "is_clock_gate"} {
+        continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set slew [late_slew $clock_pin ss]
+    if {$slew <= $gate_feed_slew} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "the clock of [$inst getName] has no driving cell"
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($driver_x + $gate_feed_share * ($gate_x - $driver_x)) / double($dbu)}]
+    set y [expr {($driver_y + $gate_feed_share * ($gate_y - $driver_y)) / double($dbu)}]
+    insert_buffer -load_pins $clock_pin -buffer_cell $gate_feed_buffer -location [list $x $y] \
+        -buffer_name gate_feed -net_name gate_feed_net
+    incr gate_feeds
+    puts [format "gate feed for %-64s slew %5.1f ps at SS" [string map {\\ {}} [$inst getName]] $slew]
+}
+puts "clock gates given a feed: $gate_feeds"
 
 # ---------------------------------------------------------------------------
 # SRAM clock taps

@@ -81,15 +81,6 @@ foreach clock $clocks {
 # ---------------------------------------------------------------------------
 # Clock slew at TT
 # ---------------------------------------------------------------------------
-# Late rising or falling slew at a pin in one scene
-proc late_slew {pin scene} {
-    with_output_to_variable text {report_slews -scene $scene $pin}
-    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-        error "no slew at [get_full_name $pin] in $scene"
-    }
-    return [expr {max($rise, $fall)}]
-}
-
 say ""
 say "Worst clock slew at TT by kind of clock pin (ps)"
 say ""
