@@ -40,6 +40,14 @@ set gate_feed_slew     40
 set gate_feed_share    0.9
 set gate_feed_buffer   BUFx12f_ASAP7_75t_SL
 
+# On the routed tree, buffers of early branches take a slower Vt in this
+# order until the register arrivals at SS span no more than the spread of
+# their clock, with the latest register kept that far (ps) ahead of its
+# arrival
+set clock_balance_spread {clk 27 pclk 4}
+set clock_balance_guard  0.5
+set clock_balance_vts    {SL L R}
+
 # SRAM clock pins are tapped from the register tree ahead of the mean
 # register arrival at FF, which holds the macro's 50 ps hold time. The aim
 # keeps 5 ps over the budget for what routed wires change.

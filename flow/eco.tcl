@@ -36,6 +36,147 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# ---------------------------------------------------------------------------
+# Clock balance
+# ---------------------------------------------------------------------------
+# The routed tree's early branches are slowed by giving their buffers a
+# slower Vt of the same footprint, from the root down, as long as no
+# register below passes the latest one. No wire moves. Branches that clock
+# an SRAM keep their buffers, so that the SRAM clock advance stays as built.
+set cell_kind {}
+foreach lib_cell [get_lib_cells *] {
+    foreach kind {is_clock_gate is_buffer is_inverter} {
+        if {[get_property $lib_cell $kind]} {
+            dict set cell_kind [get_name $lib_cell] $kind
+        }
+    }
+}
+
+proc kind_of {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[dict exists $::cell_kind $master] ? [dict get $::cell_kind $master] : ""}]
+}
+
+# Register clock pins below a net, through buffers and gates. A branch that
+# clocks an SRAM returns a break instead.
+proc branch_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::macro_master} {
+            return -code break
+        }
+        switch -- [kind_of $inst] {
+            is_buffer -
+            is_inverter {
+                set below [[$inst findITerm Y] getNet]
+            }
+            is_clock_gate {
+                set below [[$inst findITerm GCLK] getNet]
+            }
+            default {
+                set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+                if {[dict exists $::balanced $name]} {
+                    lappend found $name
+                }
+                continue
+            }
+        }
+        set status [catch {branch_registers $below} registers]
+        if {$status == 1} {
+            error $registers
+        }
+        if {$status == 3} {
+            return -code break
+        }
+        lappend found {*}$registers
+    }
+    return $found
+}
+
+proc arrivals {names clock} {
+    return [lmap name $names {clock_arrival [get_pins $name] $clock ss}]
+}
+
+dict for {clock spread} $clock_balance_spread {
+    set balanced {}
+    foreach pin [register_clock_pins $clock] {
+        dict set balanced [get_full_name $pin] 1
+    }
+    set latest [tcl::mathfunc::max {*}[arrivals [dict keys $balanced] $clock]]
+    set earliest_aim [expr {$latest - $spread}]
+    puts [format "%s register arrivals at SS before the clock balance: latest %.1f ps, earliest aimed at %.1f ps" \
+        $clock $latest $earliest_aim]
+
+    # Buffers of the tree from the root down
+    set tree_buffers {}
+    set pending [list [$block findNet $clock]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            switch -- [kind_of $inst] {
+                is_buffer {
+                    lappend tree_buffers $inst
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
+                is_clock_gate {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+    }
+
+    set slowed 0
+    foreach inst $tree_buffers {
+        set master [[$inst getMaster] getName]
+        set first [lsearch -exact $clock_balance_vts [regsub {^.*_ASAP7_75t_} $master {}]]
+        if {$first < 0} {
+            continue
+        }
+        set status [catch {branch_registers [[$inst findITerm Y] getNet]} registers]
+        if {$status == 1} {
+            error $registers
+        }
+        if {$status == 3 || ![llength $registers]} {
+            continue
+        }
+        set before_times [arrivals $registers $clock]
+        if {[tcl::mathfunc::min {*}$before_times] >= $earliest_aim} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        set base [regsub {_ASAP7_75t_\w+$} $master {}]
+        set kept $master
+        foreach vt [lrange $clock_balance_vts [expr {$first + 1}] end] {
+            replace_cell $name [lindex [get_lib_cells */${base}_ASAP7_75t_$vt] 0]
+            set times [arrivals $registers $clock]
+            if {[tcl::mathfunc::max {*}$times] > $latest - $clock_balance_guard} {
+                break
+            }
+            set kept ${base}_ASAP7_75t_$vt
+            set after_times $times
+        }
+        replace_cell $name [lindex [get_lib_cells */$kept] 0]
+        if {$kept ne $master} {
+            incr slowed
+            puts [format "clock balance %-56s %s, %5d registers from %.1f-%.1f to %.1f-%.1f ps" $name $kept \
+                [llength $registers] [tcl::mathfunc::min {*}$before_times] [tcl::mathfunc::max {*}$before_times] \
+                [tcl::mathfunc::min {*}$after_times] [tcl::mathfunc::max {*}$after_times]]
+        }
+    }
+    set times [arrivals [dict keys $balanced] $clock]
+    puts [format "%s clock buffers slowed: %d, register arrivals at SS %.1f to %.1f ps" $clock $slowed \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 # Cells as they stand, to find what the repair changes
 set before {}
 foreach inst [$block getInsts] {
