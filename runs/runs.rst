@@ -220,3 +220,14 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 15,726 (4 engines)
      - 19_first_layout_e4.rst
+   * - 20
+     - c6867a3, 1f18353
+     - layout trials of the derivative's clock tree, to the repaired layout; the chosen tree balanced by Vt on the
+       routed layout
+     - +92.9 (router)
+     - 0
+     - +11.5 (router)
+     - 0
+     - 0
+     - \-
+     - 20_clock_tree_e4.rst
