@@ -192,6 +192,12 @@ $(EQ_DIR)/equiv.pass: $(STAMP_DIR)/equiv
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/quick
 
+# Lock, design description and testbench alone. CI runs these for the
+# derivative, whose coverage and mutants are those of the released RTL.
+.PHONY: signoff-bench
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bench
+
 # Constraints and taps on the placed layout
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
@@ -323,14 +329,31 @@ wrap:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs once. Once synthesis or placement fails, the steps that
-# need their results are counted as failed without being run.
+# need their results are counted as failed without being run. The
+# derivative's steps run beside the others, in its own build folder, and
+# are counted at the end.
 CI_STEPS    := tool-check signoff-quick wrap bench-e4 bench-e5 four-state-e4 four-state-e5 synth place equiv early \
                check-floorplan scan-shift vt-mix
 CI_BLOCKING := tool-check synth place
+CI_BESIDE   := e4-signoff-bench e4-layout-checks
+CI_LOGS     := build/ci
+
+# The derivative's flow to placement, its equivalence and early sign-off
+.PHONY: layout-checks
+layout-checks:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; blocked=""; \
+	@mkdir -p $(CI_LOGS); \
+	for step in $(CI_BESIDE); do \
+	    rm -f $(CI_LOGS)/$$step.status; \
+	    ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	done; \
+	passed=0; failed=0; blocked=""; \
 	for step in $(CI_STEPS); do \
 	    if [ -n "$$blocked" ]; then \
 	        echo "FAIL $$step (not run, $$blocked failed)"; failed=$$((failed + 1)); continue; \
@@ -341,6 +364,16 @@ ci:
 	    else \
 	        echo "FAIL $$step"; failed=$$((failed + 1)); \
 	        case " $(CI_BLOCKING) " in *" $$step "*) blocked=$$step ;; esac; \
+	    fi; \
+	done; \
+	wait; \
+	for step in $(CI_BESIDE); do \
+	    echo "---- $$step (run beside the steps above)"; \
+	    cat $(CI_LOGS)/$$step.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
