@@ -16,3 +16,20 @@ trellis_detector,setup_slack_ns,0.078593
 trellis_detector,synth_cells,62617
 trellis_detector,timed_endpoints,66525
 trellis_detector,wire_length_um,628247
+trellis_detector_e4,bench_cycles,5340
+trellis_detector_e4,bench_engines,4
+trellis_detector_e4,bench_gbps,3.2
+trellis_detector_e4,cell_area_um2,15907
+trellis_detector_e4,core_area_um2,58816.8
+trellis_detector_e4,die_area_um2,59888.9
+trellis_detector_e4,excepted_endpoints,832
+trellis_detector_e4,exceptions,16
+trellis_detector_e4,gbps_per_engine,0.8
+trellis_detector_e4,hold_slack_ns,0.011026
+trellis_detector_e4,max_delays_ns,16.25
+trellis_detector_e4,period_ns,1.25
+trellis_detector_e4,power_mw,71.5953
+trellis_detector_e4,setup_slack_ns,0.102643
+trellis_detector_e4,synth_cells,85515
+trellis_detector_e4,timed_endpoints,86969
+trellis_detector_e4,wire_length_um,871028
