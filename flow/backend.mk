@@ -269,9 +269,10 @@ $(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef
 # Reports for the hand-off
 # ----------------------------------------------------------------------------
 # Gathered from the last make signoff, which must have run on the layout
-# that the views come from, with release 1.1's port arcs beside release 1.2's
+# that the views come from, with release 1.1's port arcs beside release 1.2's.
+# The list of reports is set in the Makefile after this file is read.
 HANDOFF_REPORTS := $(VIEWS_DIR)/reports
-SIGNOFF_REPORTS := $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
+SIGNOFF_REPORTS  = $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
                    $(addprefix $(CHECKS_DIR)/,$(CHECK_REPORTS))
 
 # Release 1.2 is also set against release 1.1, its predecessor
