@@ -1,6 +1,6 @@
-=====================================
+===================================
 Run 20: the derivative's clock tree
-=====================================
+===================================
 
 Run 19's layout met timing, but its clock tree came out wider, later and with a slower clock-gate edge at TT than
 release 1.2's. This run is the set of layout trials that decided the derivative's tree. Each trial ran the stages from

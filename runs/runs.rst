@@ -231,3 +231,23 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - \-
      - 20_clock_tree_e4.rst
+   * - 21
+     - 1f18353
+     - whole sign-off of the derivative from a clean checkout (FAIL: mutants, 23 of 30), figures recorded
+     - +102.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 15,907 (4 engines)
+     - 21_signoff_e4.rst
+   * - 22
+     - ee04487 (+ 5397441)
+     - release e4-1.0: whole sign-off with ``--release`` (FAIL: the listed mutant item), own checks, hand-off views
+     - +102.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 15,907 (4 engines)
+     - 22_release_e4.rst
