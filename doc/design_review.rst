@@ -341,6 +341,61 @@ layout flow and the sign-off configuration.
      - the spare flop takes a branch of ``scan_en`` 3 um away whose wires stay below M5
      - the mask report; the scan shift simulation
 
+The four-engine derivative changes no function but the engine count, and it lays the design out again in a larger
+outline. Its risks are kept below in the same form, each with the case that would show it and the run or report that
+answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - four banks fan out 256-bit words to twelve stream registers through the channel, a third more than at three
+       engines, beside the SRAM blockages. Release 1.2 already used 66.5% of M3 over its channel, so the derivative's
+       channel could overflow or stretch a bank-to-stream path past its one cycle
+     - high
+     - the channel width is derived from the 3,072 stream register bits, their selects and the hold buffers of the bank
+       inputs at 55% density (54.71 um, halos included), and every bank's pins face the channel (specification
+       section 15.3)
+     - the bank-to-stream report at SS on extracted parasitics, with the channel's global-route use by layer, in every
+       full run
+   * - D2
+     - the output unit stands by the decision pins in the south-east, so the read-out beats of engines 0 and 1, whose
+       window stores stand on the west edge, cross the channel at its south mouth beside the row staging
+     - medium
+     - each engine sits on its own flank beside its window store, and only the read-out's 64 bits a cycle cross
+       (specification section 9.3)
+     - the bank-to-stream report's table by engine of the worst window-store read and read-out beat, with each
+       path's x span against the channel, in every full run
+   * - D3
+     - eight SRAMs at the assumed 3 mW each draw 24 mW through a grid of the release's pitches over a die 42% larger,
+       and the drop adds to the chip's
+     - medium
+     - the release's grid (M5 and M6 straps every 5.4 um, M7 every 10.8 um, a macro grid to the SRAM pins), with
+       sources at every crossing of the chip's M8 straps with the M7 straps of their net
+     - sign-off's IR check at the workload's power, 3% per rail
+   * - D4
+     - a larger tree with eight SRAM clock pins could leave an SRAM less than 40 ps ahead of the register leaves at
+       FF, short of the 50 ps hold of the typical-only view
+     - medium
+     - the SRAM clock pins are tapped ahead of the register leaves, as in the release (specification section 13.2)
+     - the clock report's SRAM advance at SS and FF; hold at FF in sign-off's slack check
+   * - D5
+     - the outline is fixed from the synthesized netlist before any layout, while scan enables, clock trees and repair
+       add cells later. The release grew from 61,217 synthesized to 70,838 routed cells, and a larger die would break
+       the specification's bound of 59,895 um2
+     - medium
+     - the release's outline rule on the derivative's netlist, frozen in the floorplan settings: die 289.570 x
+       206.820 um (59,888.9 um2), widened by 0.022 um so that the east window stores lie on the M4 grid
+       (specification section 15.2)
+     - the utilization report at the floorplan and after routing; the floorplan check; sign-off's goal on the die
+       area
+
 2. Status
 =========
 
@@ -541,3 +596,29 @@ check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
    * - F3
      - the mask report and the scan shift simulation in run 14
      - pass; the spare flop's scan enable branch stays below M5, and 8 of 8 chains shift
+   * - D1
+     - bank-to-stream report and channel use over the channel (54.7 x 97.9 um) in run 22
+     - pass; 2,944 ends, worst slack +801.7 ps, median +890.5 ps, wire share 0.4% to 29.0% (median 9.0%), and channel
+       use at most 69.9% (M3), 62.1% on M4 (run 22). Release 1.2 gave 2,208 ends, +873.2 ps and 66.5% (M3). The worst
+       bank is bank 1 and the worst stream register ``g_stream[7]`` (run 22)
+   * - D2
+     - the bank-to-stream report's table by engine in run 22, sign-off's slack check in run 21
+     - pass; every window-store read and read-out path is at +269.5 ps or more (run 22). Engine 2's read-out crosses the
+       channel to an output register (``u_output.sector_q[5]``) at +462.8 ps, and the read-outs of engines 0, 1 and 3
+       enter it to the output unit's gate at +508.7, +521.3 and +375.6 ps (run 22). The slack check passed 42 of 42
+       items, with +102.6 ps of setup slack at SS and +11.0 ps of hold slack at FF (run 21)
+   * - D3
+     - sign-off's IR check in run 21
+     - pass; 0.656% on ``VDD`` and 0.680% on ``VSS`` (4.76 mV) against 3%, from 260 ``VDD`` and 243 ``VSS`` sources, at
+       the workload's power at TT with the limits' 3 mW for each SRAM (run 21). The figures rest on the typical-only
+       SRAM view, so they are estimates
+   * - D4
+     - the clock report in run 22, sign-off's slack check in run 21
+     - pass; least SRAM advance 50.9 ps at FF and 86.2 ps at SS, both at engine 2's window store (run 22), and hold at
+       FF passed everywhere, +11.0 ps at worst (run 21). The hold figures at SRAM pins rest on the typical-only view, so
+       they are estimates
+   * - D5
+     - the utilization report and the floorplan check in run 22, sign-off's goal check in run 21
+     - pass; 45.97% of the core with taps at the floorplan and 48.50% after routing and repair, with 101,036 routed
+       standard cells against 85,515 synthesized (run 22). The die of 59,888.9 um2 meets the goal of at most 59,895
+       um2 (run 21)

@@ -1290,11 +1290,12 @@ records).
 The derivative ``trellis_detector_e4`` is the released RTL at ``ENGINES`` = 4, wrapped in a top of its own with
 release 1.2's ports, pin order, registers and function. It delivers 3.2 Gb/s with eight 64x256 SRAMs, four metric
 banks and four window stores, at 800 MHz. Its ``ID`` reads 0x5444_0003 and ``CONFIG`` reads four engines. The
-released design is not changed by it. The figures of this section come from ``make trial-e4`` at commit b5c8193
-(run 16), a synthesis at the flow's settings with no layout. The figures that only a layout gives (timing after the
-clock tree, skew, power, static drop and the routed cell count) are given for the release at three engines alone,
-since neither derivative has been laid out. The port latency and throughput of both derivatives are given in sections
-9.6 and 10.2.
+released design is not changed by it. The synthesis figures of this section come from ``make trial-e4`` at commit
+b5c8193 (run 16). The layout figures come from the final layout, which run 21 built and signed off from commit 1f18353
+and run 22 rebuilt unchanged from commit ee04487, the release e4-1.0. Sign-off figures are marked (run 21), and those
+of the project's own reports (run 22). Figures of the first layout are marked (run 19). Every sign-off check passed but
+the mutant check, so e4-1.0 is not signed off (the integration notes, section 15.9). The port latency and throughput
+of both derivatives are given in sections 9.6 and 10.2.
 
 15.1 Size
 ---------
@@ -1352,12 +1353,20 @@ engines alone are about 22,000 cells over their estimate. The metric store grows
 registers of 256 bits in place of nine and each of them selects among four banks. The input unit computes four
 positions a cycle in place of three. SLVT is 2.5% of the cells, and the synthesized cell area is 12,914 um2.
 
+With ideal clocks the trial synthesis put engine 3's scorer about 45 ps behind the other engines (``margin_shift`` to
+``rank11_q``, -112.2 ps). The gap comes from the cells that synthesis chose for that one copy, not from the RTL, which
+gives the scorer no engine index. There one ``margin_shift`` bit leaves an RVT flop with 120 loads and passes an RVT
+inverter with 97 more, where the other engines got SLVT inverters. After placement the path has +230.1 ps at detailed
+placement and +210.1 ps after the clock tree (run 19), so nothing was changed.
+
 15.2 Outline
 ------------
 
 The outline follows release 1.0's rule of section 12.1: the standard cells at the size of their scan twins, the
-lockup latch and the SRAMs, with the taps and end caps as a share of the core, fill the core to 46% at 1.4:1. The table
-gives the derivation for the derivative's netlist.
+lockup latch and the SRAMs, with the taps and end caps as a share of the core, fill the core to 46% at 1.4:1. It was
+derived from the netlist of run 16 and is frozen in the floorplan settings (commit ba9d195), so a later netlist no
+longer moves it. The floorplan stage prints the derivation on every run, and runs 19 and 22 repeat run 16's figures. The
+table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -1376,26 +1385,101 @@ gives the derivation for the derivative's netlist.
      - 0.32% of the core
    * - core at 46% utilization
      - 58,819 um2
-   * - core
-     - 287.388 x 204.660 um
+   * - core, on whole rows and sites
+     - 287.388 x 204.660 um (58,816.8 um2)
    * - die (core plus a margin of 1.08 um)
-     - 289.548 x 206.820 um, aspect 1.400
+     - 289.548 x 206.820 um
+   * - die, widened to the M4 grid
+     - 289.570 x 206.820 um (59,888.9 um2), aspect 1.400
+
+The east window stores stand flush with the east die edge, so the die is widened by 0.022 um, less than one M4 pitch
+of 0.048 um, to put their origin (x = 256.320 um) on the M4 grid. The core keeps its place, 1.08 um from the south,
+west and north edges and 1.102 um from the east edge. The die area is within the specification's bound of 59,895 um2.
 
 The rule counts what the synthesized netlist holds, with scan by cell size alone. The scan-enable tree, the
-``scan_out`` buffers, the clock trees, the port buffers and the timing and hold repair are not in that netlist, so the
-starting utilization is an estimate that layout will raise. At release 1.0 they took the cells from 61,217 synthesized
-to 70,838 routed (run 05), and release 1.2 fills 51.6% of its core with placed cells and SRAMs (run 14). The same rule on the
-release 1.2 netlist gives a core of 248.724 x 177.120 um, larger than the frozen 240.894 x 171.720 um, because the
-outline of the release was fixed from the smaller netlist of the RTL freeze. The estimate of the architecture plan was
-254 x 181 um.
+``scan_out`` buffers, the clock trees, the port buffers and the timing and hold repair are added by layout. The table
+gives the utilization of the core that they reach (run 22).
 
-15.3 Floorplan sketch
----------------------
+.. list-table::
+   :header-rows: 1
 
-The regions keep release 1.0's arrangement, with two SRAMs in every column. The bank columns stand at the middle of the
-die with the crossbar channel between them, and the window stores stand flush with the west and east edges. The
-channel width comes from the rule of section 12.2 for 3,072 stream register bits, and the flanks take the rest. The
-table gives each region from the west edge (x) and the south edge (y).
+   * - stage
+     - standard cells
+     - utilization, taps not counted
+     - utilization, taps counted
+   * - floorplan
+     - 85,515 (14,417.4 um2)
+     - 45.68%
+     - 45.97%
+   * - routed and repaired
+     - 101,036 (15,907.0 um2)
+     - 48.21%
+     - 48.50%
+
+Taps and end caps are 5,898 cells of 172.0 um2, and the SRAMs take 21.17% of the core. Sign-off gives the same 48.5%
+(run 21). Release 1.2 fills 51.6% of its core in placed cells and SRAMs (run 14), because its outline was fixed from
+the smaller netlist of the RTL freeze.
+
+15.3 Floorplan
+--------------
+
+The floorplan keeps release 1.0's arrangement with two SRAMs in every column. The bank columns stand at the middle of
+the die with the crossbar channel between them, and the window stores stand flush with the west and east edges. Each
+column is a stack of two SRAMs, 46.80 um tall with a gap of two halos (4.32 um), 97.92 um in all and centred on the
+die's height. The channel width follows from the rule of section 12.2 for the derivative's netlist. The floorplan
+stage prints it as below (run 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - stream register bits (3 x 4 x 256)
+     - 3,072
+   * - flops, selects and hold buffers of the bank inputs
+     - 2,714.0 um2
+   * - column height
+     - 97.92 um
+   * - channel at 55% density, halos included
+     - 54.71 um
+   * - flank between the SRAM halos
+     - 46.61 um
+
+The flanks take the rest of the width: (289.570 - 54.71) / 2 - 2 x 33.25 - 2 x 2.16 = 46.61 um. Every SRAM origin is
+snapped to the M4 grid, so the channel stands 54.69 um wide between the bank columns as placed. The table gives the
+SRAMs as placed, with their lower left corner (run 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - x (um)
+     - y (um)
+     - pins face
+   * - window store 0, window store 1
+     - MY
+     - 0.000
+     - 54.432, 105.552
+     - east, toward engines 0 and 1
+   * - bank 0, bank 1
+     - MY
+     - 84.192
+     - 54.432, 105.552
+     - east, toward the channel
+   * - bank 2, bank 3
+     - R0
+     - 172.128
+     - 54.432, 105.552
+     - west, toward the channel
+   * - window store 2, window store 3
+     - R0
+     - 256.320
+     - 54.432, 105.552
+     - west, toward engines 2 and 3
+
+The regions follow from these positions. Placement has no fences, so the units settle in them by their connections,
+as in the release. The table gives each region from the west edge (x) and the south edge (y).
 
 .. list-table::
    :header-rows: 1
@@ -1404,63 +1488,52 @@ table gives each region from the west edge (x) and the south edge (y).
      - x (um)
      - y (um)
      - content
-     - cell area (um2, synthesized)
    * - west edge
      - 0 to 33.25
-     - 54.45 to 152.37
-     - window stores 0 and 1 (south, north), mirrored with pins facing east
-     - \-
+     - 54.43 to 152.35
+     - window stores 0 and 1
    * - west flank
-     - 33.25 to 84.17
-     - 0 to 206.8
-     - engines 0 and 1, 46.6 um between the SRAM halos
-     - 4,138
+     - 33.25 to 84.19
+     - 0 to 206.82
+     - engines 0 and 1
    * - west bank column
-     - 84.17 to 117.42
-     - 54.45 to 152.37
-     - banks 0 and 1, mirrored with pins facing the channel
-     - \-
+     - 84.19 to 117.44
+     - 54.43 to 152.35
+     - banks 0 and 1
    * - channel
-     - 117.42 to 172.13
-     - 0 to 206.8
+     - 117.44 to 172.13
+     - 0 to 206.82
      - stream registers, selects, bank addressing, hold buffers, row staging at the south mouth
-     - 1,947
    * - east bank column
      - 172.13 to 205.38
-     - 54.45 to 152.37
-     - banks 2 and 3, pins facing the channel
-     - \-
+     - 54.43 to 152.35
+     - banks 2 and 3
    * - east flank
-     - 205.38 to 256.30
-     - 0 to 206.8
+     - 205.38 to 256.32
+     - 0 to 206.82
      - engines 2 and 3
-     - 4,143
    * - east edge
-     - 256.30 to 289.55
-     - 54.45 to 152.37
-     - window stores 2 and 3, pins facing west
-     - \-
+     - 256.32 to 289.57
+     - 54.43 to 152.35
+     - window stores 2 and 3
    * - south-west, below the SRAMs
-     - 0 to 117.42
-     - 0 to 54.45
+     - 0 to 117.44
+     - 0 to 54.43
      - input unit, between the sample pins and the channel's mouth
-     - 2,188
    * - south-east, below the SRAMs
-     - 172.13 to 289.55
-     - 0 to 54.45
+     - 172.13 to 289.57
+     - 0 to 54.43
      - output unit, next to the decision pins
-     - 105
    * - north-west, above the SRAMs
-     - 0 to 84.17
-     - 152.37 to 206.8
+     - 0 to 84.19
+     - 152.35 to 206.82
      - APB bridge and register file, next to the APB pins
-     - 364
 
 The sketch below shows the same regions, not to scale.
 
 .. code-block:: text
 
-                                  north edge, 289.5 um
+                                  north edge, 289.57 um
           +------------------+---------+---------+---------+------------------+
     APB   | bridge, register |         |         |         |                  |
     pins  | file             |         |         |         |                  |
@@ -1475,12 +1548,88 @@ The sketch below shows the same regions, not to scale.
     reset +----------------------------+---------+----------------------------+
            smp_valid, smp_last, smp_ready,   |   dec_data lanes 0 to 7,
            smp_data lanes 0 to 7             |   dec_valid, dec_last, dec_ready
-                           south edge, 289.5 um, stream pins
+                           south edge, 289.57 um, stream pins
 
 The south edge is the long edge. It carries the 134 stream pins in the neighbors' order: ``smp_valid``, ``smp_last``
 and ``smp_ready``, sample lanes 0 to 7 from the least significant bit, then decision lanes 0 to 7 and ``dec_valid``,
-``dec_last`` and ``dec_ready``. At release 1.0's pitch of 1.68 um they span 223.4 um, and the edge has 269.5 um
-between the 10 um corners, so they fit. Spread evenly over that room, as the floorplan stage places them, they stand
-2.03 um apart, and the boundary between sample and decision pins falls at the middle of the die, on the channel's
-center line. The west edge is a short edge and keeps the APB pins north of the west window stores (42.3 um of room
-for 83 pins) and the clocks, scan and reset south of them (42.3 um for 20 pins).
+``dec_last`` and ``dec_ready``. The floorplan stage spreads them evenly over the 269.57 um between the 10 um corners
+and snaps them to the M5 tracks, so they stand 2.016 um apart with a step of 2.064 um at 30 of the 133 gaps, from
+x = 9.996 um to x = 279.564 um (run 22). The boundary between sample and decision pins falls at x = 144.78 um, on the
+channel's centre line. The west edge keeps the core clock, reset and scan pins south of the west window stores
+(y = 9.996 to 52.284 um) and the APB pins north of them (y = 154.524 to 196.812 um) (run 22). The integration notes,
+section 15.2, list the pins.
+
+15.4 Timing exceptions at four engines
+--------------------------------------
+
+The derivative reads the released constraints unchanged. Every exception names its cells through one lookup, which
+tries each pattern at the top and then below ``u_detector``, in the flat form of the layout's netlist and in the
+hierarchical form of synthesis, and stops with an error when a pattern matches nothing (commit 00d8122). The released
+top finds its cells on the first try, and the derivative's flat layout finds the same cells below ``u_detector``. No
+exception names an engine, a bank or a stream register, so the engine count changes none of them. The table lists
+every exception, with the clocks at its two ends and what proves that it is safe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - exception
+     - clocks
+     - proof
+   * - interface
+     - ``rst_n`` to the core reset synchronizer's stages: maximum delay of one ``clk`` period without clock latency,
+       and no hold check
+     - inside ``clk``: the port's input delay counts against ``clk``, and the stages are on ``clk``
+     - ``rst_n`` drives only the D pin of the first stage, and both of its edges pass the two stages (section 11.2).
+       Sign-off's crossing check finds the reset scheme on that stage
+   * - interface
+     - ``presetn`` to the APB reset synchronizer's clear pins: maximum delay of one ``pclk`` period without clock
+       latency, and no hold check
+     - inside ``pclk``
+     - the clear asserts without a clock and is released through two stages on ``pclk``. Sign-off's crossing check
+       finds the reset scheme on both stages
+   * - interface
+     - ``pclk`` to the register file's synchronizer stages: maximum delay of one ``clk`` period, and no hold check
+     - ``pclk`` to ``clk``
+     - the request enters a two-stage synchronizer (synchronizer scheme of the crossing check). The RTL assertion
+       ``one_request`` holds the four-phase handshake in every bench run
+   * - interface
+     - ``clk`` to the bridge's synchronizer stages: maximum delay of one ``clk`` period, and no hold check
+     - ``clk`` to ``pclk``
+     - the acknowledge, the core reset's last stage and the sector-open level each enter a two-stage synchronizer
+       (synchronizer scheme)
+   * - interface
+     - the held address, write data and direction to ``clk``: maximum delay of one ``clk`` period, and no hold check
+     - ``pclk`` to ``clk``
+     - they are held from the request until the acknowledge and read only after the synchronized request (qualified
+       scheme). The RTL assertion ``held_request`` checks that they stay stable while the request is high
+   * - interface
+     - the held read data and error to ``pclk``: maximum delay of one ``clk`` period, and no hold check
+     - ``clk`` to ``pclk``
+     - they are held while the acknowledge is high and sampled after the synchronized acknowledge (qualified scheme).
+       No assertion checks their stability, and the bench compares every read with the model
+   * - flow
+     - ``scan_en`` to ``pclk`` registers: false path
+     - ``clk`` to ``pclk``, since the port's budget counts against ``clk``
+     - ``scan_en`` is static in each mode. Sign-off fixes it by case analysis, 0 in ``func`` and 1 in ``shift``, and
+       does not read this exception
+   * - flow
+     - ``test_mode``: no setup check from the port
+     - inside ``clk``, and into ``pclk`` registers
+     - ``test_mode`` is static and fixed by case analysis in every sign-off mode. Hold stays timed, so that the clock
+       gates' test enables keep their checks
+   * - flow
+     - ``rst_n`` to ``smp_ready`` and ``dec_valid``: no setup check
+     - inside ``clk``, port to port
+     - the path exists only through the test-mode bypass of the core reset synchronizer. In ``func`` the ports are
+       gated by the synchronizer's last stage, a register, and ``shift`` times the bypass at 10 ns
+
+The exceptions of the flow's constraints serve synthesis and layout alone, in which ``scan_en`` and ``test_mode`` are
+left free. Sign-off reads the mode constraints, which fix both ports and keep only the exceptions of the interface.
+
+On the derivative's final layout sign-off's exception check passed 3 of 3 items and its check of unconstrained paths
+19 of 19 (runs 21 and 22). Every exception has its written reason and matches paths in some mode. The exceptions cover
+832 endpoints at four engines against 840 at three (sign-off figure ``excepted_endpoints``, runs 21 and 18).
+The crossing check passed 7 of 7 items and the slack check 42 of 42 in both modes (runs 21 and 22). The crossing check
+judges structure only. It left the shift mode unsearched, listed the test-mode bypass of the resets with its reason but
+did not verify it, and left the stability of held data to the bench.
