@@ -251,3 +251,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 15,907 (4 engines)
      - 22_release_e4.rst
+   * - 23
+     - ee04487
+     - whole sign-off of release 1.2's layout on e4-1.0's commit (PASS)
+     - +78.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,859
+     - 23_release_signoff_e4_commit.rst
