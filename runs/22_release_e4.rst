@@ -109,4 +109,5 @@ The picture of the README (doc/layout_e4.png) was drawn from this run's DEF.
 The mutant item of run 21 stays open, listed on the pending list, because the locked testbench cannot be extended. The
 SRAM views are typical only, so slacks through the SRAMs, power and the static drop are estimates. The continuous
 integration was rehearsed on the same commit from a clean clone with an empty ``HOME``, beside this run: 16 of 16
-steps passed in 1,071 s.
+steps passed in 1,071 s. A second rehearsal, alone on the machine, on commit 6c271e2, which adds only documents, run
+records and the hand-off list fix, passed 16 of 16 steps in 1,215 s.
