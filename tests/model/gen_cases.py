@@ -1108,14 +1108,187 @@ def wrap():
     return case
 
 
+# ------------------------------------------------------------------------------
+# Sectors on every engine
+# ------------------------------------------------------------------------------
+
+# Window k of the stream goes to engine k mod ENGINES, counted over every
+# sector since the core reset, and the engines run sends this case once, back
+# to back. It is built for three, four and five engines at once, in three
+# parts of one configuration each, so that at every count each engine decodes
+# the first window of some sector and corrected, erasure-corrected and
+# uncorrected windows.
+ENGINE_COUNTS = (3, 4, 5)
+
+# The first part keeps the reset configuration, so the stream starts without
+# a commit, and gives every engine a correction with each mask of its table.
+# The second has taps of -1 to -8, which no other case holds, a shift of 4
+# and a table without the single-bit mask, so that many corrections take a
+# costlier event. Each engine then meets margins saturated from ranks of 64
+# to 127. The third has no event enabled.
+NEGATIVE_TAPS_CONFIG = Config(taps=(14, -6, 20, -4), shift=4, start=6,
+                              events=(0x0, 0x3, 0x0, 0x7, 0xB, 0x9, 0x5, 0xF))
+
+# The next part's configuration is written while a part streams, once the
+# part before it has left, so the middle part must outlast that drain and
+# the writes at five engines. The last sector of a part covers the commit.
+DRAIN_WINDOWS = 64
+COMMIT_WINDOWS = 6
+SECTOR_WINDOWS = (1, 1, 2, 2, 3, 4)
+POOL_SECTORS = 24
+POOL_DRAWS = 3000
+
+
+def saturated_margins(beats, config, result):
+    """Windows that flip a known position with a margin saturated from a rank of 64 to 127.
+
+    The rank before saturation is taken from the change of the squared error
+    over the known samples, as the correction's flips make it.
+    """
+    samples, erased = pad_beats(beats)
+    g = config.taps
+    found = []
+    for k, window in enumerate(result.windows):
+        fix = window.correction
+        if window.counted != CORRECTED or fix.margin != RELIABILITY_MAX:
+            continue
+        bits = window.bits + list(window.following)
+        here = range(WINDOW * k, WINDOW * k + len(bits))
+
+        def energy(decisions):
+            x = [2 * b - 1 for b in prior_bits(window.prior_state) + decisions]
+            return sum((int(samples[n]) - sum(g[i] * x[j + 3 - i] for i in range(4))) ** 2
+                       for j, n in enumerate(here) if not erased[n])
+
+        flipped = list(bits)
+        for n in fix.flipped(config.events[fix.number]):
+            flipped[n] ^= 1
+        if 64 <= (energy(flipped) - energy(bits)) >> config.shift <= 127:
+            found.append(k)
+    return found
+
+
+def erased_layout(rng, windows, length):
+    """Erased positions of a sector: per window none, a burst of 8 to 14, or one to three lone positions."""
+    positions = set()
+    for k in range(windows):
+        draw = rng.random()
+        if draw < 0.45:
+            continue
+        if draw < 0.8:
+            first = WINDOW * k + rng.randrange(WINDOW)
+            positions.update(range(first, first + rng.randint(8, 14)))
+        else:
+            positions.update(WINDOW * k + rng.randrange(WINDOW) for _ in range(rng.randint(1, 3)))
+    return sorted(n for n in positions if n < length)
+
+
+class EngineSector:
+    """A drawn sector and the kind of each of its windows."""
+
+    def __init__(self, case, config, windows, saturating=False, whole=False):
+        sigma = HIGH_SIGMA * tap_norm(config) / tap_norm(DEFAULT_CONFIG)
+        self.bits, samples = case.noisy(windows, sigma, config)
+        # The input unit keeps a sector of a single beat open, so that the
+        # next sector never starts. Every sector here has two beats at least.
+        beats = None
+        if not whole and case.rng.random() < 0.15:
+            beats = BEATS_PER_WINDOW * (windows - 1) + case.rng.randint(1 if windows > 1 else 2, BEATS_PER_WINDOW - 1)
+        length = LANES * beats if beats else WINDOW * windows
+        samples, erased = erase(case, self.bits, samples, erased_layout(case.rng, windows, length), config)
+        self.beats = to_beats(samples, erased, beats)
+        result = run_sector(self.beats, config)
+        self.windows = len(result.windows)
+        self.kinds = [(w.counted, w.mask) for w in result.windows]
+        self.saturating = saturated_margins(self.beats, config, result) if saturating else []
+
+    def marks(self, first):
+        """What the sector gives each engine at stream window `first`, at every engine count."""
+        marks = set()
+        for count in ENGINE_COUNTS:
+            marks.add(("first", count, first % count))
+            for k, (counted, mask) in enumerate(self.kinds):
+                engine = (first + k) % count
+                if counted == CORRECTED:
+                    marks.add(("corrected", count, engine))
+                    marks.add(("mask", count, engine, mask))
+                elif counted is not None:
+                    marks.add((counted.lower(), count, engine))
+                if k in self.saturating:
+                    marks.add(("saturating", count, engine))
+        return marks
+
+
+def engine_part(case, config, wanted, first, minimum=0, last=1):
+    """Sectors of one configuration that give every mark in `wanted`.
+
+    A pool of drawn sectors is kept, and at each step the one that gives
+    most marks per window at the present stream window is added, until no
+    mark is left. Sectors are then added up to `minimum` windows, and the
+    part ends with a whole sector of `last` windows. Returns the stream
+    window after the part.
+    """
+    saturating = any(mark[0] == "saturating" for mark in wanted)
+    pool = []
+    start = first
+    for _ in range(POOL_DRAWS):
+        if not wanted:
+            break
+        while len(pool) < POOL_SECTORS:
+            pool.append(EngineSector(case, config, case.rng.choice(SECTOR_WINDOWS), saturating))
+        gains = [len(sector.marks(first) & wanted) / sector.windows for sector in pool]
+        best = max(range(len(pool)), key=lambda i: gains[i])
+        if gains[best] == 0:
+            pool.pop(0)
+            continue
+        sector = pool.pop(best)
+        case.add(sector.beats, config, sector.bits)
+        wanted -= sector.marks(first)
+        first += sector.windows
+    if wanted:
+        raise AssertionError(f"{len(wanted)} marks of {config} not given, such as {sorted(wanted)[0]}")
+
+    while first - start < minimum:
+        sector = pool.pop() if pool else EngineSector(case, config, case.rng.choice(SECTOR_WINDOWS))
+        case.add(sector.beats, config, sector.bits)
+        first += sector.windows
+    sector = EngineSector(case, config, last, whole=True)
+    case.add(sector.beats, config, sector.bits)
+    return first + sector.windows
+
+
+def every_engine(kind, masks=()):
+    if masks:
+        return {(kind, count, engine, mask) for count in ENGINE_COUNTS for engine in range(count) for mask in masks}
+    return {(kind, count, engine) for count in ENGINE_COUNTS for engine in range(count)}
+
+
+def engines():
+    case = Case("engines", 1013, windows=True)
+    masks = [mask for mask in DEFAULT_CONFIG.events if mask not in (0, 0xD)]
+    wanted = every_engine("first") | every_engine("mask", masks) | every_engine("erasure_corrected")
+    first = engine_part(case, DEFAULT_CONFIG, wanted, 0, last=COMMIT_WINDOWS)
+    wanted = every_engine("corrected") | every_engine("saturating") | every_engine("erasure_corrected")
+    first = engine_part(case, NEGATIVE_TAPS_CONFIG, wanted, first, DRAIN_WINDOWS, COMMIT_WINDOWS)
+    engine_part(case, NO_EVENTS, every_engine("uncorrected") | every_engine("first"), first)
+    return case
+
+
 CASE_BUILDERS = [workload, resets, stalls, erasures, syndromes, config_change, short_last, flush, capture,
-                 capture_cycle, capture_mode, wrap]
+                 capture_cycle, capture_mode, wrap, engines]
 
 
 def main():
+    # Case names on the command line write those cases alone
+    names = sys.argv[1:]
+    builders = [builder for builder in CASE_BUILDERS if not names or builder.__name__ in names]
+    unknown = set(names) - {builder.__name__ for builder in builders}
+    if unknown:
+        sys.exit(f"gen_cases: no case named {', '.join(sorted(unknown))}")
+
     print(f"{'case':<14}{'sectors':>8}{'windows':>8}{'beats':>7}{'nonzero':>8}"
           f"{'corrected':>10}{'erasure':>8}{'uncorrected':>12}{'residual':>9}{'largest':>8}")
-    for builder in CASE_BUILDERS:
+    for builder in builders:
         case = builder()
         case.write()
         s = case.summary()
