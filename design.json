@@ -72,7 +72,8 @@
       "+test=short_last",
       "+test=flush",
       "+test=reset_values",
-      "+test=capture"
+      "+test=capture",
+      "+test=engines"
     ]
   },
   "spec": "doc/plan.rst",

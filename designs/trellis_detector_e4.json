@@ -73,7 +73,8 @@
       "+test=short_last",
       "+test=flush",
       "+test=reset_values",
-      "+test=capture"
+      "+test=capture",
+      "+test=engines"
     ],
     "defines": [
       "DUT_MODULE=trellis_detector_e4"
