@@ -467,13 +467,85 @@ takes a request only once it has seen its synchronized request low.
 
 ``presetn`` is asserted asynchronously and released through a two-stage synchronizer on ``pclk``, so the bridge leaves
 reset on the second ``pclk`` edge after ``presetn`` rises. It resets the bridge and ``BSTATUS`` only, and the detector
-keeps running. While the bridge is in reset ``pready`` is 0, from the moment ``presetn`` falls. A request that
-``presetn`` cuts short may or may not be performed by the core, and is never performed twice. The first access after
-``presetn`` rises completes normally, with wait states until the bridge has left reset and the acknowledge of a cut
-request has fallen.
+keeps running. While the bridge is in reset ``pready`` is 0, from the moment ``presetn`` falls. The bridge's registers
+take the reset on ``pclk`` edges, from the first edge after ``presetn`` falls to the second edge after it rises, so a
+pulse too short to hold an edge still resets them on two edges. The bridge acts again from the third edge after
+``presetn`` rises.
 
-The APB master is reset with the bridge. A transfer that the master still holds when the bridge leaves reset is taken
-as a new access. ``SECTOR_CUT`` records only core resets that begin while the bridge is out of reset.
+The APB master is reset with the bridge, and it must end a transfer that ``presetn`` cuts (``psel`` low) before that
+third edge. A transfer that the master still holds on it is taken as a new access and completes normally, so a write
+that the table below gives as performed is then performed a second time, with the same data. ``SECTOR_CUT`` records
+only core resets that begin while the bridge is out of reset.
+
+The outcome of a cut transfer to a core register depends on the cycle in which ``presetn`` falls, counted in ``pclk``
+edges of the APB port. S is the edge that samples the setup phase. A transfer follows a core access when its setup
+phase comes right after the edge on which a transfer to a core register completed. The bridge then waits one cycle for
+the acknowledge of that access to fall before it passes the request on, and the transfer completes on S + 5 instead of
+S + 4. The table gives the outcome at the nominal clocks with the core out of reset, where "S + 1 to S + 2" is a fall
+after edge S + 1 and up to edge S + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``presetn`` falls, other transfers
+     - ``presetn`` falls, transfer after a core access
+     - read
+     - write
+   * - setup phase
+     - before S
+     - before S
+     - no ``pready``, no data
+     - not performed
+   * - waiting for the acknowledge of the previous access to fall
+     - (no such phase)
+     - S to S + 1
+     - no ``pready``, no data
+     - not performed
+   * - request passed on, the register file has yet to act
+     - S to S + 1, before the register file acts 2.5 to 3.75 ns after S
+     - S + 1 to S + 2, before the register file acts 2.5 to 3.75 ns after S + 1
+     - no ``pready``, no data
+     - performed once
+   * - request performed, acknowledge on its way back
+     - S to S + 2, once the register file has acted
+     - S + 1 to S + 3, once the register file has acted
+     - no ``pready``, no data
+     - performed once
+   * - acknowledge seen, ``pready`` not yet high
+     - S + 2 to S + 3
+     - S + 3 to S + 4
+     - no ``pready``, no data
+     - performed once
+   * - ``pready`` high
+     - S + 3 to S + 4
+     - S + 4 to S + 5
+     - ``pready`` falls with ``presetn``, no completion
+     - performed once
+   * - transfer completed
+     - after S + 4
+     - after S + 5
+     - completed, with its data
+     - performed once
+
+No phase is left undecided by the register file's synchronizer. A request that the bridge has raised stays high up to
+the next ``pclk`` edge at least, which is four ``clk`` cycles and longer than the synchronizer needs to take it. The
+register file therefore performs it 2.5 to 3.75 ns after the edge that raised it, which is before the bridge leaves
+reset, and never again after the reset. A request that has not been raised when ``presetn`` falls is dropped. Only a
+fall of ``presetn`` inside the recovery and removal window of an edge may act on either side of that edge. A cut read
+returns no data and has no effect, because no read of the register map changes a register. A cut transfer to
+``BSTATUS`` leaves it at its reset value.
+
+The first transfer after ``presetn`` rises completes normally, with its own read data and ``pslverr``, and never with
+the response of a cut transfer. Its setup phase may begin while the bridge is still in reset, and the bridge then takes
+it in its access phase (section 3.1), on the third edge after ``presetn`` rises at the earliest. A transfer to a core
+register completes on the fourth edge after the edge that takes it. It completes on the fifth where ``presetn`` held
+no ``pclk`` edge while low, cut a request in one of the three phases in which it is raised (the third to fifth rows of
+the table) and the bridge takes the transfer on the third edge after ``presetn`` rises, because the bridge first waits
+for the acknowledge of the cut request to fall.
+
+``pready`` is high only in the access phase of a transfer that the bridge has taken, with ``psel`` and ``penable``
+high, as long as the master ends a cut transfer as above.
 
 4.3 Both resets
 ---------------
