@@ -533,8 +533,8 @@ the next ``pclk`` edge at least, which is four ``clk`` cycles and longer than th
 register file therefore performs it 2.5 to 3.75 ns after the edge that raised it, which is before the bridge leaves
 reset, and never again after the reset. A request that has not been raised when ``presetn`` falls is dropped. Only a
 fall of ``presetn`` inside the recovery and removal window of an edge may act on either side of that edge. A cut read
-returns no data and has no effect, because no read of the register map changes a register. A cut transfer to
-``BSTATUS`` leaves it at its reset value.
+returns no data and has no effect, because no read of the register map changes a register. A cut write to
+``BSTATUS`` does nothing that the reset does not do, since ``presetn`` clears ``SECTOR_CUT``.
 
 The first transfer after ``presetn`` rises completes normally, with its own read data and ``pslverr``, and never with
 the response of a cut transfer. Its setup phase may begin while the bridge is still in reset, and the bridge then takes
