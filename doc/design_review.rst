@@ -396,6 +396,77 @@ answers it.
      - the utilization report at the floorplan and after routing; the floorplan check; sign-off's goal on the die
        area
 
+The testbench was extended at four engines for the derivative's mutant check. Its gaps, the survivors of the
+derivative's default draw and the faults that the work found are kept below in the same form. Mutants are named by
+their number in the sign-off command's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - at four engines the workload's 64-window sectors all start on engine 0, so engines 1 to 3 decode first and
+       corrected windows only in two runs, and no case has a second tap between -8 and -1. Mutant 9 (engine 1's error
+       filter, the sign bit of that tap stuck at 0 in a digit select) survives
+     - medium
+     - the case ``engines`` starts sectors on every engine at three, four and five engines, with corrected,
+       erasure-corrected and uncorrected windows on each, and a part at taps 14, -6, 20 and -4 (specification section
+       10.2)
+     - ``test=engines``, which fails on mutant 9 at its first corrected window on engine 1
+   * - T2
+     - the outcome of a transfer cut by ``presetn`` was "may or may not complete", which no run could check. Mutants 13
+       and 92 (the bridge's draining and request flags without their ``presetn`` reset) survive: after the reset the
+       bridge issues what the idle bus holds, or answers the next transfer with the cut one's response
+     - medium
+     - the outcome of each phase is specified (interface specification section 4.2), and ``pready`` only in an access
+       phase
+     - ``test=apb_reset``'s 26 ``presetn`` trials and the ``pready`` monitor of every run, which fail on mutants 13 and
+       92
+   * - T3
+     - no core reset falls while a beat is held at the sample port, with the pipeline backed up or with a flush window
+       running
+     - low
+     - two rounds of ``test=core_reset`` hold a beat, reset and check ports, registers, both copies and the sectors
+       sent again
+     - ``test=core_reset``
+   * - T4
+     - mutant 24, the input unit's ``present`` flag without its core reset, survives. The reset clears the flag in four
+       edges by shifting, and the core stays in reset for fifteen or more
+     - low
+     - none: it shows only after a reset shorter than specified
+     - a lock-step comparison of the design and the mutant over 300 specified resets (run 24), outside the bench
+   * - T5
+     - mutant 30, bit 6 of copy 1's in-flight count stuck at 0, survives. It needs 64 sectors of one copy in flight
+     - low
+     - none: at most 18, 22 and 31 sectors are in flight at three, four and five engines
+     - a simulation of the most sectors in flight with the decision stream held (run 24), outside the bench
+   * - T6
+     - mutants 0 (stream register 6's pick), 11 (engine 1's scorer limit) and 27 (engine 2's ranker compare) survive.
+       None changes an output under any input, and the sign-off command's proof of each ends undecided within its time
+     - low
+     - none
+     - the trace of each in run 24
+   * - T7
+     - a sector of one beat leaves the input unit's sector open: the next sector gets no sector start and decodes from a
+       warm-up, the in-flight count falls below zero, ``STATUS.BUSY`` stays set and the shadow copy is never refreshed
+       until a core reset
+     - high
+     - open: the RTL is frozen for the testbench's work. The sector end must take priority over the opening in the
+       input unit
+     - cases outside the bench: sectors of 16, 1 and 16 beats fail at three and four engines, and a one-beat sector at
+       five. No case of the bench holds a one-beat sector
+   * - T8
+     - with ``rst_n`` low for exactly the shortest pulse, the core is in reset for 16 edges, and the engines'
+       ``window_to_result`` assertion reads the last cycle before the reset on the edge that ends it
+     - low
+     - open: the RTL is frozen. The new core reset rounds hold ``rst_n`` two ``clk`` cycles longer
+     - ``test=core_reset``'s held-beat rounds at 18 edges; 13 of 72 trials at 16 edges failed on the assertion alone
+
 2. Status
 =========
 

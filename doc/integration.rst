@@ -426,7 +426,10 @@ The chip's reset controller must meet the rules below.
 * ``presetn`` clears the APB reset synchronizer asynchronously, so it takes effect without a clock, and the
   specification sets no minimum width for it beyond that of the synchronizer flops' clear pin. The bridge's registers
   are reset on ``pclk`` edges, and they see at least two edges in reset after ``presetn`` rises, so ``pclk`` must run
-  for the bridge to leave reset in a known state. The APB master is reset together with the bridge.
+  for the bridge to leave reset in a known state. The APB master is reset together with the bridge, and it must end
+  a transfer that ``presetn`` cuts (``psel`` low) before the third ``pclk`` edge after ``presetn`` rises, or the bridge
+  takes it as a new access. What a cut read returns and whether a cut write is performed is given for each phase of
+  the transfer in the interface specification, section 4.2.
 * ``test_mode`` must be 0 in functional mode, because it bypasses both reset synchronizers.
 
 A power-up sequence that meets these rules is given below.
@@ -765,6 +768,10 @@ states it.
        gain or lose a pin.
      - A mask set built for release 1.1 needs those eleven masks renewed.
      - run 13
+   * - A sector of a single sample beat (``smp_last`` on its first beat) leaves the input unit's sector open.
+     - The next sector decodes its first window from a warm-up instead of ``SHAPE.START``, ``STATUS.BUSY`` stays set
+       and configuration changes are refused until a core reset. The front end must send sectors of two beats or more.
+     - the specification, section 10.4; the design review, T7
    * - The port latency of a sector is specified with both streams running without a gap since the last core
        reset.
      - After a gap in either stream the latency is not specified.

@@ -743,6 +743,58 @@ reset in ``test=core_reset`` and the back-to-back part of ``test=short_last``. A
 windows starts on engine 0, and ``test=syndromes`` checks sectors on all four engines. A copy of the bench with 234
 cycles for engine 2 at four engines failed ``test=syndromes`` and ``test=short_last``.
 
+The engines run (``test=engines``) streams the case ``engines`` back to back from a core reset and fails unless every
+sector's port latency was checked and every engine took the first window of some sector. Its 66 sectors of one to six
+windows (146 windows), some of them cut short within their last window but never below two beats, come in three parts:
+the reset configuration, in which every engine chooses each mask of the event table; taps of 14, -6, 20 and -4 at a
+shift of 4, whose negative second tap and saturated margins reach the error filter and scorer paths that no other case
+reaches; and a configuration with no event enabled, which leaves windows uncorrected. Each part's configuration is
+written to the shadow copy while the part before streams and committed after that part's last sector has started, so the
+sample stream never pauses. Before the traffic the run works out from the case and the engine count, for each engine,
+the sectors whose first window it decodes and its corrected, erasure-corrected and uncorrected windows, prints that
+table and fails on any engine with none of a kind. The table below gives it at each engine count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ENGINES
+     - sector starts by engine
+     - corrected windows by engine
+     - erasure-corrected windows by engine
+     - uncorrected windows by engine
+   * - 3
+     - 23, 24, 19
+     - 27, 24, 32
+     - 10, 13, 9
+     - 2, 2, 2
+   * - 4
+     - 19, 17, 16, 14
+     - 21, 22, 21, 19
+     - 8, 6, 9, 9
+     - 2, 2, 1, 1
+   * - 5
+     - 17, 13, 11, 9, 16
+     - 18, 17, 15, 18, 15
+     - 5, 8, 7, 4, 8
+     - 2, 1, 1, 1, 1
+
+The core reset run (``test=core_reset``) ends with two rounds in which a beat is held at the sample port when ``rst_n``
+falls. In the first the decision stream is held in mid-sector until the sample port has refused an offered beat for 32
+cycles, so the pipeline is backed up to the input unit. In the second the next sector's first beat waits on a flush
+window. Each round holds ``rst_n`` low for four ``pclk`` cycles and two ``clk`` cycles, then checks that both ports were
+low from the entry edge, that ``BSTATUS`` reads ``CORE_READY`` and ``SECTOR_CUT``, that every register and both
+configuration copies read their reset values (the shadow copy is loaded with other values first), that no beat is taken
+before ``CTRL.ENABLE`` and the offered one within 16 cycles of it, and that the sectors sent again decode exactly, with
+their counters and ``dec_last``.
+
+The APB reset run (``test=apb_reset``) ends with 26 trials that cut a transfer with ``presetn`` in each phase of the
+interface specification's table (section 4.2): reads and writes of ``TAPS``, alone and right after a read of
+``CONFIG``, with ``presetn`` low over none to four ``pclk`` edges and ``psel`` dropped with its fall or up to two edges
+later, while the idle bus holds a write to ``TAPS`` that must never be taken. Each trial checks the phase by ``pready``
+at the fall, that the master never sees the cut transfer complete, that the first transfer after the reset returns its
+own data, and ``TAPS`` as the table gives it, and a later write and read show that no cut write is performed late. A
+monitor in every run fails ``pready`` high outside an access phase.
+
 The configuration change run (``test=config_change``) holds the decision stream from the write of ``CTRL.COMMIT``
 until the sector that takes the commit has started and writes to the shadow copy, still in use by the sector before,
 have been refused with ``STATUS.SHADOW_BUSY`` set. The run fails if no such write was tried. Held only from the first beat of the sector that takes the commit,
@@ -1048,8 +1100,9 @@ by no run (section 10.2). The core reset trials find the entry edge on an idle c
 trial, which W0's first beat confirms only at the two trials on either side of the beat, and they cover the capture
 cycle only if the output unit passes a first beat on within eight cycles. A capture that outlives a core reset in its
 cycle shows only in a design that clears the capture on fewer cycles than the reset lasts, since a reset held for
-fifteen or more cycles clears whatever its first cycle leaves. The ``presetn`` trials have no access in flight, so a
-request that ``presetn`` cuts in the cycle of a capture is not tried. Release 1.2 adds ``CAPTURE.MODE``, which limits
+fifteen or more cycles clears whatever its first cycle leaves. The capture run's ``presetn`` trials have no access in
+flight, so a request that ``presetn`` cuts in the cycle of a capture is not tried. The APB reset run cuts transfers in
+every phase of the interface specification's section 4.2, away from captures. Release 1.2 adds ``CAPTURE.MODE``, which limits
 the capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
 generator has a candidate for every nonzero syndrome (section 6.3), so ``MODE`` = 1 differs from ``MODE`` = 0 only under
 configurations whose every enabled mask is such a multiple. Events are scored over erased positions too (section 6.2),
@@ -1058,8 +1111,11 @@ windows, never both. The capture run therefore meets the two kinds in one stream
 with the uncorrected sector started while the corrected one is still in the pipeline. That a capture under ``MODE`` = 1
 is a window that ``UNCORRECTED`` counts is checked from the model's words and from the counter's step over a sector, not
 in the cycle in which both happen. The RTL's assertions assume a run that starts with a core reset: from an all-ones
-state, an assertion of the input unit fails before the reset has acted. The width of the ``rst_n`` pulse is not checked
-by any run. Control mutant 109 of the default draw, engine 1's ``sum_valid`` stuck at 1, survives because its extra
+state, an assertion of the input unit fails before the reset has acted. No run holds ``rst_n`` low for exactly the
+shortest specified pulse of four ``pclk`` cycles. With the core in reset for 16 ``clk`` edges the engines'
+``window_to_result`` assertion, which looks 16 active cycles back, reads the last cycle before the reset on the edge that
+ends it, and it failed in 13 of 72 trials of the core reset run's new rounds at that width, with no port check failing.
+Those rounds therefore hold ``rst_n`` two ``clk`` cycles longer, and the RTL is frozen for the testbench's work. Control mutant 109 of the default draw, engine 1's ``sum_valid`` stuck at 1, survives because its extra
 valid beats come only between windows, where ``out_done`` stays low without ``score_last`` and the next window's first
 position empties every bin. It could show at the ports only after an ``rst_n`` pulse shorter than specified, since a
 ``score_last`` left in flight by a core reset is gone after eight ``clk`` edges of reset and the shortest specified
@@ -1067,10 +1123,24 @@ pulse holds the core in reset for fifteen or more.
 
 The port latencies at four and five engines were derived by the model's latency study, which follows the RTL's
 read-out and output unit cycle by cycle, and agree with the simulated RTL. They are not an independent prediction of
-the design's timing. At four engines the runs that must check every sector start every sector on engine 0, so the
-latency on engines 1 to 3 is checked only by ``test=syndromes`` and ``test=short_last``. The sign-off command's bench,
-coverage and mutant checks run the released top at three engines alone. The runs at four and five engines are made by
-``make bench`` in the simulator and are seen only by the continuous integration.
+the design's timing. At four engines the workload's sectors of 64 windows all start on engine 0, and ``test=engines``
+starts sectors on every engine at three, four and five engines. The sign-off command's bench, coverage and mutant checks
+run the released top at three engines and the derivative at four. The runs at five engines are made by ``make bench``
+in the simulator and are seen only by the continuous integration.
+
+A sector of one beat, which the interface allows, breaks the input unit. Its first beat both opens and closes the
+sector, the opening wins, and the sector stays open. The next sector then gets no sector start, so its first window
+starts from a warm-up instead of ``SHAPE.START``, the in-flight count of its copy falls below zero, ``STATUS.BUSY``
+stays set and the shadow copy is never refreshed until a core reset. No case holds such a sector, because the RTL is
+frozen for the testbench's work, and the engines case keeps every sector to two beats at least. The fix gives the sector
+end priority over the opening in the input unit.
+
+Five mutants of the derivative's default draw survive every run, and none can be caught at the ports within this
+specification. The event scorer's and event ranker's survivors (numbers 11 and 27) and the pick of stream register 6
+(number 0) change nothing that reaches an output under any input. The input unit's ``present`` flag without its core
+reset (number 24) is cleared by the reset anyway, which holds the core for fifteen or more edges while the flag empties
+in four. Bit 6 of copy 1's in-flight count stuck at 0 (number 30) needs 64 sectors of one copy in flight, and at most
+18, 22 and 31 are at three, four and five engines with the decision stream held. Run 24 gives each trace.
 
 11. Clocks, resets and test
 ===========================
