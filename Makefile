@@ -329,14 +329,44 @@ wrap:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs once. Once synthesis or placement fails, the steps that
-# need their results are counted as failed without being run. The
-# derivative's steps run beside the others, in its own build folder, and
-# are counted at the end.
-CI_STEPS    := tool-check signoff-quick wrap bench-e4 bench-e5 four-state-e4 four-state-e5 synth place equiv early \
-               check-floorplan scan-shift vt-mix
+# need their results are counted as failed without being run. The sign-off
+# command's function checks take most of the time, in long serial builds of
+# the bench, so the other groups run beside them, each in order and in
+# folders of its own, and are counted at the end. A group prints a verdict
+# for each of its steps and its own count.
+CI_STEPS    := tool-check signoff-quick
 CI_BLOCKING := tool-check synth place
-CI_BESIDE   := e4-signoff-bench e4-layout-checks
+CI_BESIDE   := e4-signoff-bench e4-layout-checks ci-bench ci-layout
+CI_GROUPS   := ci-bench ci-layout
+CI_BENCH    := wrap bench-e4 bench-e5 four-state-e4 four-state-e5
+CI_LAYOUT   := synth place equiv early check-floorplan scan-shift vt-mix
 CI_LOGS     := build/ci
+
+# $(call CI_SEQUENCE,steps) runs the steps in order and counts them
+define CI_SEQUENCE
+passed=0; failed=0; blocked=""; \
+for step in $(1); do \
+    if [ -n "$$blocked" ]; then \
+        echo "FAIL $$step (not run, $$blocked failed)"; failed=$$((failed + 1)); continue; \
+    fi; \
+    echo "---- $$step"; \
+    if $(MAKE) --no-print-directory $$step; then \
+        echo "PASS $$step"; passed=$$((passed + 1)); \
+    else \
+        echo "FAIL $$step"; failed=$$((failed + 1)); \
+        case " $(CI_BLOCKING) " in *" $$step "*) blocked=$$step ;; esac; \
+    fi; \
+done
+endef
+
+.PHONY: ci-bench ci-layout
+ci-bench:
+	@$(call CI_SEQUENCE,$(CI_BENCH)); \
+	echo "$@: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-layout:
+	@$(call CI_SEQUENCE,$(CI_LAYOUT)); \
+	echo "$@: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The derivative's flow to placement, its equivalence and early sign-off
 .PHONY: layout-checks
@@ -351,30 +381,32 @@ ci:
 	@mkdir -p $(CI_LOGS); \
 	for step in $(CI_BESIDE); do \
 	    rm -f $(CI_LOGS)/$$step.status; \
-	    ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	    ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1 && echo 0 > $(CI_LOGS)/$$step.status \
+	      || echo $$? > $(CI_LOGS)/$$step.status ) & \
 	done; \
-	passed=0; failed=0; blocked=""; \
-	for step in $(CI_STEPS); do \
-	    if [ -n "$$blocked" ]; then \
-	        echo "FAIL $$step (not run, $$blocked failed)"; failed=$$((failed + 1)); continue; \
-	    fi; \
-	    echo "---- $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "PASS $$step"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL $$step"; failed=$$((failed + 1)); \
-	        case " $(CI_BLOCKING) " in *" $$step "*) blocked=$$step ;; esac; \
-	    fi; \
-	done; \
+	$(call CI_SEQUENCE,$(CI_STEPS)); \
 	wait; \
 	for step in $(CI_BESIDE); do \
 	    echo "---- $$step (run beside the steps above)"; \
 	    cat $(CI_LOGS)/$$step.log; \
-	    if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
-	        echo "PASS $$step"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL $$step"; failed=$$((failed + 1)); \
-	    fi; \
+	    status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo none); \
+	    case " $(CI_GROUPS) " in \
+	        *" $$step "*) \
+	            count=$$(sed -n "s/^$$step: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p" $(CI_LOGS)/$$step.log \
+	                     | tail -n 1); \
+	            if [ -n "$$count" ]; then \
+	                passed=$$((passed + $${count% *})); failed=$$((failed + $${count#* })); \
+	            fi; \
+	            if [ "$$status" != 0 ] && { [ -z "$$count" ] || [ "$${count#* }" = 0 ]; }; then \
+	                echo "FAIL $$step (ended without a count of failed steps)"; failed=$$((failed + 1)); \
+	            fi ;; \
+	        *) \
+	            if [ "$$status" = 0 ]; then \
+	                echo "PASS $$step"; passed=$$((passed + 1)); \
+	            else \
+	                echo "FAIL $$step"; failed=$$((failed + 1)); \
+	            fi ;; \
+	    esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
