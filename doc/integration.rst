@@ -1525,8 +1525,8 @@ in both runs in the same way. The table gives the state of each group of checks.
      - state
    * - mutants
      - failed: 23 of the 30 mutants of the four-engine draw are caught, against 85%, and 19 of 20 control mutants (runs
-       21 and 22). The testbench is locked as it stands at release 1.2, so no run can be added, and the item stands on
-       the pending list
+       21 and 22). The testbench extended at four engines catches 25 of 30 and 20 of 20 (run 24). The five survivors
+       cannot be caught at the ports within the specification, and the item stands on the pending list
    * - bench, coverage, netlist simulation
      - passed: 15 of 15 bench items, lines 99.69% and branches 98.89%, 22 of 22 netlist items (run 21)
    * - equivalence, crossings, slack, clocks, electrical rules, constraints and exceptions

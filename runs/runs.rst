@@ -261,3 +261,24 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,859
      - 23_release_signoff_e4_commit.rst
+   * - 24
+     - 30e9d08
+     - testbench at four engines: lock, design, bench, coverage and mutants at three and four engines (mutants 25 of
+       30 at four, 30 of 30 at three)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24_testbench_e4.rst
+   * - 25
+     - 5529823
+     - whole sign-off of release 1.2's layout with the bench of run 24 (PASS)
+     - +78.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,859
+     - 25_release_signoff_bench.rst
