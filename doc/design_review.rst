@@ -209,249 +209,75 @@ vectors, the RTL's assertions and the specification's account of what they check
      - fix
      - covered by
    * - T1
-     - ``test=workload`` counted the decision bits from the first output beat to the last, over 24 sectors of four
-       windows. The three windows of a slot leave within 32 cycles of every 64, so a span that ends with the last beat
-       leaves out the rest of the last slot, and the run printed 2.438 Gb/s, above the 2.400 Gb/s that three engines
-       can deliver
-     - medium
-     - five sectors of 64 windows; the bits are counted from the first decision beat of sector 1 to that of sector 4,
-       192 windows that start and end on the same engine's turn, and the run fails unless the span holds exactly
-       ``ENGINES`` bits a cycle (specification section 10.2)
-     - ``test=workload``; the reset runs keep the former sectors as a case of their own
-   * - T2
-     - no run checked the latency from the first beat of a sector to its first decision beat, which the specification
-       gave as 264 cycles. With sectors of 64 windows back to back it is 264, 253 and 244 cycles for a first window on
-       engine 0, 1 and 2, because the output unit takes the windows of a slot in engine order while the input phase of
-       a window start repeats every three windows
-     - low
-     - the latency is specified per engine of the first window, with the edges it is counted between and the stream
-       conditions under which it holds (specification section 9.6)
-     - the bench's check of every sector streamed back to back since a core reset, in every run; ``test=workload``,
-       ``test=apb_reset`` and ``test=flush`` must check all of their sectors
-   * - T3
-     - no run checked the three latencies inside the pipeline. The specification gave 5 cycles from a backward position
-       to the lane register, where the design takes 6 active cycles counted from the backward stream, and it left open
-       whether active or clock cycles were meant
-     - low
-     - each latency is specified with the cycles it is counted between, in active cycles (specification section 9.6),
-       and asserted in the RTL
-     - the RTL assertions ``backward_to_lane``, ``window_to_result`` and ``read_to_stream`` in every bench run
-
-Release 1.1 was made as a functional change on release 1.0's routed layout. The faults below were found by its runs,
-in the RTL, the specification and the layout flow.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - E1
-     - ``CAPTURE_RANKED1`` to ``CAPTURE_RANKED7`` read ``FOUND`` as 0: the RTL packed each word in 33 bits, and the
-       bit fell off the top
-     - high
-     - each word packed in 32 bits as the interface specification gives it
-     - ``test=capture``, which checks every capture word against the model
-   * - E2
-     - the specification's section 3.3 let flush windows in at any window boundary without a waiting beat, while the
-       plan of the design and the input unit insert them only after a sector's last beat
-     - low
-     - section 3.3 states the design's rule
-     - ``test=stalls``, ``test=flush`` and the capture run's arm inside a sector
-   * - E3
-     - the router's netlist update, given the synthesized netlist, made every scan flop of the released layout a plain
-       flop again and dropped the chains: 20,407 cells went and 16,768 came
-     - high
-     - the change stage first gives the new netlist the released scan flops and chains, so that only the change
-       differs; 82 cells then go and 1,652 come
-     - sign-off's frozen and equivalence checks; the scan shift simulation of the changed netlist
-   * - E4
-     - new registers hung where the netlist update left them, on trunks and deep leaves, and new clock gates on a deep
-       leaf, reached their clock up to 200 ps after the released registers; hold repair then added 3,755 buffers
-     - high
-     - each new gate, and a copy of a released gate for new registers behind it, drives a root buffer beside its
-       registers and moves to the tree net whose arrival brings its registers to the released mean; new flops join the
-       chains in runs, so that only the first of a run shifts from a released flop
-     - the clock report and sign-off's timing checks on the changed layout
-   * - E5
-     - the timing repair of the change moved 201 released cells and resized 506, which the frozen placement forbids
-     - high
-     - released cells are held in place during the repair and the legalization after it; the repair sizes and buffers
-       only new cells, and makes no cell smaller
-     - sign-off's frozen check (placement)
-   * - E6
-     - new clock leaves of 44 registers spread over the crowded register file gave a clock slew of 74.8 ps at TT
-       against the limit of 60 ps
-     - medium
-     - new leaves take half the registers of the fullest released leaf
-     - sign-off's clock checks
-   * - E7
-     - the clock skew rose from 31 to 41 ps, against the release's requirement that it not rise. New gates loaded
-       released nets whose registers were already the latest of the tree, one of them through 60 um of wire, and
-       several loads stacked on one path from the root
-     - high
-     - each released clock net's room below the release's latest register is measured on the release's routed wires,
-       and every new load is charged against it along its path; a gate's registers are kept inside the released
-       band at SS and FF, and the new gates and buffers are sized on the routed wires
-     - sign-off's clock checks; the clock report; the change stage's comparison of every released register with its
-       arrival in the release
-   * - E8
-     - with the skew mended, the register file's read data became the worst setup path at SS (+45.5 ps against
-       release 1.0's +58.4 ps), through the read multiplexer that the capture registers lengthen. The change's repair
-       stopped at zero slack
-     - medium
-     - the change's new logic is repaired up to 60 ps, release 1.0's worst slack with a little over, with every
-       released cell held
-     - sign-off's timing checks
-
-Release 1.2 was made on release 1.1's routed layout in metal alone. The faults below were found by its runs, in the
-layout flow and the sign-off configuration.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - F1
-     - routing every changed net anew, on all signal layers or guided onto M4 to M7, changed 13 masks (M1 to M7, V1 to
-       V6) and moved 7 or 12 nets that the patch does not touch
-     - medium
-     - released wires are kept and new branches added; new nets keep to M2 and M3 and released nets to the layers
-       their wires use, and the released wires of an untouched net that the router stepped aside are put back, after
-       which the router's check judges the result: 11 masks change, and no untouched net
-     - the mask report against release 1.1's stream; sign-off's frozen check on the held layers; the stage's router
-       check, which stopped a wrong patch whose restored neighbours shorted
-   * - F2
-     - the configuration first listed the changed layers under ``[frozen] layers``, which sign-off holds unchanged: a
-       run with M2 and M3 listed failed on exactly those two
-     - low
-     - the configuration lists the held masks (V6 to M9), whose complement is the changed set, and the run record says so
-     - sign-off's frozen check
-   * - F3
-     - the first patch took the scan enable of ``commit``'s net, whose wires reach M7, so that the new branch could
-       touch M7
-     - low
-     - the spare flop takes a branch of ``scan_en`` 3 um away whose wires stay below M5
-     - the mask report; the scan shift simulation
-
-The four-engine derivative changes no function but the engine count, and it lays the design out again in a larger
-outline. Its risks are kept below in the same form, each with the case that would show it and the run or report that
-answers it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - D1
-     - four banks fan out 256-bit words to twelve stream registers through the channel, a third more than at three
-       engines, beside the SRAM blockages. Release 1.2 already used 66.5% of M3 over its channel, so the derivative's
-       channel could overflow or stretch a bank-to-stream path past its one cycle
-     - high
-     - the channel width is derived from the 3,072 stream register bits, their selects and the hold buffers of the bank
-       inputs at 55% density (54.71 um, halos included), and every bank's pins face the channel (specification
-       section 15.3)
-     - the bank-to-stream report at SS on extracted parasitics, with the channel's global-route use by layer, in every
-       full run
-   * - D2
-     - the output unit stands by the decision pins in the south-east, so the read-out beats of engines 0 and 1, whose
-       window stores stand on the west edge, cross the channel at its south mouth beside the row staging
-     - medium
-     - each engine sits on its own flank beside its window store, and only the read-out's 64 bits a cycle cross
-       (specification section 9.3)
-     - the bank-to-stream report's table by engine of the worst window-store read and read-out beat, with each
-       path's x span against the channel, in every full run
-   * - D3
-     - eight SRAMs at the assumed 3 mW each draw 24 mW through a grid of the release's pitches over a die 42% larger,
-       and the drop adds to the chip's
-     - medium
-     - the release's grid (M5 and M6 straps every 5.4 um, M7 every 10.8 um, a macro grid to the SRAM pins), with
-       sources at every crossing of the chip's M8 straps with the M7 straps of their net
-     - sign-off's IR check at the workload's power, 3% per rail
-   * - D4
-     - a larger tree with eight SRAM clock pins could leave an SRAM less than 40 ps ahead of the register leaves at
-       FF, short of the 50 ps hold of the typical-only view
-     - medium
-     - the SRAM clock pins are tapped ahead of the register leaves, as in the release (specification section 13.2)
-     - the clock report's SRAM advance at SS and FF; hold at FF in sign-off's slack check
-   * - D5
-     - the outline is fixed from the synthesized netlist before any layout, while scan enables, clock trees and repair
-       add cells later. The release grew from 61,217 synthesized to 70,838 routed cells, and a larger die would break
-       the specification's bound of 59,895 um2
-     - medium
-     - the release's outline rule on the derivative's netlist, frozen in the floorplan settings: die 289.570 x
-       206.820 um (59,888.9 um2), widened by 0.022 um so that the east window stores lie on the M4 grid
-       (specification section 15.2)
-     - the utilization report at the floorplan and after routing; the floorplan check; sign-off's goal on the die
-       area
-
-The testbench was extended at four engines for the derivative's mutant check. Its gaps, the survivors of the
-derivative's default draw and the faults that the work found are kept below in the same form. Mutants are named by
-their number in the sign-off command's draw.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - T1
      - at four engines the workload's 64-window sectors all start on engine 0, so engines 1 to 3 decode first and
-       corrected windows only in two runs, and no case has a second tap between -8 and -1. Mutant 9 (engine 1's error
-       filter, the sign bit of that tap stuck at 0 in a digit select) survives
+       corrected windows only in two runs, and no case has a second tap between -8 and -1
      - medium
      - the case ``engines`` starts sectors on every engine at three, four and five engines, with corrected,
        erasure-corrected and uncorrected windows on each, and a part at taps 14, -6, 20 and -4 (specification section
        10.2)
-     - ``test=engines``, which fails on mutant 9 at its first corrected window on engine 1
+     - ``test=engines``
    * - T2
-     - the outcome of a transfer cut by ``presetn`` was "may or may not complete", which no run could check. Mutants 13
-       and 92 (the bridge's draining and request flags without their ``presetn`` reset) survive: after the reset the
-       bridge issues what the idle bus holds, or answers the next transfer with the cut one's response
+     - mutant 9, engine 1's error filter with the sign bit of a tap stuck at 0 in a digit select, survives, because it
+       shows only with a second tap between -8 and -1
+     - medium
+     - the engines case's second part
+     - ``test=engines``, which fails on it at the first corrected window on engine 1
+   * - T3
+     - the outcome of a transfer cut by ``presetn`` was "may or may not complete", which no run could check, and no
+       run cut a transfer right after a core access
      - medium
      - the outcome of each phase is specified (interface specification section 4.2), and ``pready`` only in an access
        phase
-     - ``test=apb_reset``'s 26 ``presetn`` trials and the ``pready`` monitor of every run, which fail on mutants 13 and
-       92
-   * - T3
+     - ``test=apb_reset``'s 26 ``presetn`` trials and the ``pready`` monitor of every run
+   * - T4
+     - mutant 13, the bridge's ``draining`` flag without its ``presetn`` reset, survives: after a reset that cut the
+       wait for the previous acknowledge, the bridge issues what the idle bus holds
+     - medium
+     - the trials of T3
+     - ``test=apb_reset``, where ``TAPS`` takes the idle bus's value and the next transfer gets another's response
+   * - T5
+     - control mutant 92, the bridge's ``req`` flag without its ``presetn`` reset, survives: after the reset the bridge
+       completes the cut request, with ``pready`` outside a transfer or as the next one's response
+     - medium
+     - the trials and the monitor of T3
+     - ``test=apb_reset`` and the ``pready`` monitor
+   * - T6
      - no core reset falls while a beat is held at the sample port, with the pipeline backed up or with a flush window
        running
      - low
      - two rounds of ``test=core_reset`` hold a beat, reset and check ports, registers, both copies and the sectors
        sent again
      - ``test=core_reset``
-   * - T4
-     - mutant 24, the input unit's ``present`` flag without its core reset, survives. The reset clears the flag in four
-       edges by shifting, and the core stays in reset for fifteen or more
+   * - T7
+     - mutant 24, the input unit's ``present`` flags without their core reset, survives. The reset empties the flags in
+       four edges by shifting, and the core stays in reset for fifteen or more
      - low
      - none: it shows only after a reset shorter than specified
      - a lock-step comparison of the design and the mutant over 300 specified resets (run 24), outside the bench
-   * - T5
+   * - T8
      - mutant 30, bit 6 of copy 1's in-flight count stuck at 0, survives. It needs 64 sectors of one copy in flight
      - low
      - none: at most 18, 22 and 31 sectors are in flight at three, four and five engines
      - a simulation of the most sectors in flight with the decision stream held (run 24), outside the bench
-   * - T6
-     - mutants 0 (stream register 6's pick), 11 (engine 1's scorer limit) and 27 (engine 2's ranker compare) survive.
-       None changes an output under any input, and the sign-off command's proof of each ends undecided within its time
+   * - T9
+     - mutant 0, stream register 6's pick term stuck at 1, survives. The register loads only in phase 1 of a frame,
+       after phase 0 of a running frame, where the pick is the design's
      - low
-     - none
-     - the trace of each in run 24
-   * - T7
+     - none: no output changes under any input
+     - the trace in run 24. The sign-off command's proof ended undecided
+   * - T10
+     - mutant 11, bit 1 of ``margin_shift + 4`` stuck at 1 in engine 1's scorer, survives. It feeds only the term for
+       ``upper_limit[7]``, which is the same for every shift from 0 to 15
+     - low
+     - none: no output changes under any input
+     - the trace in run 24. The sign-off command's proof ended undecided
+   * - T11
+     - mutant 27, bit 2 of ``out_syndrome`` stuck at 1 in engine 2's ranker compare with the bin of syndrome 4,
+       survives. The compare then also matches syndrome 0, where no correction is applied and no window is captured
+     - low
+     - none: no output changes under any input
+     - the trace in run 24. The sign-off command's proof ended undecided
+   * - T12
      - a sector of one beat leaves the input unit's sector open: the next sector gets no sector start and decodes from a
        warm-up, the in-flight count falls below zero, ``STATUS.BUSY`` stays set and the shadow copy is never refreshed
        until a core reset
@@ -460,7 +286,7 @@ their number in the sign-off command's draw.
        input unit
      - cases outside the bench: sectors of 16, 1 and 16 beats fail at three and four engines, and a one-beat sector at
        five. No case of the bench holds a one-beat sector
-   * - T8
+   * - T13
      - with ``rst_n`` low for exactly the shortest pulse, the core is in reset for 16 edges, and the engines'
        ``window_to_result`` assertion reads the last cycle before the reset on the edge that ends it
      - low
@@ -693,3 +519,23 @@ check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
      - pass; 45.97% of the core with taps at the floorplan and 48.50% after routing and repair, with 101,036 routed
        standard cells against 85,515 synthesized (run 22). The die of 59,888.9 um2 meets the goal of at most 59,895
        um2 (run 21)
+   * - T1, T2
+     - ``test=engines`` in runs 24 and 25
+     - pass at three, four and five engines; every engine starts sectors and decodes corrected, erasure-corrected and
+       uncorrected windows, and mutant 9 fails the run (run 24)
+   * - T3, T4, T5
+     - ``test=apb_reset`` and the ``pready`` monitor in runs 24 and 25
+     - pass; 26 trials over every phase, and mutants 13 and 92 fail the run (run 24)
+   * - T6
+     - ``test=core_reset`` in runs 24 and 25
+     - pass; both held-beat rounds at three, four and five engines (run 24)
+   * - T7, T8, T9, T10, T11
+     - the derivative's mutant check in run 24
+     - fail: each survives, 25 of 30 caught against 26. None can be caught at the ports within the specification (run
+       24)
+   * - T12
+     - cases outside the bench in run 24
+     - fail: the fault stands in the RTL of both products
+   * - T13
+     - trials outside the bench in run 24
+     - fail at 16 edges of reset, 13 of 72 trials on the assertion alone; pass at 18 edges

@@ -771,7 +771,7 @@ states it.
    * - A sector of a single sample beat (``smp_last`` on its first beat) leaves the input unit's sector open.
      - The next sector decodes its first window from a warm-up instead of ``SHAPE.START``, ``STATUS.BUSY`` stays set
        and configuration changes are refused until a core reset. The front end must send sectors of two beats or more.
-     - the specification, section 10.4; the design review, T7
+     - the specification, section 10.4; the design review, T12
    * - The port latency of a sector is specified with both streams running without a gap since the last core
        reset.
      - After a gap in either stream the latency is not specified.

@@ -1035,7 +1035,8 @@ and five engines. It stays out of the sign-off command's bench, whose runs may t
 simulator the run alone takes 54 s, at the 66 us of simulated time a second that the bench logs show, and gates and
 mutants would repeat it. ``INDEX`` wraps only after 65,536 windows of one sector, or 1.4 million ``clk`` cycles at three
 engines, so a run that wraps it alone would still take about 27 s (an estimate at the same rate), two thirds of the
-budget, where the eleven runs together take 3.9 s in the same check. The continuous integration runs it instead
+budget, where the twelve runs together took 8.1 s at three engines and 11.2 s at four in the same check (run 24, with
+other checks beside them). The continuous integration runs it instead
 (``make wrap``), and it fails on the simulator's exit status as well as on the bench's verdict. The metric store's
 word-age assertions keep a 32-bit frame count and 64-bit word numbers, so they hold in any run of fewer than 2^31
 frames. With the former 16-bit count they fail in this run once 65,536 frames have passed.
@@ -1102,8 +1103,8 @@ cycle only if the output unit passes a first beat on within eight cycles. A capt
 cycle shows only in a design that clears the capture on fewer cycles than the reset lasts, since a reset held for
 fifteen or more cycles clears whatever its first cycle leaves. The capture run's ``presetn`` trials have no access in
 flight, so a request that ``presetn`` cuts in the cycle of a capture is not tried. The APB reset run cuts transfers in
-every phase of the interface specification's section 4.2, away from captures. Release 1.2 adds ``CAPTURE.MODE``, which limits
-the capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
+every phase of the interface specification's section 4.2, away from captures. Release 1.2 adds ``CAPTURE.MODE``, which
+limits the capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
 generator has a candidate for every nonzero syndrome (section 6.3), so ``MODE`` = 1 differs from ``MODE`` = 0 only under
 configurations whose every enabled mask is such a multiple. Events are scored over erased positions too (section 6.2),
 so no pattern of erasures leaves a window without a candidate, and a sector holds either corrected or uncorrected
@@ -1113,10 +1114,11 @@ is a window that ``UNCORRECTED`` counts is checked from the model's words and fr
 in the cycle in which both happen. The RTL's assertions assume a run that starts with a core reset: from an all-ones
 state, an assertion of the input unit fails before the reset has acted. No run holds ``rst_n`` low for exactly the
 shortest specified pulse of four ``pclk`` cycles. With the core in reset for 16 ``clk`` edges the engines'
-``window_to_result`` assertion, which looks 16 active cycles back, reads the last cycle before the reset on the edge that
-ends it, and it failed in 13 of 72 trials of the core reset run's new rounds at that width, with no port check failing.
-Those rounds therefore hold ``rst_n`` two ``clk`` cycles longer, and the RTL is frozen for the testbench's work. Control mutant 109 of the default draw, engine 1's ``sum_valid`` stuck at 1, survives because its extra
-valid beats come only between windows, where ``out_done`` stays low without ``score_last`` and the next window's first
+``window_to_result`` assertion, which looks 16 active cycles back, reads the last cycle before the reset on the edge
+that ends it, and it failed in 13 of 72 trials of the core reset run's new rounds at that width, with no port check
+failing. Those rounds therefore hold ``rst_n`` two ``clk`` cycles longer, and the RTL is frozen for the testbench's
+work. Control mutant 109 of the default draw, engine 1's ``sum_valid`` stuck at 1, survives because its extra valid
+beats come only between windows, where ``out_done`` stays low without ``score_last`` and the next window's first
 position empties every bin. It could show at the ports only after an ``rst_n`` pulse shorter than specified, since a
 ``score_last`` left in flight by a core reset is gone after eight ``clk`` edges of reset and the shortest specified
 pulse holds the core in reset for fifteen or more.
