@@ -282,3 +282,14 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,859
      - 25_release_signoff_bench.rst
+   * - 26
+     - 1266334
+     - continuous integration rehearsal (16 of 16 in 1,450 s) and the derivative's whole sign-off with the bench of
+       run 24
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,907 (4 engines)
+     - 26_signoff_e4_bench.rst
