@@ -33,7 +33,7 @@ A rehearsal on a clean clone of commit 1266334 with an empty ``HOME``, alone on 
 The whole sign-off of the derivative, ``make e4-signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` on a clean
 checkout of commit 1266334, started after the rehearsal. The flow rebuilt the layout of run 21, byte for byte (DEF
 SHA-256 5140031a...). The run was far slower than run 21, whose last check ended after 3,161 s, and this record was
-written while it still ran. By then 18 checks had passed and none had failed.
+written while it still ran. By then 24 checks had passed, antenna was not applicable, and none had failed.
 
 .. code-block:: text
 
@@ -46,8 +46,8 @@ written while it still ran. By then 18 checks had passed and none had failed.
    PASS  ir           2 of 2 items passed, 4455 s
    PASS  gatesim      24 of 24 items passed, 4602 s
 
-The other passed checks were lock, size, placement, design, structure, grid, crossings, electrical, parasitics,
-corners, macros, power, exceptions, constrained and sdc. The twelve runs passed on the synthesized and final netlists
+The other passed checks were frozen, rebuilt, lock, size, placement, design, structure, grid, crossings, electrical,
+parasitics, corners, macros, power, exceptions, constrained and sdc. The twelve runs passed on the synthesized and final netlists
 from every start. The RTL, routing, DRC, mutant, goal and record checks had not ended. The mutant check is expected to
 fail as in run 24 (25 of 30), since its inputs are the same, so the derivative stays not signed off. The figures of
 run 21 in runs/signoff.csv stand until the run ends and is recorded.
