@@ -31,7 +31,6 @@ PNR_VERSION   := $(shell $(PNR) --version 2>&1)
 
 # $(PNR_RUN) script.tcl
 PNR_RUN        = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
-PNR_ECO_HOOKS := tools/eco_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation
