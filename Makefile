@@ -220,36 +220,24 @@ four-state-e4 four-state-e5: four-state-e%:
 # The whole sign-off on the handed-over layout, then the project's own
 # checks: scan shift through every chain of the final netlist, the
 # four-state reset check, the Vt mix of the final layout, clock skew and
-# insertion delay, the bank-to-stream paths with the channel use and the
-# worst setup and hold paths. Release 1.2 is the metal change of the rebuilt
-# release 1.1 and adds the masks that differ from it. The derivative adds
-# the add-compare-select loops and the utilization by stage. Each report is
-# kept for the hand-off, and those of an earlier run are removed first.
-ifeq ($(DESIGN),trellis_detector)
-CHECK_REPORTS := scan_shift.txt four_state.txt vt_mix.txt clock.rpt bank_to_stream.rpt paths.txt masks.txt
-
-signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(RELEASE11_DEF) $(RELEASE_GRT_DB)
-	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
-	mkdir -p $(CHECKS_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(METAL_DIR) -D synth=$(NETLIST) \
-	    -D start=$(RELEASE11_DEF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_V) SCAN_CHAINS=$(HANDOFF_CHAINS) \
-	    | tee $(CHECKS_DIR)/scan_shift.txt
-	$(MAKE) --no-print-directory four-state | tee $(CHECKS_DIR)/four_state.txt
-	python3 scripts/vt_mix.py $(HANDOFF_DEF) | tee $(CHECKS_DIR)/vt_mix.txt
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT=$(CHECKS_DIR)/clock.rpt
-	$(MAKE) --no-print-directory route-channel-report CHANNEL_REPORT=$(CHECKS_DIR)/bank_to_stream.rpt
-	$(MAKE) --no-print-directory path-report PATH_REPORT=$(CHECKS_DIR)/paths.txt
-	$(MAKE) --no-print-directory mask-report MASK_REPORT=$(CHECKS_DIR)/masks.txt
-else
+# insertion delay, the bank-to-stream paths with the channel use, the worst
+# setup and hold paths, the add-compare-select loops and the utilization by
+# stage. The released detector is also judged against release 1.2's layout,
+# whose pins, pin order and outline it keeps. Each report is kept for the
+# hand-off, and those of an earlier run are removed first.
 CHECK_REPORTS := scan_shift.txt four_state.txt vt_mix.txt clock.rpt bank_to_stream.rpt paths.txt acs_loop.rpt \
                  utilization.txt
 
-signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST)
+ifeq ($(DESIGN),trellis_detector)
+SIGNOFF_START := $(RELEASE12_DEF)
+endif
+
+signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(SIGNOFF_START)
 	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log
 	mkdir -p $(CHECKS_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(HANDOFF_DIR) -D synth=$(NETLIST) \
-	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full | tee $(SIGNOFF_DIR)/full.log
+	    $(if $(SIGNOFF_START),-D start=$(SIGNOFF_START)) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full \
+	    | tee $(SIGNOFF_DIR)/full.log
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_V) SCAN_CHAINS=$(HANDOFF_CHAINS) \
 	    | tee $(CHECKS_DIR)/scan_shift.txt
 	$(MAKE) --no-print-directory four-state | tee $(CHECKS_DIR)/four_state.txt
@@ -259,7 +247,6 @@ signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST)
 	$(MAKE) --no-print-directory path-report PATH_REPORT=$(CHECKS_DIR)/paths.txt
 	$(MAKE) --no-print-directory acs-report ACS_REPORT=$(CHECKS_DIR)/acs_loop.rpt
 	$(MAKE) --no-print-directory utilization-report UTILIZATION_REPORT=$(CHECKS_DIR)/utilization.txt
-endif
 
 # Any target for the four-engine derivative, in its own build folder
 e4-%:

@@ -88,14 +88,13 @@ RELEASE_BUILD   := $(RELEASE_SOURCE)/build
 RELEASE_DB      := $(RELEASE_BUILD)/pnr_route/eco/final.odb
 RELEASE_DEF     := $(RELEASE_BUILD)/pnr_route/eco/final.def
 RELEASE_CHAINS  := $(RELEASE_BUILD)/pnr/scan_chains.tsv
-RELEASE_GRT_DB  := $(RELEASE_BUILD)/pnr_route/8_route_global.odb
 
 $(RELEASE_SOURCE)/Makefile:
 	rm -rf $(RELEASE_SOURCE)
 	mkdir -p $(RELEASE_SOURCE)
 	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SOURCE)
 
-$(RELEASE_DB) $(RELEASE_DEF) $(RELEASE_CHAINS) $(RELEASE_GRT_DB) &: $(RELEASE_SOURCE)/Makefile FORCE
+$(RELEASE_DB) $(RELEASE_DEF) $(RELEASE_CHAINS) &: $(RELEASE_SOURCE)/Makefile FORCE
 	$(MAKE) --no-print-directory -C $(RELEASE_SOURCE) eco THREADS=$(RELEASE_THREADS)
 
 .PHONY: release-1.0
@@ -129,67 +128,36 @@ $(RELEASE11_DB) $(RELEASE11_DEF) $(RELEASE11_GDS) $(RELEASE11_CHAINS) &: $(RELEA
 release-1.1: $(RELEASE11_GDS)
 
 # ----------------------------------------------------------------------------
-# Release 1.2: metal-only change on release 1.1's layout
+# Release 1.2, rebuilt from its commit
 # ----------------------------------------------------------------------------
-# The patch rewires release 1.1's spare cells. Every cell stays as it is, and
-# only the changed nets are routed again. Routed the held way, every other
-# net gets its released wires back. Nothing is repaired, so the stage
-# times the result in the functional mode, and sign-off in both.
-METAL_DIR     := $(BUILD)/pnr_metal
-METAL_PATCH   := flow/metal_patch.txt
-METAL_SCRIPTS := flow/metal_change.tcl flow/metal_finish.tcl scripts/restore_nets.py $(METAL_PATCH) \
-                 $(ROUTE_SCRIPTS) $(PNR_ECO_HOOKS)
-METAL_ROUTING ?= held
+# Its own flow changes the rebuilt release 1.1 in metal alone, and finds both
+# earlier releases through links to this build's copies
+RELEASE12_COMMIT := df936a9
+RELEASE12_DIR    := $(BUILD)/release_1.2
+RELEASE12_SOURCE := $(RELEASE12_DIR)/source
+RELEASE12_BUILD  := $(RELEASE12_SOURCE)/build
+RELEASE12_LAYOUT := $(RELEASE12_BUILD)/pnr_metal
+RELEASE12_DB     := $(RELEASE12_LAYOUT)/final.odb
+RELEASE12_DEF    := $(RELEASE12_LAYOUT)/final.def
+RELEASE12_GDS    := $(RELEASE12_LAYOUT)/final.gds
 
-$(STAMP_DIR)/metal: $(RELEASE11_DB) $(RELEASE11_CHAINS) FORCE
-	$(call content_stamp,$(RELEASE11_DB) $(RELEASE11_CHAINS) $(METAL_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) METAL_ROUTING=$(METAL_ROUTING) $(PNR_VERSION))
+$(RELEASE12_SOURCE)/Makefile:
+	rm -rf $(RELEASE12_SOURCE)
+	mkdir -p $(RELEASE12_BUILD)
+	git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_SOURCE)
+	ln -s $(abspath $(RELEASE_DIR)) $(RELEASE12_BUILD)/release_1.0
+	ln -s $(abspath $(RELEASE11_DIR)) $(RELEASE12_BUILD)/release_1.1
 
-METAL_ENV = RESULTS_DIR=$(METAL_DIR) SDC=constraints/func.sdc ECO_DIR=$(METAL_DIR) ECO_HOOKS=$(PNR_ECO_HOOKS)
-
-$(METAL_DIR)/final.odb: $(STAMP_DIR)/metal
-	@mkdir -p $(METAL_DIR)
-	@start=$$(date +%s); \
-	$(METAL_ENV) START_DB=$(RELEASE11_DB) START_CHAINS=$(RELEASE11_CHAINS) METAL_PATCH=$(METAL_PATCH) \
-	    METAL_ROUTING=$(METAL_ROUTING) $(PNR_RUN) flow/metal_change.tcl > $(METAL_DIR)/metal.log 2>&1 \
-	    || { tail -20 $(METAL_DIR)/metal.log; exit 1; }; \
-	$(if $(filter held,$(METAL_ROUTING)),python3 scripts/restore_nets.py $(RELEASE11_DEF) $(METAL_DIR)/routed.def \
-	    $(METAL_DIR)/changed_nets.txt $(METAL_DIR)/final.def | tee $(METAL_DIR)/restore.log, \
-	    cp $(METAL_DIR)/routed.def $(METAL_DIR)/final.def); \
-	$(METAL_ENV) $(PNR_RUN) flow/metal_finish.tcl > $(METAL_DIR)/finish.log 2>&1 \
-	    || { tail -20 $(METAL_DIR)/finish.log; exit 1; }; \
-	echo "metal change: $$(( $$(date +%s) - start )) s" | tee -a $(METAL_DIR)/runtimes.txt
-
-$(METAL_DIR)/final.def $(METAL_DIR)/final.v $(METAL_DIR)/scan_chains.tsv: $(METAL_DIR)/final.odb
-
-$(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb $(METAL_DIR)/final.def flow/gds.py
-	$(call stream_gds,$(METAL_DIR))
-
-.PHONY: metal-change mask-report
-metal-change: $(METAL_DIR)/final.gds
-
-# Masks that differ from release 1.1's, read from both streams by KLayout's
-# Python module
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-MASK_REPORT    ?= $(METAL_DIR)/masks.txt
-
-mask-report: $(METAL_DIR)/final.gds $(RELEASE11_GDS)
-	@mkdir -p $(dir $(MASK_REPORT))
-	$(KLAYOUT_PYTHON) scripts/mask_change.py $(RELEASE11_GDS) $(METAL_DIR)/final.gds \
-	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt > $(MASK_REPORT) || { cat $(MASK_REPORT); exit 1; }
-	@grep -E '^(library|changed)' $(MASK_REPORT)
+$(RELEASE12_DB) $(RELEASE12_DEF) $(RELEASE12_GDS) &: $(RELEASE12_SOURCE)/Makefile $(RELEASE11_DB) FORCE
+	$(MAKE) --no-print-directory -C $(RELEASE12_SOURCE) metal-change THREADS=$(RELEASE_THREADS)
 
 .PHONY: release-1.2
-release-1.2: metal-change
+release-1.2: $(RELEASE12_GDS)
 
-# The layout handed over is release 1.2's, or the derivative's repaired
-# layout, whose chains are those stitched after placement
-ifeq ($(DESIGN),trellis_detector)
-HANDOFF_DIR    := $(METAL_DIR)
-HANDOFF_CHAINS := $(METAL_DIR)/scan_chains.tsv
-else
+# The layout handed over is the repaired layout, whose chains are those
+# stitched after placement
 HANDOFF_DIR    := $(ECO_DIR)
 HANDOFF_CHAINS := $(PNR_DIR)/scan_chains.tsv
-endif
 HANDOFF_DB     := $(HANDOFF_DIR)/final.odb
 HANDOFF_DEF    := $(HANDOFF_DIR)/final.def
 HANDOFF_GDS    := $(HANDOFF_DIR)/final.gds
@@ -248,19 +216,19 @@ $(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 	mv $@.next $@
 	@cat $@
 
-# The abstract of release 1.2 must equal release 1.1's in size, pins and
-# obstructions, so that a chip built with release 1.1 takes it unchanged
-RELEASE11_VIEWS  := build/views/$(DESIGN).lef build/views/$(DESIGN)_ss.lib build/views/$(DESIGN)_ff.lib \
+# The released detector's abstract must equal release 1.2's in size, pins
+# and obstructions, so that a chip built with release 1.2 takes it unchanged
+RELEASE12_VIEWS  := build/views/$(DESIGN).lef build/views/$(DESIGN)_ss.lib build/views/$(DESIGN)_ff.lib \
                     build/views/$(DESIGN)_func.sdc
-RELEASE11_LEF    := $(RELEASE11_SOURCE)/build/views/$(DESIGN).lef
-RELEASE11_MODELS := $(addprefix $(RELEASE11_SOURCE)/,$(filter %.lib %.sdc,$(RELEASE11_VIEWS)))
+RELEASE12_LEF    := $(RELEASE12_SOURCE)/build/views/$(DESIGN).lef
+RELEASE12_MODELS := $(addprefix $(RELEASE12_SOURCE)/,$(filter %.lib %.sdc,$(RELEASE12_VIEWS)))
 
-$(RELEASE11_LEF) $(RELEASE11_MODELS) &: $(RELEASE11_DB)
-	$(MAKE) --no-print-directory -C $(RELEASE11_SOURCE) $(RELEASE11_VIEWS) THREADS=$(RELEASE_THREADS)
+$(RELEASE12_LEF) $(RELEASE12_MODELS) &: $(RELEASE12_DB)
+	$(MAKE) --no-print-directory -C $(RELEASE12_SOURCE) $(RELEASE12_VIEWS) THREADS=$(RELEASE_THREADS)
 
-$(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
+$(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE12_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
 	@mkdir -p $(VIEW_LOG_DIR)
-	python3 scripts/compare_lef.py $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef > $@.next \
+	python3 scripts/compare_lef.py $(RELEASE12_LEF) $(VIEWS_DIR)/$(DESIGN).lef > $@.next \
 	    || { cat $@.next; rm -f $@.next; exit 1; }
 	mv $@.next $@
 	@cat $@
@@ -269,15 +237,15 @@ $(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE11_LEF) $(VIEWS_DIR)/$(DESIGN).lef
 # Reports for the hand-off
 # ----------------------------------------------------------------------------
 # Gathered from the last make signoff, which must have run on the layout
-# that the views come from, with release 1.1's port arcs beside release 1.2's.
+# that the views come from, with release 1.2's port arcs beside the new ones.
 # The list of reports is set in the Makefile after this file is read.
 HANDOFF_REPORTS := $(VIEWS_DIR)/reports
 SIGNOFF_REPORTS  = $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
                    $(addprefix $(CHECKS_DIR)/,$(CHECK_REPORTS))
 
-# Release 1.2 is also set against release 1.1, its predecessor
+# The released detector is also set against release 1.2, its predecessor
 ifeq ($(DESIGN),trellis_detector)
-HANDOFF_BEFORE := $(RELEASE11_MODELS)
+HANDOFF_BEFORE := $(RELEASE12_MODELS)
 else
 HANDOFF_BEFORE :=
 endif
@@ -300,8 +268,8 @@ handoff: views $(HANDOFF_BEFORE)
 	    || { cat $(HANDOFF_REPORTS)/liberty_arcs.txt; exit 1; }
 ifeq ($(DESIGN),trellis_detector)
 	cp $(VIEW_LOG_DIR)/abstract_change.txt $(HANDOFF_REPORTS)/abstract_change.txt
-	python3 scripts/liberty_arcs.py $(filter %.lib,$(RELEASE11_MODELS)) --sdc $(filter %.sdc,$(RELEASE11_MODELS)) \
-	    > $(HANDOFF_REPORTS)/liberty_arcs_release_1.1.txt || { cat $(HANDOFF_REPORTS)/liberty_arcs_release_1.1.txt; exit 1; }
+	python3 scripts/liberty_arcs.py $(filter %.lib,$(RELEASE12_MODELS)) --sdc $(filter %.sdc,$(RELEASE12_MODELS)) \
+	    > $(HANDOFF_REPORTS)/liberty_arcs_release_1.2.txt || { cat $(HANDOFF_REPORTS)/liberty_arcs_release_1.2.txt; exit 1; }
 endif
 	@tail -1 $(HANDOFF_REPORTS)/signoff_summary.txt
 	@ls $(HANDOFF_REPORTS)
@@ -331,8 +299,8 @@ gds: $(FINAL_GDS)
 
 eco: $(ECO_DIR)/final.gds
 
-# Release 1.2's abstract is also held to release 1.1's; the derivative has
-# no earlier abstract
+# The released detector's abstract is also held to release 1.2's; the
+# derivative has no earlier abstract
 ifeq ($(DESIGN),trellis_detector)
 views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt $(VIEW_LOG_DIR)/abstract_change.txt
 else
@@ -382,11 +350,7 @@ path-report: $(HANDOFF_DB)
 CHANNEL_REPORT ?= $(ROUTE_DIR)/channel.rpt
 CHANNEL_WORK   := $(BUILD)/bank_to_stream
 
-ifeq ($(DESIGN),trellis_detector)
-CHANNEL_GRT_DB ?= $(RELEASE_GRT_DB)
-else
 CHANNEL_GRT_DB ?= $(ROUTE_DIR)/8_route_global.odb
-endif
 
 route-channel-report: $(HANDOFF_DB) $(CHANNEL_GRT_DB)
 	@mkdir -p $(CHANNEL_WORK) $(dir $(CHANNEL_REPORT))

@@ -95,14 +95,6 @@ foreach vt $library_vts {
 set extraction_rules   rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
-# Metal change
-# ---------------------------------------------------------------------------
-# Layers of the nets that a metal-only change adds, and those that guide
-# the upper way of routing it
-set metal_change_layers M2-M3
-set upper_signal_layers M4-M7
-
-# ---------------------------------------------------------------------------
 # Shared procedures
 # ---------------------------------------------------------------------------
 # Standard cell libraries of one corner (SS, FF or TT)

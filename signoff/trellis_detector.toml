@@ -6,13 +6,12 @@ include  = ["signoff/trellis_detector.limits.toml", "signoff/power_sources.toml"
 design   = "design.json"
 patience = 3
 
-# Release 1.2's layout, release 1.1's changed in metal only, its
-# synthesized netlist and the release 1.1 layout it started from; -D judges
-# copies
+# The repaired layout and the synthesized netlist of this build, and release
+# 1.2's layout, whose pins and outline it keeps; -D judges copies
 [vars]
-layout = "build/pnr_metal"
+layout = "build/pnr_route/eco"
 synth  = "build/syn/trellis_detector.v"
-start  = "build/release_1.1/source/build/pnr_change/final.def"
+start  = "build/release_1.2/source/build/pnr_metal/final.def"
 
 [files]
 synth = "$synth"
@@ -65,14 +64,12 @@ reason = "registers are 32-bit words, so the byte-address bits are ignored as th
 # ---------------------------------------------------------------------------
 # Frozen layout
 # ---------------------------------------------------------------------------
-# Release 1.2 is made on release 1.1's layout in metal alone. Every cell,
-# fill and tie cells included, stays where it is, as do the pins and the
-# wires and vias of the layers listed here, which the change leaves alone.
+# The layout is made anew from release 1.0's floorplan, so the chip keeps
+# release 1.2's abstract
 [frozen]
 start  = "$start"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 rewires release 1.1's spare cells in metal alone; the layers listed are those whose masks it leaves as they are"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the mended RTL is laid out anew with release 1.0's floorplan, and a chip built with release 1.2 must take it without changing its own floorplan"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -110,8 +107,8 @@ reason = "held stable while the acknowledge is high, and sampled by the bridge o
 # Committed files that the flow writes
 # ---------------------------------------------------------------------------
 
-# Supply sources where the chip's M8 straps land on the M7 straps. The grid
-# is release 1.0's, which its rebuild writes.
+# Supply sources where the chip's M8 straps land on the M7 straps, written
+# by the grid stage of this build's flow
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built     = "build/release_1.0/source/build/pnr/power_sources.toml"
+built     = "build/pnr/power_sources.toml"
