@@ -157,13 +157,16 @@ that the front end and the sector decoder already use.
 A beat transfers on a rising edge of ``clk`` with ``smp_valid`` and ``smp_ready`` both high. Lane k of ``smp_data``
 (bits 8k+7 to 8k) holds the sample in bits 6 to 0 as a two's complement number and the erasure flag in bit 7.
 ``smp_last`` marks the last beat of a sector. The block never makes ``smp_ready`` depend on ``smp_valid`` in the same
-cycle.
+cycle. An offered beat may be withdrawn or replaced before it transfers. ``smp_valid`` may fall, and ``smp_data`` and
+``smp_last`` may change, in any cycle without a transfer.
 
-``smp_ready`` is low during a core reset and from its end until ``CTRL.ENABLE`` is set, while ``CTRL.ENABLE`` is clear,
-while the input unit has no room, and at a window boundary while a flush window runs. It is gated at the port by the
-registered output of the core reset synchronizer, so it falls right after the ``clk`` edge on which the core enters
-reset (section 4.1) and never changes between edges. Beats accepted after ``rst_n`` falls, up to that edge, belong to
-the sector that the reset cuts.
+``smp_ready`` is low during a core reset and from its end until ``CTRL.ENABLE`` is set, while the input unit has no
+room, and at a window boundary while a flush window runs. Because it is registered, it follows ``CTRL.ENABLE`` one
+``clk`` edge after the edge E on which the register file performs the write. After a write that clears ``ENABLE`` a
+beat can therefore still transfer on E + 1, and after a write that sets it the first beat transfers on E + 2 at the
+earliest. It is gated at the port by the registered output of the core reset synchronizer, so it falls right after
+the ``clk`` edge on which the core enters reset (section 4.1) and never changes between edges. Beats accepted after
+``rst_n`` falls, up to that edge, belong to the sector that the reset cuts.
 
 With ``smp_valid`` and ``dec_ready`` held high the block accepts ``ENGINES`` / 8 beats a cycle on average.
 
@@ -215,6 +218,9 @@ An access is refused (``pready`` and ``pslverr`` high, a write has no effect and
        ``ERASURE_CORRECTED``, ``CAPTURE_SECTOR``, ``CAPTURE_WINDOW``, ``CAPTURE_CORRECTION``, ``CAPTURE_RANKED1`` to
        ``CAPTURE_RANKED7``)
      - refused
+
+Every refusal in the table but the first is made by the register file, after the wait states of a core access. A
+transfer that follows such a refusal therefore completes on S + 5, as after any core access (section 4.2).
 
 A request already sent to the core when ``BSTATUS.CORE_READY`` falls completes with ``pslverr`` high as soon as the
 bridge sees it, and the bridge drops the request so that the core never performs it after its reset.
@@ -269,7 +275,9 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
      - 0
      - ``FRAMING_ERROR`` is set by ``smp_last`` on a beat that does not end a window. ``ACTIVE_COPY`` is the copy that
        a new sector takes while no commit is pending. ``SHADOW_BUSY`` is 1 from the sector start that takes a
-       committed copy until the shadow copy is refreshed (section 3.3). ``BUSY`` shows windows in the pipeline
+       committed copy until the shadow copy is refreshed (section 3.3). ``BUSY`` is 1 for reads that the register file
+       performs from the second ``clk`` edge after the first beat of a sector transfers to the second edge after the
+       beat with ``dec_last`` of the last sector in the pipeline transfers, both included. Flush windows do not set it
    * - 0x014
      - ``SECTORS``
      - 31:0
@@ -363,15 +371,14 @@ The register file holds two copies of ``TAPS``, ``SHAPE`` and ``EVENTS``. ``STAT
 next sector takes, and the other one is the shadow copy. A sector takes the active copy with its first beat and keeps it
 until its last window has left the output unit. After ``CTRL.COMMIT`` the next sector to start flips
 ``STATUS.ACTIVE_COPY`` first and so takes the former shadow copy. A copy is in use while any sector that took it is in
-the pipeline, and stops being in use one ``clk`` cycle after the beat with ``dec_last`` of its last such sector
-transfers. Both copies reset to the values in the register map.
+the pipeline. Both copies reset to the values in the register map.
 
-When a sector takes a committed copy, the former active copy becomes the shadow copy and is refreshed. In the first
-``clk`` cycle in which it is not in use, at the earliest the cycle after the sector start, it is loaded with the
-contents of the active copy in one cycle. From the cycle of that sector start to the cycle of the refresh, both
-included, ``STATUS.SHADOW_BUSY`` is 1, and writes to ``TAPS``, ``SHAPE`` and ``EVENTS`` and writes to ``CTRL`` with
-``COMMIT`` = 1 are refused. A write to ``CTRL`` with ``COMMIT`` = 0 is taken as usual. A core reset drops a pending
-refresh.
+When a sector takes a committed copy, the former active copy becomes the shadow copy and is refreshed once it is no
+longer in use. It is loaded with the contents of the active copy on the second ``clk`` edge after the edge on which the
+beat with ``dec_last`` of the last sector that took it transfers, and at the earliest on the edge after the sector
+start. From the edge on which that sector's first beat transfers to the edge of the refresh, both included,
+``STATUS.SHADOW_BUSY`` is 1, and writes to ``TAPS``, ``SHAPE`` and ``EVENTS`` and writes to ``CTRL`` with ``COMMIT`` = 1
+are refused. A write to ``CTRL`` with ``COMMIT`` = 0 is taken as usual. A core reset drops a pending refresh.
 
 Firmware therefore writes only the registers that change, then sets ``COMMIT``. After the sector that takes the commit
 has started (``COMMIT`` reads 0), it waits for ``SHADOW_BUSY`` = 0, or retries on ``pslverr``, before its next write.
@@ -381,12 +388,12 @@ has started (``COMMIT`` reads 0), it waits for ``SHADOW_BUSY`` = 0, or retries o
 
 The capture takes one window of the decision stream with all that the correlator found in it, for the drive's
 error-recovery firmware. Firmware writes 1 to ``CAPTURE.ARM``. The next window that leaves the output unit with a
-nonzero syndrome, in sector order and not a flush window, and that ``CAPTURE.MODE`` admits, is captured in the
-registers ``CAPTURE_SECTOR`` to ``CAPTURE_RANKED7``: its sector count and window index, its syndrome, the chosen
-correction or none, and for each nonzero syndrome value the ranked event of section 6.4 of the plan (start position,
-event number and margin). A window leaves when its first beat enters the output unit, which in stream order is before
-its beats reach ``dec_data``. The capture takes place in the cycle after, ``ARM`` falls and ``HELD`` rises in that
-cycle.
+nonzero syndrome, in sector order and not a flush window, and that ``CAPTURE.MODE`` admits, is captured in the registers
+``CAPTURE_SECTOR`` to ``CAPTURE_RANKED7``: its sector count and window index, its syndrome, the chosen correction or
+none, and for each nonzero syndrome value the ranked event of section 6.4 of the plan (start position, event number and
+margin). A window leaves when its first beat enters the output unit, which holds up to two beats. The capture takes
+place on the edge that ends the first cycle in which that beat is shown on ``dec_data``, or on an earlier edge where the
+beat waited in the output unit behind another. ``ARM`` falls and ``HELD`` rises on that edge.
 
 The capture registers hold until firmware writes 1 to ``ARM`` again, so reads of several of them, in any order and at
 any time while ``HELD`` is 1, return the same window. Re-arming clears ``HELD`` and leaves the old contents readable
@@ -552,6 +559,12 @@ high, as long as the master ends a cut transfer as above.
 
 With both resets asserted the block is in its reset state as above. They may be released in either order.
 
+4.4 Stopped APB clock
+---------------------
+
+``pclk`` may stop between transfers. The bridge sees a core reset only through its ``pclk`` synchronizers, so ``pclk``
+must run from four ``pclk`` cycles before ``rst_n`` falls until ``BSTATUS.CORE_READY`` reads 1 again.
+
 5. Test
 =======
 
@@ -591,7 +604,9 @@ Where two events meet on one register or resource in the same ``clk`` cycle, the
    * - a write of 1 to ``CTRL.COMMIT`` while the refresh of the shadow copy is pending
      - the write is refused, and the next sector takes the active copy
    * - a read of ``STATUS`` and the sector start that takes the committed copy
-     - ``SHADOW_BUSY`` reads 1
+     - ``SHADOW_BUSY`` reads 1, and ``ACTIVE_COPY`` reads the copy that was active before the start
+   * - a read of ``CTRL`` and the sector start that takes the committed copy
+     - ``COMMIT`` reads 1
    * - a read of ``TAPS``, ``SHAPE`` or ``EVENTS`` and the sector start that takes the committed copy, or the refresh
      - the read returns the committed copy's value
    * - a sector start with no commit pending, and the refresh of the shadow copy
@@ -612,7 +627,7 @@ Where two events meet on one register or resource in the same ``clk`` cycle, the
    * - ``presetn`` asserted and a capture
      - the window is captured as without the bridge reset
    * - a write clearing ``CTRL.ENABLE`` and a beat offered
-     - the beat is accepted if ``smp_ready`` was high in that cycle
+     - a beat transfers on the write's edge and on the next edge wherever ``smp_ready`` is high (section 2.1)
 
 7. Changes from release 1.1
 ===========================
