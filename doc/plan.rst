@@ -10,10 +10,11 @@ It is hardened in ASAP7 as one flat macro, ``trellis_detector``, clocked at 800 
 eight per beat on the sample stream, and for every position the block returns a hard decision, a corrected flag and a
 6-bit reliability on the decision stream, in sector order. Control and status use a 32-bit APB3 port on its own clock.
 
-The detector is a windowed max-log-MAP over an eight-state trellis with channel memory 3 and a maximum transition run
-of two. Every window of 64 positions is a codeword of a parity code with generator 1 + D + D^3. A correlator bank scores
-eight programmable error events against the reconstructed error signal, and where a window's syndrome is nonzero the
-best event with a matching syndrome is flipped.
+The detector is a windowed max-log-MAP over an eight-state trellis with channel memory 3 and a maximum transition run of
+two. Every window of 64 positions is a codeword of a parity code with generator 1 + D + D^3. The codeword polynomial
+holds the window's first bit, b(0), as the coefficient of X^63 and b(63) as that of X^0 (section 6.3). A correlator bank
+scores eight programmable error events against the reconstructed error signal, and where a window's syndrome is nonzero
+the best event with a matching syndrome is flipped.
 
 The work is split over ``ENGINES`` window engines. Each engine yields one decision a cycle, so the block delivers
 ``ENGINES`` x 0.8 Gb/s, and each engine adds two 64x256 SRAMs, one metric bank and one window store. The RTL builds at
@@ -134,7 +135,8 @@ with the bits that v holds. The sample y is a 7-bit two's complement number. The
 
    m(v) = min(15, floor((y - d(v))^2 / 2^s))
 
-where s (0 to 15) is the programmable shift. The error y - d(v) lies within -188 to 191, so its square fits in 16 bits.
+where s (0 to 15) is the programmable shift. The error y - d(v) lies within -192 to 191. The lower bound is reached
+with every tap at -32, every x = -1 and y = -64, and its square, 36,864, fits in 16 bits.
 
 2.3 Erasure
 -----------
