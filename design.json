@@ -73,7 +73,8 @@
       "+test=flush",
       "+test=reset_values",
       "+test=capture",
-      "+test=engines"
+      "+test=engines",
+      "+test=one_beat"
     ]
   },
   "spec": "doc/plan.rst",

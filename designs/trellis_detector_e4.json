@@ -74,7 +74,8 @@
       "+test=flush",
       "+test=reset_values",
       "+test=capture",
-      "+test=engines"
+      "+test=engines",
+      "+test=one_beat"
     ],
     "defines": [
       "DUT_MODULE=trellis_detector_e4"

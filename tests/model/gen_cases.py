@@ -918,6 +918,49 @@ def short_last():
     return case
 
 
+# Sectors of one beat between longer sectors (one of them taking a commit),
+# three back to back, one after a sector of one whole window, and one alone,
+# as (beats, configuration) in sending order
+ONE_BEAT_SECTORS = (
+    (16, 0), (1, 0), (13, 0), (1, 1), (16, 1), (8, 0), (16, 1),
+    (1, 1), (1, 1), (1, 1), (16, 1),
+    (8, 1), (1, 1),
+    (1, 0),
+)
+ONE_BEAT_DRAWS = 20
+
+
+def starts_differ(single, beats, config):
+    """True if `beats` decode otherwise when their first window is not a sector's first.
+
+    Taken as the window after the one-beat sector `single`, the sector's first
+    window starts from a warm-up over that sector's padding instead of the
+    start state, and its prior state is worked out instead of given.
+    """
+    padding = [join_lanes([0x80] * LANES)] * (BEATS_PER_WINDOW - 1)
+    alone = run_sector(beats, config).beats
+    joined = run_sector(single + padding + beats, config).beats[BEATS_PER_WINDOW:]
+    return alone != joined
+
+
+def one_beat():
+    case = Case("one_beat", 1014)
+    configs = (DEFAULT_CONFIG, SECOND_CONFIG)
+    previous = []
+    for length, index in ONE_BEAT_SECTORS:
+        config = configs[index]
+        for _ in range(ONE_BEAT_DRAWS):
+            bits, samples = case.noisy((length + BEATS_PER_WINDOW - 1) // BEATS_PER_WINDOW, WORKLOAD_SIGMA, config)
+            beats = to_beats(samples, beats=length)
+            if len(previous) != 1 or starts_differ(previous, beats, config):
+                break
+        else:
+            raise RuntimeError("one_beat: no sector after a one-beat sector shows its start")
+        case.add(beats, config, bits)
+        previous = beats
+    return case
+
+
 def flush():
     case = Case("flush", 1007)
     bits, samples = case.noisy(3, WORKLOAD_SIGMA)
@@ -1275,7 +1318,7 @@ def engines():
 
 
 CASE_BUILDERS = [workload, resets, stalls, erasures, syndromes, config_change, short_last, flush, capture,
-                 capture_cycle, capture_mode, wrap, engines]
+                 capture_cycle, capture_mode, wrap, engines, one_beat]
 
 
 def main():
