@@ -192,11 +192,14 @@ module input_unit #(
             if (put) begin
                 beat <= beat + 3'd1;
             end
-            if (opening) begin
-                sector_open <= 1'b1;
-                sector_copy <= start_copy;
-            end else if (accept && smp_last) begin
+            // A beat that opens a sector and carries smp_last closes it again
+            if (accept && smp_last) begin
                 sector_open <= 1'b0;
+            end else if (opening) begin
+                sector_open <= 1'b1;
+            end
+            if (opening) begin
+                sector_copy <= start_copy;
             end
             if (accept && mode == BOUNDARY) begin
                 window_first <= !sector_open;
