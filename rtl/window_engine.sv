@@ -776,9 +776,22 @@ module window_engine (
                                          && lane_word[6] === $past(bwd_rec[63], 6))
         else $error("backward position not in the lane register 6 active cycles later");
 
-    // Position 0 to correlator result
+    // Position 0 to correlator result. The run clock runs through a reset,
+    // and the shortest one lasts about 16 edges, so the look-back counts
+    // only once 16 active cycles have passed since the reset. Before that no
+    // result may come, since the reset cleared the correlator.
+    logic [4:0] active_since_reset_q;
+
+    always_ff @(posedge clk_run) begin
+        if (!rst_n) begin
+            active_since_reset_q <= 5'd0;
+        end else if (active_since_reset_q != 5'd16) begin
+            active_since_reset_q <= active_since_reset_q + 5'd1;
+        end
+    end
+
     window_to_result: assert property (@(posedge clk_run) disable iff (!rst_n)
-        correlator_done === $past(window_ending, 16))
+        correlator_done === (active_since_reset_q == 5'd16 && $past(window_ending, 16)))
         else $error("correlator result not exactly 16 active cycles after position 0");
 
 endmodule
