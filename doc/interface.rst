@@ -156,8 +156,8 @@ that the front end and the sector decoder already use.
 
 A beat transfers on a rising edge of ``clk`` with ``smp_valid`` and ``smp_ready`` both high. Lane k of ``smp_data``
 (bits 8k+7 to 8k) holds the sample in bits 6 to 0 as a two's complement number and the erasure flag in bit 7.
-``smp_last`` marks the last beat of a sector. The block never makes ``smp_ready`` depend on ``smp_valid`` in the same
-cycle.
+``smp_last`` marks the last beat of a sector, and a sector may be a single beat with ``smp_last`` set. The block never
+makes ``smp_ready`` depend on ``smp_valid`` in the same cycle.
 
 ``smp_ready`` is low during a core reset and from its end until ``CTRL.ENABLE`` is set, while ``CTRL.ENABLE`` is clear,
 while the input unit has no room, and at a window boundary while a flush window runs. It is gated at the port by the

@@ -745,7 +745,7 @@ cycles for engine 2 at four engines failed ``test=syndromes`` and ``test=short_l
 
 The engines run (``test=engines``) streams the case ``engines`` back to back from a core reset and fails unless every
 sector's port latency was checked and every engine took the first window of some sector. Its 66 sectors of one to six
-windows (146 windows), some of them cut short within their last window but never below two beats, come in three parts:
+windows (146 windows), some of them cut short within their last window, come in three parts:
 the reset configuration, in which every engine chooses each mask of the event table; taps of 14, -6, 20 and -4 at a
 shift of 4, whose negative second tap and saturated margins reach the error filter and scorer paths that no other case
 reaches; and a configuration with no event enabled, which leaves windows uncorrected. Each part's configuration is
@@ -778,14 +778,36 @@ table and fails on any engine with none of a kind. The table below gives it at e
      - 5, 8, 7, 4, 8
      - 2, 1, 1, 1, 1
 
+The one-beat run (``test=one_beat``) sends the 14 sectors of the case ``one_beat`` in four groups, each back to back and
+drained before the next. In the first, two sectors of one beat come between sectors of 13 and 16 beats, the second of
+them takes a configuration commit, and the two sectors after them change the configuration again. In the second, three
+sectors of one beat precede a sector of 16. The third is a sector of one window followed by a sector of one beat, after
+which no beat is offered, and the fourth is a sector of one beat alone. After each group the run requires every decision
+beat and ``dec_last`` as the model gives them, ``STATUS.BUSY`` and ``STATUS.SHADOW_BUSY`` clear with ``FRAMING_ERROR``
+set, and the counters. The model draws each sector that follows a sector of one beat until its output would differ if
+its first window started from a warm-up instead of ``SHAPE.START``. The configuration changes after the commit read the
+shadow copy as its refresh left it (the interface specification, section 3.3). An input unit in which the beat that
+opens a sector kept it open when it also carried ``smp_last`` failed every group on its own at three, four and five
+engines.
+
 The core reset run (``test=core_reset``) ends with two rounds in which a beat is held at the sample port when ``rst_n``
-falls. In the first the decision stream is held in mid-sector until the sample port has refused an offered beat for 32
-cycles, so the pipeline is backed up to the input unit. In the second the next sector's first beat waits on a flush
-window. Each round holds ``rst_n`` low for four ``pclk`` cycles and two ``clk`` cycles, then checks that both ports were
-low from the entry edge, that ``BSTATUS`` reads ``CORE_READY`` and ``SECTOR_CUT``, that every register and both
-configuration copies read their reset values (the shadow copy is loaded with other values first), that no beat is taken
-before ``CTRL.ENABLE`` and the offered one within 16 cycles of it, and that the sectors sent again decode exactly, with
-their counters and ``dec_last``.
+falls, and a sweep of the shortest pulse. In the first round the decision stream is held in mid-sector until the sample
+port has refused an offered beat for 32 cycles, so the pipeline is backed up to the input unit. In the second the next
+sector's first beat waits on a flush window. Each round holds ``rst_n`` low for exactly the shortest pulse of the
+interface specification, section 4.1 (20 ns, or 16 ``clk`` cycles). It then checks that both ports were low from the
+entry edge, that ``BSTATUS`` reads ``CORE_READY`` and ``SECTOR_CUT``, that every register and both configuration copies
+read their reset values (the shadow copy is loaded with other values first), that no beat is taken before
+``CTRL.ENABLE`` and the offered one within 16 cycles of it, and that the sectors sent again decode exactly, with their
+counters and ``dec_last``.
+
+In the sweep three sectors of the case (twelve windows) stream back to back, and the core enters reset, again for the
+shortest pulse, on one of 64 consecutive ``clk`` edges from 200 cycles after their first beat, one trial an edge. The
+reset thus meets every phase of the engines' turn of 64 cycles. Each trial checks the ports at the entry edge,
+``BSTATUS``, that no beat is taken before ``CTRL.ENABLE``, and that the first of the three sectors, sent again, decodes
+exactly with its counters and ``STATUS`` idle. The edges at which a look-back meets the reset depend on the engine count
+and the engine, so the whole turn is swept. A copy of the engines whose ``window_to_result`` assertion looks 16 active
+cycles back without regard to the reset failed at entry edges 238 and 239 at three engines, at two edges of each engine
+at four and at 225 and 226 at five, with every port check passing.
 
 The APB reset run (``test=apb_reset``) ends with 26 trials that cut a transfer with ``presetn`` in each phase of the
 interface specification's table (section 4.2): reads and writes of ``TAPS``, alone and right after a read of
@@ -809,9 +831,9 @@ given ``+engines=N``, and the bench then fails unless ``CONFIG`` reads N. ``make
 four-state reset check at a count in the same way. The continuous integration runs both at four and five engines. A
 five-engine top built with ``ENGINES`` = 4 failed every bench run and the four-state check.
 
-Every run reads ``SECTORS``, ``CORRECTED``, ``ERASURE_CORRECTED`` and ``UNCORRECTED`` once its traffic has drained
-and compares them with the model's totals over the sectors sent since the last core reset. In the erasures and
-short_last cases 19 and 6 windows have a correction that flips only erased or padding positions, and they count in
+Every run reads ``SECTORS``, ``CORRECTED``, ``ERASURE_CORRECTED`` and ``UNCORRECTED`` once its traffic has drained and
+compares them with the model's totals over the sectors sent since the last core reset. In the erasures, short_last and
+one_beat cases 19, 6 and 8 windows have a correction that flips only erased or padding positions, and they count in
 ``ERASURE_CORRECTED``. Every run also reads ``ID`` as 0x5444_0003 and the registers added by releases 1.1 and 1.2 at
 their reset values after power-up and after each core reset, and expects a write to each read-only one to be refused.
 Every run writes ``CAPTURE.MODE`` once and reads it back, then clears it, so that the checks of release 1.1 arm the
@@ -1112,16 +1134,11 @@ windows, never both. The capture run therefore meets the two kinds in one stream
 with the uncorrected sector started while the corrected one is still in the pipeline. That a capture under ``MODE`` = 1
 is a window that ``UNCORRECTED`` counts is checked from the model's words and from the counter's step over a sector, not
 in the cycle in which both happen. The RTL's assertions assume a run that starts with a core reset: from an all-ones
-state, an assertion of the input unit fails before the reset has acted. No run holds ``rst_n`` low for exactly the
-shortest specified pulse of four ``pclk`` cycles. With the core in reset for 16 ``clk`` edges the engines'
-``window_to_result`` assertion, which looks 16 active cycles back, reads the last cycle before the reset on the edge
-that ends it, and it failed in 13 of 72 trials of the core reset run's new rounds at that width, with no port check
-failing. Those rounds therefore hold ``rst_n`` two ``clk`` cycles longer, and the RTL is frozen for the testbench's
-work. Control mutant 109 of the default draw, engine 1's ``sum_valid`` stuck at 1, survives because its extra valid
-beats come only between windows, where ``out_done`` stays low without ``score_last`` and the next window's first
-position empties every bin. It could show at the ports only after an ``rst_n`` pulse shorter than specified, since a
-``score_last`` left in flight by a core reset is gone after eight ``clk`` edges of reset and the shortest specified
-pulse holds the core in reset for fifteen or more.
+state, an assertion of the input unit fails before the reset has acted. Control mutant 109 of the default draw, engine
+1's ``sum_valid`` stuck at 1, survives because its extra valid beats come only between windows, where ``out_done`` stays
+low without ``score_last`` and the next window's first position empties every bin. It could show at the ports only after
+an ``rst_n`` pulse shorter than specified, since a ``score_last`` left in flight by a core reset is gone after eight
+``clk`` edges of reset and the shortest specified pulse holds the core in reset for fifteen or more.
 
 The port latencies at four and five engines were derived by the model's latency study, which follows the RTL's
 read-out and output unit cycle by cycle, and agree with the simulated RTL. They are not an independent prediction of
@@ -1129,13 +1146,6 @@ the design's timing. At four engines the workload's sectors of 64 windows all st
 starts sectors on every engine at three, four and five engines. The sign-off command's bench, coverage and mutant checks
 run the released top at three engines and the derivative at four. The runs at five engines are made by ``make bench``
 in the simulator and are seen only by the continuous integration.
-
-A sector of one beat, which the interface allows, breaks the input unit. Its first beat both opens and closes the
-sector, the opening wins, and the sector stays open. The next sector then gets no sector start, so its first window
-starts from a warm-up instead of ``SHAPE.START``, the in-flight count of its copy falls below zero, ``STATUS.BUSY``
-stays set and the shadow copy is never refreshed until a core reset. No case holds such a sector, because the RTL is
-frozen for the testbench's work, and the engines case keeps every sector to two beats at least. The fix gives the sector
-end priority over the opening in the input unit.
 
 Five mutants of the derivative's default draw survive every run, and none can be caught at the ports within this
 specification. The event scorer's and event ranker's survivors (numbers 11 and 27) and the pick of stream register 6
