@@ -73,8 +73,7 @@
       "+test=flush",
       "+test=reset_values",
       "+test=capture",
-      "+test=engines",
-      "+test=one_beat"
+      "+test=engines"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,8 +74,7 @@
       "+test=flush",
       "+test=reset_values",
       "+test=capture",
-      "+test=engines",
-      "+test=one_beat"
+      "+test=engines"
     ],
     "defines": [
       "DUT_MODULE=trellis_detector_e4"
