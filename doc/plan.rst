@@ -778,17 +778,17 @@ table and fails on any engine with none of a kind. The table below gives it at e
      - 5, 8, 7, 4, 8
      - 2, 1, 1, 1, 1
 
-The one-beat run (``test=one_beat``) sends the 14 sectors of the case ``one_beat`` in four groups, each back to back and
-drained before the next. In the first, two sectors of one beat come between sectors of 13 and 16 beats, the second of
-them takes a configuration commit, and the two sectors after them change the configuration again. In the second, three
-sectors of one beat precede a sector of 16. The third is a sector of one window followed by a sector of one beat, after
-which no beat is offered, and the fourth is a sector of one beat alone. After each group the run requires every decision
-beat and ``dec_last`` as the model gives them, ``STATUS.BUSY`` and ``STATUS.SHADOW_BUSY`` clear with ``FRAMING_ERROR``
-set, and the counters. The model draws each sector that follows a sector of one beat until its output would differ if
-its first window started from a warm-up instead of ``SHAPE.START``. The configuration changes after the commit read the
-shadow copy as its refresh left it (the interface specification, section 3.3). An input unit in which the beat that
-opens a sector kept it open when it also carried ``smp_last`` failed every group on its own at three, four and five
-engines.
+The short_last run (``test=short_last``) ends with the 14 sectors of the case ``one_beat``, sent in four groups, each
+back to back and drained before the next. In the first, two sectors of one beat come between sectors of 13 and 16 beats,
+the second of them takes a configuration commit, and the two sectors after them change the configuration again. In the
+second, three sectors of one beat precede a sector of 16. The third is a sector of one window followed by a sector of
+one beat, after which no beat is offered, and the fourth is a sector of one beat alone. After each group the run
+requires every decision beat and ``dec_last`` as the model gives them, ``STATUS.BUSY`` and ``STATUS.SHADOW_BUSY`` clear
+with ``FRAMING_ERROR`` set, and the counters. The model draws each sector that follows a sector of one beat until its
+output would differ if its first window started from a warm-up instead of ``SHAPE.START``. The configuration changes
+after the commit read the shadow copy as its refresh left it (the interface specification, section 3.3). An input unit
+in which the beat that opens a sector kept it open when it also carried ``smp_last`` failed every group on its own at
+three, four and five engines.
 
 The core reset run (``test=core_reset``) ends with two rounds in which a beat is held at the sample port when ``rst_n``
 falls, and a sweep of the shortest pulse. In the first round the decision stream is held in mid-sector until the sample
