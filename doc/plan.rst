@@ -794,7 +794,7 @@ The core reset run (``test=core_reset``) ends with two rounds in which a beat is
 falls, and a sweep of the shortest pulse. In the first round the decision stream is held in mid-sector until the sample
 port has refused an offered beat for 32 cycles, so the pipeline is backed up to the input unit. In the second the next
 sector's first beat waits on a flush window. Each round holds ``rst_n`` low for exactly the shortest pulse of the
-interface specification, section 4.1 (20 ns, or 16 ``clk`` cycles). It then checks that both ports were low from the
+interface specification, section 4.1, which lasts 16 ``clk`` cycles. It then checks that both ports were low from the
 entry edge, that ``BSTATUS`` reads ``CORE_READY`` and ``SECTOR_CUT``, that every register and both configuration copies
 read their reset values (the shadow copy is loaded with other values first), that no beat is taken before
 ``CTRL.ENABLE`` and the offered one within 16 cycles of it, and that the sectors sent again decode exactly, with their
