@@ -605,6 +605,14 @@ module register_file #(
         access |-> $past(!request)
     );
 
+    // The bridge samples the response up to two pclk cycles after the
+    // acknowledge it sees, so nothing, a core reset included, may change the
+    // response while ack is high
+    response_held : assert property (
+        @(posedge clk)
+        $past(ack) |-> $stable(read_data) && $stable(read_error)
+    );
+
     // BSTATUS lives in the bridge and never reaches the core
     no_bridge_register : assert property (
         @(posedge clk) disable iff (!rst_n)
