@@ -571,25 +571,23 @@ module register_file #(
     // ------------------------------------------------------------------------
     // Response, held while ack is high
     // ------------------------------------------------------------------------
+    // No core reset here. The bridge sees ack and the core's reset through
+    // separate synchronizers and may take the response up to two pclk cycles
+    // after the core has entered reset, so only the next access may change it.
     logic        clk_response;
     logic [31:0] read_data;
     logic        read_error;
 
     clock_gate u_gate_response (
         .clk       (clk),
-        .enable    (access || !rst_n),
+        .enable    (access),
         .test_mode (test_mode),
         .gated_clk (clk_response)
     );
 
     always_ff @(posedge clk_response) begin
-        if (!rst_n) begin
-            read_data  <= '0;
-            read_error <= 1'b0;
-        end else begin
-            read_data  <= (write_async || refused) ? 32'd0 : register_value;
-            read_error <= refused;
-        end
+        read_data  <= (write_async || refused) ? 32'd0 : register_value;
+        read_error <= refused;
     end
 
     assign rdata = read_data;
