@@ -5,6 +5,7 @@
 module apb_bridge (
     input  logic        pclk,
     input  logic        presetn_sync,
+    input  logic        ready_enable,
     input  logic        test_mode,
 
     input  logic [11:0] paddr,
@@ -71,6 +72,7 @@ module apb_bridge (
     logic take;
     logic local_access;
     logic refuse;
+    logic accept;
     logic issue;
     logic complete;
     logic cut_off;
@@ -81,6 +83,7 @@ module apb_bridge (
 
     // Refused at once while the core is seen in reset
     assign refuse = take && !local_access && !core_ready;
+    assign accept = take && !local_access && core_ready;
 
     // A new request waits until the previous acknowledge has fallen
     assign issue = core_ready && !acknowledged && ((take && !local_access) || draining);
@@ -121,14 +124,20 @@ module apb_bridge (
         end
     end
 
-    // pready falls with presetn, without a clock edge
-    assign pready = responding && presetn_sync;
+    // pready falls with presetn, without a clock edge. The registers take
+    // the reset two pclk edges later, and a response in between is dropped.
+    // After a pulse that holds no edge ready_enable rises before the
+    // registers have taken the reset, so presetn_sync masks that edge.
+    assign pready = responding && ready_enable && presetn_sync;
 
     // ------------------------------------------------------------------------
     // Held request
     // ------------------------------------------------------------------------
-    // No reset term on this gate: address and data must hold while the core
-    // may still act on a request that presetn cut short.
+    // Loaded when the transfer is taken, also where the request waits for
+    // the previous acknowledge, because a master that presetn resets may
+    // leave the bus before the request goes out. No reset term on this gate:
+    // address and data must hold while the core may still act on a request
+    // that presetn cut short.
     logic        clk_request;
     logic [11:2] address;
     logic [31:0] write_data;
@@ -136,7 +145,7 @@ module apb_bridge (
 
     clock_gate u_gate_request (
         .clk       (pclk),
-        .enable    (issue && presetn_sync),
+        .enable    (accept && presetn_sync),
         .test_mode (test_mode),
         .gated_clk (clk_request)
     );

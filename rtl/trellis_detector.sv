@@ -40,6 +40,7 @@ module trellis_detector #(
     // ------------------------------------------------------------------------
 
     logic core_rst_n;
+    logic apb_ready_n;
     logic apb_rst_n;
 
     // The core reset enters and leaves on a clk edge
@@ -52,9 +53,23 @@ module trellis_detector #(
         .reset_out_n (core_rst_n)
     );
 
+    // presetn clears this synchronizer without a clock, and its output gates
+    // pready alone
     reset_sync u_apb_reset (
         .clk         (pclk),
         .reset_in_n  (presetn),
+        .test_mode   (test_mode),
+        .reset_out_n (apb_ready_n)
+    );
+
+    // The bridge's registers take the reset through two more stages, so that
+    // every one of them sees it on the same pclk edge. A presetn pulse that
+    // holds no edge still keeps the first synchronizer low over two edges.
+    reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_bridge_reset (
+        .clk         (pclk),
+        .reset_in_n  (apb_ready_n),
         .test_mode   (test_mode),
         .reset_out_n (apb_rst_n)
     );
@@ -96,6 +111,7 @@ module trellis_detector #(
     apb_bridge u_bridge (
         .pclk              (pclk),
         .presetn_sync      (apb_rst_n),
+        .ready_enable      (apb_ready_n),
         .test_mode         (test_mode),
         .paddr             (paddr),
         .psel              (psel),
