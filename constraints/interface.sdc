@@ -74,8 +74,9 @@ set_input_delay  {*}$apb_edge  -min 0                      $apb_reset
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-set core_reset_stages [cells_named u_core_reset.stage_q*]
-set apb_reset_stages  [cells_named u_apb_reset.stage_q*]
+set core_reset_stages   [cells_named u_core_reset.stage_q*]
+set apb_reset_stages    [cells_named u_apb_reset.stage_q*]
+set bridge_reset_stages [cells_named u_bridge_reset.stage_q*]
 
 # rst_n reaches only the D pin of the core reset synchronizer's first stage, so only its wire is bounded
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $core_reset_stages
@@ -85,6 +86,14 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
 set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] -to $apb_reset_stages
 # presetn has no hold relation to pclk at the clear pins
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
+# The cleared output enters the bridge reset synchronizer's first stage at any time, so that path is bounded to one period
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] -to $bridge_reset_stages
+# The bridge reset synchronizer samples the cleared output asynchronously, so no hold relation exists
+set_false_path -hold -from [get_ports presetn] -to $bridge_reset_stages
+# The cleared output gates pready, which falls with presetn between edges, so that path is bounded to one period
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] -to [get_ports pready]
+# pready falls with presetn without a clock, so no hold relation exists
+set_false_path -hold -from [get_ports presetn] -to [get_ports pready]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
@@ -103,11 +112,11 @@ set_false_path -hold -from [get_clocks pclk] -to $core_sync_stages
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $apb_sync_stages
 # The acknowledge and the core reset status are asynchronous to pclk, so no hold relation exists
 set_false_path -hold -from [get_clocks clk] -to $apb_sync_stages
-# Address, write data and direction are held from the request until the acknowledge, two core cycles later at least
+# Address, write data and direction load only while the request is low and hold until the acknowledge, which comes two core cycles after the request at least
 set_max_delay -ignore_clock_latency $clk_period -from $held_request -to [get_clocks clk]
 # Address, write data and direction are read only while held, so no hold relation exists
 set_false_path -hold -from $held_request -to [get_clocks clk]
-# Read data and error are held from the acknowledge until the next request, two APB cycles later at least
+# Read data and error change only on an access, and the next access follows the bridge's sight of the acknowledge falling, so they hold while the bridge can see it high, across a core reset too
 set_max_delay -ignore_clock_latency $clk_period -from $held_response -to [get_clocks pclk]
 # Read data and error are sampled only while held, so no hold relation exists
 set_false_path -hold -from $held_response -to [get_clocks pclk]

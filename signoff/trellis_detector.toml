@@ -89,7 +89,7 @@ reason = "test_mode drives the resets straight from the ports while shifting"
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "outside resets: rst_n enters only the first stage of the core reset synchronizer, which passes both edges, and presetn clears the APB reset synchronizer, which releases it through two stages"
+reason = "outside resets: rst_n enters only the first stage of the core reset synchronizer, which passes both edges; presetn clears the APB reset synchronizer, whose output gates pready alone and enters a second, sampled synchronizer, so that every bridge register takes both the assertion and the release on one pclk edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,12 +99,12 @@ reason = "four-phase request and acknowledge, the core reset's last stage and th
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge.address", "u_bridge.write_data", "u_bridge.write_access"]
-reason = "held stable from the request until the acknowledge, and read by the core only after its synchronized request"
+reason = "loaded when the bridge takes a transfer, while the request is low, held until the bridge sees the acknowledge, and read by the core only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.read_data", "u_regs.read_error"]
-reason = "held stable while the acknowledge is high, and sampled by the bridge only after its synchronized acknowledge"
+reason = "written only on an access, which the register file takes only after the bridge has seen the acknowledge fall and raised a new request, and left alone by the core reset, so held whenever the bridge's synchronized acknowledge is high; sampled by the bridge only then"
 
 # ---------------------------------------------------------------------------
 # Committed files that the flow writes
