@@ -458,31 +458,63 @@ The bridge sees the core enter reset up to four ``pclk`` cycles after ``rst_n`` 
 to four ``pclk`` cycles after ``rst_n`` rises. ``BSTATUS.CORE_READY`` is 0 for that time. Accesses in that time are
 refused as in section 3.1. The first access after ``CORE_READY`` rises completes normally.
 
-A request that the bridge has sent when the core enters reset ends with ``pslverr`` as in section 3.1, and it may still
-be high when the core leaves reset. Such a request is never performed, because after a core reset the register file
-takes a request only once it has seen its synchronized request low.
+A request that the bridge has sent when the core enters reset ends as the table below gives. The register file acts on
+a request on the third ``clk`` edge after the ``pclk`` edge that raises it (edge A, 2.5 to 3.75 ns after that edge), and
+the core enters reset on edge A + x. The bridge refuses the transfer as in section 3.1 when the core enters reset before
+the first ``pclk`` edge after A, and otherwise completes it with the response of edge A, which the core reset leaves
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x
+     - read
+     - write
+   * - -1 or less
+     - ``pslverr``, ``prdata`` 0
+     - ``pslverr``, not performed
+   * - 0
+     - ``pslverr``, ``prdata`` 0
+     - ``pslverr``, performed on edge A
+   * - 1
+     - ``pslverr`` and 0 if A comes less than 3.75 ns after the edge that raised the request, otherwise completed
+       without ``pslverr`` with the value that the register held on edge A
+     - ``pslverr`` or completed by the same rule, performed on edge A
+   * - 2 or more
+     - completed without ``pslverr``, with the value that the register held on edge A
+     - completed without ``pslverr``, performed on edge A
+
+A core reset that enters within a synchronizer's window of that ``pclk`` edge may give either outcome of its row, and
+never any other value. The reset then returns every register to its reset value, so a write performed on edge A does
+not outlast it. The request may still be high when the core leaves reset. It is never performed again, because after a
+core reset the register file takes a request only once it has seen its synchronized request low.
 
 4.2 APB reset
 -------------
 
-``presetn`` is asserted asynchronously and released through a two-stage synchronizer on ``pclk``, so the bridge leaves
-reset on the second ``pclk`` edge after ``presetn`` rises. It resets the bridge and ``BSTATUS`` only, and the detector
-keeps running. While the bridge is in reset ``pready`` is 0, from the moment ``presetn`` falls. The bridge's registers
-take the reset on ``pclk`` edges, from the first edge after ``presetn`` falls to the second edge after it rises, so a
-pulse too short to hold an edge still resets them on two edges. The bridge acts again from the third edge after
-``presetn`` rises.
+``presetn`` is asserted asynchronously. It resets the bridge and ``BSTATUS`` only, and the detector keeps running.
+``presetn`` clears a two-stage synchronizer on ``pclk`` at once, so ``pready`` is 0 from the moment it falls. That
+synchronizer's output passes a second, sampled two-stage synchronizer, whose output is the reset of every bridge
+register. The registers therefore take the reset from the third ``pclk`` edge after ``presetn`` falls, and act on the
+two edges before it as on any other edge, with ``pready`` held at 0. They take it up to the fourth edge after
+``presetn`` rises, and the bridge acts again from the fifth. A pulse too short to hold an edge still resets them on two
+edges.
 
-The APB master is reset with the bridge, and it must end a transfer that ``presetn`` cuts (``psel`` low) before that
-third edge. A transfer that the master still holds on it is taken as a new access and completes normally, so a write
-that the table below gives as performed is then performed a second time, with the same data. ``SECTOR_CUT`` records
-only core resets that begin while the bridge is out of reset.
+On the two edges after ``presetn`` falls the bridge takes the bus as it stands, so the APB master, which is reset with
+the bridge, must keep its outputs synchronous to ``pclk`` and within the protocol there: a transfer that has completed
+ends, and a transfer in its setup phase is taken if ``psel`` is still high. The master must end a transfer that
+``presetn`` cuts (``psel`` low) before the fifth edge after ``presetn`` rises. A transfer that the master still holds
+on it is taken as a new access and completes normally, so a write that the table below gives as performed is then
+performed a second time, with the same data. ``SECTOR_CUT`` records only core resets that begin while the bridge is out
+of reset.
 
 The outcome of a cut transfer to a core register depends on the cycle in which ``presetn`` falls, counted in ``pclk``
 edges of the APB port. S is the edge that samples the setup phase. A transfer follows a core access when its setup
 phase comes right after the edge on which a transfer to a core register completed. The bridge then waits one cycle for
 the acknowledge of that access to fall before it passes the request on, and the transfer completes on S + 5 instead of
 S + 4. The table gives the outcome at the nominal clocks with the core out of reset, where "S + 1 to S + 2" is a fall
-after edge S + 1 and up to edge S + 2.
+after edge S + 1 and up to edge S + 2. The bridge loads the address, data and direction of a transfer on the edge that
+takes it, and a request that it raises before its registers take the reset is performed once, as that transfer.
 
 .. list-table::
    :header-rows: 1
@@ -496,12 +528,12 @@ after edge S + 1 and up to edge S + 2.
      - before S
      - before S
      - no ``pready``, no data
-     - not performed
+     - performed once if ``psel`` is still high on S, not performed if it falls with ``presetn`` before S
    * - waiting for the acknowledge of the previous access to fall
      - (no such phase)
      - S to S + 1
      - no ``pready``, no data
-     - not performed
+     - performed once
    * - request passed on, the register file has yet to act
      - S to S + 1, before the register file acts 2.5 to 3.75 ns after S
      - S + 1 to S + 2, before the register file acts 2.5 to 3.75 ns after S + 1
@@ -528,21 +560,21 @@ after edge S + 1 and up to edge S + 2.
      - completed, with its data
      - performed once
 
-No phase is left undecided by the register file's synchronizer. A request that the bridge has raised stays high up to
-the next ``pclk`` edge at least, which is four ``clk`` cycles and longer than the synchronizer needs to take it. The
-register file therefore performs it 2.5 to 3.75 ns after the edge that raised it, which is before the bridge leaves
-reset, and never again after the reset. A request that has not been raised when ``presetn`` falls is dropped. Only a
-fall of ``presetn`` inside the recovery and removal window of an edge may act on either side of that edge. A cut read
-returns no data and has no effect, because no read of the register map changes a register. A cut write to
-``BSTATUS`` does nothing that the reset does not do, since ``presetn`` clears ``SECTOR_CUT``.
+No phase is left undecided. A request that the bridge has raised stays high up to the next ``pclk`` edge at least,
+which is four ``clk`` cycles and longer than the register file's synchronizer needs to take it. The register file
+therefore performs it 2.5 to 3.75 ns after the edge that raised it, which is before the bridge leaves reset, and never
+again after the reset. Every bridge register takes the reset on the same edge, so the bridge either raises a request
+with the transfer's own address, data and direction or raises none. Only a fall of ``presetn`` inside the setup and
+hold window of the second synchronizer's first stage may act on either side of that edge, and every register follows
+that stage. A cut read returns no data and has no effect, because no read of the register map changes a register. A
+cut write to ``BSTATUS`` does nothing that the reset does not do, since ``presetn`` clears ``SECTOR_CUT``.
 
 The first transfer after ``presetn`` rises completes normally, with its own read data and ``pslverr``, and never with
 the response of a cut transfer. Its setup phase may begin while the bridge is still in reset, and the bridge then takes
-it in its access phase (section 3.1), on the third edge after ``presetn`` rises at the earliest. A transfer to a core
+it in its access phase (section 3.1), on the fifth edge after ``presetn`` rises at the earliest. A transfer to a core
 register completes on the fourth edge after the edge that takes it. It completes on the fifth where ``presetn`` held
-no ``pclk`` edge while low, cut a request in one of the three phases in which it is raised (the third to fifth rows of
-the table) and the bridge takes the transfer on the third edge after ``presetn`` rises, because the bridge first waits
-for the acknowledge of the cut request to fall.
+no ``pclk`` edge while low, a request was high when the registers took the reset and the bridge takes the transfer on
+the fifth edge after ``presetn`` rises, because the bridge first waits for the acknowledge of the cut request to fall.
 
 ``pready`` is high only in the access phase of a transfer that the bridge has taken, with ``psel`` and ``penable``
 high, as long as the master ends a cut transfer as above.

@@ -787,13 +787,26 @@ configuration copies read their reset values (the shadow copy is loaded with oth
 before ``CTRL.ENABLE`` and the offered one within 16 cycles of it, and that the sectors sent again decode exactly, with
 their counters and ``dec_last``.
 
-The APB reset run (``test=apb_reset``) ends with 26 trials that cut a transfer with ``presetn`` in each phase of the
+The APB reset run (``test=apb_reset``) ends with 31 trials that cut a transfer with ``presetn`` in each phase of the
 interface specification's table (section 4.2): reads and writes of ``TAPS``, alone and right after a read of
 ``CONFIG``, with ``presetn`` low over none to four ``pclk`` edges and ``psel`` dropped with its fall or up to two edges
-later, while the idle bus holds a write to ``TAPS`` that must never be taken. Each trial checks the phase by ``pready``
-at the fall, that the master never sees the cut transfer complete, that the first transfer after the reset returns its
-own data, and ``TAPS`` as the table gives it, and a later write and read show that no cut write is performed late. A
-monitor in every run fails ``pready`` high outside an access phase.
+later (one where ``pready`` was high), while the idle bus holds a write to ``TAPS`` that must never be taken. Five of
+them place the fall 30 ps before the edge that issues the request, or drop ``psel`` with a fall in the setup phase.
+Each trial checks the phase by ``pready`` at the fall, that the master never sees the cut transfer complete, that the
+first transfer after the reset returns its own data, and ``TAPS`` as the table gives it, which also shows a write
+performed with the address and data of the transfer before, and a later write and read show that no cut write is
+performed late. A monitor in every run fails ``pready`` high outside an access phase. A bridge whose registers took
+``presetn`` on the first edge after its fall failed five of the trials, and one whose ``pready`` was gated by the APB
+reset synchronizer alone failed the monitor after pulses that hold no edge.
+
+The APB reset and reset values runs end with a sweep of a core reset over a read and a write of ``EVENTS``, written
+with 0x1234_5679 before each trial. The core enters reset from one ``clk`` edge before the edge on which the register
+file acts on the request to twelve edges after it, and ``rst_n`` is held low for four ``pclk`` cycles and two ``clk``
+cycles. Each trial checks the outcome of the interface specification's table (section 4.1): ``pslverr`` with ``prdata``
+0 exactly when the core entered reset before the first ``pclk`` edge after the act, and otherwise a completion with
+0x1234_5679. The two runs place the act 2.543 and 3.004 ns after the edge that raised the request. A register file that
+cleared its response on the core reset returned 0 without ``pslverr`` for entries 2 to 8 edges after the act, and its
+assertion ``response_held`` failed.
 
 The configuration change run (``test=config_change``) holds the decision stream from the write of ``CTRL.COMMIT``
 until the sector that takes the commit has started and writes to the shadow copy, still in use by the sector before,
@@ -1103,7 +1116,12 @@ cycle only if the output unit passes a first beat on within eight cycles. A capt
 cycle shows only in a design that clears the capture on fewer cycles than the reset lasts, since a reset held for
 fifteen or more cycles clears whatever its first cycle leaves. The capture run's ``presetn`` trials have no access in
 flight, so a request that ``presetn`` cuts in the cycle of a capture is not tried. The APB reset run cuts transfers in
-every phase of the interface specification's section 4.2, away from captures. Release 1.2 adds ``CAPTURE.MODE``, which
+every phase of the interface specification's section 4.2, away from captures. Zero-delay simulation cannot show two bridge registers
+deciding a ``presetn`` fall differently, so the presetn trials check the timing that the sampled synchronizer gives and
+the structure rests on the crossing check. The bridge takes the bus on the two edges after ``presetn`` falls, and no run
+drives a master that drops ``psel`` between edges there. The core reset sweeps place the register file's act at two
+phases of ``pclk`` only, at both less than 3.75 ns after the request edge, so an entry one edge after the act is seen
+refused and never completed. Release 1.2 adds ``CAPTURE.MODE``, which
 limits the capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
 generator has a candidate for every nonzero syndrome (section 6.3), so ``MODE`` = 1 differs from ``MODE`` = 0 only under
 configurations whose every enabled mask is such a multiple. Events are scored over erased positions too (section 6.2),
@@ -1175,17 +1193,20 @@ sector-open level, each into a two-stage synchronizer on ``pclk``. They are boun
 
 Clock gates (integrated cells behind the ``clock_gate`` wrapper) sit on every register group with an enable: the
 recursions, the stream registers and the input unit's pipeline on ``run``, the output unit's registers on their loads,
-and the register file on its writes. Every gate's enable includes the synchronized reset, so that synchronously reset
-flops see edges during reset (design review L2).
+and the register file on its writes. The enable of every gate in front of reset flops includes the synchronized reset,
+so that they see edges during reset (design review L2).
 
 11.2 Resets
 -----------
 
 The outcome of each reset alone and of both together is specified in the interface specification, section 4. Inside
-the block, ``rst_n`` and ``presetn`` are released through two-stage reset synchronizers, and every register of a domain
-uses the synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
+the block, ``rst_n`` and ``presetn`` pass two-stage reset synchronizers, and every register of a domain uses the
+synchronizer's output as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The bridge's held
+request and the register file's held response take no reset, because the other domain may still read them. The
 synchronizers of the bridge's request and acknowledge take no reset, so that a request still high when the core leaves
-reset is seen as high and never performed (design review R2). The core
+reset is seen as high and never performed (design review R2). ``presetn`` clears the APB reset synchronizer without a
+clock, and that output gates ``pready`` alone. The bridge's registers take their reset from a second, sampled
+synchronizer behind it, so that all of them see its assertion on the same ``pclk`` edge. The core
 reset synchronizer passes both edges of ``rst_n`` through its two stages, so the core enters reset on a ``clk`` edge.
 ``smp_ready`` and ``dec_valid`` are ANDed at the ports with the same registered reset, so they fall right after the edge
 on which the core enters reset and never between edges, where the neighbors' flops could see them change inside their
@@ -1661,6 +1682,19 @@ every exception, with the clocks at its two ends and what proves that it is safe
      - the clear asserts without a clock and is released through two stages on ``pclk``. Sign-off's crossing check
        finds the reset scheme on both stages
    * - interface
+     - ``presetn`` to the bridge reset synchronizer's stages, through the clear of the APB reset synchronizer:
+       maximum delay of one ``pclk`` period without clock latency, and no hold check
+     - inside ``pclk``
+     - the cleared output enters only the first stage of a sampled two-stage synchronizer, whose output is the reset of
+       every bridge register (section 11.2). The presetn trials of ``test=apb_reset`` check the interface
+       specification's table (section 4.2), which follows from that timing
+   * - interface
+     - ``presetn`` to ``pready``, through the clear of the APB reset synchronizer: maximum delay of one ``pclk`` period
+       without clock latency, and no hold check
+     - port to port, the output's budget against ``pclk``
+     - ``pready`` falls with ``presetn`` between edges by design, and the master is reset with the bridge. The bench's
+       monitor fails ``pready`` high outside an access phase and during a bridge reset
+   * - interface
      - ``pclk`` to the register file's synchronizer stages: maximum delay of one ``clk`` period, and no hold check
      - ``pclk`` to ``clk``
      - the request enters a two-stage synchronizer (synchronizer scheme of the crossing check). The RTL assertion
@@ -1673,13 +1707,16 @@ every exception, with the clocks at its two ends and what proves that it is safe
    * - interface
      - the held address, write data and direction to ``clk``: maximum delay of one ``clk`` period, and no hold check
      - ``pclk`` to ``clk``
-     - they are held from the request until the acknowledge and read only after the synchronized request (qualified
-       scheme). The RTL assertion ``held_request`` checks that they stay stable while the request is high
+     - they are loaded when the bridge takes a transfer, while the request is low, held until the bridge sees the
+       acknowledge and read only after the synchronized request (qualified scheme). The RTL assertion ``held_request``
+       checks that they stay stable while the request is high
    * - interface
      - the held read data and error to ``pclk``: maximum delay of one ``clk`` period, and no hold check
      - ``clk`` to ``pclk``
-     - they are held while the acknowledge is high and sampled after the synchronized acknowledge (qualified scheme).
-       No assertion checks their stability, and the bench compares every read with the model
+     - they change only on an access, which follows the bridge's sight of the acknowledge falling, and the core reset
+       leaves them alone, so they hold while the bridge can see the acknowledge high and are sampled only then
+       (qualified scheme). The RTL assertion ``response_held`` checks that they stay stable while ``ack`` is high,
+       across a core reset, and the bench sweeps a core reset over the register file's act on a read
    * - flow
      - ``scan_en`` to ``pclk`` registers: false path
      - ``clk`` to ``pclk``, since the port's budget counts against ``clk``
