@@ -196,8 +196,8 @@ and the cases that it worked through for the other fixes held.
      - stated in the interface specification, section 4.1, and the integration notes
      - four-state reset check
 
-Three faults of the testbench and the specification were found after run 05. Their fixes changed the testbench, its
-vectors, the RTL's assertions and the specification's account of what they check, and left the design as it was.
+Later faults are listed below. T1 to T11 were faults of the testbench and the specification, and their fixes left the
+design as it was. T12 to T15 were faults of the RTL, mended in both products and laid out anew (runs 27 and 28).
 
 .. list-table::
    :header-rows: 1
@@ -228,13 +228,13 @@ vectors, the RTL's assertions and the specification's account of what they check
      - medium
      - the outcome of each phase is specified (interface specification section 4.2), and ``pready`` only in an access
        phase
-     - ``test=apb_reset``'s 26 ``presetn`` trials and the ``pready`` monitor of every run
+     - ``test=apb_reset``'s 31 ``presetn`` trials and the ``pready`` monitor of every run
    * - T4
      - mutant 13, the bridge's ``draining`` flag without its ``presetn`` reset, survives: after a reset that cut the
        wait for the previous acknowledge, the bridge issues what the idle bus holds
      - medium
      - the trials of T3
-     - ``test=apb_reset``, where ``TAPS`` takes the idle bus's value and the next transfer gets another's response
+     - ``test=apb_reset``, where the first transfer after the reset gets another transfer's response
    * - T5
      - control mutant 92, the bridge's ``req`` flag without its ``presetn`` reset, survives: after the reset the bridge
        completes the cut request, with ``pready`` outside a transfer or as the next one's response
@@ -282,16 +282,35 @@ vectors, the RTL's assertions and the specification's account of what they check
        warm-up, the in-flight count falls below zero, ``STATUS.BUSY`` stays set and the shadow copy is never refreshed
        until a core reset
      - high
-     - open: the RTL is frozen for the testbench's work. The sector end must take priority over the opening in the
-       input unit
-     - cases outside the bench: sectors of 16, 1 and 16 beats fail at three and four engines, and a one-beat sector at
-       five. No case of the bench holds a one-beat sector
+     - the sector end takes priority over the opening in the input unit, while the copy is still taken on the opening
+       beat
+     - ``test=short_last``'s one-beat rounds: one-beat sectors between longer ones, three back to back, one after a
+       sector with no input after it, and one alone
    * - T13
      - with ``rst_n`` low for exactly the shortest pulse, the core is in reset for 16 edges, and the engines'
        ``window_to_result`` assertion reads the last cycle before the reset on the edge that ends it
      - low
-     - open: the RTL is frozen. The new core reset rounds hold ``rst_n`` two ``clk`` cycles longer
-     - ``test=core_reset``'s held-beat rounds at 18 edges; 13 of 72 trials at 16 edges failed on the assertion alone
+     - the assertion looks back only once 16 active cycles have passed since the reset
+     - ``test=core_reset``: the held-beat rounds at the shortest pulse, and a sweep of the core's entry into reset over
+       64 consecutive edges of a twelve-window stream
+   * - T14
+     - a read that the register file has acted on, with the core entering reset two to eight ``clk`` edges later,
+       completes without ``pslverr`` and returns 0, because the reset clears the held response before the bridge's
+       stale synchronized acknowledge takes it
+     - high
+     - the response is kept out of the core reset, so only the next access changes it, and the outcome by the edge of
+       the reset's entry is specified (interface specification, section 4.1)
+     - the sweep of the core's entry from one edge before the act to twelve after, for a read and a write, in
+       ``test=apb_reset`` and ``test=reset_values``, and the register file's ``response_held`` assertion
+   * - T15
+     - ``presetn`` falling just before the ``pclk`` edge that issues a request can reach ``req``'s synchronous reset and
+       the held request's gate enable on opposite sides of that edge, so the request goes out with the previous
+       transfer's address, data and direction
+     - high
+     - every bridge register takes the reset on one ``pclk`` edge through a second, sampled synchronizer, the
+       asynchronous clear gates ``pready`` alone, and the held request is loaded when the transfer is taken
+     - ``test=apb_reset``'s trials with ``presetn`` falling 30 ps before the edge that issues the request, held to the
+       timing of the interface specification, section 4.2. The race itself shows in no zero-delay simulation
 
 2. Status
 =========

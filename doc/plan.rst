@@ -1165,7 +1165,8 @@ read-out and output unit cycle by cycle, and agree with the simulated RTL. They 
 the design's timing. At four engines the workload's sectors of 64 windows all start on engine 0, and ``test=engines``
 starts sectors on every engine at three, four and five engines. The sign-off command's bench, coverage and mutant checks
 run the released top at three engines and the derivative at four. The runs at five engines are made by ``make bench``
-in the simulator and are seen only by the continuous integration.
+in the simulator and are seen only by the continuous integration. No run withdraws an offered sample beat or changes
+it before it transfers, which the interface specification allows (section 2.1).
 
 Five mutants of the derivative's default draw survive every run, and none can be caught at the ports within this
 specification. The event scorer's and event ranker's survivors (numbers 11 and 27) and the pick of stream register 6
