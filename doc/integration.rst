@@ -406,8 +406,9 @@ table gives the outline and the section that holds the rules.
        ``BSTATUS.SECTOR_CUT``
      - section 4.1
    * - ``presetn`` alone
-     - ``pready`` is 0 from the moment ``presetn`` falls. The detector keeps running and the streams are not affected
-     - the bridge leaves reset on the second ``pclk`` edge after ``presetn`` rises
+     - ``pready`` is 0 from the moment ``presetn`` falls, and the bridge's registers take the reset from the third
+       ``pclk`` edge after it. The detector keeps running and the streams are not affected
+     - the bridge acts again from the fifth ``pclk`` edge after ``presetn`` rises
      - section 4.2
    * - both
      - the block is in its reset state
@@ -423,13 +424,19 @@ The chip's reset controller must meet the rules below.
   because both edges of ``rst_n`` pass a two-stage synchronizer on ``clk``.
 * At power-up ``smp_ready`` and ``dec_valid`` are unknown until ``clk`` has run three cycles with ``rst_n`` low. The
   front end and the sector decoder must stay in reset until then.
-* ``presetn`` clears the APB reset synchronizer asynchronously, so it takes effect without a clock, and the
+* ``presetn`` clears the APB reset synchronizer asynchronously, so ``pready`` falls without a clock, and the
   specification sets no minimum width for it beyond that of the synchronizer flops' clear pin. The bridge's registers
-  are reset on ``pclk`` edges, and they see at least two edges in reset after ``presetn`` rises, so ``pclk`` must run
-  for the bridge to leave reset in a known state. The APB master is reset together with the bridge, and it must end
-  a transfer that ``presetn`` cuts (``psel`` low) before the third ``pclk`` edge after ``presetn`` rises, or the bridge
-  takes it as a new access. What a cut read returns and whether a cut write is performed is given for each phase of
-  the transfer in the interface specification, section 4.2.
+  take the reset through a second, sampled synchronizer on ``pclk`` edges, so ``pclk`` must run for the bridge to enter
+  and leave reset. On the two ``pclk`` edges after ``presetn`` falls the bridge still takes the bus, so the APB master,
+  which is reset with the bridge, must keep its outputs synchronous to ``pclk`` and within the protocol there. It must
+  end a transfer that ``presetn`` cuts (``psel`` low) before the fifth ``pclk`` edge after ``presetn`` rises, or the
+  bridge takes it as a new access. What a cut read returns and whether a cut write is performed is given for each
+  phase of the transfer in the interface specification, section 4.2.
+* A transfer that the register file has acted on completes with its value, or is refused with ``pslverr``, when a
+  core reset follows. Which of the two is given by the edge on which the core enters reset, in the interface
+  specification, section 4.1.
+* ``pclk`` may stop between transfers, but it must run from four ``pclk`` cycles before ``rst_n`` falls until
+  ``BSTATUS.CORE_READY`` reads 1 again (the interface specification, section 4.4).
 * ``test_mode`` must be 0 in functional mode, because it bypasses both reset synchronizers.
 
 A power-up sequence that meets these rules is given below.
@@ -489,9 +496,9 @@ OCV. The table gives the functional mode, in which ``scan_en`` and ``test_mode``
 
 The two resets are timed as asynchronous inputs, each with a ``BUFx2_ASAP7_75t_R`` driver and an input delay of 40%
 of its clock's period. ``rst_n`` reaches only the D pin of the core reset synchronizer's first stage, and
-``presetn`` only the clear pins of the APB reset synchronizer. Each path is bounded by a maximum delay of one period
-of its clock (1,250 ps and 5,000 ps), which counts the input delay and the wire inside the block, and has no hold
-check.
+``presetn`` only the clear pins of the APB reset synchronizer and, through them, the first stage of the bridge reset
+synchronizer and ``pready``. Each path is bounded by a maximum delay of one period of its clock (1,250 ps and 5,000
+ps), which counts the input delay and the wire inside the block, and has no hold check.
 
 In scan shift each port has 2,000 ps of input or output delay against its clock at 10 ns, each output is loaded
 with 10 fF, and ``scan_en`` and ``test_mode`` are held at 1.
@@ -768,10 +775,6 @@ states it.
        gain or lose a pin.
      - A mask set built for release 1.1 needs those eleven masks renewed.
      - run 13
-   * - A sector of a single sample beat (``smp_last`` on its first beat) leaves the input unit's sector open.
-     - The next sector decodes its first window from a warm-up instead of ``SHAPE.START``, ``STATUS.BUSY`` stays set
-       and configuration changes are refused until a core reset. The front end must send sectors of two beats or more.
-     - the specification, section 10.4; the design review, T12
    * - The port latency of a sector is specified with both streams running without a gap since the last core
        reset.
      - After a gap in either stream the latency is not specified.
