@@ -33,7 +33,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Port buffers
 # ---------------------------------------------------------------------------
 # A port that meets logic gets one buffer, so that the port sees the
-# buffer's load and drive alone. Buffers and inverters already there serve.
+# buffer's load and drive alone. Buffers and inverters already there serve,
+# and are held like the new ones, since the later timing repair may
+# otherwise remove them and leave the port on logic.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -42,6 +44,7 @@ foreach clock [all_clocks] {
 }
 
 set port_buffers {}
+set port_cells_held 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
@@ -54,6 +57,10 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$logic == 0} {
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+            incr port_cells_held
+        }
         continue
     }
     if {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} {
@@ -63,7 +70,7 @@ foreach bterm [$block getBTerms] {
         -buffer_name port_buffer -net_name port_net]
 }
 set_dont_touch $port_buffers
-puts "ports given a buffer: [llength $port_buffers]"
+puts "ports given a buffer: [llength $port_buffers], port buffers and inverters already there held: $port_cells_held"
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins off the tree
