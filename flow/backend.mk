@@ -52,7 +52,9 @@ define stream_gds
 	@grep -E '^gds:' $(1)/gds.log
 endef
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+# The DEF is written by the database's recipe and has none of its own, so
+# make keeps its old date: the stream waits on the database as well
+$(FINAL_GDS): $(FINAL_DB) $(FINAL_DEF) flow/gds.py
 	$(call stream_gds,$(ROUTE_DIR))
 
 # ----------------------------------------------------------------------------
@@ -71,7 +73,7 @@ $(ECO_DIR)/final.odb: $(FINAL_DB) flow/eco.tcl $(ROUTE_SCRIPTS) $(SDC_FILES)
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def flow/gds.py
 	$(call stream_gds,$(ECO_DIR))
 
 # ----------------------------------------------------------------------------
