@@ -271,8 +271,12 @@ while {[llength $pending]} {
         }
     }
 }
+# Spare flops have their scan enable tied low until a change uses them
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[$inst findITerm SE] ne "NULL" && [kind_of $inst] ne "is_clock_gate"} {
         incr scan_flops
     }

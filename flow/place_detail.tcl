@@ -11,6 +11,84 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Each group stands at the centre of one half of its unit's registers, west
+# and east, and the legal placement below finds it free sites there. The
+# spare flops stay on no chain and no clock tree, and only the gates are
+# held, since the tree builder stops on a held flop.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc register_centers {block pattern} {
+    set centers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            set box [$inst getBBox]
+            lappend centers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $centers
+}
+
+set units $spare_units
+for {set engine 0} {[llength [register_centers $block $spare_scope[format $spare_engine_pattern $engine]]]} \
+        {incr engine} {
+    lappend units engine$engine [format $spare_engine_pattern $engine]
+}
+
+set spare_count 0
+foreach {unit pattern} $units {
+    set centers [lsort -integer -index 0 [register_centers $block $spare_scope$pattern]]
+    if {![llength $centers]} {
+        error "no register matches the unit $unit ($spare_scope$pattern)"
+    }
+    for {set group 0} {$group < $spare_groups} {incr group} {
+        set half [lrange $centers [expr {$group * [llength $centers] / $spare_groups}] \
+            [expr {($group + 1) * [llength $centers] / $spare_groups - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach point $half {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        set x [expr {$sum_x / [llength $half]}]
+        set y [expr {$sum_y / [llength $half]}]
+
+        set prefix "spare_${unit}_${group}"
+        set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "${prefix}_tie"]
+        set low [odb::dbNet_create $block "${prefix}_low"]
+        [$tie findITerm L] connect $low
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+
+        set index 0
+        foreach {cell count} $spare_mix {
+            for {set copy 0} {$copy < $count} {incr copy} {
+                set spare [odb::dbInst_create $block [$db findMaster $cell] "${prefix}_$index"]
+                foreach iterm [$spare getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect $low
+                    }
+                }
+                $spare setLocation $x $y
+                $spare setPlacementStatus PLACED
+                if {![[$spare getMaster] isSequential]} {
+                    $spare setDoNotTouch 1
+                }
+                incr index
+                incr spare_count
+            }
+        }
+    }
+}
+puts "spare cells: $spare_count in [expr {[llength $units] / 2 * $spare_groups}] groups"
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # scan_en reaches every scan flop, so its buffer tree is built here

@@ -104,3 +104,33 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 # Flops and latches stay off SLVT, for the hold of the SRAM inputs
 lappend dont_use_cells DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL \
     DLL*_ASAP7_75t_SL ASYNC_DFF*_ASAP7_75t_SL
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Two groups beside the registers of each unit, each on a tie cell of its
+# own, for a later change in metal alone. The engines' units are found in
+# the netlist, one for each engine.
+set spare_scope       [dict get {
+    trellis_detector    {}
+    trellis_detector_e4 u_detector.
+} $design_name]
+set spare_units {
+    input     u_input.*
+    store     u_store.*
+    output    u_output.*
+    registers u_regs.*
+}
+set spare_engine_pattern g_engine?%d?.*
+set spare_groups      2
+set spare_tie         TIELOx1_ASAP7_75t_R
+set spare_mix {
+    NAND2x1_ASAP7_75t_R  3
+    NOR2x1_ASAP7_75t_R   3
+    INVx1_ASAP7_75t_R    3
+    BUFx2_ASAP7_75t_R    2
+    AOI22x1_ASAP7_75t_R  2
+    OAI21x1_ASAP7_75t_R  2
+    XNOR2x1_ASAP7_75t_R  1
+    SDFHx1_ASAP7_75t_R   2
+}

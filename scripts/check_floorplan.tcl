@@ -321,9 +321,11 @@ foreach line [split [read $chain_file] \n] {
 }
 close $chain_file
 
+# Spare flops stay off the chains, with their scan pins tied, until a change
+# uses them
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
