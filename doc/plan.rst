@@ -837,6 +837,14 @@ until the sector that takes the commit has started and writes to the shadow copy
 have been refused with ``STATUS.SHADOW_BUSY`` set. The run fails if no such write was tried. Held only from the first beat of the sector that takes the commit,
 the sector before had already left at four engines, and the run failed.
 
+The stalls run (``test=stalls``) ends with sector 0 of the case ``workload``, offered back to back. The decision stream
+is held until the sample port has refused an offered beat for 32 cycles, let go for 40 beats and held again, until the
+input has taken the sector. The frames then restart on the slot that a read-out frees, so a read-out asks for a
+window's lanes in the cycle after its engine takes the next event word, and the window store must write the event word
+first (section 9.4). The run fails unless the pipeline filled at least twice. That cycle is met on engines 0 and 2 at
+three engines, on engines 0 to 2 at four and on all five at five. A window store that granted the read-out beside a
+pending event write on engine 1 failed the round at four engines with 20 wrong beats.
+
 The bench and its cases serve three, four and five engines unchanged. ``make bench ENGINES=4`` (or 5, or 3 for the
 released top) runs every entry of the bench list of design.json in the simulator on the RTL at that count, up to
 ``THREADS`` runs side by side, prints each run's verdict and time, and fails unless every run exits without error with
@@ -1168,12 +1176,14 @@ run the released top at three engines and the derivative at four. The runs at fi
 in the simulator and are seen only by the continuous integration. No run withdraws an offered sample beat or changes
 it before it transfers, which the interface specification allows (section 2.1).
 
-Five mutants of the derivative's default draw survive every run, and none can be caught at the ports within this
-specification. The event scorer's and event ranker's survivors (numbers 11 and 27) and the pick of stream register 6
-(number 0) change nothing that reaches an output under any input. The input unit's ``present`` flag without its core
-reset (number 24) is cleared by the reset anyway, which holds the core for fifteen or more edges while the flag empties
-in four. Bit 6 of copy 1's in-flight count stuck at 0 (number 30) needs 64 sectors of one copy in flight, and at most
-18, 22 and 31 are at three, four and five engines with the decision stream held. Run 24 gives each trace.
+Four mutants of the derivative's default draw survive every run, so 26 of 30 are caught, and none of the four can be
+caught at the ports within this specification. The event scorer's and event ranker's survivors (numbers 11 and 27) and
+the pick of stream register 6 (number 0) change nothing that reaches an output under any input. The input unit's
+``present`` flag without its core reset (number 24) is cleared by the reset anyway, which holds the core for fifteen or
+more edges while the flag empties in four. Run 24 gives each trace. The control draw's number 91, engine 1's read grant
+without the term that yields to a pending event write, is caught only by the stalls run's last round (section 10.2),
+since the random stalls of seed 1 meet that cycle on flush windows alone. The round does not meet that cycle on engine 1
+at three engines or on engine 3 at four.
 
 11. Clocks, resets and test
 ===========================
