@@ -316,7 +316,7 @@ design as it was. T12 to T15 were faults of the RTL, mended in both products and
 =========
 
 The table gives the result of each finding's test or run, as last run. Bench runs ran in the sign-off command's bench
-check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
+check of the last whole sign-off of each product, runs 27 and 28, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -543,18 +543,28 @@ check of run 06, and those of release 1.1 in run 11, the last whole sign-off.
      - pass at three, four and five engines; every engine starts sectors and decodes corrected, erasure-corrected and
        uncorrected windows, and mutant 9 fails the run (run 24)
    * - T3, T4, T5
-     - ``test=apb_reset`` and the ``pready`` monitor in runs 24 and 25
-     - pass; 26 trials over every phase, and mutants 13 and 92 fail the run (run 24)
+     - ``test=apb_reset`` and the ``pready`` monitor in runs 27 and 28
+     - pass; 31 trials over every phase at three, four and five engines. Mutants 13 and 92 of the derivative's draw,
+       the bridge's ``draining`` and ``req`` without their ``presetn`` reset, fail the run
    * - T6
-     - ``test=core_reset`` in runs 24 and 25
-     - pass; both held-beat rounds at three, four and five engines (run 24)
-   * - T7, T8, T9, T10, T11
-     - the derivative's mutant check in run 24
-     - fail: each survives, 25 of 30 caught against 26. None can be caught at the ports within the specification (run
-       24)
+     - ``test=core_reset`` in runs 27 and 28
+     - pass; both held-beat rounds at three, four and five engines
+   * - T7, T9, T10, T11
+     - the derivative's mutant check in run 28
+     - survive, as traced in run 24; the draw passes with 26 of 30 caught against 85% (the specification, section 10.4)
+   * - T8
+     - the derivative's mutant check in run 28
+     - the present draw holds no mutant of the in-flight count's upper bits
    * - T12
-     - cases outside the bench in run 24
-     - fail: the fault stands in the RTL of both products
+     - ``test=short_last`` in runs 27 and 28
+     - pass at three, four and five engines; an input unit that keeps a one-beat sector open fails every group
    * - T13
-     - trials outside the bench in run 24
-     - fail at 16 edges of reset, 13 of 72 trials on the assertion alone; pass at 18 edges
+     - ``test=core_reset`` in runs 27 and 28
+     - pass at three, four and five engines; the former assertion fails at two entry edges of each engine
+   * - T14
+     - the core reset sweeps of ``test=apb_reset`` and ``test=reset_values`` in runs 27 and 28
+     - pass; 22 completed and 6 refused in each run, at three, four and five engines
+   * - T15
+     - ``test=apb_reset``'s trials at the issuing edge in runs 27 and 28, sign-off's crossing check
+     - pass; the race itself is shown by no simulation, and the structure (every bridge register behind one sampled
+       synchronizer) by the RTL and the crossing check
