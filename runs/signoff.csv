@@ -2,20 +2,20 @@ name,figure,value
 trellis_detector,bench_cycles,7069
 trellis_detector,bench_engines,3
 trellis_detector,bench_gbps,2.4
-trellis_detector,cell_area_um2,11737.8
+trellis_detector,cell_area_um2,11708.4
 trellis_detector,core_area_um2,41366.3
 trellis_detector,die_area_um2,42262.9
 trellis_detector,excepted_endpoints,836
 trellis_detector,exceptions,20
 trellis_detector,gbps_per_engine,0.8
-trellis_detector,hold_slack_ns,0.010153
+trellis_detector,hold_slack_ns,0.007727
 trellis_detector,max_delays_ns,16.25
 trellis_detector,period_ns,1.25
-trellis_detector,power_mw,54.8713
-trellis_detector,setup_slack_ns,0.131508
+trellis_detector,power_mw,55.0045
+trellis_detector,setup_slack_ns,0.059945
 trellis_detector,synth_cells,62609
 trellis_detector,timed_endpoints,66516
-trellis_detector,wire_length_um,590743
+trellis_detector,wire_length_um,599554
 trellis_detector_e4,bench_cycles,5340
 trellis_detector_e4,bench_engines,4
 trellis_detector_e4,bench_gbps,3.2
