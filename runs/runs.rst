@@ -293,3 +293,14 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - \-
      - 15,907 (4 engines)
      - 26_signoff_e4_bench.rst
+   * - 27
+     - 219d80d to cc8501c
+     - release 1.3: the mended RTL laid out anew in release 1.0's outline, whole sign-off with ``--record`` (PASS),
+       own checks and hand-off views
+     - +59.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,708
+     - 27_release_1.3_layout.rst
