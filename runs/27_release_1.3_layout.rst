@@ -149,7 +149,9 @@ The project's own checks ran after the sign-off command on the same layout.
    bank-to-stream: 2,208 ends, worst slack 858.9 ps, wire share 1.6% to 20.9%; channel use at most 71.9% (M3)
    utilization after routing and repair: 51.19% with taps
 
-The register arrivals of ``clk`` spread over 25.2 ps at SS (236.8 to 262.0 ps) and 22.1 ps at FF in the clock report.
+Global route left 62 gcell edges above the capacity that the layer adjustment of 0.25 leaves, by 63 tracks in all,
+each within its free tracks, so no edge overflowed, and detailed routing ended with no violation. The register
+arrivals of ``clk`` spread over 25.2 ps at SS (236.8 to 262.0 ps) and 22.1 ps at FF in the clock report.
 The hand-off views were built on the same layout by ``make handoff``, and the abstract equals release 1.2's (239 pins,
 282 pin rectangles, 13 obstruction rectangles).
 
