@@ -1381,7 +1381,9 @@ The RTL is frozen at commit 324ba63. From then on an RTL change needs a reason f
 test, named in its commit. The second design review (findings S1 to S5 of the design review record) changed the
 correlator's error signal and scoring, the core reset's entry and the configuration copies after the freeze. The
 outline stayed fixed. The netlist grew to 61,217 cells and 15,121 flops, whose standard cells with scan twins take
-48.1% of the frozen core (run 05). The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
+48.1% of the frozen core (run 05). Release 1.3 mended four faults that the design review's rows T12 to T15 give, in the input
+unit, the register file's response, the APB bridge's reset and an engine assertion, and was laid out anew in the same
+outline (run 27). The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
 records).
 
 .. list-table::
