@@ -14,20 +14,23 @@ The drive's controller carries two copies, one per actuator. Each copy needs the
 port, the two streams and the scan ports of the interface specification (section 1), and its supply on the M7 pins of
 section 9. It needs nothing else.
 
-These notes describe release 1.2, made on the routed layout of release 1.1 (commit fff06aa) in metal alone, so that a
-chip built with release 1.1 takes it without changing its floorplan or its base layers. Release 1.1 was itself a
-functional change on release 1.0's layout (commit ffd721c), made so that a chip that integrated release 1.0 takes it
-without changing its floorplan. Release 1.2 keeps every cell of release 1.1, fill and tie cells included, in the same
-place, and its abstract is equal to release 1.1's. Sections 13 and 14 list what each release changed. Figures come from
-run 14 of the run records (commit 6a97e81), whose whole sign-off passed, unless another run is named. Figures of
-release 1.1 come from runs 11 and 12, and those of release 1.0 from runs 06 and 07. Section 15 describes the
-four-engine derivative, a separate macro with release 1.2's ports and function.
+These notes describe release 1.3, which mends four faults of release 1.2's RTL (section 16). Its bridge reset adds
+flops, so the change could not be made on release 1.2's layout in metal alone. Release 1.3 is laid out anew by the
+project's flow in release 1.0's outline, with release 1.0's floorplan scripts, pins and power grid. Sign-off judges its
+pins, their order and its outline frozen against release 1.2's layout, and its abstract is equal to release 1.2's, so
+a chip built with release 1.2 takes it without changing its floorplan. The masks are all new (section 11). Figures come
+from run 27 of the run records (commit cc8501c), whose whole sign-off passed, unless another run is named.
+
+Release 1.2 was made on release 1.1's layout in metal alone, and release 1.1 was a functional change on release 1.0's
+layout (commit ffd721c). Sections 13, 14 and 16 list what each release changed. Figures of release 1.2 come from runs
+14 and 15, those of release 1.1 from runs 11 and 12, and those of release 1.0 from runs 06 and 07. Section 15 describes
+the four-engine derivative, a separate macro with the detector's ports and function.
 
 2. Hand-off views
 =================
 
-``make views`` writes the views into ``build/views`` from the layout of release 1.2 (``build/pnr_metal``), which
-sign-off judges. The table gives each view and what it was made from.
+``make views`` writes the views into ``build/views`` from the repaired layout of release 1.3
+(``build/pnr_route/eco``), which sign-off judges. The table gives each view and what it was made from.
 
 .. list-table::
    :header-rows: 1
@@ -64,13 +67,16 @@ sign-off judges. The table gives each view and what it was made from.
    * - pin order
      - ``trellis_detector_pins.csv``
      - read from the routed layout, with each pin's place along its edge, name, direction, edge, layer and centre in um
+   * - scan chains
+     - ``trellis_detector_chains.tsv``
+     - the chains as stitched after placement (``build/pnr/scan_chains.tsv``), in shift order (section 10.2)
 
 The Liberty models are written one corner a session, because with both corners loaded the FF model takes the SS
 clock-to-output delays. They are written from the functional constraints without the ports' driving cells, so that
 the chip's drivers are not counted twice.
 
 ``make handoff`` builds the views and gathers into ``build/views/reports`` the reports of the last ``make signoff``
-in the same build folder, and fails when one is missing. Views and reports describe one layout only when they come from
+in the same build folder, and fails when one is missing or older than the layout. Views and reports describe one layout only when they come from
 one build. The reports are listed below.
 
 .. list-table::
@@ -96,12 +102,18 @@ one build. The reports are listed below.
    * - worst paths
      - the ten worst setup paths at SS and the five worst hold paths at FF in the functional mode, on extracted
        parasitics, with unit, logic depth, cell delay and wire delay
-   * - abstract against release 1.1
-     - size, pins and obstructions of the abstract compared with release 1.1's, which must be equal
-   * - worst port arcs of release 1.1
-     - the same table for release 1.1's Liberty models, rebuilt from its commit, beside release 1.2's
-   * - masks
-     - the layers whose shapes differ from release 1.1's stream, with the area that changed on each
+   * - add-compare-select loops
+     - slack of each engine's forward, backward and warm-up recursion at SS on extracted parasitics, each of which
+       must close in one cycle
+   * - utilization
+     - the cells in the core by kind, at the floorplan and after routing and repair
+   * - abstract
+     - layers obstructed, signal pins by layer and supply straps of the LEF, with the check that V7, M8, V8 and M9 hold
+       nothing (section 8)
+   * - abstract against release 1.2
+     - size, pins and obstructions of the abstract compared with release 1.2's, which must be equal
+   * - worst port arcs of release 1.2
+     - the same table for release 1.2's Liberty models, rebuilt from its commit, beside release 1.3's
 
 3. Pins
 =======
@@ -115,8 +127,8 @@ resets, scan and APB on M4. The north and east edges have no signal pins. Each p
 its layer at the die edge, its long side pointing into the block.
 
 The positions below are pin centres in um from the lower left corner. They were read from the repaired routed
-layout of run 06 (``build/pnr_route/eco/final.def``), and the placed layout has the same pins.
-``trellis_detector_pins.csv`` lists all pins.
+layout of run 06 (``build/pnr_route/eco/final.def``). Release 1.3's layout has the same pins in the same order, which
+sign-off's frozen check confirms against release 1.2's layout (run 27). ``trellis_detector_pins.csv`` lists all pins.
 
 3.2 South edge
 --------------
@@ -343,44 +355,47 @@ that the handshake holds stable are bounded to one ``clk`` period (the specifica
 therefore need not balance the two clocks in functional mode. In scan shift both ports are driven from one test clock
 (section 10).
 
-The table gives the trees as run 14 measured them on release 1.2's layout, with release 1.0's figures from sign-off's
-clock check and the clock report on its rebuilt layout. Release 1.1's figures are the same (run 11).
+The flow builds each tree for zero skew from SLVT buffers, in clusters of up to 32 sinks within 25 um. The SRAM clock
+pins are taken off the tree before it is built, and each SRAM is then clocked through a buffer beside its pin, tapped
+from the latest net of the ungated ``clk`` tree within 120 um that leaves at least 45 ps of advance at FF. The SRAMs
+are clocked ahead of the register leaves because the SRAM's typical-only view asks 50 ps of hold on each input at all
+corners (the specification, section 13.2). The chip sees this advance only through the block's hold margin. A clock
+gate that sees more than 40 ps of slew at SS after placement gets a buffer of its own near its clock pin, 34 gates in
+run 27. The SRAM taps and the buffer at each port that meets logic are held through the later timing repair, so that
+no port is left on logic.
+
+After routing the ECO stage balances the trees by Vt. A tree buffer whose branch holds a register more than 27 ps
+earlier than the latest register at SS (4 ps on ``pclk``) takes a slower Vt of the same footprint, as long as no
+register below it passes the latest. Branches that clock an SRAM keep their buffers, and no wire moves. In run 27 this
+slowed 8 buffers of ``clk`` and 3 of ``pclk``.
+
+The table gives the trees of release 1.3 by sign-off's clock check and the project's clock report (run 27), beside
+release 1.2's (run 14).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - clock latency of ``clk`` (sign-off)
-     - 296.6 ps (release 1.0: 292.5 ps)
+     - release 1.3 (run 27)
+     - release 1.2 (run 14)
+   * - clock latency of ``clk`` at SS (sign-off)
+     - 249.6 ps
+     - 296.6 ps
    * - clock skew, port skew (sign-off)
-     - 29.5 ps, 16.7 ps (release 1.0: 31.1 ps, 19.2 ps)
-   * - clock slew at TT, worst (sign-off)
-     - 58.1 ps, against the limit of 60 ps (release 1.0: 28.1 ps)
+     - 25.4 ps, 12.7 ps
+     - 29.5 ps, 16.7 ps
+   * - clock slew at TT, worst register clock pin (sign-off), against the limit of 60 ps
+     - 22.6 ps
+     - 58.1 ps
    * - register arrivals of ``clk`` at SS and FF, earliest to latest (clock report)
-     - 281.5 to 311.0 ps, 170.4 to 193.2 ps (release 1.0: 279.1 to 307.4 ps and 168.7 to 191.5 ps)
-   * - SRAM clock advance at FF, least over the six SRAMs
-     - 45.5 ps (at least 40 ps required; release 1.0: 44.4 ps)
+     - 236.8 to 262.0 ps, 148.8 to 170.9 ps
+     - 281.5 to 311.0 ps, 170.4 to 193.2 ps
+   * - SRAM clock advance at FF, least over the six SRAMs (clock report), at least 40 ps required
+     - 48.3 ps
+     - 45.5 ps
 
-The new registers of release 1.1 hang on the released trees without raising the skew. Each new clock gate, and a copy
-of a released gate where the new registers sit behind one, drives a root buffer and leaves beside its registers. It
-takes its clock from a net of the released tree that has room: a load on a released net delays every register below
-it, so a net is taken only where its registers stay no later than the release's latest register, with every new load
-on the path from the root counted. Among those nets the gate takes the one that brings its registers inside the
-released registers' range at SS and FF, and on the routed wires the new gates (``ICGx1`` to ``ICGx3``) and buffers
-take the size that brings them nearest to its middle. The wires that the change routes beside the tree's top nets
-delay every register by about 2 ps, which shifts the range but not the skew.
-
-Release 1.2 adds one register, the spare flop that holds ``CAPTURE.MODE``, on ``clknet_leaf_48_clk`` beside
-``active_copy`` and ``commit``, which goes from 14 to 15 sinks. The arrivals and the skew stay as in release 1.1.
-
-The clock slew at the capture registers, 58.1 ps at TT, lies close to the limit. Legalizing the new registers in the
-crowded register file spread them up to 48 um from where their leaves were placed, and those leaves drive up to 170 um
-of wire. A later change in the register file should leave those leaves as they are or regroup them.
-
-The SRAM clock pins are tapped from the register tree ahead of the register leaves, about 75 ps at SS by plan, because
-the SRAM's typical-only view asks 50 ps of hold on each input at all corners (the specification, section 13.2). The
-chip sees this advance only through the block's hold margin.
+The clock report of run 27 also gives the ``pclk`` registers at SS from 109.9 to 112.4 ps, and the worst clock slew at
+TT as 29.8 ps at a clock gate and 30.3 ps at an SRAM.
 
 5. Resets
 =========
