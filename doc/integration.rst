@@ -17,9 +17,9 @@ section 9. It needs nothing else.
 These notes describe release 1.3, which mends four faults of release 1.2's RTL (section 16). Its bridge reset adds
 flops, so the change could not be made on release 1.2's layout in metal alone. Release 1.3 is laid out anew by the
 project's flow in release 1.0's outline, with release 1.0's floorplan scripts, pins and power grid. Sign-off judges its
-pins, their order and its outline frozen against release 1.2's layout, and its abstract is equal to release 1.2's, so
-a chip built with release 1.2 takes it without changing its floorplan. The masks are all new (section 11). Figures come
-from run 27 of the run records (commit cc8501c), whose whole sign-off passed, unless another run is named.
+pins, their order and its outline frozen against release 1.2's layout, and its abstract is equal to release 1.2's, so a
+chip built with release 1.2 takes it without changing its floorplan. Its masks differ from release 1.2's (section 11).
+Figures come from run 27 of the run records (commit cc8501c), whose whole sign-off passed, unless another run is named.
 
 Release 1.2 was made on release 1.1's layout in metal alone, and release 1.1 was a functional change on release 1.0's
 layout (commit ffd721c). Sections 13, 14 and 16 list what each release changed. Figures of release 1.2 come from runs
@@ -75,9 +75,9 @@ The Liberty models are written one corner a session, because with both corners l
 clock-to-output delays. They are written from the functional constraints without the ports' driving cells, so that
 the chip's drivers are not counted twice.
 
-``make handoff`` builds the views and gathers into ``build/views/reports`` the reports of the last ``make signoff``
-in the same build folder, and fails when one is missing or older than the layout. Views and reports describe one layout only when they come from
-one build. The reports are listed below.
+``make handoff`` builds the views and gathers into ``build/views/reports`` the reports of the last ``make signoff`` in
+the same build folder, and fails when one is missing or older than the layout. Views and reports describe one layout
+only when they come from one build. The reports are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -465,10 +465,10 @@ A power-up sequence that meets these rules is given below.
 6. Timing at the boundary
 =========================
 
-Port delays count from the mean clock arrival at the block's registers (290 ps after the ``clk`` port at SS in run 06),
-not from the clock port. A neighbor whose registers see the same edge at that time has the whole budget. The block was
-closed against the budgets below at SS (0.63 V, 100 C) and checked for hold at FF (0.77 V, 0 C) and SS, with 5%
-OCV. The table gives the functional mode, in which ``scan_en`` and ``test_mode`` are held at 0.
+Port delays count from the mean clock arrival at the block's registers (249.6 ps after the ``clk`` port at SS in run
+27), not from the clock port. A neighbor whose registers see the same edge at that time has the whole budget. The block
+was closed against the budgets below at SS (0.63 V, 100 C) and checked for hold at FF (0.77 V, 0 C) and SS, with 5% OCV.
+The table gives the functional mode, in which ``scan_en`` and ``test_mode`` are held at 0.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +518,32 @@ ps), which counts the input delay and the wire inside the block, and has no hold
 In scan shift each port has 2,000 ps of input or output delay against its clock at 10 ns, each output is loaded
 with 10 fF, and ``scan_en`` and ``test_mode`` are held at 1.
 
-Run 06 closed the whole block, these budgets included, with +58.4 ps of setup slack at SS and +6.5 ps of hold slack
-at FF. The stream ports' reset path, from the core reset register to ``dec_valid``, had +255.7 ps at SS, and scan
-shift had +4.58 ns of setup slack at SS.
+The table gives the slack with which sign-off's slack check closed the whole block, these budgets included, beside
+release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 27)
+     - release 1.2 (run 14)
+   * - setup slack at SS, TT and FF
+     - +59.9, +306.1 and +392.7 ps
+     - +78.6, +270 and +362 ps
+   * - hold slack at FF, TT and SS
+     - +7.7, +11.3 and +19.5 ps
+     - +7.7 ps at FF, +23.4 ps at SS
+   * - stream ports' reset path at SS, from the core reset register to ``dec_valid``
+     - +353.7 ps
+     -
+   * - scan shift setup slack at SS
+     - +4.67 ns
+     - +4.58 ns
+
+The worst setup path lies in the input unit's branch metric, from ``distance[0][1]`` to ``record[0]`` of
+``g_position[0]``. The worst hold path at FF runs from engine 1's ``backward_restart_q`` to a scan input in its
+read-out, and the worst from a port is ``pwdata[29]`` into the bridge at +8.6 ps (the project's path report, run 27).
+Paths through the SRAMs rest on their typical-only view, so their figures are estimates.
 
 7. Liberty models
 =================
@@ -538,9 +561,9 @@ on the SRAMs). A model holds the items below.
 * The capacitance and slew limit of each input, and the load limit of each output.
 * The cell area, which is the sum of the block's cells.
 
-Each model holds the leakage of the whole block at its corner as the cell's leakage (1.122 mW at SS, 0.800 mW at FF in
-run 15, as in release 1.1; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the
-workload run is given in section 9.3. In functional mode no path runs from an input to an output without a register (the
+Each model holds the leakage of the whole block at its corner as the cell's leakage (1.261 mW at SS, 0.815 mW at FF in
+run 27, against release 1.2's 1.122 mW and 0.800 mW), and no internal or switching power. The power of the workload run
+is given in section 9.3. In functional mode no path runs from an input to an output without a register (the
 specification, section 13.1). Liberty cannot carry the maximum-delay bounds of ``rst_n``, ``presetn`` and the clock
 crossings (section 6). A chip that times the block flat from its netlist and SPEF takes them from the hand-off
 constraints.
@@ -552,10 +575,11 @@ estimate.
 7.2 Worst port arcs
 -------------------
 
-The table holds the worst arc of each port group in each model of run 15, as ``make handoff`` lists them in
-``reports/liberty_arcs.txt``. Arcs are read at 20 ps transition on clock and data pins and at the output loads of the
-functional constraints. Setup and hold give the largest requirement of the group, and clock to output the latest late
-arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by the design and have no arcs.
+The table holds the worst arc of each port group in each model of run 27, as ``make handoff`` lists them in
+``reports/liberty_arcs.txt``, beside release 1.2's from ``reports/liberty_arcs_release_1.2.txt``. Arcs are read at
+20 ps transition on clock and data pins and at the output loads of the functional constraints. Setup and hold give the
+largest requirement of the group, and clock to output the latest late arc and the earliest early arc. ``paddr[0]`` and
+``paddr[1]`` are not read by the design and have no arcs.
 
 .. list-table::
    :header-rows: 1
@@ -564,58 +588,69 @@ arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by th
      - arc
      - SS
      - FF
+     - release 1.2, SS and FF
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - setup to ``clk`` rising
-     - 289.9 ps (``smp_valid``)
-     - 154.2 ps (``smp_valid``)
+     - 326.9 ps (``smp_valid``)
+     - 151.8 ps (``smp_valid``)
+     - 289.9 ps, 154.2 ps
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - hold to ``clk`` rising
-     - 234.8 ps (``smp_data[15]``)
-     - 146.7 ps (``smp_data[15]``)
+     - 182.4 ps (``smp_data[32]``)
+     - 121.0 ps (``smp_data[29]``)
+     - 234.8 ps, 146.7 ps
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, latest
-     - 686.3 ps (``dec_valid``)
-     - 417.6 ps (``dec_valid``)
+     - 540.8 ps (``dec_valid``)
+     - 337.3 ps (``dec_valid``)
+     - 686.3 ps, 417.6 ps
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, earliest
-     - 370.4 ps (``dec_data[1]``)
-     - 216.1 ps (``dec_data[1]``)
+     - 329.1 ps (``dec_data[10]``)
+     - 194.3 ps (``dec_data[10]``)
+     - 370.4 ps, 216.1 ps
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - setup to ``pclk`` rising
-     - 391.3 ps (``paddr[4]``)
-     - 174.7 ps (``paddr[4]``)
+     - 348.3 ps (``paddr[4]``)
+     - 156.3 ps (``paddr[7]``)
+     - 391.3 ps, 174.7 ps
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - hold to ``pclk`` rising
-     - 73.0 ps (``pwdata[14]``)
-     - 44.6 ps (``pwdata[14]``)
+     - 58.8 ps (``pwdata[29]``)
+     - 38.2 ps (``pwdata[29]``)
+     - 73.0 ps, 44.6 ps
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, latest
-     - 349.8 ps (``prdata[23]``)
-     - 184.9 ps (``pready``)
+     - 316.9 ps (``pready``)
+     - 172.2 ps (``pready``)
+     - 349.8 ps, 184.9 ps
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, earliest
-     - 226.6 ps (``prdata[7]``)
-     - 121.0 ps (``prdata[7]``)
+     - 206.9 ps (``prdata[0]``)
+     - 111.8 ps (``prdata[0]``)
+     - 226.6 ps, 121.0 ps
    * - ``clk``, ``pclk``
      - pin capacitance
-     - 3.58 fF, 9.87 fF
-     - 4.03 fF, 10.33 fF
+     - 2.46 fF, 4.67 fF
+     - 2.96 fF, 5.16 fF
+     - 3.58 and 9.87 fF, 4.03 and 10.33 fF
 
 The input hold requirements are large because the clock reaches the input registers through the block's tree, about
-295 ps at SS, while the data reach them through short paths.
+250 ps at SS, while the data reach them through short paths. Section 16 gives how far the arcs moved from release
+1.2's.
 
 8. Abstract and layers
 ======================
 
 Signals use M2 to M7 inside the block, and M1 carries the cells' pins and rails. M8 and M9 are left to the chip's power
-grid, and the routed layout of run 06 has no shape on them. The abstract is written with each occupied layer obstructed
-over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of section 3 and
-the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from how the
-abstract is written, and ``make handoff`` checks them in the LEF (``reports/abstract.txt``). In runs 06 and 08 the LEF
-obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103 signal pins
-on M4, 134 on M5, and 22 ``VDD`` and 23 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
+grid, and the routed layouts of runs 06 and 27 have no wire on them. The abstract is written with each occupied layer
+obstructed over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of
+section 3 and the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from
+how the abstract is written, and ``make handoff`` checks them in the LEF (``reports/abstract.txt``). In runs 06, 08 and
+27 the LEF obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103
+signal pins on M4, 134 on M5, and 22 ``VDD`` and 23 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
 
-ASAP7 has no antenna rules, and sign-off judged no antennas (runs 06 and 08).
+ASAP7 has no antenna rules, and sign-off judged no antennas (runs 06, 08 and 27).
 
 9. Power
 ========
@@ -625,7 +660,8 @@ ASAP7 has no antenna rules, and sign-off judged no antennas (runs 06 and 08).
 
 The block has one supply, ``VDD`` and ``VSS``. Its pins are the M7 straps of its grid, 0.544 um wide, running north
 to south from y = 1.071 um to y = 172.809 um. The straps of each net are 10.8 um apart, and the two nets alternate
-every 5.4 um. The table gives the straps as read from the routed layout of run 06.
+every 5.4 um. The table gives the straps as read from the routed layout of run 06, which release 1.3's abstract
+repeats (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -662,25 +698,29 @@ the M7 straps must judge the block's drop again.
 ------------------
 
 The block's share of the static drop is 3% per rail, measured from its M7 pins. The drops of the chip's grid and of the
-block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 11 read 0.59% (4.2
-mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs. Run 14
-read the same for release 1.2, and release 1.0 read 0.59% (4.1 mV) in run 06.
-
-The power of the workload run is given below (run 14, 53.95 mW against run 11's 54.05 mW; release 1.0: 55.8 mW in
-run 06, on the same workload). It comes
-from the typical cell libraries, the SRAM's typical-only view, the extracted parasitics and the activity of the
-testbench's workload run, so it is an estimate. No power figure was made at SS or FF.
+block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Sign-off's IR check
+read the drop at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs.
+The table gives the drop and that power for release 1.3 beside release 1.2. Both come from the typical cell libraries,
+the SRAM's typical-only view, the extracted parasitics and the activity of the testbench's workload run, so they are
+estimates, and the power leaves out glitches. No power figure was made at SS or FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value at TT
-   * - total
+   * - figure at TT
+     - release 1.3 (run 27)
+     - release 1.2 (run 14)
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.60% (4.18 mV) and 0.61% (4.26 mV)
+     - 0.59% (4.2 mV) at worst
+   * - power of the workload run
+     - 55.0 mW
      - 54.0 mW
-   * - SRAMs
+   * - of which the SRAMs
+     - 32.2 mW
      - 32.2 mW
    * - leakage
+     - 0.86 mW
      - 0.82 mW
 
 10. Test
