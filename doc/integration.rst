@@ -737,20 +737,17 @@ interface specification, section 5). No capture mode is constrained or simulated
 To enter scan shift, set ``test_mode`` and ``scan_en`` to 1 with ``rst_n`` and ``presetn`` held high, and drive both
 clock ports from one 100 MHz test clock. Apply ``scan_in`` after a rising edge and sample ``scan_out`` before the next
 one. Each chain ends in a ``clk`` flop, which drives its ``scan_out`` port through a dedicated buffer. The scan shift
-simulation of run 14 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
-``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the changed netlist with the renewed chain file.
+simulation of run 27 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
+``pclk`` 2 ns ahead of ``clk``. All eight chains of the routed netlist passed in 6,301 shift cycles at 100 MHz.
 
 10.2 Chains
 -----------
 
-The chains hold 15,771 scan flops: 661 of them came with release 1.1 and one, the spare flop that holds
-``CAPTURE.MODE``, with release 1.2. The 12 synchronizer flops and the 27 unused spare flops (section 12) are on no
-chain. Chain 0 starts with the 83 ``pclk`` flops,
-passes through the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and
-continues with ``clk`` flops. The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops
-shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains of release 1.2: release
-1.0's chains, each with one run of release 1.1's new flops after one of its ``clk`` flops, and chain 1 with release
-1.2's spare flop between ``u_regs.active_copy`` and ``u_regs.commit``.
+The chains hold 15,771 scan flops, stitched anew after placement. The 14 synchronizer flops and the 28 spare flops
+(section 12) are on no chain. Chain 0 starts with the 83 ``pclk`` flops, passes through the lockup latch
+``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and continues with ``clk`` flops.
+The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops shows at ``scan_out`` the
+complement of what entered at ``scan_in``. The table gives the chains of run 27.
 
 .. list-table::
    :header-rows: 1
@@ -763,18 +760,20 @@ shows at ``scan_out`` the complement of what entered at ``scan_in``. The table g
      - 1,972
      - 83 on ``pclk``, lockup latch, 1,889 on ``clk``
      - true value
-   * - 1
-     - 1,973
+   * - 1 and 2
+     - 1,972 each
      - ``clk``
-     - complement
-   * - 2 to 7
+     - true value
+   * - 3 to 7
      - 1,971 each
      - ``clk``
      - complement
 
-The metal change stage writes the chain file ``build/pnr_metal/scan_chains.tsv`` (``trellis_detector_chains.tsv`` of
-the hand-off), which holds the cells of each chain in shift order with their chain, position, instance, cell, clock
-and inversion. Its instance names match the routed netlist. It replaces release 1.1's file.
+The flow writes the chain file ``build/pnr/scan_chains.tsv`` (``trellis_detector_chains.tsv`` of the hand-off), which
+holds the cells of each chain in shift order with their chain, position, instance, cell, clock and inversion. Its
+instance names match the routed netlist. Its cell column gives each cell as stitched, and the timing repair has since
+resized 404 of them (the scan shift report of run 27). It replaces release 1.2's file, and the order of every chain is
+new.
 
 11. Known weaknesses and estimates
 ==================================
@@ -792,27 +791,23 @@ states it.
      - Its arcs in both models are estimates, derated 10%. Its cells are empty in the GDS, so the chip's DRC and LVS
        see no SRAM layout.
      - the specification, section 13.2, and the layout stream
-   * - Hold at FF has +8.1 ps of slack.
+   * - Hold at FF has +7.7 ps of slack, on a scan input in engine 1's read-out.
      - Little margin remains where the chip's flat timing reads the block's hold worse than the block alone.
-     - run 11
-   * - The deck reported 47,781 markers in rules that stock ASAP7 blocks also break, and sign-off does not
-       judge them.
+     - run 27
+   * - The deck reported 45,677 markers in 13 rules that stock ASAP7 blocks also break, and sign-off does not judge
+       them. It ran on 90 of the die's 450 windows.
      - The chip's DRC will show them.
-     - run 11
+     - run 27
    * - The SRAM power for the static drop is the assumed 3 mW each, and the power figures rest on the typical views.
-     - The drop of 0.59% and the power of 54.0 mW are estimates. The Liberty models hold leakage only.
-     - run 14
+     - The drop of 0.61% and the power of 55.0 mW are estimates. The Liberty models hold leakage only.
+     - run 27
    * - No capture mode is timed or simulated, and no test patterns are delivered.
      - The chip's test flow must add them.
      - section 10
-   * - The cell count lies well over the estimate of 50,000 cells, and the second review's fixes and release 1.1
-       raised utilization in the frozen core to 51.6% of the core in placed cells and SRAMs (sign-off).
+   * - The cell count lies well over the estimate of 50,000 cells: 62,609 synthesized and 72,251 standard cells after
+       routing and repair, spare cells included. They fill 51.2% of the frozen core with the SRAMs, taps and end caps.
      - None at the boundary, since the outline did not change.
-     - run 05, run 11
-   * - The clock slew at the capture registers is 58.1 ps at TT, against the limit of 60 ps, because legalizing spread
-       them over the crowded register file.
-     - None at the boundary. A later change in the register file has little slew to spare on those leaves.
-     - run 10, run 11
+     - run 27 (utilization report)
    * - With the default events every nonzero syndrome has a candidate.
      - ``UNCORRECTED`` counts only when events are disabled.
      - the specification, section 10.4
@@ -820,16 +815,24 @@ states it.
        with the decision.
      - The review of the fixes met this 16 times in 27,432 noisy windows, and no correction came out worse.
      - the specification, section 10.4
-   * - Two control mutants of the default draw survive (run 14). No run wraps the 32-bit sector count or counters,
-       and the wrap run, which takes ``INDEX``, the capture's sector count and the counters' carries across their
-       wraps, runs in the continuous integration but not in the sign-off command's mutant check.
+   * - At three engines the mutant check catches 30 of the 30 mutants of the default draw and 18 of the 20 in
+       control. Control mutants 92, in engine 1's error filter, and 108, engine 1's event scorer with ``sum_valid``
+       stuck at 1, survive. No run wraps the 32-bit sector count or counters, and the wrap run, which takes
+       ``INDEX``, the capture's sector count and the counters' carries across their wraps, runs in the continuous
+       integration but not in the sign-off command's mutant check.
      - None at the ports within the specified use. The event scorer's survivor shows only after an ``rst_n`` pulse
        shorter than specified.
-     - run 14, the specification, section 10.4
-   * - Release 1.2's metal change alters the masks M1 to M6 and V1 to V5, since released nets with wires up to M6
-       gain or lose a pin.
-     - A mask set built for release 1.1 needs those eleven masks renewed.
-     - run 13
+     - run 27, the specification, section 10.4
+   * - Release 1.3 is a new layout. Against release 1.2's layout, sign-off counts 65,618 cells moved, 6,632 added,
+       8,372 removed and 37,473 resized, and 83,657 nets routed anew.
+     - Every base layer and every mask from M1 to M7 differs from release 1.2's, so a mask set built for release 1.2
+       is not reused. V7, M8, V8 and M9 hold nothing in either release.
+     - run 27
+   * - The worst port arcs moved with the new clock trees (section 16). The stream inputs' setup rose by 37.0 ps at
+       SS, and the earliest ``clk`` to output fell by 41.3 ps at SS and 21.8 ps at FF.
+     - A chip timed with release 1.2's Liberty models must be timed again with release 1.3's, its receivers' hold on
+       the decision stream included.
+     - run 27
    * - The port latency of a sector is specified with both streams running without a gap since the last core
        reset.
      - After a gap in either stream the latency is not specified.
@@ -838,10 +841,11 @@ states it.
 12. Spare cells
 ===============
 
-Release 1.1 carries spare cells, so that a later change can be made in metal alone. Each unit has two groups, one
-beside the west half of its registers and one beside the east half, placed in the free sites nearest to the centre of
-that half. Each group holds a tie cell (``TIELOx1_ASAP7_75t_R``) and 18 spares whose inputs, and the flops' clock,
-scan input and scan enable, are tied to it. Their outputs are open. The table gives the cells of one group.
+Release 1.3 carries spare cells, so that a later change can be made in metal alone. The flow places two groups for each
+unit, one at the centre of the west half of the unit's registers and one at the centre of the east half, before the
+legal placement, which finds them free sites there. Each group holds a tie cell (``TIELOx1_ASAP7_75t_R``) and 18
+spares whose inputs, and the flops' clock, scan input and scan enable, are tied to it. Their outputs are open. The
+table gives the cells of one group.
 
 .. list-table::
    :header-rows: 1
@@ -857,39 +861,22 @@ scan input and scan enable, are tied to it. Their outputs are open. The table gi
    * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
      - 2
 
-The seven units (input unit, metric store, engines 0 to 2, output unit, register file) hold 14 groups: 252 spares,
-of them 28 scan flops, and 14 tie cells. A spare is named ``spare_UNIT_GROUP_INDEX`` (for example
-``spare_engine1_0_16``), and its tie cell ``spare_UNIT_GROUP_tie``, so that a script finds them by name. The timing
-repair that follows gave most tied pins a tie cell of their own, named after the spare with a
-number appended, so the layout holds 406 tie cells in all whose names start with ``spare_``. The spare flops
-are on no chain and no clock tree: a change that uses one joins its clock pin to the nearest leaf of the tree and
-stitches it into a chain. Sign-off's structure check found nothing to list for them, so they stand under no exception
-of the sign-off configuration.
+The seven units hold 14 groups: 252 spares, of them 28 scan flops, and 14 tie cells. A spare is named
+``spare_UNIT_GROUP_INDEX`` and its tie cell ``spare_UNIT_GROUP_tie``, so that a script finds them by name. UNIT is
+``input``, ``store`` (the metric store), ``engine0`` to ``engine2``, ``output`` or ``registers``, GROUP is 0 for the
+west half and 1 for the east half, and INDEX runs from 0 to 17 in the order of the table, so that the flops are 16 and
+17 (for example ``spare_engine1_0_16``). The gates are held through the timing repair. The flops are not, because the
+tree builder stops on a held flop, and the repair gave each of their four tied pins a tie cell of its own, named after
+the flop with a number appended. The layout therefore holds 126 tie cells whose names start with ``spare_``, 14 for
+the groups and 112 for the flops (run 27).
 
-Release 1.2 used ten spares of the register file's two groups (section 14), which the table counts against what
-is left. The other twelve groups are untouched.
+The spare flops are on no chain and no clock tree. A change that uses one joins its clock pin to the nearest leaf of
+the tree and stitches it into a chain. The flow's scan enable and floorplan checks leave them out of their counts, and
+sign-off's structure check found nothing to list for them, so they stand under no exception of the sign-off
+configuration (run 27).
 
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - used in release 1.2
-     - left
-   * - ``registers_0``
-     - ``SDFHx1`` 1, ``AOI22x1`` 1, ``OAI21x1`` 1, ``NAND2x1`` 1, ``NOR2x1`` 1, ``INVx1`` 3
-     - 10: ``SDFHx1`` 1, ``AOI22x1`` 1, ``OAI21x1`` 1, ``NAND2x1`` 2, ``NOR2x1`` 2, ``BUFx2`` 2, ``XNOR2x1`` 1
-   * - ``registers_1``
-     - ``OAI21x1`` 1, ``INVx1`` 1
-     - 16: ``SDFHx1`` 2, ``AOI22x1`` 2, ``OAI21x1`` 1, ``NAND2x1`` 3, ``NOR2x1`` 3, ``INVx1`` 2, ``BUFx2`` 2,
-       ``XNOR2x1`` 1
-   * - the other twelve groups
-     - none
-     - 18 each, 216 in all
-   * - all
-     - 10, of them one scan flop
-     - 242, of them 27 scan flops
-
-The tie cells of the used spares stay in place with their outputs on nets of their own, which now have no load.
+No spare is used. Release 1.2 made its change with ten spares of release 1.1's layout (section 14). Release 1.3 holds
+that change in its RTL, and all 252 spares of its own layout are free.
 
 13. Changes from release 1.0 to release 1.1
 ===========================================
@@ -1607,3 +1594,123 @@ The seven survivors lie in the correlators of engines 1 and 2, the pick of strea
 bridge's draining flag, the core reset of the input unit's present flag and one in-flight count of the register file.
 The bench's sectors in the workload run start on engine 0, so engines 1 to 3 decode corrected windows only in the
 syndromes and short_last runs, which fits the first four. The other three were not traced.
+
+16. Changes from release 1.2 to release 1.3
+===========================================
+
+Release 1.3 mends four faults of release 1.2's RTL and is laid out anew in release 1.0's outline (section 1). The pins,
+their order and the outline are release 1.2's, which sign-off judges frozen against release 1.2's layout, and the
+abstract is equal to release 1.2's in size, pins and obstructions (``reports/abstract_change.txt`` of run 27). A chip
+built with release 1.2 keeps its floorplan and takes release 1.3 by replacing the GDS, the netlist, the SPEF, the
+Liberty models, the constraints and the chain file. Every mask that holds cells or wires differs from release 1.2's
+(section 11). The table lists what changed for the chip team.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``ID`` (0x000)
+     - 0x5444_0003
+     - 0x5444_0003, unchanged, so firmware cannot tell release 1.3 from release 1.2 by ``ID``
+   * - a sector of one sample beat
+     - leaves the input unit's sector open, so the next sector decodes from a warm-up, and ``STATUS.BUSY`` and the
+       shadow copy stay held until a core reset
+     - decoded as any other sector (the interface specification, section 2.1)
+   * - a read or write that the register file has acted on, with a core reset after it
+     - a read completes without ``pslverr`` and returns 0 when the core enters reset two to eight ``clk`` edges after
+       the act
+     - completes with the register's value, or is refused with ``pslverr``, by the edge on which the core enters reset
+       (the interface specification, section 4.1)
+   * - ``presetn`` falling
+     - ``pready`` falls at once, and the bridge's registers take the reset on the next ``pclk`` edge. A fall just
+       before the edge that issues a request can send it with the previous transfer's address, data and direction
+     - ``pready`` falls at once. The bridge acts on the two ``pclk`` edges after the fall and its registers take the
+       reset from the third, all on one edge. The outcome of a cut transfer is given for each phase (the interface
+       specification, section 4.2)
+   * - ``presetn`` rising
+     - the bridge leaves reset on the second ``pclk`` edge after the rise
+     - the bridge acts again from the fifth ``pclk`` edge after the rise, and the master must end a cut transfer
+       before it (the interface specification, section 4.2)
+   * - stopped ``pclk``
+     - not specified
+     - may stop between transfers, and must run from four ``pclk`` cycles before ``rst_n`` falls until
+       ``BSTATUS.CORE_READY`` reads 1 again (the interface specification, section 4.4)
+   * - ``presetn`` constraints
+     - bounded to one ``pclk`` period at the APB reset synchronizer's clear pins, and its paths through the clear
+       timed as a synchronous input with 2,000 ps of input delay (16 exceptions over 840 endpoints, run 14)
+     - also bounded to one ``pclk`` period, without clock latency or hold check, through the clear to the bridge
+       reset synchronizer's first stage and to ``pready`` (section 6), 20 exceptions over 836 endpoints
+   * - scan chains
+     - 15,771 flops in chains of 1,971 to 1,973
+     - 15,771 flops in chains of 1,971 and 1,972, stitched anew in a new order (section 10.2)
+   * - ``scan_out`` polarity
+     - true value on chain 0, complement on 1 to 7
+     - true value on chains 0 to 2, complement on 3 to 7
+   * - cells
+     - 73,991 routed, release 1.1's cells in place, ten spares used
+     - 72,251 routed, 252 spares, none used (section 12)
+   * - clock trees
+     - release 1.0's trees with release 1.1's gated branches
+     - built by the flow and balanced by Vt after routing (section 4)
+   * - SRAMs, ports, supply pins, outline, abstract
+     - as in these notes
+     - unchanged
+
+A chip's test flow that shifted release 1.2's chains must be given the new chain file, and it must expect the true
+value on chains 1 and 2.
+
+The Liberty models of both releases are written in the same way (``reports/liberty_arcs.txt`` and
+``reports/liberty_arcs_release_1.2.txt`` of run 27), and section 7.2 gives every worst port arc of both. The arcs
+include the clock's insertion delay, which is 47.0 ps shorter at SS than in release 1.2 (section 4), and the paths
+behind the ports are new. The table gives the worst arcs that moved by more than 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - corner
+     - release 1.2
+     - release 1.3
+   * - ``clk`` to ``dec_valid``, latest
+     - SS
+     - 686.3 ps
+     - 540.8 ps
+   * - ``clk`` to ``dec_valid``, latest
+     - FF
+     - 417.6 ps
+     - 337.3 ps
+   * - stream input hold to ``clk``
+     - SS
+     - 234.8 ps
+     - 182.4 ps
+   * - stream input hold to ``clk``
+     - FF
+     - 146.7 ps
+     - 121.0 ps
+   * - APB input setup to ``pclk``
+     - SS
+     - 391.3 ps
+     - 348.3 ps
+   * - ``clk`` to stream output, earliest
+     - SS
+     - 370.4 ps
+     - 329.1 ps
+   * - ``clk`` to stream output, earliest
+     - FF
+     - 216.1 ps
+     - 194.3 ps
+   * - stream input setup to ``clk``
+     - SS
+     - 289.9 ps
+     - 326.9 ps
+   * - ``pclk`` to APB output, latest
+     - SS
+     - 349.8 ps
+     - 316.9 ps
+
+The stream input setup at SS is the one worst arc that grew. Every other worst arc moved by 20 ps or less, and every
+one of them is shorter than release 1.2's. The pin capacitance of ``clk`` fell from 3.58 to 2.46 fF at SS and that of
+``pclk`` from 9.87 to 4.67 fF, and the cell leakage rose from 1.122 to 1.261 mW at SS and from 0.800 to 0.815 mW at
+FF.
