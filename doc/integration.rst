@@ -14,20 +14,23 @@ The drive's controller carries two copies, one per actuator. Each copy needs the
 port, the two streams and the scan ports of the interface specification (section 1), and its supply on the M7 pins of
 section 9. It needs nothing else.
 
-These notes describe release 1.2, made on the routed layout of release 1.1 (commit fff06aa) in metal alone, so that a
-chip built with release 1.1 takes it without changing its floorplan or its base layers. Release 1.1 was itself a
-functional change on release 1.0's layout (commit ffd721c), made so that a chip that integrated release 1.0 takes it
-without changing its floorplan. Release 1.2 keeps every cell of release 1.1, fill and tie cells included, in the same
-place, and its abstract is equal to release 1.1's. Sections 13 and 14 list what each release changed. Figures come from
-run 14 of the run records (commit 6a97e81), whose whole sign-off passed, unless another run is named. Figures of
-release 1.1 come from runs 11 and 12, and those of release 1.0 from runs 06 and 07. Section 15 describes the
-four-engine derivative, a separate macro with release 1.2's ports and function.
+These notes describe release 1.3, which mends four faults of release 1.2's RTL (section 16). Its bridge reset adds
+flops, so the change could not be made on release 1.2's layout in metal alone. Release 1.3 is laid out anew by the
+project's flow in release 1.0's outline, with release 1.0's floorplan scripts, pins and power grid. Sign-off judges its
+pins, their order and its outline frozen against release 1.2's layout, and its abstract is equal to release 1.2's, so a
+chip built with release 1.2 takes it without changing its floorplan. Its masks differ from release 1.2's (section 11).
+Figures come from run 27 of the run records (commit cc8501c), whose whole sign-off passed, unless another run is named.
+
+Release 1.2 was made on release 1.1's layout in metal alone, and release 1.1 was a functional change on release 1.0's
+layout (commit ffd721c). Sections 13, 14 and 16 list what each release changed. Figures of release 1.2 come from runs
+14 and 15, those of release 1.1 from runs 11 and 12, and those of release 1.0 from runs 06 and 07. Section 15 describes
+the four-engine derivative, a separate macro with the detector's ports and function.
 
 2. Hand-off views
 =================
 
-``make views`` writes the views into ``build/views`` from the layout of release 1.2 (``build/pnr_metal``), which
-sign-off judges. The table gives each view and what it was made from.
+``make views`` writes the views into ``build/views`` from the repaired layout of release 1.3
+(``build/pnr_route/eco``), which sign-off judges. The table gives each view and what it was made from.
 
 .. list-table::
    :header-rows: 1
@@ -64,14 +67,17 @@ sign-off judges. The table gives each view and what it was made from.
    * - pin order
      - ``trellis_detector_pins.csv``
      - read from the routed layout, with each pin's place along its edge, name, direction, edge, layer and centre in um
+   * - scan chains
+     - ``trellis_detector_chains.tsv``
+     - the chains as stitched after placement (``build/pnr/scan_chains.tsv``), in shift order (section 10.2)
 
 The Liberty models are written one corner a session, because with both corners loaded the FF model takes the SS
 clock-to-output delays. They are written from the functional constraints without the ports' driving cells, so that
 the chip's drivers are not counted twice.
 
-``make handoff`` builds the views and gathers into ``build/views/reports`` the reports of the last ``make signoff``
-in the same build folder, and fails when one is missing. Views and reports describe one layout only when they come from
-one build. The reports are listed below.
+``make handoff`` builds the views and gathers into ``build/views/reports`` the reports of the last ``make signoff`` in
+the same build folder, and fails when one is missing or older than the layout. Views and reports describe one layout
+only when they come from one build. The reports are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -96,12 +102,18 @@ one build. The reports are listed below.
    * - worst paths
      - the ten worst setup paths at SS and the five worst hold paths at FF in the functional mode, on extracted
        parasitics, with unit, logic depth, cell delay and wire delay
-   * - abstract against release 1.1
-     - size, pins and obstructions of the abstract compared with release 1.1's, which must be equal
-   * - worst port arcs of release 1.1
-     - the same table for release 1.1's Liberty models, rebuilt from its commit, beside release 1.2's
-   * - masks
-     - the layers whose shapes differ from release 1.1's stream, with the area that changed on each
+   * - add-compare-select loops
+     - slack of each engine's forward, backward and warm-up recursion at SS on extracted parasitics, each of which
+       must close in one cycle
+   * - utilization
+     - the cells in the core by kind, at the floorplan and after routing and repair
+   * - abstract
+     - layers obstructed, signal pins by layer and supply straps of the LEF, with the check that V7, M8, V8 and M9 hold
+       nothing (section 8)
+   * - abstract against release 1.2
+     - size, pins and obstructions of the abstract compared with release 1.2's, which must be equal
+   * - worst port arcs of release 1.2
+     - the same table for release 1.2's Liberty models, rebuilt from its commit, beside release 1.3's
 
 3. Pins
 =======
@@ -115,8 +127,8 @@ resets, scan and APB on M4. The north and east edges have no signal pins. Each p
 its layer at the die edge, its long side pointing into the block.
 
 The positions below are pin centres in um from the lower left corner. They were read from the repaired routed
-layout of run 06 (``build/pnr_route/eco/final.def``), and the placed layout has the same pins.
-``trellis_detector_pins.csv`` lists all pins.
+layout of run 06 (``build/pnr_route/eco/final.def``). Release 1.3's layout has the same pins in the same order, which
+sign-off's frozen check confirms against release 1.2's layout (run 27). ``trellis_detector_pins.csv`` lists all pins.
 
 3.2 South edge
 --------------
@@ -343,44 +355,47 @@ that the handshake holds stable are bounded to one ``clk`` period (the specifica
 therefore need not balance the two clocks in functional mode. In scan shift both ports are driven from one test clock
 (section 10).
 
-The table gives the trees as run 14 measured them on release 1.2's layout, with release 1.0's figures from sign-off's
-clock check and the clock report on its rebuilt layout. Release 1.1's figures are the same (run 11).
+The flow builds each tree for zero skew from SLVT buffers, in clusters of up to 32 sinks within 25 um. The SRAM clock
+pins are taken off the tree before it is built, and each SRAM is then clocked through a buffer beside its pin, tapped
+from the latest net of the ungated ``clk`` tree within 120 um that leaves at least 45 ps of advance at FF. The SRAMs
+are clocked ahead of the register leaves because the SRAM's typical-only view asks 50 ps of hold on each input at all
+corners (the specification, section 13.2). The chip sees this advance only through the block's hold margin. A clock
+gate that sees more than 40 ps of slew at SS after placement gets a buffer of its own near its clock pin, 34 gates in
+run 27. The SRAM taps and the buffer at each port that meets logic are held through the later timing repair, so that
+no port is left on logic.
+
+After routing the ECO stage balances the trees by Vt. A tree buffer whose branch holds a register more than 27 ps
+earlier than the latest register at SS (4 ps on ``pclk``) takes a slower Vt of the same footprint, as long as no
+register below it passes the latest. Branches that clock an SRAM keep their buffers, and no wire moves. In run 27 this
+slowed 8 buffers of ``clk`` and 3 of ``pclk``.
+
+The table gives the trees of release 1.3 by sign-off's clock check and the project's clock report (run 27), beside
+release 1.2's (run 14).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - clock latency of ``clk`` (sign-off)
-     - 296.6 ps (release 1.0: 292.5 ps)
+     - release 1.3 (run 27)
+     - release 1.2 (run 14)
+   * - clock latency of ``clk`` at SS (sign-off)
+     - 249.6 ps
+     - 296.6 ps
    * - clock skew, port skew (sign-off)
-     - 29.5 ps, 16.7 ps (release 1.0: 31.1 ps, 19.2 ps)
-   * - clock slew at TT, worst (sign-off)
-     - 58.1 ps, against the limit of 60 ps (release 1.0: 28.1 ps)
+     - 25.4 ps, 12.7 ps
+     - 29.5 ps, 16.7 ps
+   * - clock slew at TT, worst register clock pin (sign-off), against the limit of 60 ps
+     - 22.6 ps
+     - 58.1 ps
    * - register arrivals of ``clk`` at SS and FF, earliest to latest (clock report)
-     - 281.5 to 311.0 ps, 170.4 to 193.2 ps (release 1.0: 279.1 to 307.4 ps and 168.7 to 191.5 ps)
-   * - SRAM clock advance at FF, least over the six SRAMs
-     - 45.5 ps (at least 40 ps required; release 1.0: 44.4 ps)
+     - 236.8 to 262.0 ps, 148.8 to 170.9 ps
+     - 281.5 to 311.0 ps, 170.4 to 193.2 ps
+   * - SRAM clock advance at FF, least over the six SRAMs (clock report), at least 40 ps required
+     - 48.3 ps
+     - 45.5 ps
 
-The new registers of release 1.1 hang on the released trees without raising the skew. Each new clock gate, and a copy
-of a released gate where the new registers sit behind one, drives a root buffer and leaves beside its registers. It
-takes its clock from a net of the released tree that has room: a load on a released net delays every register below
-it, so a net is taken only where its registers stay no later than the release's latest register, with every new load
-on the path from the root counted. Among those nets the gate takes the one that brings its registers inside the
-released registers' range at SS and FF, and on the routed wires the new gates (``ICGx1`` to ``ICGx3``) and buffers
-take the size that brings them nearest to its middle. The wires that the change routes beside the tree's top nets
-delay every register by about 2 ps, which shifts the range but not the skew.
-
-Release 1.2 adds one register, the spare flop that holds ``CAPTURE.MODE``, on ``clknet_leaf_48_clk`` beside
-``active_copy`` and ``commit``, which goes from 14 to 15 sinks. The arrivals and the skew stay as in release 1.1.
-
-The clock slew at the capture registers, 58.1 ps at TT, lies close to the limit. Legalizing the new registers in the
-crowded register file spread them up to 48 um from where their leaves were placed, and those leaves drive up to 170 um
-of wire. A later change in the register file should leave those leaves as they are or regroup them.
-
-The SRAM clock pins are tapped from the register tree ahead of the register leaves, about 75 ps at SS by plan, because
-the SRAM's typical-only view asks 50 ps of hold on each input at all corners (the specification, section 13.2). The
-chip sees this advance only through the block's hold margin.
+The clock report of run 27 also gives the ``pclk`` registers at SS from 109.9 to 112.4 ps, and the worst clock slew at
+TT as 29.8 ps at a clock gate and 30.3 ps at an SRAM.
 
 5. Resets
 =========
@@ -450,10 +465,10 @@ A power-up sequence that meets these rules is given below.
 6. Timing at the boundary
 =========================
 
-Port delays count from the mean clock arrival at the block's registers (290 ps after the ``clk`` port at SS in run 06),
-not from the clock port. A neighbor whose registers see the same edge at that time has the whole budget. The block was
-closed against the budgets below at SS (0.63 V, 100 C) and checked for hold at FF (0.77 V, 0 C) and SS, with 5%
-OCV. The table gives the functional mode, in which ``scan_en`` and ``test_mode`` are held at 0.
+Port delays count from the mean clock arrival at the block's registers (249.6 ps after the ``clk`` port at SS in run
+27), not from the clock port. A neighbor whose registers see the same edge at that time has the whole budget. The block
+was closed against the budgets below at SS (0.63 V, 100 C) and checked for hold at FF (0.77 V, 0 C) and SS, with 5% OCV.
+The table gives the functional mode, in which ``scan_en`` and ``test_mode`` are held at 0.
 
 .. list-table::
    :header-rows: 1
@@ -503,9 +518,32 @@ ps), which counts the input delay and the wire inside the block, and has no hold
 In scan shift each port has 2,000 ps of input or output delay against its clock at 10 ns, each output is loaded
 with 10 fF, and ``scan_en`` and ``test_mode`` are held at 1.
 
-Run 06 closed the whole block, these budgets included, with +58.4 ps of setup slack at SS and +6.5 ps of hold slack
-at FF. The stream ports' reset path, from the core reset register to ``dec_valid``, had +255.7 ps at SS, and scan
-shift had +4.58 ns of setup slack at SS.
+The table gives the slack with which sign-off's slack check closed the whole block, these budgets included, beside
+release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 27)
+     - release 1.2 (run 14)
+   * - setup slack at SS, TT and FF
+     - +59.9, +306.1 and +392.7 ps
+     - +78.6, +270 and +362 ps
+   * - hold slack at FF, TT and SS
+     - +7.7, +11.3 and +19.5 ps
+     - +7.7 ps at FF, +23.4 ps at SS
+   * - stream ports' reset path at SS, from the core reset register to ``dec_valid``
+     - +353.7 ps
+     -
+   * - scan shift setup slack at SS
+     - +4.67 ns
+     - +4.58 ns
+
+The worst setup path lies in the input unit's branch metric, from ``distance[0][1]`` to ``record[0]`` of
+``g_position[0]``. The worst hold path at FF runs from engine 1's ``backward_restart_q`` to a scan input in its
+read-out, and the worst from a port is ``pwdata[29]`` into the bridge at +8.6 ps (the project's path report, run 27).
+Paths through the SRAMs rest on their typical-only view, so their figures are estimates.
 
 7. Liberty models
 =================
@@ -523,9 +561,9 @@ on the SRAMs). A model holds the items below.
 * The capacitance and slew limit of each input, and the load limit of each output.
 * The cell area, which is the sum of the block's cells.
 
-Each model holds the leakage of the whole block at its corner as the cell's leakage (1.122 mW at SS, 0.800 mW at FF in
-run 15, as in release 1.1; 1.060 mW and 0.794 mW in release 1.0), and no internal or switching power. The power of the
-workload run is given in section 9.3. In functional mode no path runs from an input to an output without a register (the
+Each model holds the leakage of the whole block at its corner as the cell's leakage (1.261 mW at SS, 0.815 mW at FF in
+run 27, against release 1.2's 1.122 mW and 0.800 mW), and no internal or switching power. The power of the workload run
+is given in section 9.3. In functional mode no path runs from an input to an output without a register (the
 specification, section 13.1). Liberty cannot carry the maximum-delay bounds of ``rst_n``, ``presetn`` and the clock
 crossings (section 6). A chip that times the block flat from its netlist and SPEF takes them from the hand-off
 constraints.
@@ -537,10 +575,11 @@ estimate.
 7.2 Worst port arcs
 -------------------
 
-The table holds the worst arc of each port group in each model of run 15, as ``make handoff`` lists them in
-``reports/liberty_arcs.txt``. Arcs are read at 20 ps transition on clock and data pins and at the output loads of the
-functional constraints. Setup and hold give the largest requirement of the group, and clock to output the latest late
-arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by the design and have no arcs.
+The table holds the worst arc of each port group in each model of run 27, as ``make handoff`` lists them in
+``reports/liberty_arcs.txt``, beside release 1.2's from ``reports/liberty_arcs_release_1.2.txt``. Arcs are read at
+20 ps transition on clock and data pins and at the output loads of the functional constraints. Setup and hold give the
+largest requirement of the group, and clock to output the latest late arc and the earliest early arc. ``paddr[0]`` and
+``paddr[1]`` are not read by the design and have no arcs.
 
 .. list-table::
    :header-rows: 1
@@ -549,58 +588,69 @@ arc and the earliest early arc. ``paddr[0]`` and ``paddr[1]`` are not read by th
      - arc
      - SS
      - FF
+     - release 1.2, SS and FF
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - setup to ``clk`` rising
-     - 289.9 ps (``smp_valid``)
-     - 154.2 ps (``smp_valid``)
+     - 326.9 ps (``smp_valid``)
+     - 151.8 ps (``smp_valid``)
+     - 289.9 ps, 154.2 ps
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - hold to ``clk`` rising
-     - 234.8 ps (``smp_data[15]``)
-     - 146.7 ps (``smp_data[15]``)
+     - 182.4 ps (``smp_data[32]``)
+     - 121.0 ps (``smp_data[29]``)
+     - 234.8 ps, 146.7 ps
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, latest
-     - 686.3 ps (``dec_valid``)
-     - 417.6 ps (``dec_valid``)
+     - 540.8 ps (``dec_valid``)
+     - 337.3 ps (``dec_valid``)
+     - 686.3 ps, 417.6 ps
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, earliest
-     - 370.4 ps (``dec_data[1]``)
-     - 216.1 ps (``dec_data[1]``)
+     - 329.1 ps (``dec_data[10]``)
+     - 194.3 ps (``dec_data[10]``)
+     - 370.4 ps, 216.1 ps
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - setup to ``pclk`` rising
-     - 391.3 ps (``paddr[4]``)
-     - 174.7 ps (``paddr[4]``)
+     - 348.3 ps (``paddr[4]``)
+     - 156.3 ps (``paddr[7]``)
+     - 391.3 ps, 174.7 ps
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - hold to ``pclk`` rising
-     - 73.0 ps (``pwdata[14]``)
-     - 44.6 ps (``pwdata[14]``)
+     - 58.8 ps (``pwdata[29]``)
+     - 38.2 ps (``pwdata[29]``)
+     - 73.0 ps, 44.6 ps
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, latest
-     - 349.8 ps (``prdata[23]``)
-     - 184.9 ps (``pready``)
+     - 316.9 ps (``pready``)
+     - 172.2 ps (``pready``)
+     - 349.8 ps, 184.9 ps
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, earliest
-     - 226.6 ps (``prdata[7]``)
-     - 121.0 ps (``prdata[7]``)
+     - 206.9 ps (``prdata[0]``)
+     - 111.8 ps (``prdata[0]``)
+     - 226.6 ps, 121.0 ps
    * - ``clk``, ``pclk``
      - pin capacitance
-     - 3.58 fF, 9.87 fF
-     - 4.03 fF, 10.33 fF
+     - 2.46 fF, 4.67 fF
+     - 2.96 fF, 5.16 fF
+     - 3.58 and 9.87 fF, 4.03 and 10.33 fF
 
 The input hold requirements are large because the clock reaches the input registers through the block's tree, about
-295 ps at SS, while the data reach them through short paths.
+250 ps at SS, while the data reach them through short paths. Section 16 gives how far the arcs moved from release
+1.2's.
 
 8. Abstract and layers
 ======================
 
 Signals use M2 to M7 inside the block, and M1 carries the cells' pins and rails. M8 and M9 are left to the chip's power
-grid, and the routed layout of run 06 has no shape on them. The abstract is written with each occupied layer obstructed
-over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of section 3 and
-the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from how the
-abstract is written, and ``make handoff`` checks them in the LEF (``reports/abstract.txt``). In runs 06 and 08 the LEF
-obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103 signal pins
-on M4, 134 on M5, and 22 ``VDD`` and 23 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
+grid, and the routed layouts of runs 06 and 27 have no wire on them. The abstract is written with each occupied layer
+obstructed over the whole outline, so it blocks M1 to M7 and leaves M8 and M9 free. Its pins are the signal pins of
+section 3 and the supply pins ``VDD`` and ``VSS``, which are the M7 straps of section 9.1. These properties follow from
+how the abstract is written, and ``make handoff`` checks them in the LEF (``reports/abstract.txt``). In runs 06, 08 and
+27 the LEF obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103
+signal pins on M4, 134 on M5, and 22 ``VDD`` and 23 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
 
-ASAP7 has no antenna rules, and sign-off judged no antennas (runs 06 and 08).
+ASAP7 has no antenna rules, and sign-off judged no antennas (runs 06, 08 and 27).
 
 9. Power
 ========
@@ -610,7 +660,8 @@ ASAP7 has no antenna rules, and sign-off judged no antennas (runs 06 and 08).
 
 The block has one supply, ``VDD`` and ``VSS``. Its pins are the M7 straps of its grid, 0.544 um wide, running north
 to south from y = 1.071 um to y = 172.809 um. The straps of each net are 10.8 um apart, and the two nets alternate
-every 5.4 um. The table gives the straps as read from the routed layout of run 06.
+every 5.4 um. The table gives the straps as read from the routed layout of run 06, which release 1.3's abstract
+repeats (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -647,25 +698,29 @@ the M7 straps must judge the block's drop again.
 ------------------
 
 The block's share of the static drop is 3% per rail, measured from its M7 pins. The drops of the chip's grid and of the
-block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Run 11 read 0.59% (4.2
-mV) at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs. Run 14
-read the same for release 1.2, and release 1.0 read 0.59% (4.1 mV) in run 06.
-
-The power of the workload run is given below (run 14, 53.95 mW against run 11's 54.05 mW; release 1.0: 55.8 mW in
-run 06, on the same workload). It comes
-from the typical cell libraries, the SRAM's typical-only view, the extracted parasitics and the activity of the
-testbench's workload run, so it is an estimate. No power figure was made at SS or FF.
+block add, so the chip's grid above M7 must keep its drop within the rest of the supply's budget. Sign-off's IR check
+read the drop at the power of the workload run at TT (0.7 V), with 3 mW for each SRAM, the power assumed for the SRAMs.
+The table gives the drop and that power for release 1.3 beside release 1.2. Both come from the typical cell libraries,
+the SRAM's typical-only view, the extracted parasitics and the activity of the testbench's workload run, so they are
+estimates, and the power leaves out glitches. No power figure was made at SS or FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value at TT
-   * - total
+   * - figure at TT
+     - release 1.3 (run 27)
+     - release 1.2 (run 14)
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.60% (4.18 mV) and 0.61% (4.26 mV)
+     - 0.59% (4.2 mV) at worst
+   * - power of the workload run
+     - 55.0 mW
      - 54.0 mW
-   * - SRAMs
+   * - of which the SRAMs
+     - 32.2 mW
      - 32.2 mW
    * - leakage
+     - 0.86 mW
      - 0.82 mW
 
 10. Test
@@ -682,20 +737,17 @@ interface specification, section 5). No capture mode is constrained or simulated
 To enter scan shift, set ``test_mode`` and ``scan_en`` to 1 with ``rst_n`` and ``presetn`` held high, and drive both
 clock ports from one 100 MHz test clock. Apply ``scan_in`` after a rising edge and sample ``scan_out`` before the next
 one. Each chain ends in a ``clk`` flop, which drives its ``scan_out`` port through a dedicated buffer. The scan shift
-simulation of run 14 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
-``pclk`` 2 ns ahead of ``clk``. All eight chains passed on the changed netlist with the renewed chain file.
+simulation of run 27 applied ``scan_in`` 4 ns after each rising edge, sampled ``scan_out`` 1 ns before the next, and ran
+``pclk`` 2 ns ahead of ``clk``. All eight chains of the routed netlist passed in 6,301 shift cycles at 100 MHz.
 
 10.2 Chains
 -----------
 
-The chains hold 15,771 scan flops: 661 of them came with release 1.1 and one, the spare flop that holds
-``CAPTURE.MODE``, with release 1.2. The 12 synchronizer flops and the 27 unused spare flops (section 12) are on no
-chain. Chain 0 starts with the 83 ``pclk`` flops,
-passes through the lockup latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and
-continues with ``clk`` flops. The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops
-shows at ``scan_out`` the complement of what entered at ``scan_in``. The table gives the chains of release 1.2: release
-1.0's chains, each with one run of release 1.1's new flops after one of its ``clk`` flops, and chain 1 with release
-1.2's spare flop between ``u_regs.active_copy`` and ``u_regs.commit``.
+The chains hold 15,771 scan flops, stitched anew after placement. The 14 synchronizer flops and the 28 spare flops
+(section 12) are on no chain. Chain 0 starts with the 83 ``pclk`` flops, passes through the lockup latch
+``scan_lockup_0`` (``DLLx1_ASAP7_75t_R`` on ``pclk``, open while ``pclk`` is low) and continues with ``clk`` flops.
+The ASAP7 scan flops have only an inverted output, so a chain with an odd number of flops shows at ``scan_out`` the
+complement of what entered at ``scan_in``. The table gives the chains of run 27.
 
 .. list-table::
    :header-rows: 1
@@ -708,18 +760,20 @@ shows at ``scan_out`` the complement of what entered at ``scan_in``. The table g
      - 1,972
      - 83 on ``pclk``, lockup latch, 1,889 on ``clk``
      - true value
-   * - 1
-     - 1,973
+   * - 1 and 2
+     - 1,972 each
      - ``clk``
-     - complement
-   * - 2 to 7
+     - true value
+   * - 3 to 7
      - 1,971 each
      - ``clk``
      - complement
 
-The metal change stage writes the chain file ``build/pnr_metal/scan_chains.tsv`` (``trellis_detector_chains.tsv`` of
-the hand-off), which holds the cells of each chain in shift order with their chain, position, instance, cell, clock
-and inversion. Its instance names match the routed netlist. It replaces release 1.1's file.
+The flow writes the chain file ``build/pnr/scan_chains.tsv`` (``trellis_detector_chains.tsv`` of the hand-off), which
+holds the cells of each chain in shift order with their chain, position, instance, cell, clock and inversion. Its
+instance names match the routed netlist. Its cell column gives each cell as stitched, and the timing repair has since
+resized 404 of them (the scan shift report of run 27). It replaces release 1.2's file, and the order of every chain is
+new.
 
 11. Known weaknesses and estimates
 ==================================
@@ -737,27 +791,23 @@ states it.
      - Its arcs in both models are estimates, derated 10%. Its cells are empty in the GDS, so the chip's DRC and LVS
        see no SRAM layout.
      - the specification, section 13.2, and the layout stream
-   * - Hold at FF has +8.1 ps of slack.
+   * - Hold at FF has +7.7 ps of slack, on a scan input in engine 1's read-out.
      - Little margin remains where the chip's flat timing reads the block's hold worse than the block alone.
-     - run 11
-   * - The deck reported 47,781 markers in rules that stock ASAP7 blocks also break, and sign-off does not
-       judge them.
+     - run 27
+   * - The deck reported 45,677 markers in 13 rules that stock ASAP7 blocks also break, and sign-off does not judge
+       them. It ran on 90 of the die's 450 windows.
      - The chip's DRC will show them.
-     - run 11
+     - run 27
    * - The SRAM power for the static drop is the assumed 3 mW each, and the power figures rest on the typical views.
-     - The drop of 0.59% and the power of 54.0 mW are estimates. The Liberty models hold leakage only.
-     - run 14
+     - The drop of 0.61% and the power of 55.0 mW are estimates. The Liberty models hold leakage only.
+     - run 27
    * - No capture mode is timed or simulated, and no test patterns are delivered.
      - The chip's test flow must add them.
      - section 10
-   * - The cell count lies well over the estimate of 50,000 cells, and the second review's fixes and release 1.1
-       raised utilization in the frozen core to 51.6% of the core in placed cells and SRAMs (sign-off).
+   * - The cell count lies well over the estimate of 50,000 cells: 62,609 synthesized and 72,251 standard cells after
+       routing and repair, spare cells included. They fill 51.2% of the frozen core with the SRAMs, taps and end caps.
      - None at the boundary, since the outline did not change.
-     - run 05, run 11
-   * - The clock slew at the capture registers is 58.1 ps at TT, against the limit of 60 ps, because legalizing spread
-       them over the crowded register file.
-     - None at the boundary. A later change in the register file has little slew to spare on those leaves.
-     - run 10, run 11
+     - run 27 (utilization report)
    * - With the default events every nonzero syndrome has a candidate.
      - ``UNCORRECTED`` counts only when events are disabled.
      - the specification, section 10.4
@@ -765,16 +815,24 @@ states it.
        with the decision.
      - The review of the fixes met this 16 times in 27,432 noisy windows, and no correction came out worse.
      - the specification, section 10.4
-   * - Two control mutants of the default draw survive (run 14). No run wraps the 32-bit sector count or counters,
-       and the wrap run, which takes ``INDEX``, the capture's sector count and the counters' carries across their
-       wraps, runs in the continuous integration but not in the sign-off command's mutant check.
+   * - At three engines the mutant check catches 30 of the 30 mutants of the default draw and 18 of the 20 in
+       control. Control mutants 92, in engine 1's error filter, and 108, engine 1's event scorer with ``sum_valid``
+       stuck at 1, survive. No run wraps the 32-bit sector count or counters, and the wrap run, which takes
+       ``INDEX``, the capture's sector count and the counters' carries across their wraps, runs in the continuous
+       integration but not in the sign-off command's mutant check.
      - None at the ports within the specified use. The event scorer's survivor shows only after an ``rst_n`` pulse
        shorter than specified.
-     - run 14, the specification, section 10.4
-   * - Release 1.2's metal change alters the masks M1 to M6 and V1 to V5, since released nets with wires up to M6
-       gain or lose a pin.
-     - A mask set built for release 1.1 needs those eleven masks renewed.
-     - run 13
+     - run 27, the specification, section 10.4
+   * - Release 1.3 is a new layout. Against release 1.2's layout, sign-off counts 65,618 cells moved, 6,632 added,
+       8,372 removed and 37,473 resized, and 83,657 nets routed anew.
+     - Every base layer and every mask from M1 to M7 differs from release 1.2's, so a mask set built for release 1.2
+       is not reused. V7, M8, V8 and M9 hold nothing in either release.
+     - run 27
+   * - The worst port arcs moved with the new clock trees (section 16). The stream inputs' setup rose by 37.0 ps at
+       SS, and the earliest ``clk`` to output fell by 41.3 ps at SS and 21.8 ps at FF.
+     - A chip timed with release 1.2's Liberty models must be timed again with release 1.3's, its receivers' hold on
+       the decision stream included.
+     - run 27
    * - The port latency of a sector is specified with both streams running without a gap since the last core
        reset.
      - After a gap in either stream the latency is not specified.
@@ -783,10 +841,11 @@ states it.
 12. Spare cells
 ===============
 
-Release 1.1 carries spare cells, so that a later change can be made in metal alone. Each unit has two groups, one
-beside the west half of its registers and one beside the east half, placed in the free sites nearest to the centre of
-that half. Each group holds a tie cell (``TIELOx1_ASAP7_75t_R``) and 18 spares whose inputs, and the flops' clock,
-scan input and scan enable, are tied to it. Their outputs are open. The table gives the cells of one group.
+Release 1.3 carries spare cells, so that a later change can be made in metal alone. The flow places two groups for each
+unit, one at the centre of the west half of the unit's registers and one at the centre of the east half, before the
+legal placement, which finds them free sites there. Each group holds a tie cell (``TIELOx1_ASAP7_75t_R``) and 18
+spares whose inputs, and the flops' clock, scan input and scan enable, are tied to it. Their outputs are open. The
+table gives the cells of one group.
 
 .. list-table::
    :header-rows: 1
@@ -802,39 +861,22 @@ scan input and scan enable, are tied to it. Their outputs are open. The table gi
    * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
      - 2
 
-The seven units (input unit, metric store, engines 0 to 2, output unit, register file) hold 14 groups: 252 spares,
-of them 28 scan flops, and 14 tie cells. A spare is named ``spare_UNIT_GROUP_INDEX`` (for example
-``spare_engine1_0_16``), and its tie cell ``spare_UNIT_GROUP_tie``, so that a script finds them by name. The timing
-repair that follows gave most tied pins a tie cell of their own, named after the spare with a
-number appended, so the layout holds 406 tie cells in all whose names start with ``spare_``. The spare flops
-are on no chain and no clock tree: a change that uses one joins its clock pin to the nearest leaf of the tree and
-stitches it into a chain. Sign-off's structure check found nothing to list for them, so they stand under no exception
-of the sign-off configuration.
+The seven units hold 14 groups: 252 spares, of them 28 scan flops, and 14 tie cells. A spare is named
+``spare_UNIT_GROUP_INDEX`` and its tie cell ``spare_UNIT_GROUP_tie``, so that a script finds them by name. UNIT is
+``input``, ``store`` (the metric store), ``engine0`` to ``engine2``, ``output`` or ``registers``, GROUP is 0 for the
+west half and 1 for the east half, and INDEX runs from 0 to 17 in the order of the table, so that the flops are 16 and
+17 (for example ``spare_engine1_0_16``). The gates are held through the timing repair. The flops are not, because the
+tree builder stops on a held flop, and the repair gave each of their four tied pins a tie cell of its own, named after
+the flop with a number appended. The layout therefore holds 126 tie cells whose names start with ``spare_``, 14 for
+the groups and 112 for the flops (run 27).
 
-Release 1.2 used ten spares of the register file's two groups (section 14), which the table counts against what
-is left. The other twelve groups are untouched.
+The spare flops are on no chain and no clock tree. A change that uses one joins its clock pin to the nearest leaf of
+the tree and stitches it into a chain. The flow's scan enable and floorplan checks leave them out of their counts, and
+sign-off's structure check found nothing to list for them, so they stand under no exception of the sign-off
+configuration (run 27).
 
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - used in release 1.2
-     - left
-   * - ``registers_0``
-     - ``SDFHx1`` 1, ``AOI22x1`` 1, ``OAI21x1`` 1, ``NAND2x1`` 1, ``NOR2x1`` 1, ``INVx1`` 3
-     - 10: ``SDFHx1`` 1, ``AOI22x1`` 1, ``OAI21x1`` 1, ``NAND2x1`` 2, ``NOR2x1`` 2, ``BUFx2`` 2, ``XNOR2x1`` 1
-   * - ``registers_1``
-     - ``OAI21x1`` 1, ``INVx1`` 1
-     - 16: ``SDFHx1`` 2, ``AOI22x1`` 2, ``OAI21x1`` 1, ``NAND2x1`` 3, ``NOR2x1`` 3, ``INVx1`` 2, ``BUFx2`` 2,
-       ``XNOR2x1`` 1
-   * - the other twelve groups
-     - none
-     - 18 each, 216 in all
-   * - all
-     - 10, of them one scan flop
-     - 242, of them 27 scan flops
-
-The tie cells of the used spares stay in place with their outputs on nets of their own, which now have no load.
+No spare is used. Release 1.2 made its change with ten spares of release 1.1's layout (section 14). Release 1.3 holds
+that change in its RTL, and all 252 spares of its own layout are free.
 
 13. Changes from release 1.0 to release 1.1
 ===========================================
@@ -1552,3 +1594,123 @@ The seven survivors lie in the correlators of engines 1 and 2, the pick of strea
 bridge's draining flag, the core reset of the input unit's present flag and one in-flight count of the register file.
 The bench's sectors in the workload run start on engine 0, so engines 1 to 3 decode corrected windows only in the
 syndromes and short_last runs, which fits the first four. The other three were not traced.
+
+16. Changes from release 1.2 to release 1.3
+===========================================
+
+Release 1.3 mends four faults of release 1.2's RTL and is laid out anew in release 1.0's outline (section 1). The pins,
+their order and the outline are release 1.2's, which sign-off judges frozen against release 1.2's layout, and the
+abstract is equal to release 1.2's in size, pins and obstructions (``reports/abstract_change.txt`` of run 27). A chip
+built with release 1.2 keeps its floorplan and takes release 1.3 by replacing the GDS, the netlist, the SPEF, the
+Liberty models, the constraints and the chain file. Every mask that holds cells or wires differs from release 1.2's
+(section 11). The table lists what changed for the chip team.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``ID`` (0x000)
+     - 0x5444_0003
+     - 0x5444_0003, unchanged, so firmware cannot tell release 1.3 from release 1.2 by ``ID``
+   * - a sector of one sample beat
+     - leaves the input unit's sector open, so the next sector decodes from a warm-up, and ``STATUS.BUSY`` and the
+       shadow copy stay held until a core reset
+     - decoded as any other sector (the interface specification, section 2.1)
+   * - a read or write that the register file has acted on, with a core reset after it
+     - a read completes without ``pslverr`` and returns 0 when the core enters reset two to eight ``clk`` edges after
+       the act
+     - completes with the register's value, or is refused with ``pslverr``, by the edge on which the core enters reset
+       (the interface specification, section 4.1)
+   * - ``presetn`` falling
+     - ``pready`` falls at once, and the bridge's registers take the reset on the next ``pclk`` edge. A fall just
+       before the edge that issues a request can send it with the previous transfer's address, data and direction
+     - ``pready`` falls at once. The bridge acts on the two ``pclk`` edges after the fall and its registers take the
+       reset from the third, all on one edge. The outcome of a cut transfer is given for each phase (the interface
+       specification, section 4.2)
+   * - ``presetn`` rising
+     - the bridge leaves reset on the second ``pclk`` edge after the rise
+     - the bridge acts again from the fifth ``pclk`` edge after the rise, and the master must end a cut transfer
+       before it (the interface specification, section 4.2)
+   * - stopped ``pclk``
+     - not specified
+     - may stop between transfers, and must run from four ``pclk`` cycles before ``rst_n`` falls until
+       ``BSTATUS.CORE_READY`` reads 1 again (the interface specification, section 4.4)
+   * - ``presetn`` constraints
+     - bounded to one ``pclk`` period at the APB reset synchronizer's clear pins, and its paths through the clear
+       timed as a synchronous input with 2,000 ps of input delay (16 exceptions over 840 endpoints, run 14)
+     - also bounded to one ``pclk`` period, without clock latency or hold check, through the clear to the bridge
+       reset synchronizer's first stage and to ``pready`` (section 6), 20 exceptions over 836 endpoints
+   * - scan chains
+     - 15,771 flops in chains of 1,971 to 1,973
+     - 15,771 flops in chains of 1,971 and 1,972, stitched anew in a new order (section 10.2)
+   * - ``scan_out`` polarity
+     - true value on chain 0, complement on 1 to 7
+     - true value on chains 0 to 2, complement on 3 to 7
+   * - cells
+     - 73,991 routed, release 1.1's cells in place, ten spares used
+     - 72,251 routed, 252 spares, none used (section 12)
+   * - clock trees
+     - release 1.0's trees with release 1.1's gated branches
+     - built by the flow and balanced by Vt after routing (section 4)
+   * - SRAMs, ports, supply pins, outline, abstract
+     - as in these notes
+     - unchanged
+
+A chip's test flow that shifted release 1.2's chains must be given the new chain file, and it must expect the true
+value on chains 1 and 2.
+
+The Liberty models of both releases are written in the same way (``reports/liberty_arcs.txt`` and
+``reports/liberty_arcs_release_1.2.txt`` of run 27), and section 7.2 gives every worst port arc of both. The arcs
+include the clock's insertion delay, which is 47.0 ps shorter at SS than in release 1.2 (section 4), and the paths
+behind the ports are new. The table gives the worst arcs that moved by more than 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - corner
+     - release 1.2
+     - release 1.3
+   * - ``clk`` to ``dec_valid``, latest
+     - SS
+     - 686.3 ps
+     - 540.8 ps
+   * - ``clk`` to ``dec_valid``, latest
+     - FF
+     - 417.6 ps
+     - 337.3 ps
+   * - stream input hold to ``clk``
+     - SS
+     - 234.8 ps
+     - 182.4 ps
+   * - stream input hold to ``clk``
+     - FF
+     - 146.7 ps
+     - 121.0 ps
+   * - APB input setup to ``pclk``
+     - SS
+     - 391.3 ps
+     - 348.3 ps
+   * - ``clk`` to stream output, earliest
+     - SS
+     - 370.4 ps
+     - 329.1 ps
+   * - ``clk`` to stream output, earliest
+     - FF
+     - 216.1 ps
+     - 194.3 ps
+   * - stream input setup to ``clk``
+     - SS
+     - 289.9 ps
+     - 326.9 ps
+   * - ``pclk`` to APB output, latest
+     - SS
+     - 349.8 ps
+     - 316.9 ps
+
+The stream input setup at SS is the one worst arc that grew. Every other worst arc moved by 20 ps or less, and every
+one of them is shorter than release 1.2's. The pin capacitance of ``clk`` fell from 3.58 to 2.46 fF at SS and that of
+``pclk`` from 9.87 to 4.67 fF, and the cell leakage rose from 1.122 to 1.261 mW at SS and from 0.800 to 0.815 mW at
+FF.
