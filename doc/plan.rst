@@ -1162,7 +1162,7 @@ windows, never both. The capture run therefore meets the two kinds in one stream
 with the uncorrected sector started while the corrected one is still in the pipeline. That a capture under ``MODE`` = 1
 is a window that ``UNCORRECTED`` counts is checked from the model's words and from the counter's step over a sector, not
 in the cycle in which both happen. The RTL's assertions assume a run that starts with a core reset: from an all-ones
-state, an assertion of the input unit fails before the reset has acted. Control mutant 109 of the default draw, engine
+state, an assertion of the input unit fails before the reset has acted. Control mutant 108 of the default draw, engine
 1's ``sum_valid`` stuck at 1, survives because its extra valid beats come only between windows, where ``out_done`` stays
 low without ``score_last`` and the next window's first position empties every bin. It could show at the ports only after
 an ``rst_n`` pulse shorter than specified, since a ``score_last`` left in flight by a core reset is gone after eight
