@@ -988,7 +988,7 @@ The table lists what changed for the chip team.
        M8, V8 and M9 are kept
    * - cells
      - 73,991 routed, of them 252 spares and 406 spare tie cells
-     - the same cells in the same places; ten spares of the register file now carry logic (section 12)
+     - the same cells in the same places; ten spares of the register file now carry logic
    * - scan chains
      - 15,770 flops, chains of 1,971 and 1,972
      - 15,771 flops: the spare flop that holds ``MODE`` enters chain 1 between ``u_regs.active_copy`` and
