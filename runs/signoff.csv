@@ -19,17 +19,17 @@ trellis_detector,wire_length_um,599554
 trellis_detector_e4,bench_cycles,5340
 trellis_detector_e4,bench_engines,4
 trellis_detector_e4,bench_gbps,3.2
-trellis_detector_e4,cell_area_um2,15907
+trellis_detector_e4,cell_area_um2,15805.1
 trellis_detector_e4,core_area_um2,58816.8
 trellis_detector_e4,die_area_um2,59888.9
-trellis_detector_e4,excepted_endpoints,832
-trellis_detector_e4,exceptions,16
+trellis_detector_e4,excepted_endpoints,836
+trellis_detector_e4,exceptions,20
 trellis_detector_e4,gbps_per_engine,0.8
-trellis_detector_e4,hold_slack_ns,0.011026
+trellis_detector_e4,hold_slack_ns,0.009433
 trellis_detector_e4,max_delays_ns,16.25
 trellis_detector_e4,period_ns,1.25
-trellis_detector_e4,power_mw,71.5953
-trellis_detector_e4,setup_slack_ns,0.102643
-trellis_detector_e4,synth_cells,85515
-trellis_detector_e4,timed_endpoints,86969
-trellis_detector_e4,wire_length_um,871028
+trellis_detector_e4,power_mw,71.222
+trellis_detector_e4,setup_slack_ns,0.043007
+trellis_detector_e4,synth_cells,84873
+trellis_detector_e4,timed_endpoints,86972
+trellis_detector_e4,wire_length_um,880292
