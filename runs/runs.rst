@@ -304,3 +304,14 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,708
      - 27_release_1.3_layout.rst
+   * - 28
+     - 4686dbf to deafac9
+     - e4-1.1: the mended RTL laid out anew in e4-1.0's outline with spare cells, whole sign-off with ``--record``
+       (PASS), own checks and hand-off views
+     - +43.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 15,805 (4 engines)
+     - 28_release_e4-1.1_layout.rst
