@@ -1409,11 +1409,11 @@ The derivative ``trellis_detector_e4`` is the released RTL at ``ENGINES`` = 4, w
 release 1.2's ports, pin order, registers and function. It delivers 3.2 Gb/s with eight 64x256 SRAMs, four metric
 banks and four window stores, at 800 MHz. Its ``ID`` reads 0x5444_0003 and ``CONFIG`` reads four engines. The
 released design is not changed by it. The synthesis figures of this section come from ``make trial-e4`` at commit
-b5c8193 (run 16). The layout figures come from the final layout, which run 21 built and signed off from commit 1f18353
-and run 22 rebuilt unchanged from commit ee04487, the release e4-1.0. Sign-off figures are marked (run 21), and those
-of the project's own reports (run 22). Figures of the first layout are marked (run 19). Every sign-off check passed but
-the mutant check, so e4-1.0 is not signed off (the integration notes, section 15.9). The port latency and throughput
-of both derivatives are given in sections 9.6 and 10.2.
+b5c8193 (run 16). The layout figures come from the layout of e4-1.1, the mended RTL laid out anew in e4-1.0's
+outline, which run 28 built and signed off from commit deafac9. Its sign-off figures and those of the project's own
+reports are marked (run 28), and figures of the first layout (run 19). Every sign-off check passes, so e4-1.1 is
+signed off (the integration notes, section 15.9). The port latency and throughput of both derivatives are given in
+sections 9.6 and 10.2.
 
 15.1 Size
 ---------
@@ -1483,8 +1483,9 @@ placement and +210.1 ps after the clock tree (run 19), so nothing was changed.
 The outline follows release 1.0's rule of section 12.1: the standard cells at the size of their scan twins, the
 lockup latch and the SRAMs, with the taps and end caps as a share of the core, fill the core to 46% at 1.4:1. It was
 derived from the netlist of run 16 and is frozen in the floorplan settings (commit ba9d195), so a later netlist no
-longer moves it. The floorplan stage prints the derivation on every run, and runs 19 and 22 repeat run 16's figures. The
-table gives them.
+longer moves it. The floorplan stage prints the derivation on every run. The table gives run 16's figures. The mended
+netlist of run 28 (14,382.7 um2 with scan twins) would derive a core of 287.226 x 204.660 um, and the frozen core is
+kept.
 
 .. list-table::
    :header-rows: 1
@@ -1515,8 +1516,8 @@ of 0.048 um, to put their origin (x = 256.320 um) on the M4 grid. The core keeps
 west and north edges and 1.102 um from the east edge. The die area is within the specification's bound of 59,895 um2.
 
 The rule counts what the synthesized netlist holds, with scan by cell size alone. The scan-enable tree, the
-``scan_out`` buffers, the clock trees, the port buffers and the timing and hold repair are added by layout. The table
-gives the utilization of the core that they reach (run 22).
+``scan_out`` buffers, the clock trees, the port buffers, the spare cells with their ties and the timing and hold
+repair are added by layout. The table gives the utilization of the core that they reach (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1526,16 +1527,16 @@ gives the utilization of the core that they reach (run 22).
      - utilization, taps not counted
      - utilization, taps counted
    * - floorplan
-     - 85,515 (14,417.4 um2)
-     - 45.68%
-     - 45.97%
+     - 84,873 (14,382.7 um2)
+     - 45.62%
+     - 45.91%
    * - routed and repaired
-     - 101,036 (15,907.0 um2)
-     - 48.21%
-     - 48.50%
+     - 99,339 (15,805.1 um2)
+     - 48.04%
+     - 48.33%
 
-Taps and end caps are 5,898 cells of 172.0 um2, and the SRAMs take 21.17% of the core. Sign-off gives the same 48.5%
-(run 21). Release 1.2 fills 51.6% of its core in placed cells and SRAMs (run 14), because its outline was fixed from
+Taps and end caps are 5,898 cells of 172.0 um2, and the SRAMs take 21.17% of the core. Sign-off gives the same 48.3%
+(run 28). Release 1.2 fills 51.6% of its core in placed cells and SRAMs (run 14), because its outline was fixed from
 the smaller netlist of the RTL freeze.
 
 15.3 Floorplan
@@ -1545,7 +1546,7 @@ The floorplan keeps release 1.0's arrangement with two SRAMs in every column. Th
 the die with the crossbar channel between them, and the window stores stand flush with the west and east edges. Each
 column is a stack of two SRAMs, 46.80 um tall with a gap of two halos (4.32 um), 97.92 um in all and centred on the
 die's height. The channel width follows from the rule of section 12.2 for the derivative's netlist. The floorplan
-stage prints it as below (run 22).
+stage prints it as below (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1565,7 +1566,7 @@ stage prints it as below (run 22).
 
 The flanks take the rest of the width: (289.570 - 54.71) / 2 - 2 x 33.25 - 2 x 2.16 = 46.61 um. Every SRAM origin is
 snapped to the M4 grid, so the channel stands 54.69 um wide between the bank columns as placed. The table gives the
-SRAMs as placed, with their lower left corner (run 22).
+SRAMs as placed, with their lower left corner (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1672,9 +1673,9 @@ The south edge is the long edge. It carries the 134 stream pins in the neighbors
 and ``smp_ready``, sample lanes 0 to 7 from the least significant bit, then decision lanes 0 to 7 and ``dec_valid``,
 ``dec_last`` and ``dec_ready``. The floorplan stage spreads them evenly over the 269.57 um between the 10 um corners
 and snaps them to the M5 tracks, so they stand 2.016 um apart with a step of 2.064 um at 30 of the 133 gaps, from
-x = 9.996 um to x = 279.564 um (run 22). The boundary between sample and decision pins falls at x = 144.78 um, on the
+x = 9.996 um to x = 279.564 um (run 28). The boundary between sample and decision pins falls at x = 144.78 um, on the
 channel's centre line. The west edge keeps the core clock, reset and scan pins south of the west window stores
-(y = 9.996 to 52.284 um) and the APB pins north of them (y = 154.524 to 196.812 um) (run 22). The integration notes,
+(y = 9.996 to 52.284 um) and the APB pins north of them (y = 154.524 to 196.812 um) (run 28). The integration notes,
 section 15.2, list the pins.
 
 15.4 Timing exceptions at four engines
@@ -1760,10 +1761,12 @@ every exception, with the clocks at its two ends and what proves that it is safe
 
 The exceptions of the flow's constraints serve synthesis and layout alone, in which ``scan_en`` and ``test_mode`` are
 left free. Sign-off reads the mode constraints, which fix both ports and keep only the exceptions of the interface.
+It counts 20 exceptions: the 16 commands of the eight interface rows, each a maximum delay and a hold false path, and
+the four case analyses that fix ``scan_en`` and ``test_mode`` in ``func`` and ``shift``.
 
-On the derivative's final layout sign-off's exception check passed 3 of 3 items and its check of unconstrained paths
-19 of 19 (runs 21 and 22). Every exception has its written reason and matches paths in some mode. The exceptions cover
-832 endpoints at four engines against 840 at three (sign-off figure ``excepted_endpoints``, runs 21 and 18).
-The crossing check passed 7 of 7 items and the slack check 42 of 42 in both modes (runs 21 and 22). The crossing check
+On the derivative's layout sign-off's exception check passed 3 of 3 items and its check of unconstrained paths 19 of
+19 (run 28). Every exception has its written reason and matches paths in some mode. The exceptions cover 836 endpoints
+at four engines, as at three (sign-off figure ``excepted_endpoints``, runs 28 and 27). The crossing check passed 7 of
+7 items and the slack check 42 of 42 in both modes (run 28). The crossing check
 judges structure only. It left the shift mode unsearched, listed the test-mode bypass of the resets with its reason but
 did not verify it, and left the stability of held data to the bench.
