@@ -1015,20 +1015,20 @@ and the cell leakage (1.122 mW at SS, 0.800 mW at FF) are release 1.1's.
 15. Four-engine derivative
 ==========================
 
-``trellis_detector_e4`` is the four-engine derivative of release 1.2. It holds the released detector at ``ENGINES`` =
-4 as the instance ``u_detector`` under a top of its own, with release 1.2's ports, pin order, registers and ``ID``. It
+``trellis_detector_e4`` is the four-engine derivative of the detector. It holds the detector at ``ENGINES`` = 4 as
+the instance ``u_detector`` under a top of its own, with release 1.2's ports, pin order, registers and ``ID``. It
 delivers 3.2 Gb/s with eight 64x256 SRAMs. It is a macro of its own with a larger outline, so a chip that takes it in
-place of release 1.2 must change its floorplan, and nothing of release 1.2's layout is reused. Release e4-1.0 is commit
-ee04487. Its layout was built and signed off from a clean checkout of commit 1f18353 in run 21, and rebuilt unchanged
-(DEF SHA-256 5140031a...) from e4-1.0 in run 22, which also ran the project's own checks and wrote the hand-off
-views. Sign-off figures are marked (run 21), and the figures of the project's reports and of the views (run 22). Every
-sign-off check passes but the mutant check, so e4-1.0 is not signed off (section 15.9).
+place of release 1.2 must change its floorplan, and nothing of release 1.2's layout is reused. Release e4-1.1 carries
+the RTL of release 1.3, whose changes at the ports section 16 lists, laid out anew in e4-1.0's outline with e4-1.0's
+pins and with spare cells for a later change in metal alone. Run 28 built its layout and signed it off on commit
+deafac9, then ran the project's own checks and wrote the hand-off views on the same layout. Figures come from run 28
+where no other run is named. Every sign-off check passes, so e4-1.1 is signed off (section 15.9).
 
 15.1 Differences from release 1.2
 ---------------------------------
 
 The function, the modes, the clocks, the port budgets and the rules for the chip of sections 4 to 6 are those of
-release 1.2. The table lists what differs.
+release 1.3. The table lists what differs from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1053,13 +1053,13 @@ release 1.2. The table lists what differs.
      - 287.388 x 204.660 um, 1.08 um inside the die on the south, west and north and 1.102 um on the east
    * - synthesized cells
      - 62,617
-     - 85,515 (run 16, repeated in run 21)
+     - 84,873 (run 28; 85,515 in the trial synthesis of run 16)
    * - routed standard cells, without taps, end caps and fill
      - 73,991
-     - 101,036 (run 21)
+     - 99,339, with 288 spare cells and their ties (run 28)
    * - scan flops and chains
      - 15,771 in chains of 1,971 to 1,973
-     - 20,623 in chains of 2,577 and 2,578 (run 22)
+     - 20,623 in chains of 2,577 and 2,578 (run 28)
    * - ``ID``, ``CONFIG``
      - 0x5444_0003, 0x0000_0003
      - 0x5444_0003, 0x0000_0004
@@ -1070,7 +1070,7 @@ with taps and end caps taking 0.32% of the core, which gives 287.388 x 204.660 u
 on every side (289.548 x 206.820 um) and 0.022 um more on the east, so that the east window stores, which stand flush
 with the die edge at x = 256.320 um, lie on the M4 grid. The die area is within the specification's bound of 59,895
 um2. The outline is frozen in the floorplan settings, and the specification, section 15.2, gives the derivation. The
-placed cells, taps and SRAMs fill 45.97% of the core at the floorplan and 48.50% after routing and repair (run 22).
+placed cells, taps and SRAMs fill 45.91% of the core at the floorplan and 48.33% after routing and repair (run 28).
 
 15.2 Pins
 ---------
@@ -1079,7 +1079,7 @@ The pins keep release 1.2's edges, layers, shapes and order. The 134 stream pins
 evenly from x = 10 um to x = 279.57 um, 10 um from each corner, and snapped to the M5 tracks. Adjacent pins are
 therefore 2.016 um apart (42 tracks), with a step of 2.064 um (43 tracks) at 30 of the 133 gaps. The boundary between
 sample and decision lanes falls at x = 144.78 um, on the die's centre line. The table lists the pin centres of the
-south edge from west to east (run 22).
+south edge from west to east (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1192,7 +1192,7 @@ south edge from west to east (run 22).
 
 The west edge (M4) keeps its two groups. The core group lies below the west window stores at a spacing of 2.208 or
 2.256 um, and the APB group above them at a spacing of 0.480 or 0.528 um. The table lists the pin centres from south
-to north (run 22).
+to north (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1260,13 +1260,14 @@ to north (run 22).
 
 ``make e4-views`` writes every pin with its place along its edge, name, direction, edge, layer and centre to
 ``build/e4/views/trellis_detector_e4_pins.csv``, from which the tables were read. Every position is that of the first
-layout (run 19). The floorplan check found every port on its edge and no south pin out of order (run 22).
+layout (run 19), and run 28's pin file gives every pin at the same place. The floorplan check found every port on its
+edge and no south pin out of order on e4-1.0's layout (run 22).
 
 15.3 Supply and static drop
 ---------------------------
 
 The supply pins are the M7 straps of the block's grid, 0.544 um wide, running north to south from y = 1.071 um to
-y = 205.749 um, with the two nets alternating every 5.4 um. The table gives the straps of the abstract (run 22).
+y = 205.749 um, with the two nets alternating every 5.4 um. The table gives the straps of the abstract (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1291,7 +1292,7 @@ The chip's M8 straps are assumed as for release 1.2 (section 9.2): a pitch of 21
 y = 5.4 + 21.6 k um and ``VSS`` at y = 16.2 + 21.6 k um, each joined by vias to every M7 strap of its net that it
 crosses. Over the derivative's height that is 10 ``VDD`` and 9 ``VSS`` straps, and the grid stage lists a source at
 each crossing, 260 for ``VDD`` and 243 for ``VSS``, in ``signoff/power_sources_e4.toml``. Sign-off's IR check drew
-its sources from that list, and the grid stage rebuilt it unchanged (run 21). A chip grid with a coarser M8 pitch or
+its sources from that list, and the grid stage rebuilt it unchanged (run 28). A chip grid with a coarser M8 pitch or
 fewer vias must judge the drop again.
 
 The block's share of the static drop is 3% per rail, measured from its M7 pins, and the chip's grid above M7 must keep
@@ -1304,13 +1305,13 @@ they are estimates.
 
    * - figure at TT
      - release 1.2
-     - derivative (run 21)
+     - derivative (run 28)
    * - static drop, ``VDD`` and ``VSS``
      - 0.59% (4.2 mV) at worst
-     - 0.656% (4.59 mV) and 0.680% (4.76 mV)
+     - 0.736% (5.15 mV) and 0.639% (4.47 mV)
    * - power of the workload run
      - 54.0 mW
-     - 71.6 mW
+     - 71.2 mW
    * - of which the SRAMs
      - 32.2 mW
      - 43.0 mW
@@ -1347,7 +1348,7 @@ section 10.2.
 The throughput at four engines was measured on the RTL by ``make bench ENGINES=4`` in run 18, in which every sector
 that the bench checks met the latency of the table. Sign-off's bench on the derivative's top measured the same 3.2 Gb/s
 over 5,340 cycles of the workload, and its netlist simulation passed every bench run on the synthesized and the routed
-netlist, 22 of 22 items (run 21).
+netlist, 24 of 24 items (run 28).
 The register map and every access rule are release 1.2's (the interface specification, section 3). ``ID`` reads
 0x5444_0003 and ``CONFIG`` reads 4 in ``ENGINES`` (bits 3 to 0), so firmware tells the two macros apart by
 ``CONFIG``.
@@ -1360,11 +1361,12 @@ chosen by the layout trials of run 20. The tree is built for no skew on purpose 
 sinks within 25 um, and every clock gate that sees more than 40 ps of slew at SS by the placement estimate gets a
 buffer of its own near its clock pin. The ECO stage then balances the routed trees by Vt. A tree buffer whose branch
 holds an early register takes a slower Vt of the same footprint, as long as no register below it passes the latest.
-Branches that clock an SRAM are left as built, and no wire moves. On the derivative this slows 15 buffers of ``clk``
-and 2 of ``pclk`` (run 20).
+Branches that clock an SRAM are left as built, and no wire moves. On e4-1.1 this slows 7 buffers of ``clk`` and 3 of
+``pclk`` (run 28). The clock-tree stage also gives every port that meets logic a buffer of its own (116 ports) and
+holds the 117 buffers and inverters that placement had already put at a port.
 
 The table gives the project's clock report on the routed layout, in which each arrival is midway between the early
-and the late one of its corner (run 22).
+and the late one of its corner (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -1372,17 +1374,17 @@ and the late one of its corner (run 22).
    * - figure
      - value
    * - register arrivals of ``clk`` at SS, earliest, mean and latest
-     - 266.5, 280.0 and 292.5 ps, a spread of 26.0 ps (20,544 registers)
+     - 259.6, 271.0 and 286.2 ps, a spread of 26.6 ps (20,544 registers)
    * - register arrivals of ``clk`` at TT
-     - 199.5, 211.6 and 222.9 ps, a spread of 23.5 ps
+     - 197.3, 206.5 and 219.0 ps, a spread of 21.7 ps
    * - register arrivals of ``clk`` at FF
-     - 163.8, 175.6 and 187.7 ps, a spread of 23.9 ps
+     - 163.7, 172.7 and 185.5 ps, a spread of 21.7 ps
    * - register arrivals of ``pclk`` at SS, TT and FF
-     - 129.7 to 133.5 ps (3.7 ps), 95.0 to 100.8 ps (5.8 ps), 75.9 to 85.6 ps (9.7 ps), 91 registers
+     - 140.2 to 146.1 ps (5.8 ps), 105.1 to 115.7 ps (10.6 ps), 87.0 to 100.0 ps (13.0 ps), 93 registers
    * - worst clock slew at TT
-     - 24.8 ps at a register, 45.0 ps at a clock gate (engine 3's ``u_gate_run``), 30.0 ps at an SRAM
+     - 22.5 ps at a register, 43.9 ps at a clock gate (the input unit's ``u_gate_row``), 30.2 ps at an SRAM
    * - SRAM clock advance, least over the eight SRAMs
-     - 50.9 ps at FF and 86.2 ps at SS (engine 2's window store), against at least 40 ps at FF
+     - 46.5 ps at FF and 73.9 ps at SS (bank 0), against at least 40 ps at FF
 
 The next table sets the derivative's trees against release 1.2's. Release 1.2's clock report figures at TT come from
 its layout rebuilt and measured by the same script (run 19), and its sign-off figures from run 14.
@@ -1395,45 +1397,46 @@ its layout rebuilt and measured by the same script (run 19), and its sign-off fi
      - derivative
    * - spread and mean of ``clk`` register arrivals at TT (clock report)
      - 24.8 ps, 219.6 ps
-     - 23.5 ps, 211.6 ps (run 22)
+     - 21.7 ps, 206.5 ps
    * - worst clock-pin slew at TT (clock report)
      - 58.3 ps at a register
-     - 45.0 ps at a clock gate (run 22)
+     - 43.9 ps at a clock gate
    * - clock latency of ``clk`` at SS (sign-off)
      - 296.6 ps
-     - 280.7 ps (run 21)
+     - 271.1 ps
    * - clock skew, port skew (sign-off)
      - 29.5 ps, 16.7 ps
-     - 27.1 ps, 14.8 ps (run 21)
+     - 26.4 ps, 13.7 ps
    * - clock slew at TT, worst register clock pin (sign-off)
      - 58.1 ps
-     - 24.9 ps (run 21)
+     - 22.2 ps
 
 Port delays count from the mean clock arrival at the registers, as in section 6. Sign-off puts it 280.7 ps after the
-``clk`` port at SS (run 21), against 290 ps in release 1.0's run 06. Sign-off allows 60 ps of clock slew at the
-register clock pins, and the worst clock gate stays 15 ps below that.
+``clk`` port at SS, against 290 ps in release 1.0's run 06. Sign-off allows 60 ps of clock slew at the register clock
+pins, and the worst clock gate stays 16 ps below that. The ``pclk`` tree spreads over 10.6 ps at TT against release
+1.2's 5.8 ps, and its port registers lie within 4.5 ps of their mean at every corner.
 
 The table gives the slack of the repaired layout against the budgets of section 6, by sign-off's slack check, which
-passed 42 of 42 items in both modes (run 21), and by the router's timer (run 22).
+passed 42 of 42 items in both modes, and by the router's timer with its own extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - sign-off (run 21)
-     - router's timer (run 22)
+     - sign-off
+     - router's timer
    * - setup slack at SS, TT and FF
-     - +102.6, +297.3 and +385.2 ps
-     - +92.9 ps at SS
+     - +43.0, +283.6 and +371.9 ps
+     - +28.9 ps at SS
    * - hold slack at FF, TT and SS
-     - +11.0, +14.5 and +23.9 ps
-     - +11.5 ps at FF
+     - +9.4, +15.4 and +27.7 ps
+     - +9.0 ps at FF
    * - worst setup path at SS
-     - input unit, position 3: ``distance[10][3]`` to ``record[43]``
-     - the same path
+     - input unit, position 1: ``distance[10][3]`` to ``record[43]``
+     - input unit, position 1: ``distance[7][1]`` to ``record[28]``
    * - worst hold path at FF
-     - engine 1's event scorer, a scan input (``rank1_q[3][2]`` to ``rank1_q[3][1]``)
-     - engine 3's soft output (``lane_word[163]`` to ``lane_word[98]``)
+     - ``pwdata[6]`` to the bridge's ``write_data[6]``
+     - the same path
 
 The release's worst setup path is the same branch metric in position 2, at +78.6 ps. Paths through the SRAMs rest on
 their typical-only view, so their figures are estimates.
@@ -1441,11 +1444,11 @@ their typical-only view, so their figures are estimates.
 15.6 Scan chains
 ----------------
 
-The chains hold 20,623 scan flops, 20,540 on ``clk`` and 83 on ``pclk`` (run 22). Chain 0 starts with the 83 ``pclk``
+The chains hold 20,623 scan flops, 20,540 on ``clk`` and 83 on ``pclk`` (run 28). Chain 0 starts with the 83 ``pclk``
 flops, passes through the lockup latch and continues with ``clk`` flops, as in release 1.2. Chains 0 to 6 hold 2,578
-flops and show the true value at ``scan_out``, and chain 7 holds 2,577 flops and shows the complement. The 12
-synchronizer flops are on no chain. The scan shift simulation passed all eight chains of the routed netlist in 8,119
-shift cycles at 100 MHz (run 22). ``make e4-views`` writes the chain file ``trellis_detector_e4_chains.tsv``.
+flops and show the true value at ``scan_out``, and chain 7 holds 2,577 flops and shows the complement. The 14
+synchronizer flops and the 32 spare flops are on no chain. The scan shift simulation passed all eight chains of the routed netlist in 8,119
+shift cycles at 100 MHz (run 28). ``make e4-views`` writes the chain file ``trellis_detector_e4_chains.tsv``.
 
 15.7 Hand-off views
 -------------------
@@ -1475,12 +1478,12 @@ shift cycles at 100 MHz (run 22). ``make e4-views`` writes the chain file ``trel
    * - scan chains
      - ``trellis_detector_e4_chains.tsv``
 
-The abstract is checked as in section 8, but not compared with release 1.2's, since the outline differs. In run 22 it
+The abstract is checked as in section 8, but not compared with release 1.2's, since the outline differs. In run 28 it
 obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103 signal pins
 on M4, 134 on M5, and 26 ``VDD`` and 27 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
 
 The Liberty models are written as in section 7. The table gives the worst arc of each port group in each model (run
-22), read as in section 7.2, beside release 1.2's. ``paddr[0]`` and ``paddr[1]`` are not read and have no arcs.
+28), read as in section 7.2, beside release 1.2's. ``paddr[0]`` and ``paddr[1]`` are not read and have no arcs.
 
 .. list-table::
    :header-rows: 1
@@ -1492,63 +1495,66 @@ The Liberty models are written as in section 7. The table gives the worst arc of
      - release 1.2, SS and FF
    * - stream inputs
      - setup to ``clk`` rising
-     - 280.5 ps (``smp_valid``)
-     - 148.3 ps (``smp_valid``)
+     - 292.5 ps (``smp_valid``)
+     - 155.3 ps (``smp_valid``)
      - 289.9 ps, 154.2 ps
    * - stream inputs
      - hold to ``clk`` rising
-     - 211.4 ps (``smp_data[7]``)
-     - 136.5 ps (``smp_data[10]``)
+     - 189.4 ps (``smp_data[7]``)
+     - 127.1 ps (``smp_data[32]``)
      - 234.8 ps, 146.7 ps
    * - stream outputs
      - ``clk`` to output, latest
-     - 667.8 ps (``dec_valid``)
-     - 372.3 ps (``dec_valid``)
+     - 698.8 ps (``dec_valid``)
+     - 430.7 ps (``dec_valid``)
      - 686.3 ps, 417.6 ps
    * - stream outputs
      - ``clk`` to output, earliest
-     - 363.4 ps (``dec_data[4]``)
-     - 213.7 ps (``dec_data[2]``)
+     - 367.9 ps (``dec_data[1]``)
+     - 223.2 ps (``dec_data[1]``)
      - 370.4 ps, 216.1 ps
    * - APB inputs
      - setup to ``pclk`` rising
-     - 512.9 ps (``paddr[11]``)
-     - 223.4 ps (``paddr[11]``)
+     - 494.2 ps (``paddr[2]``)
+     - 222.2 ps (``paddr[2]``)
      - 391.3 ps, 174.7 ps
    * - APB inputs
      - hold to ``pclk`` rising
-     - 65.9 ps (``pwdata[30]``)
-     - 43.7 ps (``pwdata[30]``)
+     - 90.1 ps (``pwdata[12]``)
+     - 63.4 ps (``pwdata[6]``)
      - 73.0 ps, 44.6 ps
    * - APB outputs
      - ``pclk`` to output, latest
-     - 350.0 ps (``pready``)
-     - 188.4 ps (``pready``)
+     - 444.3 ps (``pready``)
+     - 235.9 ps (``pready``)
      - 349.8 ps, 184.9 ps
    * - APB outputs
      - ``pclk`` to output, earliest
-     - 223.8 ps (``prdata[25]``)
-     - 124.0 ps (``prdata[25]``)
+     - 287.3 ps (``prdata[17]``)
+     - 161.7 ps (``prdata[17]``)
      - 226.6 ps, 121.0 ps
    * - ``clk``, ``pclk``
      - pin capacitance
-     - 2.46 fF, 9.81 fF
-     - 2.96 fF, 10.31 fF
+     - 2.46 fF, 2.69 fF
+     - 2.96 fF, 3.18 fF
      - 3.58 and 9.87 fF, 4.03 and 10.33 fF
    * - block
      - cell leakage
-     - 1.744 mW
-     - 1.092 mW
+     - 1.719 mW
+     - 1.091 mW
      - 1.122 mW, 0.800 mW
 
-The APB input setup is 121.6 ps longer than release 1.2's at SS and 48.7 ps longer at FF. Every other arc is shorter
-than release 1.2's or at most 3.5 ps longer.
+Every APB arc is longer than release 1.2's: the input setup by 102.9 ps at SS and 47.5 ps at FF, the input hold by
+17.1 and 18.8 ps, and the outputs by up to 94.5 ps at SS (``pready``, latest) and 51.0 ps at FF. The latest ``clk`` to
+``dec_valid`` is 12.5 ps longer at SS and 13.1 ps at FF, and the earliest stream output 7.1 ps longer at FF. Every
+other arc is shorter than release 1.2's or at most 2.6 ps longer, and the larger block leaks more. A chip must time
+the derivative's APB ports again with these models.
 
 ``make e4-handoff`` gathers into ``build/e4/views/reports`` the reports of the last ``make e4-signoff`` on the same
 layout: the sign-off report and summary, the scan shift and four-state simulations, the Vt mix, the clock report, the
 bank-to-stream report with the channel use, the worst paths, the add-compare-select loops, the utilization, the abstract
 check and the worst port arcs of both Liberty models. It fails when a report is missing or older than the layout. Run
-22 gathered every one of them.
+28 gathered every one of them.
 
 15.8 Release 1.2 alongside
 --------------------------
@@ -1559,9 +1565,9 @@ derivative's build lies in ``build/e4`` with a sign-off configuration of its own
 15.9 Sign-off state
 -------------------
 
-Release e4-1.0 is not signed off. Its layout passed every check of the sign-off command but the mutant check, 28
-checks in run 21 and 29 in run 22, where the record check repeated the 19 recorded figures. The mutant check failed
-in both runs in the same way. The table gives the state of each group of checks.
+Release e4-1.1 is signed off. Its layout passed every check of the sign-off command with ``--record`` in run 28, 29
+checks, and the project's own checks passed on the same layout. The release bars are not yet applied. The table gives
+the state of each group of checks.
 
 .. list-table::
    :header-rows: 1
@@ -1569,31 +1575,27 @@ in both runs in the same way. The table gives the state of each group of checks.
    * - checks
      - state
    * - mutants
-     - failed: 23 of the 30 mutants of the four-engine draw are caught, against 85%, and 19 of 20 control mutants (runs
-       21 and 22). The testbench extended at four engines catches 25 of 30 and 20 of 20 (run 24). The five survivors
-       cannot be caught at the ports within the specification, and the item stands on the pending list
+     - passed: 26 of the 30 mutants of the four-engine draw are caught, against 85%, and 20 of 20 control mutants. The
+       four survivors cannot be caught at the ports within the specification (the specification, section 10.4)
    * - bench, coverage, netlist simulation
-     - passed: 15 of 15 bench items, lines 99.69% and branches 98.89%, 22 of 22 netlist items (run 21)
+     - passed: 16 of 16 bench items, lines 99.69% and branches 98.90%, 24 of 24 netlist items
    * - equivalence, crossings, slack, clocks, electrical rules, constraints and exceptions
-     - passed (runs 21 and 22). Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and one compare point
-       rests on 20,000 random cycles. The crossing check did not search the shift mode, and left the stability of the
-       held data to the bench
+     - passed. Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and two compare points rest on 20,000
+       random cycles. The crossing check did not search the shift mode, and left the stability of the held data to the
+       bench
    * - grid, IR drop, power
-     - passed (runs 21 and 22). The figures rest on the SRAM's typical-only view and are estimates, and the power
-       leaves out glitches
+     - passed. The figures rest on the SRAM's typical-only view and are estimates, and the power leaves out glitches
    * - placement, routing, DRC, LVS, goals
-     - passed (runs 21 and 22). The DRC deck ran on 122 of the die's 609 windows, LVS traced the metal to the cells'
-       pins without extracting devices, and the die is 59,889 um2 against at most 59,895 um2
+     - passed. The DRC deck ran on 122 of the die's 609 windows, LVS traced the metal to the cells' pins without
+       extracting devices, and the die is 59,889 um2 against at most 59,895 um2
    * - antennas
      - not judged, since the kit has no antenna rules
    * - project's own checks
-     - passed on the final layout: scan shift, four-state reset, Vt mix (3.7% SLVT), clock report, add-compare-select
-       loops, bank-to-stream report, utilization, floorplan check, abstract and Liberty checks (run 22)
+     - passed on the final layout: scan shift, four-state reset, Vt mix (3.9% SLVT), clock report, add-compare-select
+       loops, bank-to-stream report, utilization, abstract and Liberty checks
 
-The seven survivors lie in the correlators of engines 1 and 2, the pick of stream register 6, the APB reset of the
-bridge's draining flag, the core reset of the input unit's present flag and one in-flight count of the register file.
-The bench's sectors in the workload run start on engine 0, so engines 1 to 3 decode corrected windows only in the
-syndromes and short_last runs, which fits the first four. The other three were not traced.
+The survivors lie in the pick of stream register 6, engine 1's scorer limit, the core reset of the input unit's
+``present`` flag and engine 2's ranker compare.
 
 16. Changes from release 1.2 to release 1.3
 ===========================================
