@@ -513,31 +513,30 @@ check of the last whole sign-off of each product, runs 27 and 28, unless another
      - the mask report and the scan shift simulation in run 14
      - pass; the spare flop's scan enable branch stays below M5, and 8 of 8 chains shift
    * - D1
-     - bank-to-stream report and channel use over the channel (54.7 x 97.9 um) in run 22
-     - pass; 2,944 ends, worst slack +801.7 ps, median +890.5 ps, wire share 0.4% to 29.0% (median 9.0%), and channel
-       use at most 69.9% (M3), 62.1% on M4 (run 22). Release 1.2 gave 2,208 ends, +873.2 ps and 66.5% (M3). The worst
-       bank is bank 1 and the worst stream register ``g_stream[7]`` (run 22)
+     - bank-to-stream report and channel use over the channel (54.7 x 97.9 um) in run 28
+     - pass; 2,944 ends, worst slack +783.3 ps, median +872.5 ps, wire share 1.5% to 30.3% (median 10.4%), and channel
+       use at most 78.2% (M3), 70.1% on M4 (run 28). Release 1.2 gave 2,208 ends, +873.2 ps and 66.5% (M3). The worst
+       bank is bank 1 and the worst stream register ``g_stream[9]`` (run 28)
    * - D2
-     - the bank-to-stream report's table by engine in run 22, sign-off's slack check in run 21
-     - pass; every window-store read and read-out path is at +269.5 ps or more (run 22). Engine 2's read-out crosses the
-       channel to an output register (``u_output.sector_q[5]``) at +462.8 ps, and the read-outs of engines 0, 1 and 3
-       enter it to the output unit's gate at +508.7, +521.3 and +375.6 ps (run 22). The slack check passed 42 of 42
-       items, with +102.6 ps of setup slack at SS and +11.0 ps of hold slack at FF (run 21)
+     - the bank-to-stream report's table by engine and sign-off's slack check in run 28
+     - pass; every window-store read and read-out path is at +281.7 ps or more (run 28). The read-outs of engines 0 and
+       1 enter the channel to the output unit's gate at +433.0 and +436.7 ps, and those of engines 2 and 3 enter it to
+       an output register (``u_output.sector_q[6]``) at +477.9 and +431.4 ps. The slack check passed 42 of 42 items,
+       with +43.0 ps of setup slack at SS and +9.4 ps of hold slack at FF (run 28)
    * - D3
-     - sign-off's IR check in run 21
-     - pass; 0.656% on ``VDD`` and 0.680% on ``VSS`` (4.76 mV) against 3%, from 260 ``VDD`` and 243 ``VSS`` sources, at
-       the workload's power at TT with the limits' 3 mW for each SRAM (run 21). The figures rest on the typical-only
+     - sign-off's IR check in run 28
+     - pass; 0.736% on ``VDD`` (5.15 mV) and 0.639% on ``VSS`` against 3%, from 260 ``VDD`` and 243 ``VSS`` sources, at
+       the workload's power at TT with the limits' 3 mW for each SRAM (run 28). The figures rest on the typical-only
        SRAM view, so they are estimates
    * - D4
-     - the clock report in run 22, sign-off's slack check in run 21
-     - pass; least SRAM advance 50.9 ps at FF and 86.2 ps at SS, both at engine 2's window store (run 22), and hold at
-       FF passed everywhere, +11.0 ps at worst (run 21). The hold figures at SRAM pins rest on the typical-only view, so
-       they are estimates
+     - the clock report and sign-off's slack check in run 28
+     - pass; least SRAM advance 46.5 ps at FF and 73.9 ps at SS, both at bank 0, and hold at FF passed everywhere,
+       +9.4 ps at worst (run 28). The hold figures at SRAM pins rest on the typical-only view, so they are estimates
    * - D5
-     - the utilization report and the floorplan check in run 22, sign-off's goal check in run 21
-     - pass; 45.97% of the core with taps at the floorplan and 48.50% after routing and repair, with 101,036 routed
-       standard cells against 85,515 synthesized (run 22). The die of 59,888.9 um2 meets the goal of at most 59,895
-       um2 (run 21)
+     - the utilization report and sign-off's goal check in run 28, the floorplan check in run 22
+     - pass; 45.91% of the core with taps at the floorplan and 48.33% after routing and repair, with 99,339 routed
+       standard cells against 84,873 synthesized (run 28). The die of 59,888.9 um2 meets the goal of at most 59,895
+       um2 (run 28), and the floorplan check passed on e4-1.0's layout in the same outline (run 22)
    * - T1, T2
      - ``test=engines`` in runs 24 and 25
      - pass at three, four and five engines; every engine starts sectors and decodes corrected, erasure-corrected and
