@@ -19,7 +19,8 @@ flops, so the change could not be made on release 1.2's layout in metal alone. R
 project's flow in release 1.0's outline, with release 1.0's floorplan scripts, pins and power grid. Sign-off judges its
 pins, their order and its outline frozen against release 1.2's layout, and its abstract is equal to release 1.2's, so a
 chip built with release 1.2 takes it without changing its floorplan. Its masks differ from release 1.2's (section 11).
-Figures come from run 27 of the run records (commit cc8501c), whose whole sign-off passed, unless another run is named.
+Release 1.3 is commit bbe013c, whose release run (run 29) passed under the release bars on the same layout. Figures
+come from run 27 of the run records (commit cc8501c), whose whole sign-off passed, unless another run is named.
 
 Release 1.2 was made on release 1.1's layout in metal alone, and release 1.1 was a functional change on release 1.0's
 layout (commit ffd721c). Sections 13, 14 and 16 list what each release changed. Figures of release 1.2 come from runs
