@@ -1567,8 +1567,9 @@ derivative's build lies in ``build/e4`` with a sign-off configuration of its own
 -------------------
 
 Release e4-1.1 is signed off. Its layout passed every check of the sign-off command with ``--record`` in run 28, 29
-checks, and the project's own checks passed on the same layout. The release bars are not yet applied. The table gives
-the state of each group of checks.
+checks, and the project's own checks passed on the same layout. Run 29, the release run on commit 29dd6ed, passed
+under the release bars with 30 checks and every recorded figure repeated. The table gives the state of each group of
+checks.
 
 .. list-table::
    :header-rows: 1

@@ -315,3 +315,13 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 15,805 (4 engines)
      - 28_release_e4-1.1_layout.rst
+   * - 29
+     - bbe013c, 29dd6ed
+     - release 1.3 and e4-1.1: whole sign-offs with ``--release`` (PASS, every recorded figure repeated), own checks
+     - +59.9, +43.0
+     - 0
+     - +7.7, +9.4
+     - 0
+     - 0
+     - 11,708, 15,805 (4 engines)
+     - 29_releases_1.3_e4-1.1.rst
