@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 05: layout and sign-off of the second review's RTL
-=====================================================
+======================================================
 
 The second design review (findings S1 to S5) and the review of its fixes (R1 to R3) changed the correlator's error
 signal and ranking, the engine's warm-up and soft output, the core reset's entry and the register file after the RTL

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 10: release 1.1 with the clock skew of release 1.0
-=====================================================
+======================================================
 
 Release 1.1 as signed off in runs 08 and 09 read a clock skew of 41 ps against release 1.0's 31 ps. This run is the
 whole sign-off, from a clean checkout of commit 1e2b936, of the change stage that hangs the new clock gates where the

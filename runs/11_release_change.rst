@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 11: release 1.1 with the clock skew of release 1.0
-=====================================================
+======================================================
 
 This run is the whole sign-off of release 1.1 from a clean checkout of commit 673c7e3, with
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, then ``make handoff THREADS=8`` and ``make route-picture THREADS=8``
