@@ -5,6 +5,7 @@
 module apb_bridge (
     input  logic        pclk,
     input  logic        presetn_sync,
+    input  logic        presetn_next,
     input  logic        ready_enable,
     input  logic        test_mode,
 
@@ -78,7 +79,10 @@ module apb_bridge (
     logic cut_off;
     logic respond;
 
-    assign take         = psel && !req && !draining && !responding;
+    // No transfer is taken on the edge before the registers take the reset.
+    // Its request would go out, and the reset would then drop the transfer
+    // while the master still holds it, so it would be taken a second time.
+    assign take         = psel && presetn_next && !req && !draining && !responding;
     assign local_access = paddr[11:2] == BSTATUS_ADDRESS[11:2];
 
     // Refused at once while the core is seen in reset

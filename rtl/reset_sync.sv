@@ -8,7 +8,8 @@ module reset_sync #(
     input  logic clk,
     input  logic reset_in_n,
     input  logic test_mode,
-    output logic reset_out_n
+    output logic reset_out_n,
+    output logic reset_next_n
 );
 
     logic [1:0] stage_q;
@@ -45,5 +46,10 @@ module reset_sync #(
 
     assign bypass_n    = test_mode && reset_in_n;
     assign reset_out_n = stage_q[1] || bypass_n;
+
+    // The first stage gives the output of the next edge, so logic on the
+    // same clock can see a reset one edge before it takes it. It settles
+    // for a whole period less that logic's delay. Test mode never holds it.
+    assign reset_next_n = stage_q[0] || test_mode;
 
 endmodule

@@ -42,24 +42,27 @@ module trellis_detector #(
     logic core_rst_n;
     logic apb_ready_n;
     logic apb_rst_n;
+    logic apb_next_n;
 
     // The core reset enters and leaves on a clk edge
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_core_reset (
-        .clk         (clk),
-        .reset_in_n  (rst_n),
-        .test_mode   (test_mode),
-        .reset_out_n (core_rst_n)
+        .clk          (clk),
+        .reset_in_n   (rst_n),
+        .test_mode    (test_mode),
+        .reset_out_n  (core_rst_n),
+        .reset_next_n ()
     );
 
     // presetn clears this synchronizer without a clock, and its output gates
     // pready alone
     reset_sync u_apb_reset (
-        .clk         (pclk),
-        .reset_in_n  (presetn),
-        .test_mode   (test_mode),
-        .reset_out_n (apb_ready_n)
+        .clk          (pclk),
+        .reset_in_n   (presetn),
+        .test_mode    (test_mode),
+        .reset_out_n  (apb_ready_n),
+        .reset_next_n ()
     );
 
     // The bridge's registers take the reset through two more stages, so that
@@ -68,10 +71,11 @@ module trellis_detector #(
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_bridge_reset (
-        .clk         (pclk),
-        .reset_in_n  (apb_ready_n),
-        .test_mode   (test_mode),
-        .reset_out_n (apb_rst_n)
+        .clk          (pclk),
+        .reset_in_n   (apb_ready_n),
+        .test_mode    (test_mode),
+        .reset_out_n  (apb_rst_n),
+        .reset_next_n (apb_next_n)
     );
 
     // ------------------------------------------------------------------------
@@ -111,6 +115,7 @@ module trellis_detector #(
     apb_bridge u_bridge (
         .pclk              (pclk),
         .presetn_sync      (apb_rst_n),
+        .presetn_next      (apb_next_n),
         .ready_enable      (apb_ready_n),
         .test_mode         (test_mode),
         .paddr             (paddr),

@@ -86,7 +86,7 @@ reason = "test_mode drives the resets straight from the ports while shifting"
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "outside resets: rst_n enters only the first stage of the core reset synchronizer, which passes both edges; presetn clears the APB reset synchronizer, whose output gates pready alone and enters a second, sampled synchronizer, so that every bridge register takes both the assertion and the release on one pclk edge"
+reason = "outside resets: rst_n enters only the first stage of the core reset synchronizer, which passes both edges; presetn clears the APB reset synchronizer, whose output gates pready alone and enters a second, sampled synchronizer, so that every bridge register takes both the assertion and the release on one pclk edge, and whose first stage keeps the bridge from taking a transfer on the edge before"
 
 [[crossing]]
 scheme = "synchroniser"
