@@ -32,6 +32,9 @@ PNR_VERSION   := $(shell $(PNR) --version 2>&1)
 # $(PNR_RUN) script.tcl
 PNR_RUN        = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# Router commands that a change on spare cells needs beyond OpenROAD's
+PNR_CHANGE_HOOKS := tools/change_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
