@@ -222,15 +222,13 @@ four-state-e4 four-state-e5: four-state-e%:
 # four-state reset check, the Vt mix of the final layout, clock skew and
 # insertion delay, the bank-to-stream paths with the channel use, the worst
 # setup and hold paths, the add-compare-select loops and the utilization by
-# stage. The released detector is also judged against release 1.2's layout,
-# whose pins, pin order and outline it keeps. Each report is kept for the
+# stage. The change is judged against the released layout, whose cells,
+# pins, outline and untouched masks it keeps. Each report is kept for the
 # hand-off, and those of an earlier run are removed first.
 CHECK_REPORTS := scan_shift.txt four_state.txt vt_mix.txt clock.rpt bank_to_stream.rpt paths.txt acs_loop.rpt \
                  utilization.txt
 
-ifeq ($(DESIGN),trellis_detector)
-SIGNOFF_START := $(RELEASE12_DEF)
-endif
+SIGNOFF_START := $(BASE_DEF)
 
 signoff: $(HANDOFF_GDS) $(HANDOFF_DEF) $(NETLIST) $(SIGNOFF_START)
 	rm -rf $(CHECKS_DIR) $(SIGNOFF_DIR)/full.log

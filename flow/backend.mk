@@ -156,10 +156,89 @@ $(RELEASE12_DB) $(RELEASE12_DEF) $(RELEASE12_GDS) &: $(RELEASE12_SOURCE)/Makefil
 .PHONY: release-1.2
 release-1.2: $(RELEASE12_GDS)
 
-# The layout handed over is the repaired layout, whose chains are those
-# stitched after placement
-HANDOFF_DIR    := $(ECO_DIR)
-HANDOFF_CHAINS := $(PNR_DIR)/scan_chains.tsv
+# ----------------------------------------------------------------------------
+# Released layout of the change in metal
+# ----------------------------------------------------------------------------
+# Release 1.3 for the detector and e4-1.1 for the derivative, each rebuilt by
+# its commit's own flow at the thread count of its release run
+ifeq ($(DESIGN),trellis_detector)
+BASE_NAME    := release_1.3
+BASE_COMMIT  := bbe013c
+BASE_TARGET  := eco
+BASE_RESULTS := build
+else
+BASE_NAME    := release_e4-1.1
+BASE_COMMIT  := 29dd6ed
+BASE_TARGET  := e4-eco
+BASE_RESULTS := build/e4
+endif
+BASE_SOURCE  := build/$(BASE_NAME)/source
+BASE_LAYOUT  := $(BASE_SOURCE)/$(BASE_RESULTS)/pnr_route/eco
+BASE_DB      := $(BASE_LAYOUT)/final.odb
+BASE_DEF     := $(BASE_LAYOUT)/final.def
+BASE_GDS     := $(BASE_LAYOUT)/final.gds
+BASE_CHAINS  := $(BASE_SOURCE)/$(BASE_RESULTS)/pnr/scan_chains.tsv
+BASE_PDN_DB  := $(BASE_SOURCE)/$(BASE_RESULTS)/pnr/3_pdn.odb
+BASE_GRT_DB  := $(BASE_SOURCE)/$(BASE_RESULTS)/pnr_route/8_route_global.odb
+
+$(BASE_SOURCE)/Makefile:
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)/build
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+
+$(BASE_DB) $(BASE_DEF) $(BASE_GDS) $(BASE_CHAINS) $(BASE_PDN_DB) $(BASE_GRT_DB) &: $(BASE_SOURCE)/Makefile FORCE
+	$(MAKE) --no-print-directory -C $(BASE_SOURCE) $(BASE_TARGET) THREADS=$(RELEASE_THREADS)
+
+.PHONY: release-base release-1.3 release-e4-1.1
+release-base: $(BASE_GDS)
+
+release-1.3:
+	$(MAKE) --no-print-directory DESIGN=trellis_detector release-base
+
+release-e4-1.1:
+	$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) release-base
+
+# ----------------------------------------------------------------------------
+# Change in metal alone
+# ----------------------------------------------------------------------------
+# The patch rewires spare cells of the released layout. Every cell stays as
+# it is, only the changed nets are routed again, and every other net gets
+# its released wires back. Nothing is repaired, so the stage times the
+# result in the functional mode, and sign-off in both.
+CHANGE_DIR     := $(BUILD)/pnr_spare
+CHANGE_PATCH   := flow/spare_patch_$(DESIGN).txt
+CHANGE_SCRIPTS := flow/spare_change.tcl flow/spare_finish.tcl scripts/keep_wires.py $(CHANGE_PATCH) \
+                  $(ROUTE_SCRIPTS) $(PNR_CHANGE_HOOKS)
+CHANGE_ENV      = DESIGN=$(DESIGN) RESULTS_DIR=$(CHANGE_DIR) SDC=$(FLOW_SDC) CHANGE_DIR=$(CHANGE_DIR) \
+                  CHANGE_HOOKS=$(PNR_CHANGE_HOOKS)
+
+$(STAMP_DIR)/spare_change: $(BASE_DB) $(BASE_DEF) FORCE
+	$(call content_stamp,$(BASE_DB) $(BASE_DEF) $(CHANGE_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) $(PNR_VERSION))
+
+$(CHANGE_DIR)/final.odb: $(STAMP_DIR)/spare_change
+	@mkdir -p $(CHANGE_DIR)
+	@start=$$(date +%s); \
+	$(CHANGE_ENV) START_DB=$(BASE_DB) CHANGE_PATCH=$(CHANGE_PATCH) $(PNR_RUN) flow/spare_change.tcl \
+	    > $(CHANGE_DIR)/change.log 2>&1 || { tail -20 $(CHANGE_DIR)/change.log; exit 1; }; \
+	python3 scripts/keep_wires.py $(BASE_DEF) $(CHANGE_DIR)/routed.def $(CHANGE_DIR)/changed_nets.txt \
+	    $(CHANGE_DIR)/final.def > $(CHANGE_DIR)/keep_wires.log 2>&1 || { cat $(CHANGE_DIR)/keep_wires.log; exit 1; }; \
+	cat $(CHANGE_DIR)/keep_wires.log; \
+	$(CHANGE_ENV) $(PNR_RUN) flow/spare_finish.tcl > $(CHANGE_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(CHANGE_DIR)/finish.log; exit 1; }; \
+	echo "spare change: $$(( $$(date +%s) - start )) s" | tee -a $(CHANGE_DIR)/runtimes.txt
+
+$(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.v: $(CHANGE_DIR)/final.odb
+
+$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.def flow/gds.py
+	$(call stream_gds,$(CHANGE_DIR))
+
+.PHONY: spare-change
+spare-change: $(CHANGE_DIR)/final.gds
+
+# The layout handed over is the change on the released layout, whose scan
+# chains it keeps
+HANDOFF_DIR    := $(CHANGE_DIR)
+HANDOFF_CHAINS := $(BASE_CHAINS)
 HANDOFF_DB     := $(HANDOFF_DIR)/final.odb
 HANDOFF_DEF    := $(HANDOFF_DIR)/final.def
 HANDOFF_GDS    := $(HANDOFF_DIR)/final.gds
@@ -218,19 +297,19 @@ $(VIEW_LOG_DIR)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 	mv $@.next $@
 	@cat $@
 
-# The released detector's abstract must equal release 1.2's in size, pins
-# and obstructions, so that a chip built with release 1.2 takes it unchanged
-RELEASE12_VIEWS  := build/views/$(DESIGN).lef build/views/$(DESIGN)_ss.lib build/views/$(DESIGN)_ff.lib \
-                    build/views/$(DESIGN)_func.sdc
-RELEASE12_LEF    := $(RELEASE12_SOURCE)/build/views/$(DESIGN).lef
-RELEASE12_MODELS := $(addprefix $(RELEASE12_SOURCE)/,$(filter %.lib %.sdc,$(RELEASE12_VIEWS)))
+# The abstract must equal the released layout's in size, pins and
+# obstructions, so that a chip built with that release takes it unchanged
+BASE_VIEWS  := $(BASE_RESULTS)/views/$(DESIGN).lef $(BASE_RESULTS)/views/$(DESIGN)_ss.lib \
+               $(BASE_RESULTS)/views/$(DESIGN)_ff.lib $(BASE_RESULTS)/views/$(DESIGN)_func.sdc
+BASE_LEF    := $(BASE_SOURCE)/$(BASE_RESULTS)/views/$(DESIGN).lef
+BASE_MODELS := $(addprefix $(BASE_SOURCE)/,$(filter %.lib %.sdc,$(BASE_VIEWS)))
 
-$(RELEASE12_LEF) $(RELEASE12_MODELS) &: $(RELEASE12_DB)
-	$(MAKE) --no-print-directory -C $(RELEASE12_SOURCE) $(RELEASE12_VIEWS) THREADS=$(RELEASE_THREADS)
+$(BASE_LEF) $(BASE_MODELS) &: $(BASE_DB)
+	$(MAKE) --no-print-directory -C $(BASE_SOURCE) DESIGN=$(DESIGN) $(BASE_VIEWS) THREADS=$(RELEASE_THREADS)
 
-$(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE12_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
+$(VIEW_LOG_DIR)/abstract_change.txt: $(BASE_LEF) $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
 	@mkdir -p $(VIEW_LOG_DIR)
-	python3 scripts/compare_lef.py $(RELEASE12_LEF) $(VIEWS_DIR)/$(DESIGN).lef > $@.next \
+	python3 scripts/compare_lef.py $(BASE_LEF) $(VIEWS_DIR)/$(DESIGN).lef > $@.next \
 	    || { cat $@.next; rm -f $@.next; exit 1; }
 	mv $@.next $@
 	@cat $@
@@ -239,21 +318,15 @@ $(VIEW_LOG_DIR)/abstract_change.txt: $(RELEASE12_LEF) $(VIEWS_DIR)/$(DESIGN).lef
 # Reports for the hand-off
 # ----------------------------------------------------------------------------
 # Gathered from the last make signoff, which must have run on the layout
-# that the views come from, with release 1.2's port arcs beside the new ones.
+# that the views come from, with the released layout's port arcs beside the
+# new ones.
 # The list of reports is set in the Makefile after this file is read.
 HANDOFF_REPORTS := $(VIEWS_DIR)/reports
 SIGNOFF_REPORTS  = $(SIGNOFF_DIR)/full/report.json $(SIGNOFF_DIR)/full.log \
                    $(addprefix $(CHECKS_DIR)/,$(CHECK_REPORTS))
 
-# The released detector is also set against release 1.2, its predecessor
-ifeq ($(DESIGN),trellis_detector)
-HANDOFF_BEFORE := $(RELEASE12_MODELS)
-else
-HANDOFF_BEFORE :=
-endif
-
 .PHONY: handoff
-handoff: views $(HANDOFF_BEFORE)
+handoff: views $(BASE_MODELS) $(VIEW_LOG_DIR)/abstract_change.txt
 	@rm -rf $(HANDOFF_REPORTS)
 	@mkdir -p $(HANDOFF_REPORTS)
 	@for report in $(SIGNOFF_REPORTS); do \
@@ -268,11 +341,9 @@ handoff: views $(HANDOFF_BEFORE)
 	python3 scripts/liberty_arcs.py $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
 	    --config $(SIGNOFF_CONFIG) --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_REPORTS)/liberty_arcs.txt \
 	    || { cat $(HANDOFF_REPORTS)/liberty_arcs.txt; exit 1; }
-ifeq ($(DESIGN),trellis_detector)
 	cp $(VIEW_LOG_DIR)/abstract_change.txt $(HANDOFF_REPORTS)/abstract_change.txt
-	python3 scripts/liberty_arcs.py $(filter %.lib,$(RELEASE12_MODELS)) --sdc $(filter %.sdc,$(RELEASE12_MODELS)) \
-	    > $(HANDOFF_REPORTS)/liberty_arcs_release_1.2.txt || { cat $(HANDOFF_REPORTS)/liberty_arcs_release_1.2.txt; exit 1; }
-endif
+	python3 scripts/liberty_arcs.py $(filter %.lib,$(BASE_MODELS)) --sdc $(filter %.sdc,$(BASE_MODELS)) \
+	    > $(HANDOFF_REPORTS)/liberty_arcs_$(BASE_NAME).txt || { cat $(HANDOFF_REPORTS)/liberty_arcs_$(BASE_NAME).txt; exit 1; }
 	@tail -1 $(HANDOFF_REPORTS)/signoff_summary.txt
 	@ls $(HANDOFF_REPORTS)
 
@@ -301,13 +372,7 @@ gds: $(FINAL_GDS)
 
 eco: $(ECO_DIR)/final.gds
 
-# The released detector's abstract is also held to release 1.2's; the
-# derivative has no earlier abstract
-ifeq ($(DESIGN),trellis_detector)
 views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt $(VIEW_LOG_DIR)/abstract_change.txt
-else
-views: $(VIEW_FILES) $(VIEW_LOG_DIR)/abstract.txt
-endif
 
 # Layout picture of the routed design; the place-and-route tool draws none
 ROUTE_PICTURE := $(dir $(HANDOFF_DEF))routed.png
@@ -346,13 +411,13 @@ path-report: $(HANDOFF_DB)
 	    > $(PATH_REPORT) || { cat $(PATH_REPORT); exit 1; }
 	@cat $(PATH_REPORT)
 
-# Bank-to-stream paths of the repaired layout at SS in the functional mode,
-# with parasitics extracted as for the hand-off SPEF, followed by the channel
-# use of the global-route stage
+# Bank-to-stream paths of the handed-over layout at SS in the functional
+# mode, with parasitics extracted as for the hand-off SPEF, followed by the
+# channel use of the released layout's global-route stage
 CHANNEL_REPORT ?= $(ROUTE_DIR)/channel.rpt
 CHANNEL_WORK   := $(BUILD)/bank_to_stream
 
-CHANNEL_GRT_DB ?= $(ROUTE_DIR)/8_route_global.odb
+CHANNEL_GRT_DB ?= $(BASE_GRT_DB)
 
 route-channel-report: $(HANDOFF_DB) $(CHANNEL_GRT_DB)
 	@mkdir -p $(CHANNEL_WORK) $(dir $(CHANNEL_REPORT))
@@ -381,15 +446,16 @@ acs-report: $(HANDOFF_DB)
 	    || { tail -20 $(ACS_WORK)/acs.log; exit 1; }
 	@cat $(ACS_REPORT)
 
-# Core utilization at the floorplan and on the handed-over layout
+# Core utilization at the released layout's floorplan and on the
+# handed-over layout
 UTILIZATION_REPORT ?= $(ROUTE_DIR)/utilization.txt
 UTILIZATION_WORK   := $(BUILD)/utilization
 
 .PHONY: utilization-report
-utilization-report: $(PNR_DIR)/3_pdn.odb $(HANDOFF_DB)
+utilization-report: $(BASE_PDN_DB) $(HANDOFF_DB)
 	@mkdir -p $(UTILIZATION_WORK) $(dir $(UTILIZATION_REPORT))
 	@rm -f $(UTILIZATION_REPORT) $(UTILIZATION_WORK)/*.txt
-	$(ROUTE_ENV) DATABASE=$(PNR_DIR)/3_pdn.odb STAGE=floorplan REPORT=$(UTILIZATION_WORK)/floorplan.txt \
+	$(ROUTE_ENV) DATABASE=$(BASE_PDN_DB) STAGE=floorplan REPORT=$(UTILIZATION_WORK)/floorplan.txt \
 	    $(PNR_RUN) scripts/report_utilization.tcl > $(UTILIZATION_WORK)/floorplan.log 2>&1 \
 	    || { tail -20 $(UTILIZATION_WORK)/floorplan.log; exit 1; }
 	$(ROUTE_ENV) DATABASE=$(HANDOFF_DB) STAGE=routed REPORT=$(UTILIZATION_WORK)/routed.txt \

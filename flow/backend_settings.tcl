@@ -95,6 +95,12 @@ foreach vt $library_vts {
 set extraction_rules   rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
+# Change in metal alone
+# ---------------------------------------------------------------------------
+# Layers of the nets that a change on spare cells adds
+set spare_change_layers M2-M3
+
+# ---------------------------------------------------------------------------
 # Shared procedures
 # ---------------------------------------------------------------------------
 # Standard cell libraries of one corner (SS, FF or TT)

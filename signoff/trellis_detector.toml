@@ -6,12 +6,12 @@ include  = ["signoff/trellis_detector.limits.toml", "signoff/power_sources.toml"
 design   = "design.json"
 patience = 3
 
-# The repaired layout and the synthesized netlist of this build, and release
-# 1.2's layout, whose pins and outline it keeps; -D judges copies
+# The changed layout and the synthesized netlist of this build, and release
+# 1.3's layout, which the change keeps but for some metal; -D judges copies
 [vars]
-layout = "build/pnr_route/eco"
+layout = "build/pnr_spare"
 synth  = "build/syn/trellis_detector.v"
-start  = "build/release_1.2/source/build/pnr_metal/final.def"
+start  = "build/release_1.3/source/build/pnr_route/eco/final.def"
 
 [files]
 synth = "$synth"
@@ -64,12 +64,12 @@ reason = "registers are 32-bit words, so the byte-address bits are ignored as th
 # ---------------------------------------------------------------------------
 # Frozen layout
 # ---------------------------------------------------------------------------
-# The layout is made anew from release 1.0's floorplan, so the chip keeps
-# release 1.2's abstract
+# Release 1.4 rewires spare cells of release 1.3 in metal alone
 [frozen]
 start  = "$start"
-keep   = ["pins", "pin_order", "outline"]
-reason = "the mended RTL is laid out anew with release 1.0's floorplan, and a chip built with release 1.2 must take it without changing its own floorplan"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.4 rewires two spare cells of release 1.3 in metal alone, so a chip built with release 1.3 keeps its floorplan and base masks; the layers listed are those whose masks the change leaves as they are"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -108,7 +108,7 @@ reason = "written only on an access, which the register file takes only after th
 # ---------------------------------------------------------------------------
 
 # Supply sources where the chip's M8 straps land on the M7 straps, written
-# by the grid stage of this build's flow
+# by the grid stage of the released layout's flow
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built     = "build/pnr/power_sources.toml"
+built     = "build/release_1.3/source/build/pnr/power_sources.toml"

@@ -6,11 +6,13 @@ include  = ["signoff/trellis_detector_e4.limits.toml", "signoff/power_sources_e4
 design   = "designs/trellis_detector_e4.json"
 patience = 3
 
-# The repaired layout and the synthesized netlist of the derivative's own
-# build folder; -D judges copies
+# The changed layout and the synthesized netlist of the derivative's own
+# build folder, and e4-1.1's layout, which the change keeps but for some
+# metal; -D judges copies
 [vars]
-layout = "build/e4/pnr_route/eco"
+layout = "build/e4/pnr_spare"
 synth  = "build/e4/syn/trellis_detector_e4.v"
+start  = "build/release_e4-1.1/source/build/e4/pnr_route/eco/final.def"
 
 [files]
 synth = "$synth"
@@ -61,6 +63,16 @@ names  = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32-bit words, so the byte-address bits are ignored as the interface specification states"
 
 # ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+# e4-1.2 rewires spare cells of e4-1.1 in metal alone
+[frozen]
+start  = "$start"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "e4-1.2 rewires two spare cells of e4-1.1 in metal alone, so a chip built with e4-1.1 keeps its floorplan and base masks; the layers listed are those whose masks the change leaves as they are"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
@@ -97,7 +109,7 @@ reason = "written only on an access, which the register file takes only after th
 # ---------------------------------------------------------------------------
 
 # Supply sources where the chip's M8 straps land on the M7 straps, written
-# by the grid stage of the derivative's own flow
+# by the grid stage of the released layout's flow
 [[rebuilt]]
 committed = "signoff/power_sources_e4.toml"
-built     = "build/e4/pnr/power_sources_e4.toml"
+built     = "build/release_e4-1.1/source/build/e4/pnr/power_sources_e4.toml"
