@@ -277,7 +277,9 @@ of ``CTRL``, ``BSTATUS`` or ``STATUS`` is not refused, and those bits keep their
        a new sector takes while no commit is pending. ``SHADOW_BUSY`` is 1 from the sector start that takes a
        committed copy until the shadow copy is refreshed (section 3.3). ``BUSY`` is 1 for reads that the register file
        performs from the second ``clk`` edge after the first beat of a sector transfers to the second edge after the
-       beat with ``dec_last`` of the last sector in the pipeline transfers, both included. Flush windows do not set it
+       beat with ``dec_last`` of the last sector in the pipeline transfers, both included. If the last window of that
+       sector holds fewer than eight beats, ``BUSY`` can stay 1 for up to 12 more edges, while the output unit passes
+       the window's padding. Flush windows do not set it
    * - 0x014
      - ``SECTORS``
      - 31:0
