@@ -11,11 +11,11 @@ trellis_detector,gbps_per_engine,0.8
 trellis_detector,hold_slack_ns,0.007727
 trellis_detector,max_delays_ns,16.25
 trellis_detector,period_ns,1.25
-trellis_detector,power_mw,55.0045
+trellis_detector,power_mw,55.0048
 trellis_detector,setup_slack_ns,0.059945
-trellis_detector,synth_cells,62609
+trellis_detector,synth_cells,64834
 trellis_detector,timed_endpoints,66516
-trellis_detector,wire_length_um,599554
+trellis_detector,wire_length_um,599923
 trellis_detector_e4,bench_cycles,5340
 trellis_detector_e4,bench_engines,4
 trellis_detector_e4,bench_gbps,3.2
