@@ -25,11 +25,11 @@ trellis_detector_e4,die_area_um2,59888.9
 trellis_detector_e4,excepted_endpoints,836
 trellis_detector_e4,exceptions,20
 trellis_detector_e4,gbps_per_engine,0.8
-trellis_detector_e4,hold_slack_ns,0.009433
+trellis_detector_e4,hold_slack_ns,0.009512
 trellis_detector_e4,max_delays_ns,16.25
 trellis_detector_e4,period_ns,1.25
-trellis_detector_e4,power_mw,71.222
+trellis_detector_e4,power_mw,71.2222
 trellis_detector_e4,setup_slack_ns,0.043007
-trellis_detector_e4,synth_cells,84873
+trellis_detector_e4,synth_cells,85001
 trellis_detector_e4,timed_endpoints,86972
-trellis_detector_e4,wire_length_um,880292
+trellis_detector_e4,wire_length_um,880600
