@@ -197,7 +197,9 @@ and the cases that it worked through for the other fixes held.
      - four-state reset check
 
 Later faults are listed below. T1 to T11 were faults of the testbench and the specification, and their fixes left the
-design as it was. T12 to T15 were faults of the RTL, mended in both products and laid out anew (runs 27 and 28).
+design as it was. T12 to T15 were faults of the RTL, mended in both products and laid out anew (runs 27 and 28). T16
+was a fault of the bridge reset of T15's mend, mended in both products in metal alone on two spare cells (runs 30 and
+31).
 
 .. list-table::
    :header-rows: 1
@@ -311,12 +313,25 @@ design as it was. T12 to T15 were faults of the RTL, mended in both products and
        asynchronous clear gates ``pready`` alone, and the held request is loaded when the transfer is taken
      - ``test=apb_reset``'s trials with ``presetn`` falling 30 ps before the edge that issues the request, held to the
        timing of the interface specification, section 4.2. The race itself shows in no zero-delay simulation
+   * - T16
+     - after a ``presetn`` pulse that holds no ``pclk`` edge, a transfer that the master sets up in the first cycle
+       after the pulse is taken on the second edge after the fall, before the bridge's registers take the reset. Its
+       request is performed, the reset drops the transfer while the master holds it, and the bridge takes it again on
+       the fifth edge after the rise and performs it a second time. A write acts twice and early, so one write of
+       ``CTRL.COMMIT`` gives two flips, and the transfer completes one edge late
+     - high
+     - the bridge takes no transfer on the edge before its registers take the reset, which the first stage of the
+       bridge reset synchronizer shows. Test mode never holds it. Made from an OAI21 and an inverter of the spare
+       cells, between ``psel`` and the take gate
+     - ``test=apb_reset``'s pulse trials: three writes of ``CTRL.ENABLE`` and three reads of ``ID`` set up right
+       after a pulse, each held to completion on the ninth edge after the pulse and ``smp_ready`` to 0 before the fifth
 
 2. Status
 =========
 
 The table gives the result of each finding's test or run, as last run. Bench runs ran in the sign-off command's bench
-check of the last whole sign-off of each product, runs 27 and 28, unless another run is named.
+check of the last whole sign-off of each product, runs 30 and 31, unless another run is named. The layout figures of
+the derivative come from run 28, whose layout e4-1.2 keeps, and run 31 repeated them.
 
 .. list-table::
    :header-rows: 1
@@ -542,28 +557,34 @@ check of the last whole sign-off of each product, runs 27 and 28, unless another
      - pass at three, four and five engines; every engine starts sectors and decodes corrected, erasure-corrected and
        uncorrected windows, and mutant 9 fails the run (run 24)
    * - T3, T4, T5
-     - ``test=apb_reset`` and the ``pready`` monitor in runs 27 and 28
+     - ``test=apb_reset`` and the ``pready`` monitor in runs 30 and 31
      - pass; 31 trials over every phase at three, four and five engines. Mutants 13 and 92 of the derivative's draw,
        the bridge's ``draining`` and ``req`` without their ``presetn`` reset, fail the run
    * - T6
-     - ``test=core_reset`` in runs 27 and 28
+     - ``test=core_reset`` in runs 30 and 31
      - pass; both held-beat rounds at three, four and five engines
    * - T7, T9, T10, T11
-     - the derivative's mutant check in run 28
+     - the derivative's mutant check in runs 28 and 31
      - survive, as traced in run 24; the draw passes with 26 of 30 caught against 85% (the specification, section 10.4)
    * - T8
-     - the derivative's mutant check in run 28
+     - the derivative's mutant check in runs 28 and 31
      - the present draw holds no mutant of the in-flight count's upper bits
    * - T12
-     - ``test=short_last`` in runs 27 and 28
+     - ``test=short_last`` in runs 30 and 31
      - pass at three, four and five engines; an input unit that keeps a one-beat sector open fails every group
    * - T13
-     - ``test=core_reset`` in runs 27 and 28
+     - ``test=core_reset`` in runs 30 and 31
      - pass at three, four and five engines; the former assertion fails at two entry edges of each engine
    * - T14
-     - the core reset sweeps of ``test=apb_reset`` and ``test=reset_values`` in runs 27 and 28
+     - the core reset sweeps of ``test=apb_reset`` and ``test=reset_values`` in runs 30 and 31
      - pass; 22 completed and 6 refused in each run, at three, four and five engines
    * - T15
-     - ``test=apb_reset``'s trials at the issuing edge in runs 27 and 28, sign-off's crossing check
+     - ``test=apb_reset``'s trials at the issuing edge in runs 30 and 31, sign-off's crossing check
      - pass; the race itself is shown by no simulation, and the structure (every bridge register behind one sampled
        synchronizer) by the RTL and the crossing check
+   * - T16
+     - ``test=apb_reset``'s pulse trials in runs 30 and 31, sign-off's equivalence and frozen checks
+     - pass; all six trials complete on the ninth edge after the pulse at three and four engines in those runs, and
+       at five in ``make bench ENGINES=5``. The bridge of releases 1.3 and e4-1.1 fails all six at three engines
+       (completion on the tenth edge, ``smp_ready`` high from the third). The layouts of the
+       change in metal are proved equal to the mended RTL, with the base layers and V5 to M9 of the released layouts

@@ -14,24 +14,27 @@ The drive's controller carries two copies, one per actuator. Each copy needs the
 port, the two streams and the scan ports of the interface specification (section 1), and its supply on the M7 pins of
 section 9. It needs nothing else.
 
-These notes describe release 1.3, which mends four faults of release 1.2's RTL (section 16). Its bridge reset adds
-flops, so the change could not be made on release 1.2's layout in metal alone. Release 1.3 is laid out anew by the
-project's flow in release 1.0's outline, with release 1.0's floorplan scripts, pins and power grid. Sign-off judges its
-pins, their order and its outline frozen against release 1.2's layout, and its abstract is equal to release 1.2's, so a
-chip built with release 1.2 takes it without changing its floorplan. Its masks differ from release 1.2's (section 11).
-Release 1.3 is commit bbe013c, whose release run (run 29) passed under the release bars on the same layout. Figures
-come from run 27 of the run records (commit cc8501c), whose whole sign-off passed, unless another run is named.
+These notes describe release 1.4. It mends the APB bridge of release 1.3, which took a transfer on the ``pclk`` edge
+before its registers took ``presetn``, in metal alone on two of release 1.3's spare cells (section 17). Its cells,
+clock trees, pins and outline are release 1.3's, and so are the masks of the base layers and of V5 to M9. Release 1.3
+mends four faults of release 1.2's RTL (section 16). Its bridge reset adds flops, so that change could not be made on
+release 1.2's layout in metal alone, and release 1.3 is laid out anew by the project's flow in release 1.0's outline,
+with release 1.0's floorplan scripts, pins and power grid. Its pins, their order, its outline and its abstract are
+release 1.2's, so a chip built with release 1.2 or 1.3 takes release 1.4 without changing its floorplan. Figures come
+from run 30 of the run records, the whole sign-off of release 1.4, unless another run is named. Release 1.3 is commit
+bbe013c, which runs 27 and 29 signed off.
 
 Release 1.2 was made on release 1.1's layout in metal alone, and release 1.1 was a functional change on release 1.0's
-layout (commit ffd721c). Sections 13, 14 and 16 list what each release changed. Figures of release 1.2 come from runs
+layout (commit ffd721c). Sections 13, 14, 16 and 17 list what each release changed. Figures of release 1.2 come from runs
 14 and 15, those of release 1.1 from runs 11 and 12, and those of release 1.0 from runs 06 and 07. Section 15 describes
 the four-engine derivative, a separate macro with the detector's ports and function.
 
 2. Hand-off views
 =================
 
-``make views`` writes the views into ``build/views`` from the repaired layout of release 1.3
-(``build/pnr_route/eco``), which sign-off judges. The table gives each view and what it was made from.
+``make views`` writes the views into ``build/views`` from the layout of release 1.4 (``build/pnr_spare``), which
+sign-off judges. That is release 1.3's repaired layout, rebuilt from its commit, with the change in metal. The table
+gives each view and what it was made from.
 
 .. list-table::
    :header-rows: 1
@@ -41,27 +44,27 @@ the four-engine derivative, a separate macro with the detector's ports and funct
      - made from
    * - layout
      - ``trellis_detector.gds``
-     - the stream of the repaired layout, merged with the cell layouts. The SRAM cells are empty, because the kit has
+     - the stream of the layout, merged with the cell layouts. The SRAM cells are empty, because the kit has
        no layout of ``fakeram7_64x256``
    * - abstract
      - ``trellis_detector.lef``
-     - the repaired layout, written with each occupied layer obstructed (section 8)
+     - the layout, written with each occupied layer obstructed (section 8)
    * - timing at SS
      - ``trellis_detector_ss.lib``
-     - the repaired layout at SS (0.63 V, 100 C) with the SPEF below, in a separate session (section 7)
+     - the layout at SS (0.63 V, 100 C) with the SPEF below, in a separate session (section 7)
    * - timing at FF
      - ``trellis_detector_ff.lib``
-     - the repaired layout at FF (0.77 V, 0 C) with the same SPEF, in a separate session
+     - the layout at FF (0.77 V, 0 C) with the same SPEF, in a separate session
    * - netlist
      - ``trellis_detector.v``
-     - the routed netlist of the repaired layout, with scan, clock trees and repair buffers
+     - the routed netlist of the layout, with scan, clock trees and repair buffers
    * - parasitics
      - ``trellis_detector.spef``
-     - extracted from the repaired layout's wires with the platform's extraction rules. ASAP7 has one set of RC
+     - extracted from the layout's wires with the platform's extraction rules. ASAP7 has one set of RC
        values, so the same file serves SS and FF
    * - layout database
      - ``trellis_detector.def``
-     - a copy of the repaired layout's DEF
+     - a copy of the layout's DEF
    * - constraints
      - ``trellis_detector_func.sdc``, ``trellis_detector_shift.sdc``
      - the functional and scan-shift modes, as sign-off timed them
@@ -70,7 +73,7 @@ the four-engine derivative, a separate macro with the detector's ports and funct
      - read from the routed layout, with each pin's place along its edge, name, direction, edge, layer and centre in um
    * - scan chains
      - ``trellis_detector_chains.tsv``
-     - the chains as stitched after placement (``build/pnr/scan_chains.tsv``), in shift order (section 10.2)
+     - release 1.3's chains as stitched after placement, which the change keeps, in shift order (section 10.2)
 
 The Liberty models are written one corner a session, because with both corners loaded the FF model takes the SS
 clock-to-output delays. They are written from the functional constraints without the ports' driving cells, so that
@@ -111,10 +114,10 @@ only when they come from one build. The reports are listed below.
    * - abstract
      - layers obstructed, signal pins by layer and supply straps of the LEF, with the check that V7, M8, V8 and M9 hold
        nothing (section 8)
-   * - abstract against release 1.2
-     - size, pins and obstructions of the abstract compared with release 1.2's, which must be equal
-   * - worst port arcs of release 1.2
-     - the same table for release 1.2's Liberty models, rebuilt from its commit, beside release 1.3's
+   * - abstract against release 1.3
+     - size, pins and obstructions of the abstract compared with release 1.3's, which must be equal
+   * - worst port arcs of release 1.3
+     - the same table for release 1.3's Liberty models, rebuilt from its commit, beside release 1.4's
 
 3. Pins
 =======
@@ -443,11 +446,13 @@ The chip's reset controller must meet the rules below.
 * ``presetn`` clears the APB reset synchronizer asynchronously, so ``pready`` falls without a clock, and the
   specification sets no minimum width for it beyond that of the synchronizer flops' clear pin. The bridge's registers
   take the reset through a second, sampled synchronizer on ``pclk`` edges, so ``pclk`` must run for the bridge to enter
-  and leave reset. On the two ``pclk`` edges after ``presetn`` falls the bridge still takes the bus, so the APB master,
-  which is reset with the bridge, must keep its outputs synchronous to ``pclk`` and within the protocol there. It must
-  end a transfer that ``presetn`` cuts (``psel`` low) before the fifth ``pclk`` edge after ``presetn`` rises, or the
-  bridge takes it as a new access. What a cut read returns and whether a cut write is performed is given for each
-  phase of the transfer in the interface specification, section 4.2.
+  and leave reset. On the first ``pclk`` edge after ``presetn`` falls the bridge still takes the bus, so the APB
+  master, which is reset with the bridge, must keep its outputs synchronous to ``pclk`` and within the protocol there.
+  On the second edge the bridge takes no new transfer, so a transfer that the master starts after the first edge is
+  taken once the bridge acts again and is performed once. The master must end a transfer that ``presetn`` cuts
+  (``psel`` low) before the fifth ``pclk`` edge after ``presetn`` rises, or the bridge takes it as a new access. What
+  a cut read returns and whether a cut write is performed is given for each phase of the transfer in the interface
+  specification, section 4.2.
 * A transfer that the register file has acted on completes with its value, or is refused with ``pslverr``, when a
   core reset follows. Which of the two is given by the edge on which the core enters reset, in the interface
   specification, section 4.1.
@@ -576,8 +581,8 @@ estimate.
 7.2 Worst port arcs
 -------------------
 
-The table holds the worst arc of each port group in each model of run 27, as ``make handoff`` lists them in
-``reports/liberty_arcs.txt``, beside release 1.2's from ``reports/liberty_arcs_release_1.2.txt``. Arcs are read at
+The table holds the worst arc of each port group in each model of run 30, as ``make handoff`` lists them in
+``reports/liberty_arcs.txt``, beside release 1.3's from ``reports/liberty_arcs_release_1.3.txt``. Arcs are read at
 20 ps transition on clock and data pins and at the output loads of the functional constraints. Setup and hold give the
 largest requirement of the group, and clock to output the latest late arc and the earliest early arc. ``paddr[0]`` and
 ``paddr[1]`` are not read by the design and have no arcs.
@@ -589,56 +594,57 @@ largest requirement of the group, and clock to output the latest late arc and th
      - arc
      - SS
      - FF
-     - release 1.2, SS and FF
+     - release 1.3, SS and FF
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - setup to ``clk`` rising
      - 326.9 ps (``smp_valid``)
      - 151.8 ps (``smp_valid``)
-     - 289.9 ps, 154.2 ps
+     - the same
    * - ``smp_valid``, ``smp_last``, ``smp_data``, ``dec_ready``
      - hold to ``clk`` rising
      - 182.4 ps (``smp_data[32]``)
      - 121.0 ps (``smp_data[29]``)
-     - 234.8 ps, 146.7 ps
+     - the same
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, latest
      - 540.8 ps (``dec_valid``)
      - 337.3 ps (``dec_valid``)
-     - 686.3 ps, 417.6 ps
+     - the same
    * - ``smp_ready``, ``dec_valid``, ``dec_last``, ``dec_data``
      - ``clk`` to output, earliest
      - 329.1 ps (``dec_data[10]``)
      - 194.3 ps (``dec_data[10]``)
-     - 370.4 ps, 216.1 ps
+     - the same
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - setup to ``pclk`` rising
-     - 348.3 ps (``paddr[4]``)
-     - 156.3 ps (``paddr[7]``)
-     - 391.3 ps, 174.7 ps
+     - 489.2 ps (``psel``)
+     - 239.6 ps (``psel``)
+     - 348.3 ps (``paddr[4]``), 156.3 ps (``paddr[7]``)
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - hold to ``pclk`` rising
      - 58.8 ps (``pwdata[29]``)
      - 38.2 ps (``pwdata[29]``)
-     - 73.0 ps, 44.6 ps
+     - the same
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, latest
      - 316.9 ps (``pready``)
      - 172.2 ps (``pready``)
-     - 349.8 ps, 184.9 ps
+     - the same
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk`` to output, earliest
-     - 206.9 ps (``prdata[0]``)
-     - 111.8 ps (``prdata[0]``)
-     - 226.6 ps, 121.0 ps
+     - 208.2 ps (``prdata[1]``)
+     - 112.2 ps (``prdata[28]``)
+     - 206.9 ps, 111.8 ps (``prdata[0]``)
    * - ``clk``, ``pclk``
      - pin capacitance
      - 2.46 fF, 4.67 fF
      - 2.96 fF, 5.16 fF
-     - 3.58 and 9.87 fF, 4.03 and 10.33 fF
+     - the same
 
 The input hold requirements are large because the clock reaches the input registers through the block's tree, about
-250 ps at SS, while the data reach them through short paths. Section 16 gives how far the arcs moved from release
-1.2's.
+250 ps at SS, while the data reach them through short paths. ``psel`` reaches the bridge's take gate through the two
+spare cells of release 1.4 (section 17), so its setup is the worst of the APB inputs, against the APB input budget of
+2.0 ns. Section 16 gives how far the arcs moved from release 1.2's.
 
 8. Abstract and layers
 ======================
@@ -834,6 +840,13 @@ states it.
      - A chip timed with release 1.2's Liberty models must be timed again with release 1.3's, its receivers' hold on
        the decision stream included.
      - run 27
+   * - Release 1.4 is a change in metal on release 1.3's layout, which changes the masks M1 to M5 and V1 to V4.
+     - A mask set built for release 1.3 keeps its base masks and V5 to M9.
+     - run 30
+   * - The bridge's take gate reads the first stage of the bridge reset synchronizer, through two spare cells.
+     - That stage has 4.09 ns of the 5 ns ``pclk`` period to settle at SS, where a second stage would give it the whole
+       period.
+     - run 30
    * - The port latency of a sector is specified with both streams running without a gap since the last core
        reset.
      - After a gap in either stream the latency is not specified.
@@ -876,8 +889,10 @@ the tree and stitches it into a chain. The flow's scan enable and floorplan chec
 sign-off's structure check found nothing to list for them, so they stand under no exception of the sign-off
 configuration (run 27).
 
-No spare is used. Release 1.2 made its change with ten spares of release 1.1's layout (section 14). Release 1.3 holds
-that change in its RTL, and all 252 spares of its own layout are free.
+Release 1.4 uses two spares of the register file's east group, the OAI21 ``spare_registers_1_13`` and the inverter
+``spare_registers_1_6`` (section 17), which stay held against repair. The other 250, the 28 flops among them, are
+free. Release 1.2 made its change with ten spares of release 1.1's layout (section 14), and release 1.3 holds that
+change in its RTL.
 
 13. Changes from release 1.0 to release 1.1
 ===========================================
@@ -1022,8 +1037,12 @@ delivers 3.2 Gb/s with eight 64x256 SRAMs. It is a macro of its own with a large
 place of release 1.2 must change its floorplan, and nothing of release 1.2's layout is reused. Release e4-1.1 carries
 the RTL of release 1.3, whose changes at the ports section 16 lists, laid out anew in e4-1.0's outline with e4-1.0's
 pins and with spare cells for a later change in metal alone. Run 28 built its layout and signed it off on commit
-deafac9, then ran the project's own checks and wrote the hand-off views on the same layout. Figures come from run 28
-where no other run is named. Every sign-off check passes, so e4-1.1 is signed off (section 15.9).
+deafac9. Release e4-1.2 is e4-1.1 with release 1.4's bridge mend (section 17), made in metal alone on the OAI21
+``spare_engine1_1_13`` and the inverter ``spare_engine1_1_6``, nearest to the take gate. Its cells, clock trees, pins,
+outline and the masks of the base layers and of V5 to M9 are e4-1.1's, and M1 to M5 and V1 to V4 change. Run 31 signed
+it off on commit cc01744, then ran the project's own checks and wrote the hand-off views on the same layout. Figures
+come from run 31, or from run 28 where they describe e4-1.1's layout, which e4-1.2 keeps, and run 31 repeated them.
+Every sign-off check passes, so e4-1.2 is signed off (section 15.9).
 
 15.1 Differences from release 1.2
 ---------------------------------
@@ -1417,8 +1436,8 @@ Port delays count from the mean clock arrival at the registers, as in section 6.
 pins, and the worst clock gate stays 16 ps below that. The ``pclk`` tree spreads over 10.6 ps at TT against release
 1.2's 5.8 ps, and its port registers lie within 4.5 ps of their mean at every corner.
 
-The table gives the slack of the repaired layout against the budgets of section 6, by sign-off's slack check, which
-passed 42 of 42 items in both modes, and by the router's timer with its own extraction.
+The table gives the slack of e4-1.2's layout against the budgets of section 6, by sign-off's slack check, which
+passed 42 of 42 items in both modes (run 31), and by the router's timer with its own extraction in the change stage.
 
 .. list-table::
    :header-rows: 1
@@ -1427,10 +1446,10 @@ passed 42 of 42 items in both modes, and by the router's timer with its own extr
      - sign-off
      - router's timer
    * - setup slack at SS, TT and FF
-     - +43.0, +283.6 and +371.9 ps
+     - +43.0, +283.5 and +370.9 ps
      - +28.9 ps at SS
    * - hold slack at FF, TT and SS
-     - +9.4, +15.4 and +27.7 ps
+     - +9.5, +15.9 and +27.8 ps
      - +9.0 ps at FF
    * - worst setup path at SS
      - input unit, position 1: ``distance[10][3]`` to ``record[43]``
@@ -1454,8 +1473,8 @@ shift cycles at 100 MHz (run 28). ``make e4-views`` writes the chain file ``trel
 15.7 Hand-off views
 -------------------
 
-``make e4-views`` writes the views of the derivative's repaired layout (``build/e4/pnr_route/eco``) into
-``build/e4/views``, in the same way as section 2 describes for release 1.2. The table lists them.
+``make e4-views`` writes the views of e4-1.2's layout (``build/e4/pnr_spare``) into ``build/e4/views``, in the same
+way as section 2 describes for release 1.4. The table lists them.
 
 .. list-table::
    :header-rows: 1
@@ -1479,12 +1498,14 @@ shift cycles at 100 MHz (run 28). ``make e4-views`` writes the chain file ``trel
    * - scan chains
      - ``trellis_detector_e4_chains.tsv``
 
-The abstract is checked as in section 8, but not compared with release 1.2's, since the outline differs. In run 28 it
+The abstract is checked as in section 8 and is equal to e4-1.1's in size, pins and obstructions (run 31). It is not
+compared with release 1.2's, since the outline differs. In runs 28 and 31 it
 obstructs M1 to M7 and the Vt layers over the whole outline, holds nothing on V7, M8, V8 or M9, and has 103 signal pins
 on M4, 134 on M5, and 26 ``VDD`` and 27 ``VSS`` straps on M7, 0.544 um wide at a pitch of 10.8 um.
 
 The Liberty models are written as in section 7. The table gives the worst arc of each port group in each model (run
-28), read as in section 7.2, beside release 1.2's. ``paddr[0]`` and ``paddr[1]`` are not read and have no arcs.
+31), read as in section 7.2, beside release 1.2's. e4-1.1's arcs are the same but for the APB input setup, 494.2 ps
+at SS and 222.2 ps at FF (``paddr[2]``), and the latest ``pready``, 444.3 ps at SS. ``paddr[0]`` and ``paddr[1]`` are not read and have no arcs.
 
 .. list-table::
    :header-rows: 1
@@ -1516,8 +1537,8 @@ The Liberty models are written as in section 7. The table gives the worst arc of
      - 370.4 ps, 216.1 ps
    * - APB inputs
      - setup to ``pclk`` rising
-     - 494.2 ps (``paddr[2]``)
-     - 222.2 ps (``paddr[2]``)
+     - 563.5 ps (``psel``)
+     - 250.0 ps (``psel``)
      - 391.3 ps, 174.7 ps
    * - APB inputs
      - hold to ``pclk`` rising
@@ -1526,7 +1547,7 @@ The Liberty models are written as in section 7. The table gives the worst arc of
      - 73.0 ps, 44.6 ps
    * - APB outputs
      - ``pclk`` to output, latest
-     - 444.3 ps (``pready``)
+     - 444.4 ps (``pready``)
      - 235.9 ps (``pready``)
      - 349.8 ps, 184.9 ps
    * - APB outputs
@@ -1545,8 +1566,9 @@ The Liberty models are written as in section 7. The table gives the worst arc of
      - 1.091 mW
      - 1.122 mW, 0.800 mW
 
-Every APB arc is longer than release 1.2's: the input setup by 102.9 ps at SS and 47.5 ps at FF, the input hold by
-17.1 and 18.8 ps, and the outputs by up to 94.5 ps at SS (``pready``, latest) and 51.0 ps at FF. The latest ``clk`` to
+Every APB arc is longer than release 1.2's: the input setup by 172.2 ps at SS and 75.3 ps at FF, since ``psel``
+passes the two spare cells of e4-1.2, the input hold by 17.1 and 18.8 ps, and the outputs by up to 94.6 ps at SS
+(``pready``, latest) and 51.0 ps at FF. The latest ``clk`` to
 ``dec_valid`` is 12.5 ps longer at SS and 13.1 ps at FF, and the earliest stream output 7.1 ps longer at FF. Every
 other arc is shorter than release 1.2's or at most 2.6 ps longer, and the larger block leaks more. A chip must time
 the derivative's APB ports again with these models.
@@ -1554,8 +1576,8 @@ the derivative's APB ports again with these models.
 ``make e4-handoff`` gathers into ``build/e4/views/reports`` the reports of the last ``make e4-signoff`` on the same
 layout: the sign-off report and summary, the scan shift and four-state simulations, the Vt mix, the clock report, the
 bank-to-stream report with the channel use, the worst paths, the add-compare-select loops, the utilization, the abstract
-check and the worst port arcs of both Liberty models. It fails when a report is missing or older than the layout. Run
-28 gathered every one of them.
+check, the comparison of the abstract with e4-1.1's and the worst port arcs of both Liberty models and of e4-1.1's. It
+fails when a report is missing or older than the layout. Run 31 gathered every one of them.
 
 15.8 Release 1.2 alongside
 --------------------------
@@ -1566,10 +1588,9 @@ derivative's build lies in ``build/e4`` with a sign-off configuration of its own
 15.9 Sign-off state
 -------------------
 
-Release e4-1.1 is signed off. Its layout passed every check of the sign-off command with ``--record`` in run 28, 29
-checks, and the project's own checks passed on the same layout. Run 29, the release run on commit 29dd6ed, passed
-under the release bars with 30 checks and every recorded figure repeated. The table gives the state of each group of
-checks.
+Release e4-1.2 is signed off. Its layout passed every check of the sign-off command with ``--record`` in run 31, 30
+checks, and the project's own checks passed on the same layout. e4-1.1 was released by run 29 on commit 29dd6ed. The
+table gives the state of each group of checks.
 
 .. list-table::
    :header-rows: 1
@@ -1582,14 +1603,14 @@ checks.
    * - bench, coverage, netlist simulation
      - passed: 16 of 16 bench items, lines 99.69% and branches 98.90%, 24 of 24 netlist items
    * - equivalence, crossings, slack, clocks, electrical rules, constraints and exceptions
-     - passed. Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and two compare points rest on 20,000
-       random cycles. The crossing check did not search the shift mode, and left the stability of the held data to the
-       bench
+     - passed. Equivalence was proved with ``scan_en`` and ``test_mode`` at 0. The crossing check did not search the
+       shift mode, and left the stability of the held data to the bench
    * - grid, IR drop, power
      - passed. The figures rest on the SRAM's typical-only view and are estimates, and the power leaves out glitches
-   * - placement, routing, DRC, LVS, goals
+   * - placement, routing, DRC, LVS, goals, frozen layout
      - passed. The DRC deck ran on 122 of the die's 609 windows, LVS traced the metal to the cells' pins without
-       extracting devices, and the die is 59,889 um2 against at most 59,895 um2
+       extracting devices, and the die is 59,889 um2 against at most 59,895 um2. The base layers, clock tree, pins,
+       pin order, outline and masks V5 to M9 are e4-1.1's
    * - antennas
      - not judged, since the kit has no antenna rules
    * - project's own checks
@@ -1605,19 +1626,20 @@ The survivors lie in the pick of stream register 6, engine 1's scorer limit, the
 Release 1.3 mends four faults of release 1.2's RTL and is laid out anew in release 1.0's outline (section 1). The pins,
 their order and the outline are release 1.2's, which sign-off judges frozen against release 1.2's layout, and the
 abstract is equal to release 1.2's in size, pins and obstructions (``reports/abstract_change.txt`` of run 27). A chip
-built with release 1.2 keeps its floorplan and takes release 1.3 by replacing the GDS, the netlist, the SPEF, the
-Liberty models, the constraints and the chain file. Every mask that holds cells or wires differs from release 1.2's
-(section 11). The table lists what changed for the chip team.
+built with release 1.2 keeps its floorplan and takes release 1.3, or release 1.4 on the same layout, by replacing the
+GDS, the netlist, the SPEF, the Liberty models, the constraints and the chain file. Every mask that holds cells or
+wires differs from release 1.2's (section 11). The table lists what changed for the chip team, and where release 1.4
+differs from release 1.3 it says so. Section 17 gives the changes from release 1.3 to release 1.4.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.2
-     - release 1.3
+     - releases 1.3 and 1.4
    * - ``ID`` (0x000)
      - 0x5444_0003
-     - 0x5444_0003, unchanged, so firmware cannot tell release 1.3 from release 1.2 by ``ID``
+     - 0x5444_0003, unchanged, so firmware cannot tell the releases apart by ``ID``
    * - a sector of one sample beat
      - leaves the input unit's sector open, so the next sector decodes from a warm-up, and ``STATUS.BUSY`` and the
        shadow copy stay held until a core reset
@@ -1630,7 +1652,8 @@ Liberty models, the constraints and the chain file. Every mask that holds cells 
    * - ``presetn`` falling
      - ``pready`` falls at once, and the bridge's registers take the reset on the next ``pclk`` edge. A fall just
        before the edge that issues a request can send it with the previous transfer's address, data and direction
-     - ``pready`` falls at once. The bridge acts on the two ``pclk`` edges after the fall and its registers take the
+     - ``pready`` falls at once. The bridge acts on the first ``pclk`` edge after the fall, on the second it finishes
+       what is under way but takes no new transfer (release 1.3 takes one there, section 17), and its registers take the
        reset from the third, all on one edge. The outcome of a cut transfer is given for each phase (the interface
        specification, section 4.2)
    * - ``presetn`` rising
@@ -1654,7 +1677,7 @@ Liberty models, the constraints and the chain file. Every mask that holds cells 
      - true value on chains 0 to 2, complement on 3 to 7
    * - cells
      - 73,991 routed, release 1.1's cells in place, ten spares used
-     - 72,251 routed, 252 spares, none used (section 12)
+     - 72,251 routed, 252 spares, none used in release 1.3 and two in release 1.4 (section 12)
    * - clock trees
      - release 1.0's trees with release 1.1's gated branches
      - built by the flow and balanced by Vt after routing (section 4)
@@ -1715,6 +1738,52 @@ behind the ports are new. The table gives the worst arcs that moved by more than
      - 316.9 ps
 
 The stream input setup at SS is the one worst arc that grew. Every other worst arc moved by 20 ps or less, and every
-one of them is shorter than release 1.2's. The pin capacitance of ``clk`` fell from 3.58 to 2.46 fF at SS and that of
+one of them is shorter than release 1.2's. Release 1.4's APB input setup is longer (section 17). The pin capacitance of ``clk`` fell from 3.58 to 2.46 fF at SS and that of
 ``pclk`` from 9.87 to 4.67 fF, and the cell leakage rose from 1.122 to 1.261 mW at SS and from 0.800 to 0.815 mW at
 FF.
+
+17. Changes from release 1.3 to release 1.4
+===========================================
+
+Release 1.4 changes release 1.3's layout in metal alone. Its cells with their places and sizes, the clock trees, the
+pins, their order, the outline and the masks of the base layers and of V5 to M9 are release 1.3's, which sign-off
+judges frozen against release 1.3's layout rebuilt from commit bbe013c, and the abstract is equal to release 1.3's
+(``reports/abstract_change.txt`` of run 30). A chip built with release 1.3 keeps its floorplan and base masks, and
+takes release 1.4 by replacing the masks M1 to M5 and V1 to V4, the GDS, the netlist, the SPEF and the Liberty models.
+The constraints and the chain file are unchanged. The table lists what changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - a transfer whose setup phase is sampled on the second ``pclk`` edge after ``presetn`` falls
+     - taken there and performed, dropped by the bridge's reset while the master holds it, then taken again on the
+       fifth edge after ``presetn`` rises and performed a second time, completing one edge late
+     - not taken before the reset. It is taken on the fifth edge after ``presetn`` rises, performed once and completed
+       four edges later (the interface specification, section 4.2)
+   * - the bridge's take gate
+     - ``psel`` and the state of the transfer under way
+     - also the first stage of the bridge reset synchronizer, outside test mode, through the OAI21
+       ``spare_registers_1_13`` and the inverter ``spare_registers_1_6`` (section 12)
+   * - nets
+     - release 1.3's
+     - six routed again: the two new nets, ``psel`` after its port buffer, ``test_mode``, the synchronizer's first
+       stage with ``test_mode`` and the spares' tie net. Every other net keeps release 1.3's wires
+   * - masks
+     - release 1.3's
+     - M1 to M5 and V1 to V4 changed, the base layers and V5 to M9 release 1.3's
+   * - worst APB input setup to ``pclk``
+     - 348.3 ps at SS (``paddr[4]``), 156.3 ps at FF (``paddr[7]``)
+     - 489.2 ps at SS, 239.6 ps at FF (``psel``)
+   * - earliest ``pclk`` to APB output
+     - 206.9 ps at SS, 111.8 ps at FF
+     - 208.2 ps at SS, 112.2 ps at FF
+   * - wire length
+     - 599,554 um
+     - 599,923 um
+
+Every other worst port arc, the setup and hold slack, the clock trees, the power, the static drop and the scan chains
+are release 1.3's (runs 27 and 30). The take gate reads the synchronizer's first stage, which leaves that stage 4.09 ns
+of the 5 ns ``pclk`` period to settle at SS, the slack of its worst path through the spares (run 30).

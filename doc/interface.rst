@@ -504,18 +504,20 @@ core reset the register file takes a request only once it has seen its synchroni
 ``presetn`` is asserted asynchronously. It resets the bridge and ``BSTATUS`` only, and the detector keeps running.
 ``presetn`` clears a two-stage synchronizer on ``pclk`` at once, so ``pready`` is 0 from the moment it falls. That
 synchronizer's output passes a second, sampled two-stage synchronizer, whose output is the reset of every bridge
-register. The registers therefore take the reset from the third ``pclk`` edge after ``presetn`` falls, and act on the
-two edges before it as on any other edge, with ``pready`` held at 0. They take it up to the fourth edge after
-``presetn`` rises, and the bridge acts again from the fifth. A pulse too short to hold an edge still resets them on two
-edges.
+register. The registers therefore take the reset from the third ``pclk`` edge after ``presetn`` falls. On the first
+edge after the fall they act as on any other edge. On the second they finish what is under way but take no new
+transfer, because the second synchronizer's first stage already holds the reset. ``pready`` is 0 on both. The
+registers take the reset up to the fourth edge after ``presetn`` rises, and the bridge acts again from the fifth. A
+pulse too short to hold an edge still resets them on two edges.
 
-On the two edges after ``presetn`` falls the bridge takes the bus as it stands, so the APB master, which is reset with
-the bridge, must keep its outputs synchronous to ``pclk`` and within the protocol there: a transfer that has completed
-ends, and a transfer in its setup phase is taken if ``psel`` is still high. The master must end a transfer that
-``presetn`` cuts (``psel`` low) before the fifth edge after ``presetn`` rises. A transfer that the master still holds
-on it is taken as a new access and completes normally, so a write that the table below gives as performed is then
-performed a second time, with the same data. ``SECTOR_CUT`` records only core resets that begin while the bridge is out
-of reset.
+On the first edge after ``presetn`` falls the bridge takes the bus as it stands, so the APB master, which is reset
+with the bridge, must keep its outputs synchronous to ``pclk`` and within the protocol there: a transfer that has
+completed ends, and a transfer in its setup phase is taken if ``psel`` is still high. A transfer whose setup phase is
+sampled on a later edge is not cut. The bridge takes it only once it acts again, if the master still holds it, and
+performs it once. The master must end a transfer that ``presetn`` cuts (``psel`` low) before the fifth edge after
+``presetn`` rises. A transfer that the master still holds on it is taken as a new access and completes normally, so a
+write that the table below gives as performed is then performed a second time, with the same data. ``SECTOR_CUT``
+records only core resets that begin while the bridge is out of reset.
 
 The outcome of a cut transfer to a core register depends on the cycle in which ``presetn`` falls, counted in ``pclk``
 edges of the APB port. S is the edge that samples the setup phase. A transfer follows a core access when its setup
@@ -534,8 +536,8 @@ takes it, and a request that it raises before its registers take the reset is pe
      - read
      - write
    * - setup phase
-     - before S
-     - before S
+     - S - 1 to S
+     - S - 1 to S
      - no ``pready``, no data
      - performed once if ``psel`` is still high on S, not performed if it falls with ``presetn`` before S
    * - waiting for the acknowledge of the previous access to fall
@@ -574,8 +576,8 @@ which is four ``clk`` cycles and longer than the register file's synchronizer ne
 therefore performs it 2.5 to 3.75 ns after the edge that raised it, which is before the bridge leaves reset, and never
 again after the reset. Every bridge register takes the reset on the same edge, so the bridge either raises a request
 with the transfer's own address, data and direction or raises none. Only a fall of ``presetn`` inside the setup and
-hold window of the second synchronizer's first stage may act on either side of that edge, and every register follows
-that stage. A cut read returns no data and has no effect, because no read of the register map changes a register. A
+hold window of the second synchronizer's first stage may act on either side of that edge, and every register, as well
+as the choice not to take a transfer on the edge before the reset, follows that stage. A cut read returns no data and has no effect, because no read of the register map changes a register. A
 cut write to ``BSTATUS`` does nothing that the reset does not do, since ``presetn`` clears ``SECTOR_CUT``.
 
 The first transfer after ``presetn`` rises completes normally, with its own read data and ``pslverr``, and never with
@@ -584,6 +586,8 @@ it in its access phase (section 3.1), on the fifth edge after ``presetn`` rises 
 register completes on the fourth edge after the edge that takes it. It completes on the fifth where ``presetn`` held
 no ``pclk`` edge while low, a request was high when the registers took the reset and the bridge takes the transfer on
 the fifth edge after ``presetn`` rises, because the bridge first waits for the acknowledge of the cut request to fall.
+After a pulse that holds no edge, a transfer whose setup phase is sampled on the second edge after the fall is
+therefore taken on the fifth edge after the rise, completes on the ninth and is performed once.
 
 ``pready`` is high only in the access phase of a transfer that the bridge has taken, with ``psel`` and ``penable``
 high, as long as the master ends a cut transfer as above.

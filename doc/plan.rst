@@ -823,6 +823,12 @@ performed late. A monitor in every run fails ``pready`` high outside an access p
 ``presetn`` on the first edge after its fall failed five of the trials, and one whose ``pready`` was gated by the APB
 reset synchronizer alone failed the monitor after pulses that hold no edge.
 
+The run then pulses ``presetn`` low for 0.2 to 1.45 ns between two ``pclk`` edges, so that the pulse holds no edge, and
+starts a transfer right after the next edge, three times with a write of ``CTRL.ENABLE`` (the input paused before) and
+three times with a read of ``ID``. Each must complete on the ninth edge after the pulse, four edges after the bridge
+takes it on the fifth, and ``smp_ready`` must stay 0 until that fifth edge, so a write that acts before the take or
+twice fails. A bridge that takes a transfer on the edge before its registers take the reset failed all six.
+
 The APB reset and reset values runs end with a sweep of a core reset over a read and a write of ``EVENTS``, written
 with 0x1234_5679 before each trial. The core enters reset from one ``clk`` edge before the edge on which the register
 file acts on the request to twelve edges after it, and ``rst_n`` is held low for four ``pclk`` cycles and two ``clk``
@@ -1150,8 +1156,11 @@ fifteen or more cycles clears whatever its first cycle leaves. The capture run's
 flight, so a request that ``presetn`` cuts in the cycle of a capture is not tried. The APB reset run cuts transfers in
 every phase of the interface specification's section 4.2, away from captures. Zero-delay simulation cannot show two bridge registers
 deciding a ``presetn`` fall differently, so the presetn trials check the timing that the sampled synchronizer gives and
-the structure rests on the crossing check. The bridge takes the bus on the two edges after ``presetn`` falls, and no run
-drives a master that drops ``psel`` between edges there. The core reset sweeps place the register file's act at two
+the structure rests on the crossing check. The bridge takes the bus on the first edge after ``presetn`` falls, and no
+run drives a master that drops ``psel`` between edges there. A master whose outputs change between the fall and that
+edge, as one that is not reset with the bridge may, has its transfer taken there and cut, so a held write is performed
+twice (the interface specification, section 4.2), and no run drives one. The pulse trials let ``presetn`` fall only between a
+quarter and a half of a period after an edge. The core reset sweeps place the register file's act at two
 phases of ``pclk`` only, at both less than 3.75 ns after the request edge, so an entry one edge after the act is seen
 refused and never completed. Release 1.2 adds ``CAPTURE.MODE``, which
 limits the capture to uncorrected windows. A configuration whose enabled masks include one that is not a multiple of the
@@ -1229,7 +1238,9 @@ request and the register file's held response take no reset, because the other d
 synchronizers of the bridge's request and acknowledge take no reset, so that a request still high when the core leaves
 reset is seen as high and never performed (design review R2). ``presetn`` clears the APB reset synchronizer without a
 clock, and that output gates ``pready`` alone. The bridge's registers take their reset from a second, sampled
-synchronizer behind it, so that all of them see its assertion on the same ``pclk`` edge. The core
+synchronizer behind it, so that all of them see its assertion on the same ``pclk`` edge. The first stage of that
+synchronizer also keeps the bridge from taking a transfer on the edge before its registers take the reset, since the
+reset would drop a transfer taken there while the master still holds it. The core
 reset synchronizer passes both edges of ``rst_n`` through its two stages, so the core enters reset on a ``clk`` edge.
 ``smp_ready`` and ``dec_valid`` are ANDed at the ports with the same registered reset, so they fall right after the edge
 on which the core enters reset and never between edges, where the neighbors' flops could see them change inside their
@@ -1383,8 +1394,9 @@ correlator's error signal and scoring, the core reset's entry and the configurat
 outline stayed fixed. The netlist grew to 61,217 cells and 15,121 flops, whose standard cells with scan twins take
 48.1% of the frozen core (run 05). Release 1.3 mended four faults that the design review's rows T12 to T15 give, in the input
 unit, the register file's response, the APB bridge's reset and an engine assertion, and was laid out anew in the same
-outline (run 27). The outline is fixed from the netlist of that commit, as the table gives (run 04 of the run
-records).
+outline (run 27). Release 1.4 mended the bridge's take of a transfer on the edge before its registers take the reset
+(the design review's row T16), in metal alone on release 1.3's layout (run 30). The outline is fixed from the netlist of
+the freeze commit, as the table gives (run 04 of the run records).
 
 .. list-table::
    :header-rows: 1
@@ -1411,7 +1423,8 @@ banks and four window stores, at 800 MHz. Its ``ID`` reads 0x5444_0003 and ``CON
 released design is not changed by it. The synthesis figures of this section come from ``make trial-e4`` at commit
 b5c8193 (run 16). The layout figures come from the layout of e4-1.1, the mended RTL laid out anew in e4-1.0's
 outline, which run 28 built and signed off from commit deafac9. Its sign-off figures and those of the project's own
-reports are marked (run 28), and figures of the first layout (run 19). Every sign-off check passes, so e4-1.1 is
+reports are marked (run 28), and figures of the first layout (run 19). e4-1.2 keeps that layout and rewires two of
+its spare cells in metal for the bridge mend of section 11.2 (run 31). Every sign-off check passes on it, so e4-1.2 is
 signed off (the integration notes, section 15.9). The port latency and throughput of both derivatives are given in
 sections 9.6 and 10.2.
 
