@@ -325,3 +325,25 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 11,708, 15,805 (4 engines)
      - 29_releases_1.3_e4-1.1.rst
+   * - 30
+     - 72d555c to c538425
+     - release 1.4: the bridge mend in metal alone on release 1.3's rebuilt layout, whole sign-off with ``--record``
+       (PASS), own checks and hand-off views
+     - +59.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,708
+     - 30_release_1.4_metal.rst
+   * - 31
+     - cc01744
+     - e4-1.2: the same mend in metal alone on e4-1.1's rebuilt layout, whole sign-off with ``--record`` (PASS), own
+       checks and hand-off views
+     - +43.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 15,805 (4 engines)
+     - 31_release_e4-1.2_metal.rst
