@@ -21,8 +21,8 @@ mends four faults of release 1.2's RTL (section 16). Its bridge reset adds flops
 release 1.2's layout in metal alone, and release 1.3 is laid out anew by the project's flow in release 1.0's outline,
 with release 1.0's floorplan scripts, pins and power grid. Its pins, their order, its outline and its abstract are
 release 1.2's, so a chip built with release 1.2 or 1.3 takes release 1.4 without changing its floorplan. Figures come
-from run 30 of the run records, the whole sign-off of release 1.4, unless another run is named. Release 1.3 is commit
-bbe013c, which runs 27 and 29 signed off.
+from run 30 of the run records, the whole sign-off of release 1.4, unless another run is named; run 32, its release
+run on commit f586e34, repeated every recorded figure. Release 1.3 is commit bbe013c, which runs 27 and 29 signed off.
 
 Release 1.2 was made on release 1.1's layout in metal alone, and release 1.1 was a functional change on release 1.0's
 layout (commit ffd721c). Sections 13, 14, 16 and 17 list what each release changed. Figures of release 1.2 come from runs
@@ -1589,8 +1589,9 @@ derivative's build lies in ``build/e4`` with a sign-off configuration of its own
 -------------------
 
 Release e4-1.2 is signed off. Its layout passed every check of the sign-off command with ``--record`` in run 31, 30
-checks, and the project's own checks passed on the same layout. e4-1.1 was released by run 29 on commit 29dd6ed. The
-table gives the state of each group of checks.
+checks, and the project's own checks passed on the same layout. Run 32, its release run on commit f586e34, passed 31
+checks under the release bars with every recorded figure repeated. e4-1.1 was released by run 29 on commit 29dd6ed.
+The table gives the state of each group of checks.
 
 .. list-table::
    :header-rows: 1

@@ -347,3 +347,14 @@ reached and its main figures. Slack is at SS with 5% OCV; a dash marks a figure 
      - 0
      - 15,805 (4 engines)
      - 31_release_e4-1.2_metal.rst
+   * - 32
+     - f586e34
+     - release 1.4 and e4-1.2: whole sign-offs with ``--release`` (PASS, every recorded figure repeated), own checks
+       and hand-off views
+     - +59.9, +43.0
+     - 0
+     - +7.7, +9.5
+     - 0
+     - 0
+     - 11,708, 15,805 (4 engines)
+     - 32_releases_1.4_e4-1.2.rst
