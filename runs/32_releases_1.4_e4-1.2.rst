@@ -67,7 +67,14 @@ check at four engines, the Vt mix (3.9% SLVT of 99,339 cells), the clock report 
 the add-compare-select loops (least slack 225.8 ps). ``make e4-handoff`` wrote the views and reports again, and the
 abstract equals e4-1.1's.
 
-3. Not checked
+3. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of commit f90a4be, which adds this record, with an empty ``HOME`` and an empty
+environment, took 12 minutes and gave ``16 passed, 0 failed`` with exit status 0. Its quick sign-off lay away from the
+lock, so its lock check had nothing to compare.
+
+4. Not checked
 ==============
 
 The DEF of e4-1.2 was not compared byte for byte with run 31's, whose checksum was not kept; its recorded figures
